@@ -1,0 +1,700 @@
+import os
+import sys
+
+if __package__:
+    from .lce_model import symbols as sy
+    from .lce_model.scenario import Scenario
+else:
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from lce_model import symbols as sy
+    from lce_model.scenario import Scenario
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+RATE_B = 3430
+RATE_A = 4006
+OVERDRIVE = 2000
+
+
+class Sender:
+    """Frame sequence numbers of one direction, per traffic class."""
+
+    def __init__(self, direction):
+        self.direction = direction
+        self.next = [0, 0]
+        self.sent = {}
+
+    def frame(self, tc, payload, **options):
+        fsn = self.next[tc]
+        self.next[tc] = (fsn + 1) % 32
+        self.sent[(tc, fsn)] = payload
+        return fsn, sy.data_frame(tc, fsn, payload, **options)
+
+    def send(self, tc, payload, **options):
+        fsn, symbols = self.frame(tc, payload, **options)
+        self.direction.send(symbols)
+        return fsn
+
+    def last(self, tc):
+        return (self.next[tc] - 1) % 32
+
+    def skip(self, tc):
+        self.next[tc] = (self.next[tc] + 1) % 32
+
+    def replay(self, tc, fsn, payload=None, **options):
+        """Send an earlier frame again with its own sequence number."""
+        data = self.sent[(tc, fsn)] if payload is None else payload
+        self.direction.send(sy.data_frame(tc, fsn, data, **options))
+        self.next[tc] = (fsn + 1) % 32
+
+
+def message(cport, body, eom=1, dest=0x01):
+    return sy.headers(cport, eom, dest) + body
+
+
+def raw(length, seed):
+    return bytes([0x10]) + sy.pattern(length - 1, seed)
+
+
+def before_eof(payload):
+    return (len(payload) + 1) // 2
+
+
+def pass_until(sc, time):
+    while sc.time < time:
+        sc.ring_read(0x00)
+
+
+def pass_time(sc, ns):
+    """Ring reads of the ID register while queued traffic plays."""
+    for _ in range(max(1, int(round(ns / 95.0)))):
+        sc.ring_read(0x00)
+
+
+# SMOKE
+def case_smoke():
+    sc = Scenario("smoke")
+    sc.dn.set_period(RATE_B)
+    sc.up.set_period(RATE_B)
+    dn = Sender(sc.dn)
+    up = Sender(sc.up)
+
+    sc.dn.burst()
+    sc.up.burst()
+    dn.send(0, message(1, sy.command_upiu(tag=1, opcode=0x28)))
+    sc.dn.idle(20)
+    dn.send(0, raw(20, 1))
+    sc.dn.idle(20)
+    dn.send(0, message(2, sy.pattern(5, 2)))
+    sc.up.idle(60)
+    up.send(0, message(1, sy.response_upiu(tag=1)))
+    sc.up.idle(20)
+    up.send(0, raw(40, 3))
+    sc.sync(80)
+    sc.up.send(sy.afc_frame(0, 2))
+    sc.dn.send(sy.afc_frame(0, 1))
+    sc.sync(20)
+    up.send(0, message(3, sy.pattern(9, 4)))
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(200)
+
+    sc.ring_read(0x00)
+    sc.ring_read(0x10)
+    sc.ring_read(0x18)
+    return sc
+
+
+
+# WORKLOAD
+def case_workload():
+    sc = Scenario("workload")
+    sc.dn.set_period(RATE_B)
+    sc.up.set_period(RATE_B)
+    sc.dn.lane_shape(offsets=(0, 13))
+    sc.up.lane_shape(offsets=(27, 0), skews=(0, 1))
+    dn = Sender(sc.dn)
+    up = Sender(sc.up)
+    sc.ready_low(1100, 1350)
+    sc.figure("capture_pct", 100)
+
+    sc.dn.burst()
+    sc.up.burst()
+    tag = 0
+    for round_index in range(6):
+        acked_up = up.last(0)
+        acked_dn = dn.last(0)
+
+        # commands on one CPort, back to back
+        for _ in range(6):
+            dn.send(0, message(0, sy.command_upiu(tag, 0x2A if tag % 2 else 0x28, length=8192)))
+            tag += 1
+
+        # data out, TC1 preempting next to the EOF
+        dn.send(0, message(4, sy.pattern(198, tag), eom=0))
+        _, urgent = dn.frame(1, message(8, sy.pattern(14, tag + 1)))
+        second = message(4, sy.pattern(150, tag + 2), eom=1)
+        dn.send(0, second, inserts={before_eof(second): urgent})
+
+        # AFCs, alone and inside a data frame
+        if round_index:
+            sc.dn.send(sy.afc_frame(0, acked_up))
+        body = raw(100, tag + 3)
+        dn.send(0, body, inserts={20: sy.afc_frame(1, up.last(1)) if round_index else sy.afc_frame(0, acked_up)})
+
+        # responses, data in and a TC1 frame with an AFC inside
+        for index in range(6):
+            up.send(0, message(0, sy.response_upiu(tag - 6 + index)))
+        up.send(0, message(5, sy.pattern(250, tag + 4)))
+        if round_index:
+            up.send(1, message(9, sy.pattern(40, tag + 5)), inserts={6: sy.afc_frame(0, acked_dn)})
+            up.send(0, raw(120, tag + 6), inserts={before_eof(raw(120, tag + 6)): sy.afc_frame(1, dn.last(1) - 1)})
+        else:
+            up.send(1, message(9, sy.pattern(40, tag + 5)))
+            up.send(0, raw(120, tag + 6))
+        sc.sync(40)
+
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(300)
+    sc.ring_read(0x16)
+    sc.ring_read(0x1E)
+    sc.ring_read(0x17)
+    return sc
+
+
+# OVERDRIVE
+def case_overdrive():
+    sc = Scenario("overdrive")
+    sc.dn.set_period(OVERDRIVE)
+    sc.up.set_period(OVERDRIVE)
+    sc.fire_lines = True
+    sc.dropcheck = True
+    sc.losses = (1, 60, None)
+    sc.optional_windows.append((0.0, float("inf"), ("frame",)))
+    frames = 1100
+
+    # count every accepted dn frame in one stage
+    accepted = 1 | 1 << 18
+    sc.write_stage(0, accepted, 0xF | 1 << 4 | 1 << 18, frames, 1)
+    sc.ring_write(0x03, 0x100)
+    sc.wait(100)
+
+    dn = Sender(sc.dn)
+    up = Sender(sc.up)
+    sc.dn.burst()
+    sc.up.burst()
+    for index in range(frames):
+        dn.send(0, raw(2 if index % 2 else 4, index))
+        up.send(0, raw(4 if index % 3 else 2, index + 7))
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(3000)
+
+    sc.ring_read(0x10)
+    sc.ring_read(0x18)
+    sc.ring_read(0x11)
+    sc.ring_read(0x19)
+    sc.ring_read(0x02, mask=0x000F0000)
+    return sc
+
+
+# ERRORS
+def case_errors():
+    sc = Scenario("errors")
+    sc.dn.set_period(RATE_B)
+    sc.up.set_period(RATE_A)
+    dn = Sender(sc.dn)
+    up = Sender(sc.up)
+    sc.dn.burst()
+    sc.up.burst()
+
+    # good frames and their acknowledgement
+    for index in range(4):
+        dn.send(0, raw(24, index))
+    up.send(0, raw(16, 50))
+    sc.sync(100)
+    sc.up.send(sy.afc_frame(0, dn.last(0)))
+    sc.dn.send(sy.afc_frame(0, up.last(0)))
+    sc.sync(100)
+
+    # bit error seen by the analyzer only, then the receiver's AFC
+    dn.send(0, raw(24, 4), corrupt=(5, 0x10))
+    dn.send(0, raw(24, 5))
+    sc.sync(100)
+    sc.up.send(sy.afc_frame(0, dn.last(0)))
+    sc.sync(100)
+    dn.send(0, raw(24, 6))
+    sc.sync(100)
+
+    # code violation seen by both, NAC inside an up TC0 frame, replays
+    dn.send(0, raw(30, 7), violation=9)
+    sc.sync(100)
+    up.send(0, raw(20, 51), inserts={4: sy.nac_frame()})
+    sc.sync(100)
+    dn.replay(0, 6)
+    dn.replay(0, 7)
+    dn.send(0, raw(18, 8))
+    sc.sync(100)
+    sc.up.send(sy.afc_frame(0, dn.last(0)))
+    sc.sync(100)
+
+    # NAC in mid-message with two frames in flight
+    bodies = [sy.pattern(30, 20 + index) for index in range(4)]
+    first = dn.send(0, message(3, bodies[0], eom=0))
+    dn.send(0, message(3, bodies[1], eom=0), corrupt=(12, 0x01))
+    dn.send(0, message(3, bodies[2], eom=0))
+    sc.sync(100)
+    sc.up.send(sy.nac_frame())
+    sc.sync(100)
+    dn.replay(0, first, message(3, sy.pattern(30, 99), eom=0))
+    dn.replay(0, (first + 1) % 32)
+    dn.replay(0, (first + 2) % 32)
+    dn.send(0, message(3, bodies[3], eom=1))
+    sc.sync(100)
+
+    # AFCs inside TC1 frames of both directions
+    up.send(1, raw(30, 52), inserts={3: sy.afc_frame(0, dn.last(0))})
+    dn.send(1, raw(30, 53), inserts={5: sy.afc_frame(0, up.last(0))})
+    sc.sync(100)
+
+    # corrupted AFC is ignored
+    dn.send(0, raw(24, 30), corrupt=(2, 0x80))
+    dn.send(0, raw(24, 31))
+    sc.sync(100)
+    sc.up.send(sy.afc_frame(0, dn.last(0), bad_crc=True))
+    sc.sync(100)
+    dn.send(0, raw(24, 32))
+    sc.sync(100)
+    sc.up.send(sy.afc_frame(0, dn.last(0)))
+    sc.sync(100)
+    dn.send(0, raw(24, 33))
+
+    # sequence gap in TC1
+    dn.skip(1)
+    dn.send(1, raw(26, 34))
+    sc.sync(100)
+    sc.up.send(sy.afc_frame(1, dn.last(1)))
+    sc.sync(100)
+    dn.send(1, raw(26, 35))
+
+    # code violation in the up direction, NAC from dn
+    coded = up.send(0, message(6, sy.pattern(20, 60)), violation=7)
+    sc.sync(100)
+    sc.dn.send(sy.nac_frame())
+    sc.sync(100)
+    up.replay(0, coded)
+    sc.sync(100)
+
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(200)
+    for address in range(0x10, 0x20):
+        sc.ring_read(address, mask=0 if address in (0x14, 0x1C) else 0xFFFFFFFF)
+    return sc
+
+
+# MODES
+def case_modes():
+    sc = Scenario("modes")
+    sc.dn.set_period(RATE_B)
+    sc.up.set_period(RATE_B)
+    sc.up.lane_shape(skews=(0, 1))
+    dn = Sender(sc.dn)
+    up = Sender(sc.up)
+    to_slow = sy.pacp_param(sy.SLOW, 1, sy.SLOW, 1, 0)
+    to_fast = sy.pacp_param(sy.FAST, 4, sy.FAST, 4, 0)
+
+    # HS at Rate B, then the request for PWM-G1
+    sc.dn.burst()
+    sc.up.burst()
+    dn.send(0, message(1, sy.command_upiu(1, 0x12)))
+    up.send(0, raw(40, 1))
+    sc.sync(100)
+    sc.dn.send(sy.pacp_frame(sy.PACP_PWR_REQ, to_slow))
+    sc.sync(100)
+    sc.up.send(sy.pacp_frame(sy.PACP_PWR_CNF, to_slow))
+    sc.sync(100)
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(100)
+    sc.ring_read(0x02, mask=0x000F000F)
+
+    # PWM bursts on ls_clk, then the request for HS-G4A
+    sc.dn.set_ls_mode(1)
+    sc.up.set_ls_mode(1)
+    sc.dn.burst()
+    sc.up.burst()
+    dn.send(0, message(1, sy.pattern(12, 2)))
+    up.send(0, message(1, sy.response_upiu(1)))
+    dn.send(1, raw(10, 3))
+    sc.sync(100)
+    sc.dn.send(sy.pacp_frame(sy.PACP_PWR_REQ, to_fast))
+    sc.sync(100)
+    sc.up.send(sy.pacp_frame(sy.PACP_PWR_CNF, to_fast))
+    sc.sync(100)
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(100)
+    sc.ring_read(0x02, mask=0x000F000F)
+    sc.dn.set_ls_mode(0)
+    sc.up.set_ls_mode(0)
+    sc.dn.set_period(RATE_A)
+    sc.up.set_period(RATE_A)
+
+    # Rate A bursts from a stopped clock, the shortest lead-in
+    sc.dn.burst(lead_in=16)
+    sc.up.burst(lead_in=16)
+    dn.send(0, raw(64, 4))
+    up.send(0, raw(48, 5))
+    dn.send(0, message(2, sy.pattern(30, 6)))
+    sc.sync(40)
+    sc.dn.end_burst()
+    sc.up.end_burst()
+
+    # restart right after the switch has left the word clock
+    sc.dn.stop(64)
+    sc.up.stop(64)
+    sc.dn.burst(lead_in=16)
+    sc.up.burst(lead_in=16)
+    dn.send(0, raw(36, 7))
+    up.send(0, message(2, sy.pattern(22, 8)))
+    sc.sync(40)
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(100)
+    sc.ring_read(0x10)
+    sc.ring_read(0x18)
+    return sc
+
+
+# RESETS
+def case_resets():
+    sc = Scenario("resets")
+    sc.dn.set_period(RATE_B)
+    sc.up.set_period(RATE_B)
+    dn = Sender(sc.dn)
+    up = Sender(sc.up)
+
+    def traffic(count, seed, dn_on=True, up_on=True):
+        for index in range(count):
+            if dn_on:
+                dn.send(0, message(1 + index % 3, sy.pattern(30 + 10 * (index % 4), seed + index)))
+            if up_on:
+                up.send(index % 2, raw(40 + 8 * (index % 3), seed + 50 + index))
+
+    # core reset in mid-traffic
+    sc.dn.burst()
+    sc.up.burst()
+    traffic(28, 0)
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    pass_time(sc, 600)
+    sc.reset("core", 100)
+    sc.ring_read_error(0x00)
+    sc.ring_read(0x01)
+    sc.wait(100)
+    sc.dn.burst()
+    sc.up.burst()
+    traffic(4, 100)
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(100)
+    sc.ring_read(0x10)
+    sc.ring_read(0x18)
+
+    # ring reset in mid-traffic
+    sc.dn.burst()
+    sc.up.burst()
+    traffic(16, 200)
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    pass_time(sc, 300)
+    sc.reset("ring", 100)
+    sc.ring_read(0x00)
+    sc.wait(100)
+
+    # front-end soft reset of one direction, the other keeps running
+    for victim, count in ((sc.dn, 5), (sc.up, 2), (sc.dn, 9)):
+        other = sc.up if victim is sc.dn else sc.dn
+        sc.dn.burst()
+        sc.up.burst()
+        traffic(count, 300 + count, dn_on=True, up_on=True)
+        sc.sync(0)
+        quiet = victim.queue_end
+        victim.idle(900)
+        for _ in range(24):
+            if other is sc.up:
+                up.send(0, raw(48, 400 + count))
+            else:
+                dn.send(0, message(2, sy.pattern(44, 400 + count)))
+        victim.end_burst()
+        other.end_burst()
+        pass_until(sc, quiet + 60)
+        bit = 0x04 if victim is sc.dn else 0x08
+        sc.ring_write(0x01, 0x13 | bit)
+        sc.ring_write(0x01, 0x13)
+        sc.ring_read(0x01)
+        sc.wait(100)
+        sc.dn.burst()
+        sc.up.burst()
+        traffic(3, 500 + count)
+        sc.dn.end_burst()
+        sc.up.end_burst()
+        sc.wait(100)
+    sc.ring_read(0x10)
+    sc.ring_read(0x18)
+    return sc
+
+
+# RING
+def case_ring():
+    sc = Scenario("ring")
+    sc.dn.set_period(RATE_B)
+    sc.up.set_period(RATE_B)
+    dn = Sender(sc.dn)
+    up = Sender(sc.up)
+    sc.dn.burst()
+    sc.up.burst()
+    for index in range(3):
+        dn.send(0, raw(20, index))
+    up.send(0, raw(20, 10))
+    up.send(0, raw(20, 11), violation=4)
+    up.send(0, raw(20, 12))
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(200)
+
+    # identification and control
+    sc.ring_read(0x00)
+    sc.ring_write(0x00, 0x12345678)
+    sc.ring_read(0x00)
+    sc.ring_read(0x01)
+    sc.ring_write(0x01, 0x03)
+    sc.ring_read(0x01)
+    sc.ring_write(0x01, 0x13)
+    sc.ring_read(0x01)
+    sc.ring_read(0x02, mask=0xFFFF000F)
+    sc.ring_write(0x03, 0x105)
+    sc.ring_read(0x03)
+    sc.ring_write(0x03, 0x000)
+    sc.ring_read(0x03)
+
+    # counters clear on write
+    sc.ring_read(0x10)
+    sc.ring_write(0x10, 0xFFFFFFFF)
+    sc.ring_read(0x10)
+    sc.ring_read(0x18)
+    sc.ring_read(0x19)
+    sc.ring_read(0x1A)
+    sc.ring_read(0x1D)
+    sc.ring_write(0x1D, 0)
+    sc.ring_read(0x1D)
+    sc.ring_read(0x20)
+    sc.ring_write(0x20, 1)
+    sc.ring_read(0x20)
+
+    # trigger stage registers
+    for stage in range(4):
+        base = 0x40 + 16 * stage
+        sc.ring_write(base + 0, 0xA5000000 | stage)
+        sc.ring_write(base + 7, 0x5A000000 | stage << 8)
+        sc.ring_write(base + 8, 0x12340 | stage)
+        sc.ring_write(base + 9, 0x5)
+        sc.ring_read(base + 0)
+        sc.ring_read(base + 7)
+        sc.ring_read(base + 8)
+        sc.ring_read(base + 9)
+        sc.ring_write(base + 9, 0x0)
+
+    # unmapped addresses
+    sc.ring_read(0x05)
+    sc.ring_write(0x30, 0xAABBCCDD)
+    sc.ring_read(0x30)
+    sc.ring_read(0x4C)
+    sc.ring_read(0xF7)
+
+    # error flag while the core leaves reset, write not performed
+    sc.reset("core", 50)
+    sc.ring_read_error(0x00)
+    sc.ring_read(0x18)
+    sc.reset("core", 50)
+    sc.ring_write(0x01, 0x03, error=True)
+    sc.ring_read(0x01)
+    sc.ring_read(0x43)
+    return sc
+
+
+# BACKPRESSURE
+def case_backpressure():
+    sc = Scenario("backpressure")
+    sc.dn.set_period(RATE_B)
+    sc.up.set_period(RATE_B)
+    sc.ready_low(1000, 2800)
+    sc.ready_may_drop = True
+    sc.recovery_ns = 1500.0
+    sc.dropcheck = True
+    sc.losses = (1, 20, 0)
+    dn = Sender(sc.dn)
+    up = Sender(sc.up)
+    sc.dn.burst()
+    sc.up.burst()
+    for index in range(84):
+        dn.send(1 if index % 5 == 4 else 0, raw(64 + 48 * (index % 5), index))
+        if index < 66:
+            up.send(1 if index % 4 == 3 else 0, raw(96 + 32 * (index % 4), index + 100))
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(2500)
+    sc.ring_read(0x10)
+    sc.ring_read(0x18)
+    sc.ring_read(0x16, mask=0)
+    return sc
+
+
+# SLOTS
+def case_slots():
+    sc = Scenario("slots")
+    sc.dn.set_period(RATE_B)
+    sc.up.set_period(RATE_B)
+    dn = Sender(sc.dn)
+    up = Sender(sc.up)
+    sc.dn.burst()
+    sc.up.burst()
+    for sender in (dn, up):
+        sender.send(0, raw(12, 1))
+    sc.sync(100)
+
+    # broken message starts, rejected by CRC or by sequence
+    for index in range(10):
+        for sender, peer in ((dn, sc.up), (up, sc.dn)):
+            cport = 1 + index
+            body = message(cport, sy.command_upiu(index, 0x28), eom=0)
+            if index % 2:
+                sender.skip(0)
+                sender.send(0, body)
+            else:
+                sender.send(0, body, corrupt=(6, 0x20))
+        sc.sync(100)
+        sc.up.send(sy.afc_frame(0, dn.last(0)))
+        sc.dn.send(sy.afc_frame(0, up.last(0)))
+        sc.sync(100)
+
+    # a good message still gets a slot
+    for sender in (dn, up):
+        sender.send(0, message(11, sy.pattern(40, 3), eom=0))
+        sender.send(0, message(11, sy.pattern(30, 4), eom=1))
+    sc.sync(300)
+
+    # eight open messages hold every slot, a ninth is lost
+    for cport in range(12, 20):
+        dn.send(0, message(cport, sy.pattern(16, cport), eom=0))
+    sc.sync(40)
+    dn.send(0, message(20, sy.pattern(16, 20), eom=1))
+    sc.sync(40)
+    for cport in range(12, 20):
+        dn.send(0, message(cport, sy.pattern(20, cport + 40), eom=1))
+    sc.sync(300)
+    dn.send(0, message(21, sy.pattern(24, 21), eom=1))
+    up.send(0, message(21, sy.pattern(24, 22), eom=1))
+    sc.sync(40)
+
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(200)
+    sc.ring_read(0x17)
+    sc.ring_read(0x1F)
+    sc.ring_read(0x10)
+    return sc
+
+
+# TRIGGER
+def case_trigger():
+    sc = Scenario("trigger")
+    sc.dn.set_period(RATE_B)
+    sc.up.set_period(RATE_A)
+    sc.fire_lines = True
+    dn = Sender(sc.dn)
+    up = Sender(sc.up)
+    kind_frame = 1
+    kind_line = 2
+    dir_bit = 1 << 4
+    accepted = 1 << 18
+    first = 1 << 19
+    short = 1 << 42
+    upiu0 = 0xFF << 104
+    cdb0 = 0xFF << 112
+
+    # up burst start, three accepted dn TC0 frames, a WRITE(10), then the response
+    sc.write_stage(0, kind_line | dir_bit, 0xF | dir_bit | 0x7 << 5, 1, 4)
+    sc.write_stage(1, kind_frame | accepted, 0xF | dir_bit | 1 << 5 | accepted, 3, 1)
+    sc.write_stage(2, kind_frame | first | short | 0x01 << 104 | 0x2A << 112,
+                   0xF | first | short | upiu0 | cdb0, 1, 1)
+    sc.write_stage(3, kind_frame | dir_bit | first | short | 0x21 << 104,
+                   0xF | dir_bit | first | short | upiu0, 1, 2)
+    sc.ring_write(0x03, 0x103)
+    sc.wait(100)
+
+    for round_index in range(2):
+        tag = 8 * round_index
+        sc.dn.burst()
+        dn.send(0, raw(20, tag))
+        dn.send(0, raw(20, tag + 1))
+        mark = sc.dn.queue_end + 150
+        sc.dn.idle_until(mark + 200)
+        sc.up.burst(lead_in=max(20, int((mark - sc.time) / RATE_A * 1000)))
+        up.send(0, raw(24, tag + 2))
+        sc.sync(150)
+
+        dn.send(1, raw(20, tag + 3))
+        dn.send(0, message(1, sy.command_upiu(tag, 0x28)))
+        dn.send(1, raw(20, tag + 4))
+        dn.send(0, raw(20, tag + 5))
+        sc.dn.idle(30)
+        dn.send(0, raw(20, tag + 6), corrupt=(3, 0x02))
+        sc.sync(100)
+        sc.up.send(sy.afc_frame(0, dn.last(0)))
+        sc.sync(150)
+        dn.send(0, message(2, sy.pattern(40, tag + 7)))
+        sc.sync(150)
+
+        dn.send(0, message(1, sy.command_upiu(tag + 1, 0x28)))
+        sc.dn.idle(60)
+        dn.send(0, message(1, sy.command_upiu(tag + 2, 0x2A)))
+        sc.sync(150)
+        up.send(0, message(1, sy.response_upiu(tag + 1)))
+        sc.up.idle(60)
+        up.send(0, message(1, sy.response_upiu(tag + 2)))
+        sc.sync(150)
+        sc.dn.end_burst()
+        sc.up.end_burst()
+        sc.wait(150)
+        sc.ring_read(0x02, mask=0x000F0000)
+        sc.ring_write(0x03, 0x103)
+        sc.ring_read(0x02, mask=0x000F0000)
+        sc.wait(100)
+    return sc
+
+
+CASES = [case_smoke, case_workload, case_overdrive, case_errors, case_modes, case_resets, case_ring,
+         case_backpressure, case_slots, case_trigger]
+
+
+def main():
+    os.makedirs(CASES_DIR, exist_ok=True)
+    names = sys.argv[1:]
+    for build in CASES:
+        name = build.__name__[len("case_"):]
+        if names and name not in names:
+            continue
+        scenario = build()
+        lines = scenario.finish()
+        with open(os.path.join(CASES_DIR, name + ".txt"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        words = sum(1 for line in lines if line.startswith("W "))
+        summary = ", ".join("%s %d+%d" % (key, *value) for key, value in sorted(scenario.summary().items()))
+        print("%-12s %6.0f ns  %5d words  trig %d  %s" % (name, scenario.time, words, len(scenario.fires), summary))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,187 @@
+from collections import deque
+
+from . import code8b10b
+from .symbols import filler, sob
+
+WORD_SYMBOLS = 4
+TRAILING_EDGES = 4
+SHORTEST_GAP_NS = 64.0
+LS_PERIOD_NS = 4.0
+
+
+class Lane:
+    def __init__(self, offset_bits=0, skew_words=0):
+        self.rd = -1
+        self.bits = deque([0] * offset_bits)
+        for _ in range(2 * skew_words):
+            self.push(filler())
+
+    def push(self, symbol):
+        for position, byte in enumerate((symbol.data >> 8, symbol.data & 0xFF)):
+            control = symbol.ctrl and position == 0
+            if symbol.violation == position:
+                code, self.rd = code8b10b.violation(byte, control, self.rd)
+            else:
+                code, self.rd = code8b10b.encode(byte, control, self.rd)
+            for index in range(10):
+                self.bits.append((code >> index) & 1)
+
+    def pop_word(self):
+        value = 0
+        for index in range(40):
+            value |= self.bits.popleft() << index
+        return value
+
+
+class Word:
+    __slots__ = ("time", "period", "hs", "symbols")
+
+    def __init__(self, time, period, hs, symbols):
+        self.time = time
+        self.period = period
+        self.hs = hs
+        self.symbols = symbols
+
+
+class Direction:
+    def __init__(self, scenario, name, index):
+        self.scenario = scenario
+        self.name = name
+        self.index = index
+        self.period = 3.430
+        self.ls_mode = False
+        self.lanes = [Lane(), Lane()]
+        self.pending = []
+        self.words = []
+        self.queue_end = None
+        self.gap = SHORTEST_GAP_NS
+        self.stop_pending = False
+        self.in_burst = False
+        self.closing = False
+        self.sob_times = []
+
+    # LANE GEOMETRY
+    def lane_shape(self, offsets=(0, 0), skews=(0, 0)):
+        if self.words:
+            raise ValueError("lane shape must be set before the first word")
+        self.lanes = [Lane(offsets[0], skews[0]), Lane(offsets[1], skews[1])]
+
+    # QUEUE TIMING
+    def running_at(self, time):
+        return self.queue_end is not None and self.queue_end > time + 1e-6
+
+    def stop_time(self):
+        if self.queue_end is None:
+            return None
+        last = self.words[-1]
+        return self.queue_end + (TRAILING_EDGES * last.period if last.hs else 0.0)
+
+    def _start_time(self):
+        now = self.scenario.time
+        if self.stop_pending and self.queue_end is not None:
+            if self.words[-1].hs:
+                return max(now, self.stop_time() + self.gap)
+            return max(now, self.queue_end + self.gap)
+        if self.running_at(now):
+            return self.queue_end
+        if self.queue_end is None:
+            return now
+        if self.words[-1].hs:
+            return max(now, self.stop_time() + self.gap)
+        return max(now, self.queue_end)
+
+    def _emit(self, symbols):
+        start = self._start_time()
+        if self.stop_pending or not self.running_at(self.scenario.time):
+            self.gap = SHORTEST_GAP_NS
+            self.stop_pending = False
+        period = LS_PERIOD_NS if self.ls_mode else self.period
+        lanes = self.lanes
+        lanes[0].push(symbols[0])
+        lanes[1].push(symbols[1])
+        lanes[0].push(symbols[2])
+        lanes[1].push(symbols[3])
+        word0 = lanes[0].pop_word()
+        word1 = lanes[1].pop_word()
+        self.words.append(Word(start, period, not self.ls_mode, symbols))
+        self.queue_end = start + period
+        self.scenario.emit("W %s %010X %010X 3 3" % (self.name, word0, word1))
+
+    def send(self, symbols):
+        if not self.in_burst:
+            raise ValueError("%s: symbols outside a burst" % self.name)
+        self.pending.extend(symbols)
+        while len(self.pending) >= WORD_SYMBOLS:
+            self._emit(self.pending[:WORD_SYMBOLS])
+            del self.pending[:WORD_SYMBOLS]
+
+    def pad(self):
+        if self.pending:
+            self.send([filler() for _ in range(WORD_SYMBOLS - len(self.pending))])
+
+    def idle(self, ns):
+        self.pad()
+        period = LS_PERIOD_NS if self.ls_mode else self.period
+        count = max(1, int(round(ns / period)))
+        for _ in range(count):
+            self.send([filler() for _ in range(WORD_SYMBOLS)])
+
+    def idle_until(self, time):
+        self.pad()
+        while self.queue_end is None or self.queue_end < time:
+            self.send([filler() for _ in range(WORD_SYMBOLS)])
+
+    # BURSTS
+    def burst(self, lead_in=20):
+        if self.in_burst:
+            raise ValueError("%s: burst already open" % self.name)
+        if self.running_at(self.scenario.time) and not self.stop_pending:
+            raise ValueError("%s: previous burst has not run dry" % self.name)
+        self.in_burst = True
+        self.closing = False
+        for _ in range(lead_in):
+            self.send([filler() for _ in range(WORD_SYMBOLS)])
+        self.send([filler(), filler(), sob(), sob()])
+        self.sob_times.append(self.words[-1].time)
+
+    def end_burst(self):
+        self.pad()
+        self.send([filler() for _ in range(2 * WORD_SYMBOLS)])
+        self.in_burst = False
+        self.closing = True
+
+    # QUEUE COMMANDS
+    def set_period(self, picoseconds):
+        if self.running_at(self.scenario.time) or self.in_burst:
+            raise ValueError("%s: period change inside a burst" % self.name)
+        self.period = picoseconds / 1000.0
+        self.scenario.emit("PERIOD %s %d" % (self.name, picoseconds))
+
+    def set_ls_mode(self, on):
+        if self.running_at(self.scenario.time) or self.in_burst:
+            raise ValueError("%s: mode change inside a burst" % self.name)
+        self.ls_mode = bool(on)
+        self.scenario.emit("LSMODE %s %d" % (self.name, 1 if on else 0))
+
+    def stop(self, ns):
+        if self.in_burst:
+            raise ValueError("%s: STOP inside a burst" % self.name)
+        self.gap = float(ns) if self.ls_mode else max(float(ns), SHORTEST_GAP_NS)
+        self.stop_pending = True
+        self.scenario.emit("STOP %s %d" % (self.name, ns))
+
+    # TIMELINE
+    def symbol_times(self):
+        for word in self.words:
+            for symbol in word.symbols:
+                yield word.time, symbol
+
+    def runs(self):
+        """Contiguous stretches of words: (start, end, hs, period)."""
+        result = []
+        for word in self.words:
+            if result and abs(result[-1][1] - word.time) < 1e-6 and result[-1][2] == word.hs:
+                result[-1][1] = word.time + word.period
+            else:
+                result.append([word.time, word.time + word.period, word.hs, word.period])
+        return [tuple(run) for run in result]

@@ -1,0 +1,376 @@
+from . import crc16
+from . import records as rec
+from . import symbols as sy
+
+SLOTS = 8
+SLOT_BYTES = 128
+MAX_FRAME_BYTES = 288
+
+
+class Ambiguous(Exception):
+    """The stimulus makes an outcome depend on cycle timing inside the design."""
+
+
+# MODULO-32 WINDOW
+
+def distance(to, start):
+    return (to - start) % 32
+
+
+def window_max(high, fsn):
+    return fsn if 1 <= distance(fsn, high) <= 15 else high
+
+
+def in_window(fsn, low, high):
+    span = distance(high, low)
+    return span < 16 and distance(fsn, low) <= span
+
+
+# FRAME DELINEATION
+
+class FrameEnd:
+    def __init__(self, kind, time, direction):
+        self.kind = kind
+        self.time = time
+        self.direction = direction
+
+
+class _Build:
+    def __init__(self, kind, time, head):
+        self.kind = kind
+        self.time = time
+        self.covered = [head.data]
+        self.payload = []
+        self.unknown = set()
+        self.code_err = head.code_err
+        self.fsn = None
+        self.odd = False
+        self.expect_crc = False
+        self.tc = head.dl_field() & 1 if kind == "data" else None
+        self.body = []
+
+
+class Delineator:
+    """Turns one direction's symbol stream into frame ends, as the decoder and
+    the line-state tracker see it."""
+
+    def __init__(self, direction):
+        self.direction = direction
+        self.reset()
+
+    def reset(self):
+        self.frames = {0: None, 1: None}
+        self.active = None
+        self.control = None
+        self.code_errors = []
+
+    def open_frames(self):
+        return any(self.frames.values()) or self.control is not None
+
+    def _target(self):
+        if self.control is not None:
+            return self.control
+        if self.active is not None:
+            return self.frames[self.active]
+        return None
+
+    def symbol(self, time, symbol):
+        out = []
+        if symbol.code_err:
+            self.code_errors.append(time)
+        if symbol.is_filler() or symbol.is_sob():
+            return out
+        target = self._target()
+        if target is not None and target.expect_crc:
+            if symbol.ctrl:
+                raise ValueError("%s: control symbol where a CRC is due" % self.direction)
+            out.append(self._finish(target, time, symbol))
+            return out
+        kind = symbol.dl_type()
+        if kind is not None:
+            field = symbol.dl_field()
+            if kind == sy.SOF:
+                tc = field & 1
+                if self.frames[tc] is not None or (tc == 0 and self.active == 1) or self.control is not None:
+                    raise ValueError("%s: SOF(%d) not allowed here" % (self.direction, tc))
+                self.frames[tc] = _Build("data", time, symbol)
+                self.active = tc
+            elif kind == sy.COF:
+                tc = field & 1
+                if self.frames[tc] is None:
+                    raise ValueError("%s: COF without a frame" % self.direction)
+                self.active = tc
+            elif kind in (sy.EOF_EVEN, sy.EOF_ODD):
+                frame = self.frames.get(self.active) if self.active is not None else None
+                if frame is None or self.control is not None:
+                    raise ValueError("%s: EOF without a frame" % self.direction)
+                frame.covered.append(symbol.data)
+                frame.fsn = field
+                frame.odd = kind == sy.EOF_ODD
+                frame.expect_crc = True
+            elif kind in (sy.AFC, sy.NAC):
+                if self.control is not None:
+                    raise ValueError("%s: control frame inside a control frame" % self.direction)
+                self.control = _Build("afc" if kind == sy.AFC else "nac", time, symbol)
+                self.control.tc = field & 1
+                if kind == sy.NAC:
+                    self.control.expect_crc = True
+            else:
+                raise ValueError("%s: reserved control type" % self.direction)
+            return out
+        if symbol.is_pacp_begin():
+            if self._target() is not None:
+                raise ValueError("%s: PACP inside a frame" % self.direction)
+            self.control = _Build("pacp", time, symbol)
+            return out
+        if symbol.ctrl:
+            raise ValueError("%s: unknown control symbol %r" % (self.direction, symbol))
+        if target is None:
+            return out
+        target.covered.append(symbol.data)
+        if symbol.code_err:
+            target.code_err = True
+        if target.kind == "data":
+            target.payload.append(symbol)
+        else:
+            target.body.append(symbol)
+            if target.kind == "afc" and len(target.body) == 1:
+                target.expect_crc = True
+            if target.kind == "pacp" and len(target.body) == 2:
+                target.expect_crc = True
+        return out
+
+    def _finish(self, build, time, crc_symbol):
+        end = FrameEnd(build.kind, time, self.direction)
+        end.crc = crc_symbol.data
+        end.code_err = build.code_err or crc_symbol.code_err
+        end.crc_ok = (not end.code_err) and crc16.crc_symbol(build.covered) == crc_symbol.data
+        end.start = build.time
+        if build.kind == "data":
+            data = bytearray()
+            unknown = set()
+            for symbol in build.payload:
+                for position, byte in enumerate((symbol.data >> 8, symbol.data & 0xFF)):
+                    if symbol.violation == position:
+                        unknown.add(len(data))
+                    data.append(byte)
+            if build.odd:
+                data = data[:-1]
+            end.tc = build.tc
+            end.fsn = build.fsn
+            end.payload = bytes(data)
+            end.unknown = unknown
+            end.length = len(data)
+            self.frames[build.tc] = None
+            self.active = None
+        else:
+            end.tc = build.tc
+            end.body = [symbol.data for symbol in build.body]
+            self.control = None
+        return end
+
+
+# DATA LINK RECEIVER
+
+class _TcState:
+    def __init__(self):
+        self.expected = 0
+        self.synced = False
+        self.high = 0
+        self.replay_window = False
+        self.nac_expected = 0
+
+
+class Receiver:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.tcs = [_TcState(), _TcState()]
+        self.history = [None] * 32
+        self.acked = [False] * 32
+        self.naked = [False] * 32
+
+    def _write(self, tc, index_fsn, fsn, crc, length, accepted):
+        index = tc * 16 + (index_fsn & 15)
+        self.history[index] = (fsn, crc, length, accepted)
+        self.acked[index] = False
+        self.naked[index] = False
+
+    def _close_window(self, state):
+        if state.replay_window and not in_window(state.expected, state.nac_expected, state.high):
+            state.replay_window = False
+
+    def data_frame(self, tc, fsn, crc_ok, crc, length, code_err):
+        state = self.tcs[tc]
+        index = tc * 16 + (fsn & 15)
+        if not crc_ok:
+            flags = rec.CRC_ERR | (rec.CODE_ERR if code_err else 0)
+            if state.synced:
+                state.high = window_max(state.high, state.expected)
+            self._write(tc, state.expected, fsn, crc, length, False)
+            return False, flags
+        if not state.synced:
+            state.synced = True
+            state.expected = (fsn + 1) % 32
+            state.high = fsn
+            self._write(tc, fsn, fsn, crc, length, True)
+            return True, rec.ACCEPTED
+        if fsn == state.expected:
+            flags = rec.ACCEPTED
+            if state.replay_window and in_window(fsn, state.nac_expected, state.high):
+                flags |= rec.REPLAY
+                if self.naked[index]:
+                    flags |= rec.NAKED
+            state.high = window_max(state.high, fsn)
+            state.expected = (fsn + 1) % 32
+            self._write(tc, fsn, fsn, crc, length, True)
+            self._close_window(state)
+            return True, flags
+        if 1 <= distance(state.expected, fsn) <= 16:
+            flags = rec.REPLAY
+            entry = self.history[index]
+            if entry is None or entry[0] != fsn or entry[1] != crc or entry[2] != length:
+                flags |= rec.REPLAY_MISMATCH
+            if self.naked[index]:
+                flags |= rec.NAKED
+            return False, flags
+        state.high = window_max(state.high, fsn)
+        self._write(tc, fsn, fsn, crc, length, False)
+        return False, rec.DISCARDED
+
+    def peer_afc(self, tc, fsn):
+        for index in range(tc * 16, tc * 16 + 16):
+            entry = self.history[index]
+            if entry is not None and distance(fsn, entry[0]) < 16:
+                self.acked[index] = True
+        state = self.tcs[tc]
+        if state.synced and distance(fsn, state.expected) < 16:
+            state.expected = (fsn + 1) % 32
+            state.high = window_max(state.high, fsn)
+            self._close_window(state)
+
+    def peer_nac(self):
+        for index in range(32):
+            if not self.acked[index]:
+                self.naked[index] = True
+        for state in self.tcs:
+            if state.synced:
+                state.replay_window = True
+                state.nac_expected = state.expected
+                self._close_window(state)
+
+
+# COMMAND REASSEMBLY
+
+class Reassembly:
+    RELEASE_NS = (0.0, 150.0)
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.open = {}
+        self.completed = []
+
+    def _free(self, time, delay):
+        busy = len(self.open) + sum(1 for done in self.completed if done + delay > time)
+        return SLOTS - busy
+
+    def frame(self, time, payload, accepted):
+        """Returns (first segment, command record or None)."""
+        if len(payload) < 2:
+            return False, None
+        l3, l4 = payload[0], payload[1]
+        if not (l3 & 0x80 and l4 & 0x80) or not accepted:
+            return False, None
+        cport = (l4 >> 2) & 0x1F
+        eom = l4 & 1
+        body = payload[2:]
+        first = cport not in self.open
+        if first:
+            free = [self._free(time, delay) > 0 for delay in self.RELEASE_NS]
+            if free[0] != free[1]:
+                raise Ambiguous("slot availability at %.1f ns depends on the formatter" % time)
+            if not free[0]:
+                return True, {"cport": cport, "length": 0, "lost": 1, "truncated": 0, "data": b""}
+            self.open[cport] = bytearray()
+        self.open[cport].extend(body)
+        if not eom:
+            return first, None
+        message = bytes(self.open.pop(cport))
+        self.completed.append(time)
+        truncated = 1 if len(message) > SLOT_BYTES else 0
+        message = message[:SLOT_BYTES]
+        return first, {"cport": cport, "length": len(message), "lost": 0, "truncated": truncated,
+                       "data": message}
+
+
+# TRIGGER
+
+class Trigger:
+    def __init__(self, stages=4):
+        self.stages = stages
+        self.reset()
+
+    def reset(self):
+        self.value = [0] * self.stages
+        self.mask = [0] * self.stages
+        self.count = [0] * self.stages
+        self.sources = [0] * self.stages
+        self.last = 0
+        self.rearm()
+
+    def rearm(self):
+        self.stage = 0
+        self.matches = 0
+        self.fired = False
+
+    def matches_stage(self, stage, source, event):
+        if not (self.sources[stage] >> source) & 1:
+            return False
+        return (event & self.mask[stage]) == (self.value[stage] & self.mask[stage])
+
+    def event(self, source, event):
+        """Returns a mark (stage, fired) or None."""
+        if self.fired or not self.matches_stage(self.stage, source, event):
+            return None
+        self.matches += 1
+        if self.matches < max(self.count[self.stage], 1):
+            return None
+        stage = self.stage
+        self.matches = 0
+        if stage >= self.last:
+            self.fired = True
+            return stage, 1
+        self.stage += 1
+        return stage, 0
+
+    def write(self, address, value):
+        if address == 0x03:
+            self.last = value & 7
+            if value & 0x100:
+                self.rearm()
+            return
+        stage, offset = divmod(address - 0x40, 16)
+        if offset < 4:
+            self.value[stage] = (self.value[stage] & ~(0xFFFFFFFF << 32 * offset)) | (value << 32 * offset)
+        elif offset < 8:
+            shift = 32 * (offset - 4)
+            self.mask[stage] = (self.mask[stage] & ~(0xFFFFFFFF << shift)) | (value << shift)
+        elif offset == 8:
+            self.count[stage] = value & 0xFFFF
+        elif offset == 9:
+            self.sources[stage] = value & 7
+
+    def read(self, address):
+        if address == 0x03:
+            return self.last
+        stage, offset = divmod(address - 0x40, 16)
+        if offset < 4:
+            return (self.value[stage] >> 32 * offset) & 0xFFFFFFFF
+        if offset < 8:
+            return (self.mask[stage] >> 32 * (offset - 4)) & 0xFFFFFFFF
+        if offset == 8:
+            return self.count[stage]
+        return self.sources[stage]
