@@ -16,6 +16,7 @@ module lce_dl_decoder
 
   input  logic [7:0]  fb_rd_ptr0,       // oldest TC0 word the formatter still needs
   input  logic [7:0]  fb_rd_ptr1,
+  input  logic        desc_room_ok,     // formatter can queue the frames in flight
   output logic [1:0]  fb_wr_en,
   output logic [7:0]  fb_wr_addr,
   output logic [63:0] fb_wr_data,
@@ -406,8 +407,8 @@ module lce_dl_decoder
   end
   assign room[0] = fb_rd_ptr0 - base_front[0] - 8'd1;
   assign room[1] = fb_rd_ptr1 - base_front[1] - 8'd1;
-  assign admit_new[0] = room[0] >= ROOM_WORDS;
-  assign admit_new[1] = room[1] >= ROOM_WORDS;
+  assign admit_new[0] = room[0] >= ROOM_WORDS && desc_room_ok;
+  assign admit_new[1] = room[1] >= ROOM_WORDS && desc_room_ok;
 
   // Payload placement
   logic        p_tc;
