@@ -1,0 +1,170 @@
+unipro_lce design review
+========================
+
+The plan was reviewed against the requirements before design work. Each finding
+below is a failing case worked through the plan, and the plan in ``doc/plan.rst``
+carries its fix. Rows R1 to R12 are the findings of that review, C1 to C3 are cases
+that were checked and found sound, and L1 to L6 are later cases found by reading the
+plan (nothing was run to find them). The protocol model findings are listed in
+``doc/plan.rst``, section Protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1
+     - Back-to-back 4- or 5-symbol data frames at one pair per cycle (or at Rate B
+       with TC1 preemption) put the next frame's history read in the cycle of the
+       previous verdict's write, on a single-port macro.
+     - high
+     - Reads first. Verdict writes wait in a two-entry write buffer that retires
+       in a cycle with no read and answers reads of its entries.
+     - ``history_pipeline.m``, ``bench test=overdrive``, ``bench test=workload``
+   * - R2
+     - An EOF as the last symbol of an elastic buffer entry puts the CRC in the
+       next entry, 3 to 4 cycles later at Rate A and microseconds later in PWM,
+       so the trigger took 10 to 11 cycles from the EOF pair.
+     - high
+     - The elastic buffer holds an entry ending in EOF until the next entry is
+       written. The bound counts from the EOF pair and is planned at 8 cycles.
+     - ``make check-latency``
+   * - R3
+     - 64-bit payload records made 0.59 records per cycle at Rate B in both
+       directions, over the 0.5 a single-port trace buffer carries once anything
+       is queued, and it filled in 1.4 us.
+     - high
+     - A header record and 16-byte payload records, about 0.30 records per cycle
+       with full-size frames.
+     - ``bench test=workload`` (capture_pct = 100, queue back to empty)
+   * - R4
+     - With trace_ready low for 2 us the frame buffers kept wrapping while
+       descriptors waited, and records carried another frame's bytes with no loss
+       mark.
+     - high
+     - Admission at SOF for a full-size frame, whole-frame drops counted, the
+       formatter stops when the queue is full, a loss record when space returns.
+     - ``bench test=backpressure``
+   * - R5
+     - A front-end soft reset with the write pointer at 5 set the Gray pointer to
+       0, and the core saw 11 entries and replayed stale pairs.
+     - high
+     - The soft reset clears lane and deskew state and blocks writes, and leaves
+       the pointers. rst_n releases the front ends after the core.
+     - ``bench test=resets``
+   * - R6
+     - ring_rst_n alone after one write left the request and answer toggles out of
+       step. The core repeated the write, and the first read after reset returned
+       a stale answer with no error.
+     - high
+     - Either reset clears both ends of the handshake, and the ring node treats
+       the core as in reset until the handshake is idle.
+     - ``bench test=resets``, ``bench test=ring``
+   * - R7
+     - A NAC in mid-message with two frames in flight (a dropped CRC-failed frame,
+       an in-flight good frame, then the replays) rebuilt segments 1 and 3 and
+       fired the trigger on wrong UPIU fields.
+     - high
+     - Receiver rules: accept only a good frame with the expected FSN, discard
+       after an error until the replay, a good frame up to 16 behind is a replay.
+     - ``dl_messages.m``, ``bench test=errors``
+   * - R8
+     - An AFC inside a TC0 data frame used the TC0 CRC register, losing the data
+       CRC, or reached the acknowledge state unchecked.
+     - high
+     - A third CRC context for control frames, and the acknowledge state changes
+       only after the control frame's CRC passes.
+     - ``bench test=errors``
+   * - R9
+     - Two 32-byte command UPIUs on one CPort at Rate B: the second overwrote the
+       first's slot within 3 to 7 cycles while the formatter was busy.
+     - high
+     - Slots from a free list per direction, tagged with the CPort, freed after
+       the formatter reads them. With no free slot the packet is marked lost.
+     - ``bench test=slots``
+   * - R10
+     - The PHY stopped the word clock right after the last valid word, and the
+       last frame's CRC stayed in the front end until the next burst.
+     - high
+     - The PHY gives at least 4 word-clock edges after a burst's last word, and
+       the front end has at most 3 stages from the pins to the buffer write.
+     - every bench run (the PHY model stops the clock 4 edges after the last
+       word), ``bench test=smoke``
+   * - R11
+     - Rate B's 1.715 ns half period leaves 15 ps for duty-cycle distortion, and a
+       few picoseconds per cell through the mux, gates and OR push a phase under
+       1.7 ns.
+     - medium
+     - A 15 ps budget through the test mux and the switch at SS, latch-based
+       branch gates, phases measured on the routed netlist at the switch output.
+     - ``make check-phases``
+   * - R12
+     - A separate macro clock tree needed five hold buffers on each of 686 macro
+       input pins (3,400 cells), and a 280 um reach to the north-east corner on
+       low metal exceeded 350 ps.
+     - medium
+     - SRAM clock pins on the register tree, core_clk and ring_clk trunks on
+       M6/M7.
+     - placed and routed runs (runs/)
+   * - C1
+     - trig_out at 0.55 ns with 20 fF, timed against the clock at the pin.
+     - none
+     - Port budgets count from the mean clock arrival, which leaves about 0.25 ns
+       with an RVT x4 flop at the pin.
+     - placed and routed runs (runs/)
+   * - C2
+     - fakeram7_128x64 appeared to have no view.
+     - none
+     - The kit has its Liberty view, and only its Verilog model is an empty stub,
+       so the project writes its own simulation model.
+     - ``bench test=slots``
+   * - C3
+     - The switch's state out of reset, and a word clock restarting during an
+       exit.
+     - none
+     - The switch leaves reset on ls_clk, and its latch-based gates pass no short
+       pulse.
+     - ``bench test=modes``, ``make check-phases``
+   * - L1
+     - After a core reset during HS traffic, capture never resumes: the switch
+       leaves reset on ls_clk and waits for PACP frames that do not come.
+     - high
+     - The activity rule selects the word branch whenever the word clock runs.
+     - ``bench test=resets``, ``bench test=modes``
+   * - L2
+     - One bit error at the analyzer's own receiver mislabels the next 31 good
+       frames as sequence gaps.
+     - high
+     - An opposite-direction AFC with a good CRC at or past the expected number
+       moves it. After reset the first good frame sets it.
+     - ``dl_messages.m``, ``bench test=errors``
+   * - L3
+     - The replay of a corrupted frame is accepted as new and never marked, and
+       the NAK mark lands on an old entry.
+     - high
+     - Track the highest FSN sent, mark retransmissions after a NAC as replays
+       even when accepted, and write history entries for rejected frames.
+     - ``dl_messages.m``, ``bench test=errors``
+   * - L4
+     - Unfinished messages keep their command slots until none are left.
+     - high
+     - An open slot is freed on a new message start on its CPort, on a link
+       restart, and when its opening frame is rejected.
+     - ``bench test=slots``
+   * - L5
+     - The direct clear of the word enable can cut a restarting clock pulse.
+     - high
+     - The PHY's shortest gap between bursts is 64 ns, longer than the 17 ns
+       exit, and the clear is issued only in its window.
+     - ``bench test=modes``, ``make check-phases``
+   * - L6
+     - After back-pressure, short frames at Rate B overload the single-port trace
+       queue (0.71 records per cycle against 0.5).
+     - high
+     - While the queue drains, only command packet and small records enter it, and
+       frames wait in their frame buffers.
+     - ``bench test=backpressure``

@@ -1,0 +1,673 @@
+unipro_lce interface
+====================
+
+The block receives both directions of a two-lane UniPro link from the analyzer
+PHY, reports what it sees as 128-bit trace records on its east port, drives two
+trigger outputs to chip pins, and is configured over the register ring. This
+document specifies what is seen at the ports and registers. The reasons behind the
+numbers are in ``doc/plan.rst``.
+
+All core-domain behaviour is on core_clk (1.0 ns). Bit 0 is the least significant
+bit of every field.
+
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 14 8 38
+
+   * - port
+     - dir
+     - width
+     - clock
+     - side
+     - function
+   * - core_clk
+     - in
+     - 1
+     -
+     - south
+     - core clock at 1.0 ns, and the scan clock at 10 ns
+   * - ls_clk
+     - in
+     - 1
+     -
+     - south
+     - 4.0 ns, from the same PLL as core_clk, rising edges aligned
+   * - wclk_dn, wclk_up
+     - in
+     - 1
+     -
+     - south
+     - PHY word clocks, 3.4303 ns (Rate B) or 4.006 ns (Rate A), stopped low
+       between bursts
+   * - ring_clk
+     - in
+     - 1
+     -
+     - south
+     - register ring clock, 10.0 ns, asynchronous
+   * - rst_n
+     - in
+     - 1
+     - async
+     - south
+     - reset of the core, ls and front-end domains, active low
+   * - ring_rst_n
+     - in
+     - 1
+     - async
+     - south
+     - reset of the ring node, active low
+   * - phy_dn_data0, phy_dn_data1
+     - in
+     - 40
+     - wclk_dn or ls_clk
+     - west
+     - dn lane 0 and lane 1 words, four 10-bit code groups each
+   * - phy_dn_valid
+     - in
+     - 2
+     - wclk_dn or ls_clk
+     - west
+     - word valid, [0] lane 0, [1] lane 1
+   * - phy_dn_lock
+     - in
+     - 2
+     - wclk_dn or ls_clk
+     - west
+     - lane locked, [0] lane 0, [1] lane 1
+   * - phy_up_data0, phy_up_data1, phy_up_valid, phy_up_lock
+     - in
+     - 40, 40, 2, 2
+     - wclk_up or ls_clk
+     - west
+     - the same for the up direction
+   * - trace_data
+     - out
+     - 128
+     - core_clk
+     - east
+     - trace record
+   * - trace_valid
+     - out
+     - 1
+     - core_clk
+     - east
+     - record valid
+   * - trace_ready
+     - in
+     - 1
+     - core_clk
+     - east
+     - trace memory controller takes the record
+   * - trig_out
+     - out
+     - 1
+     - core_clk
+     - east
+     - rises when the last trigger stage completes, held until re-armed
+   * - trig_stage
+     - out
+     - 3
+     - core_clk
+     - east
+     - current trigger stage, or the last stage once fired
+   * - ring_in_data, ring_in_strobe
+     - in
+     - 16, 1
+     - ring_clk
+     - north
+     - ring words in, strobe marks a valid word
+   * - ring_out_data, ring_out_strobe
+     - out
+     - 16, 1
+     - ring_clk
+     - north
+     - ring words out, 8 ring cycles after they came in
+   * - scan_en
+     - in
+     - 1
+     - core_clk
+     - south
+     - scan shift enable
+   * - test_mode
+     - in
+     - 1
+     - static
+     - south
+     - selects core_clk for every clock of the block
+   * - scan_in, scan_out
+     - in, out
+     - 8, 8
+     - core_clk
+     - south
+     - scan chains (scan_out is 0 in the RTL and driven by the stitched chains)
+
+Timing at the ports is given against the clock at the pin for the PHY, and from the
+mean clock arrival of the port's registers otherwise:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - mode
+     - budget
+   * - phy_dn_*, phy_up_*
+     - func_hs
+     - stable from 1.6 ns before to 0.45 ns after the rising edge of the word clock
+   * - phy_dn_*, phy_up_*
+     - func_ls
+     - stable from 2.0 ns before to 0.4 ns after the rising edge of ls_clk
+   * - trace_data, trace_valid
+     - func_hs, func_ls
+     - output delay 0.40 ns, 10 fF
+   * - trace_ready
+     - func_hs, func_ls
+     - input delay 0.45 ns
+   * - trig_out, trig_stage
+     - func_hs, func_ls
+     - output delay 0.55 ns, 20 fF
+   * - ring_*
+     - func_hs, func_ls
+     - input and output delay 4.5 ns, 10 fF
+
+Inputs are assumed driven by a BUFx4_ASAP7_75t_R.
+
+
+PHY interface
+-------------
+
+Each direction has two lanes. A lane word carries four 8b/10b code groups: bit 0 is
+the first bit received, code group n is bits [10n+9:10n], and bit 10n is the code
+group's bit ``a``. Two consecutive code groups form one symbol, the first decoded
+byte in data[15:8] and the second in data[7:0]. Lane 0 carries the even symbols of
+the direction and lane 1 the odd ones.
+
+In func_hs the words are timed by the direction's word clock, and in func_ls (PWM
+gears and hibernate) by ls_clk. The PHY changes data at the falling edge and keeps
+it stable around the rising edge, which is the arrangement of a forwarded clock
+described in HotRIO backplane interfaces, section Description of the interfaces.
+A word is taken only with its lane's valid bit high. Each lane takes its code-group
+alignment from the first K28.5 after lock rises and keeps it until lock falls or
+eight consecutive words have a code error.
+
+The PHY must meet these obligations:
+
+* Data, valid and lock inside the window above, at the pins.
+* At least 4 word-clock edges after the last valid word of a burst before the word
+  clock stops, so the burst's last frame leaves the front end.
+* A gap of at least 64 ns between bursts (word clock stopped low), which is longer
+  than the block's 17 ns switch-over from a stopped word clock.
+* At least 16 word-clock edges with lock high before the first start-of-burst
+  marker, to cover the switch-over to the word clock.
+* A start-of-burst marker on both lanes with at most two words of skew between
+  them.
+
+
+Symbols and frames
+------------------
+
+The block decodes the symbols and frames below. The frame formats follow the MIPI
+Alliance Specification for UniPro (sections Data Link Layer and PHY Adapter Layer),
+the 8b10b code and the K28.5 comma follow the MIPI Alliance Specification for M-PHY
+(sections 8b10b coding and markers), and the UPIU fields follow the JEDEC standard
+Universal Flash Storage (section UFS Protocol Information Units).
+
+Note that the marker bytes, the control-symbol type codes and the PACP function IDs
+in the table are this design's assignment. We do not have the standards' tables
+here, so these codes must be checked against them, and ``rtl/lce_pkg.sv`` changed
+where they differ, before the block is used on a real link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 20 34
+
+   * - symbol
+     - first byte
+     - second byte
+     - meaning
+   * - FILLER
+     - K28.5 (0xBC)
+     - 0x00
+     - idle, dropped when both symbols of a pair are fillers and ignored otherwise
+   * - SOB
+     - K28.5 (0xBC)
+     - 0x80
+     - start of burst, lane deskew marker, then treated as FILLER
+   * - SOF
+     - K28.3 (0x7C)
+     - [7:5] 0, [0] TC
+     - start of a data frame
+   * - COF
+     - K28.3
+     - [7:5] 1, [0] TC
+     - continuation of a preempted data frame
+   * - EOF_EVEN
+     - K28.3
+     - [7:5] 2, [4:0] FSN
+     - end of a data frame, last data symbol full
+   * - EOF_ODD
+     - K28.3
+     - [7:5] 3, [4:0] FSN
+     - end of a data frame, last data symbol holds one byte in data[15:8]
+   * - AFC
+     - K28.3
+     - [7:5] 4, [0] TC, [1] Req
+     - acknowledge and flow-control frame
+   * - NAC
+     - K28.3
+     - [7:5] 5, [1] RReq
+     - negative acknowledge frame
+   * - ESC_DL types 6, 7
+     - K28.3
+     - [7:5] 6 or 7
+     - reserved, counted as a code error
+   * - PACP_BEGIN
+     - K28.1 (0x3C)
+     - 0x01
+     - start of a PACP frame (other second bytes are reserved)
+   * - data
+     - D code
+     - D code
+     - 16 bits of payload
+
+A K code in the second byte, an invalid code group or a disparity error marks the
+symbol with a code error (counted in ``code_err``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - frame
+     - symbols
+     - CRC covers
+   * - data
+     - SOF(TC), 0 to 144 data symbols, EOF_EVEN or EOF_ODD(FSN), CRC
+     - SOF, data and EOF symbols, not COF
+   * - AFC
+     - AFC(TC, Req), {credit[10:0], FSN[4:0]}, CRC
+     - AFC and data symbol
+   * - NAC
+     - NAC(RReq), CRC
+     - NAC symbol
+   * - PACP
+     - PACP_BEGIN, function ID, parameter, CRC
+     - all three symbols
+
+* A TC0 data frame can be preempted by a whole TC1 frame or a control frame, and a
+  TC1 frame by a control frame. The preempted frame continues after a COF of its TC.
+* CRC-16 uses the polynomial x^16 + x^12 + x^5 + 1, starts from 0xFFFF and takes each
+  symbol's 16 data bits MSB first, without the control flag. The CRC symbol is the
+  ones' complement of the register.
+* Payload bytes are the data symbols in order, data[15:8] first. With EOF_ODD the
+  last symbol's second byte is not payload. A frame over 288 bytes is cut at 288
+  and flagged truncated.
+* An AFC acknowledges the frames of its TC up to and including its FSN, sent in the
+  opposite direction. A NAC reports an error in the opposite direction, which then
+  replays every unacknowledged frame.
+* PACP function IDs are 0x0001 (PACP_PWR_req, dn) and 0x0002 (PACP_PWR_cnf, up). The
+  parameter holds [15:13] rx mode, [12:10] rx gear, [9:7] tx mode, [6:4] tx gear and
+  [3] series (0 A, 1 B). Mode codes are 1 FAST, 2 SLOW, 4 FASTAUTO, 5 SLOWAUTO and
+  7 UNCHANGED.
+* The first payload symbol of a data frame holds the short network and transport
+  headers. Byte 0 is L3: [7] L3s (1 for a short header) and [6:0] DestDeviceID.
+  Byte 1 is L4: [7] L4s (1), [6:2] DestCPortID, [1] FCT and [0] EOM. A frame with
+  L3s or L4s at 0 is recorded but not reassembled.
+* A message is a run of accepted segments on one CPort of one direction, ended by
+  the segment with EOM set. Its bytes are the payload after the two header bytes.
+  The UPIU fields taken for the trigger are message bytes 0 to 7 (transaction
+  type, flags, LUN, task tag, command set type, query function, response, status)
+  and byte 16 (CDB[0] of a command UPIU).
+
+
+Frame verdicts
+--------------
+
+Each data frame gets one verdict, by the receiver rules of ``doc/plan.rst``
+(section Data-link receiver rules). The verdict sets these flags, which appear in
+the frame header record and in the trigger event:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - bit
+     - flag
+     - set when
+   * - 7
+     - accepted
+     - good CRC and the expected FSN, or the first good frame after reset
+   * - 6
+     - crc_err
+     - the CRC check failed
+   * - 5
+     - replay
+     - a good frame 1 to 16 behind the expected FSN, or an accepted retransmission
+       after a NAC
+   * - 4
+     - replay_mismatch
+     - a replay whose history entry is valid, has a reference and holds the same
+       FSN, but another CRC or length
+   * - 3
+     - discarded
+     - a good frame ahead of the expected FSN (sequence gap)
+   * - 2
+     - naked
+     - the frame's history entry was marked by a NAC
+   * - 1
+     - code_err
+     - a symbol of the frame had a code or disparity error, or the frame ended
+       without EOF (a new SOF of its TC came first)
+   * - 0
+     - truncated
+     - over 288 bytes, or the payload was not admitted to its frame buffer
+
+
+Trace port
+----------
+
+A record moves when trace_valid and trace_ready are both high at a rising edge of
+core_clk. While trace_valid is high and trace_ready low, trace_data holds its value.
+trace_valid is low while the core is in reset. With trace enable (CTRL[4]) at 0 no
+new records are made, and records already made still go out.
+
+Record types
+~~~~~~~~~~~~
+
+Bits [127:124] give the type of every record except payload records, which follow
+their header and carry 16 raw bytes. Timestamps are 48 bits at 1 ns. Bits not listed
+are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - type
+     - fields
+   * - 1 frame header
+     - [123] dir (0 dn, 1 up), [122] TC, [121:117] FSN, [116:108] length in bytes,
+       [107:100] flags, [95:48] timestamp of the SOF pair
+   * - 2 command packet
+     - [123] dir, [122:118] CPort, [117:110] length in bytes (0 to 128), [109] lost
+       (no free slot), [108] truncated (message over 128 bytes), [95:48] timestamp
+       of the message end
+   * - 3 line state
+     - [123] dir, [122:120] change (0 burst start, 1 burst end, 2 power mode
+       request, 3 power mode confirm, 4 clock to word, 5 clock to ls), [119:117]
+       mode, [116:114] gear, [113] series, [95:48] timestamp
+   * - 4 trigger mark
+     - [122:120] stage, [119] fired, [95:48] timestamp
+   * - 5 loss
+     - [123:108] frames dropped for lack of frame buffer room (both directions),
+       [107:92] records lost, [91:76] command packets lost, [63:16] timestamp,
+       with counts since the previous loss record
+   * - payload
+     - byte k at [127-8k:120-8k], zero padded, ceil(length/16) records after a frame
+       header (none if the payload was not admitted) or after a command packet
+
+Order and back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Within a direction, a frame header and its payload records are consecutive, and
+  frame records come in verdict order.
+* The order between directions and between record kinds is free (the formatter
+  arbitrates round-robin). A checker sorts records into streams (frame dn, frame
+  up, command dn, command up, line state, mark, loss) and compares each in order.
+  Timestamps are non-decreasing within a stream.
+* Records go to the trace buffer (256 records) when they cannot go out. While it
+  holds records, only command packet, line-state, mark and loss records enter it,
+  and frame records wait in their frame buffers.
+* When the trace buffer is full the formatter stops reading the frame buffers. A
+  frame that finds no room in its frame buffer at SOF loses its whole payload. Its
+  header record still comes, with the truncated flag and no payload records, and
+  fb_drop and the next loss record count it. A loss record with the counts follows
+  when space returns. Decoding, the counters and the trigger are not affected by
+  back-pressure.
+* CTRL[0] and CTRL[1] enable the records of the dn and up direction (frame, command
+  and line-state records). Decoding, the counters and the trigger run regardless.
+
+
+Trigger
+-------
+
+Every data frame verdict gives a frame event, and every line-state change a
+line-state event. Both are 128-bit vectors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - frame event (kind 1)
+   * - [3:0]
+     - kind
+   * - [4]
+     - dir
+   * - [5]
+     - TC
+   * - [10:6]
+     - FSN
+   * - [18:11]
+     - frame flags, as in the frame header record
+   * - [19]
+     - first segment of a message
+   * - [20]
+     - EOM
+   * - [25:21]
+     - CPort
+   * - [32:26]
+     - DestDeviceID
+   * - [41:33]
+     - length in bytes
+   * - [42]
+     - short headers valid
+   * - [111:48]
+     - UPIU bytes 0 to 7, byte 0 at [111:104]
+   * - [119:112]
+     - UPIU byte 16 (CDB[0])
+
+A line-state event has kind 2 in [3:0], dir in [4], the change in [7:5] (codes as in
+the line-state record), mode in [10:8] and gear in [13:11]. Other bits are 0 in both
+kinds. CPort, DestDeviceID, first segment and EOM are 0 unless bit 42 is set (a
+frame with short headers that is reassembled), and each UPIU byte is 0 unless the
+frame starts a message and holds that byte.
+
+The trigger has ``TRIGGER_STAGES`` stages (4 in this build). Stage s matches an
+event of an enabled source when (event & MASK) == (VALUE & MASK). It advances after
+COUNT matches (COUNT 0 counts as 1), and after the stage set by TRIG_CTRL[2:0] it
+fires. trig_out then rises and stays high, trig_stage shows the last stage, and a
+mark record is written. Each advance also writes a mark record.
+
+* trig_out rises at most 10 core cycles (8 planned) after the pair holding the EOF
+  symbol leaves its elastic buffer.
+* Writing 1 to TRIG_CTRL[8] re-arms: stage 0, not fired, trig_out low.
+* A stage that has just been entered compares the next event.
+
+
+Register ring
+-------------
+
+The ring carries 16-bit words with a strobe. A request is three consecutive strobed
+words: a header, the data high word and the data low word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - header bits
+     - field
+   * - [15:12]
+     - node (this block is node 5)
+   * - [11]
+     - 1 write, 0 read
+   * - [10]
+     - error flag
+   * - [9:8]
+     - 0
+   * - [7:0]
+     - register address
+
+Every word, with its strobe, leaves on ring_out exactly 8 ring cycles after it
+arrived on ring_in. Words are unchanged except as follows:
+
+* A read of node 5 carries the register's value in its two data words.
+* The header of a request to node 5 gets the error flag when the core is in reset,
+  when the handshake with the core is still busy with an earlier request, when
+  another request to node 5 is still inside the node, or when a read answer has not
+  come back by the cycle the header leaves. The data words of such a read pass
+  unchanged.
+* A write to node 5 passes unchanged (with the error flag on the same conditions)
+  and is performed in the core unless the error flag is set.
+
+Requests to other nodes pass unchanged. The ring cannot stall, so a read answer
+must come from the core within the 8 cycles.
+
+
+Registers
+---------
+
+Registers are 32 bits in the core domain, at the header's 8-bit address. Unmapped
+addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00
+     - ID
+     - RO
+     - 0x4C43_4501
+   * - 0x01
+     - CTRL
+     - RW
+     - [0] capture dn (1 after reset), [1] capture up (1), [2] front-end soft
+       reset dn (0), [3] front-end soft reset up (0), [4] trace enable (1)
+   * - 0x02
+     - STATUS
+     - RO
+     - [0] dn clock is word, [1] up clock is word, [2] dn burst, [3] up burst,
+       [6:4] dn mode, [9:7] up mode, [12:10] dn gear, [15:13] up gear, [16]
+       trigger fired, [19:17] trigger stage
+   * - 0x03
+     - TRIG_CTRL
+     - RW
+     - [2:0] last stage (a value above TRIGGER_STAGES - 1 is stored as
+       TRIGGER_STAGES - 1), [8] writing 1 re-arms, reads 0
+   * - 0x10 to 0x17
+     - dn counters
+     - RO, write clears
+     - frames_ok, crc_err, seq_err, replay, nak_marked, code_err, fb_drop,
+       cmd_lost
+   * - 0x18 to 0x1F
+     - up counters
+     - RO, write clears
+     - the same, in the same order
+   * - 0x20
+     - trace_lost
+     - RO, write clears
+     - records lost to back-pressure
+   * - 0x40 + 16s + 0 to 3
+     - STAGE s VALUE
+     - RW
+     - value[31:0] to value[127:96]
+   * - 0x40 + 16s + 4 to 7
+     - STAGE s MASK
+     - RW
+     - mask[31:0] to mask[127:96], 1 = compare
+   * - 0x40 + 16s + 8
+     - STAGE s COUNT
+     - RW
+     - [15:0] matches needed (0 counts as 1)
+   * - 0x40 + 16s + 9
+     - STAGE s CTRL
+     - RW
+     - [0] dn frame events, [1] up frame events, [2] line-state events
+
+Counters are 32 bits and saturate. Stage registers reset to 0, so a stage with no
+source enabled never matches. The front-end soft reset holds while its CTRL bit is 1.
+
+
+Resets at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - what the ports show
+   * - rst_n low
+     - trace_valid low, trig_out and trig_stage 0, PHY inputs ignored, ring words
+       still forwarded with 8 cycles latency, requests to node 5 answered with the
+       error flag (writes not performed)
+   * - after rst_n rises
+     - registers at their reset values, counters 0, trigger armed at stage 0,
+       clocks on ls_clk until the word clock is seen running. A ring request whose
+       header arrives in the first ring cycle after the release always gets the
+       error flag, and one arriving from the third ring cycle on is served.
+       The first good data frame of each TC syncs the decoder.
+   * - ring_rst_n low
+     - ring_out_strobe low, ring words dropped, capture, trace and trigger
+       continue
+   * - after ring_rst_n rises
+     - the node's reset is released two ring cycles later, and words arriving
+       before that are dropped as well. A request arriving from the third ring
+       cycle on is served
+   * - soft reset dn or up
+     - that direction's PHY words ignored, records of frames already in the block
+       still appear, the other direction undisturbed
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - History read at EOF and a verdict write, same cycle
+     - The read goes first. The write waits in a two-entry buffer, and a read of an
+       entry that is waiting, or written by an older frame still in the pipeline,
+       gets the newest data. Never visible at the ports.
+   * - AFC or NAC of the opposite direction and a verdict, same cycle
+     - The verdict is ordered first. A NAC therefore marks the frame just judged,
+       and an AFC covering its FSN acknowledges it.
+   * - Decoder write and formatter read of one frame buffer
+     - The decoder write wins, the formatter reads in the next free cycle.
+   * - Reassembly write and formatter read of one command buffer
+     - The reassembly write wins, the formatter reads in the next free cycle.
+   * - Command slot needed, none free
+     - The packet record at the message end has lost = 1, length 0 and no payload
+       records, and cmd_lost counts it.
+   * - New message on a CPort with an open slot
+     - The open slot is freed without a record, and the new message takes a slot.
+   * - Ring request during rst_n, or within the first ring cycles after it
+     - Error flag in the header, write not performed (see Resets at the ports).
+   * - Ring request to node 5 while another is inside the node
+     - The second gets the error flag and is not performed.
+   * - Ring write to a counter and an increment, same cycle
+     - The write clears the counter, and that increment is lost.
+   * - Re-arm write and a trigger fire, same cycle
+     - The re-arm wins: stage 0, not fired.
+   * - Write to a stage's registers while events arrive
+     - Each event is compared with the register values of its own cycle.
+   * - Write of a lower last stage while the trigger runs
+     - Takes effect in the next cycle. If the current stage is at or past the new
+       last stage, the trigger fires when the current stage completes.
+   * - Ring read of STATUS or a counter while the hardware changes it
+     - The value of one cycle, before or after the change (order free).
+   * - Two or three sources match the current stage in one cycle
+     - Each match counts. If they complete the stage, the stage advances once,
+       and matches beyond the needed count are not carried to the next stage.
+   * - Records of both directions and other kinds ready together
+     - Order free (round-robin), as under Order and back-pressure.

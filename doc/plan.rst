@@ -1,0 +1,819 @@
+unipro_lce design plan
+======================
+
+``unipro_lce`` is the UniPro link capture engine of the UFS protocol analyzer. It
+watches both directions of a two-lane HS-G4B link through the analyzer PHY,
+decodes the data-link layer, rebuilds command packets per CPort, runs a staged
+trigger and streams timestamped 128-bit trace records to the trace memory
+controller. It is one flat ASAP7 block of about 50,000 placed cells and nine SRAM
+macros, closed at 1.0 GHz at SS (0.63 V, 100 C) in three modes on one layout.
+
+This document is the specification of the block with its floorplan and clocking.
+What is seen at the ports and registers is specified in ``doc/interface.rst``. The
+design review and the cases it found are kept in ``doc/design_review.rst``.
+
+We call the host-to-device direction ``dn`` and the device-to-host direction
+``up``. Every unit below exists once per direction unless stated.
+
+
+Data flow
+---------
+
+A symbol pair (two 16-bit symbols with their control flags and error bits) is the
+unit of work. The core takes one pair per direction per cycle and never stalls
+its input.
+
+1. Each lane front end registers the PHY word at the pins (40 bits, valid, lock),
+   finds the K28.5 comma in an 80-bit window of two words, shifts the word into
+   code-group alignment and decodes four 8b/10b code groups with running
+   disparity.
+2. The deskew unit aligns the two lanes on the start-of-burst marker (up to two
+   words of lane skew) and forms pairs. Lane 0 carries the even symbol and lane 1
+   the odd one, so each word clock edge gives two pairs.
+3. The elastic buffer (8 entries of two pairs) crosses into core_clk with Gray
+   pointers and gives one pair per core cycle. Filler pairs are dropped before the
+   write. An entry whose last symbol is an EOF is held until the next entry is
+   written, so the EOF pair and the pair with its CRC leave on consecutive cycles.
+4. The data-link decoder delineates frames, with TC1 preempting TC0 and control
+   frames preempting either. It keeps three CRC-16 contexts (TC0, TC1, control
+   frame), applies the receiver rules below, writes the payload into the frame
+   buffer of its TC and issues a frame descriptor at the verdict.
+5. The reassembly unit follows the L3 and L4 headers of accepted frames, writes
+   message bytes into a command buffer slot taken from a free list and tagged
+   with its CPort, and extracts the UPIU header fields of a message's first
+   frame for the trigger.
+6. The staged trigger matches frame and line-state events from both directions
+   against ``TRIGGER_STAGES`` stages and drives the trigger pins.
+7. The formatter turns descriptors, payload, command packets, line-state changes
+   and trigger marks into 128-bit records. Records go east with valid/ready, and
+   through the trace buffer only when they cannot go straight out.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 14 34 12
+
+   * - module
+     - copies
+     - clock
+     - job
+     - cells (estimate)
+   * - lce_lane_frontend
+     - 4
+     - fe_clk_dn, fe_clk_up
+     - capture, comma alignment, 8b/10b decode
+     - 1,500 each
+   * - lce_deskew
+     - 2
+     - fe_clk
+     - lane alignment, symbol pairs
+     - 1,000 each
+   * - lce_elastic_buffer
+     - 2
+     - fe_clk to core_clk
+     - asynchronous FIFO, 4:1 synchronous in func_ls
+     - 1,400 each
+   * - lce_clock_switch
+     - 2
+     - word clock, ls_clk, core_clk
+     - glitch-free switch, activity detector, scan override
+     - 30 each
+   * - lce_line_state
+     - 1
+     - core_clk
+     - bursts, PACP power-mode and gear changes, switch requests
+     - 1,500
+   * - lce_dl_decoder
+     - 2
+     - core_clk
+     - frames, CRC, sequence numbers, AFC/NAC, history
+     - 5,000 each
+   * - lce_reassembly
+     - 2
+     - core_clk
+     - L3/L4 headers, CPort segments, UPIU fields
+     - 3,500 each
+   * - lce_trigger
+     - 1
+     - core_clk
+     - staged matcher and sequencer
+     - 1,000 + 2,500 a stage
+   * - lce_trace_formatter
+     - 1
+     - core_clk
+     - records, timestamps, trace buffer, east port
+     - 4,000
+   * - lce_ring_node, lce_regs
+     - 1
+     - ring_clk, core_clk
+     - register ring node, registers, counters
+     - 2,500
+
+Synthesis should give about 46,000 cells with four trigger stages, and placement,
+the clock trees and repair bring the block near 50,000 placed instances. The first
+synthesis of the full design counts the cells, and ``TRIGGER_STAGES`` is then set
+within 2 to 6 to come nearest 50,000 placed instances. SRAMs, clock gates, clock
+muxes and synchronizers sit behind the wrappers ``lce_sram_*``,
+``lce_clock_gate``, ``lce_clock_mux`` and ``lce_sync``.
+
+
+Throughput
+----------
+
+HS-G4B runs each lane at 11.6608 Gbit/s (Rate B), so the PHY's 40-bit word
+clock is 291.52 MHz (249.6 MHz at Rate A). A lane word holds two symbols, so each
+direction delivers 2 x 291.52 = 583 M pairs/s, which is 0.583 of the core's one
+pair per cycle. The core therefore has 1/0.583 = 1.7 times the link's rate, and
+every unit from the elastic buffer to the trigger accepts one pair per direction
+per cycle with no stall. The overdrive run plays the word clocks at 2.0 ns, which
+gives exactly one pair per core cycle per direction.
+
+The trace side keeps up with the link rate. Beyond it, the block loses the payload
+of whole frames, which it counts and reports in loss records.
+
+
+Data-link receiver rules
+------------------------
+
+The decoder judges each frame as the link's own receiver does, so the trace shows
+what the receiver accepted. The rules below are model-checked (see `Protocol
+models`_). Each TC has its own state:
+
+* ``E``, the expected FSN, and a synced flag, cleared by the core reset.
+* ``H``, the highest FSN known to have been sent (modulo-32 window).
+* A replay window flag, set by a NAC, cleared when ``E`` passes ``H``, which is
+  when (E - H) mod 32 lies in 1 to 16.
+
+At the end of each data frame (EOF and CRC):
+
+1. CRC bad. The frame is not accepted (verdict ``crc_err``). If the EOF symbol
+   decoded without a code or disparity error, its FSN ``f`` is used: ``H`` becomes
+   max(H, f), and if ``f`` is at or up to 15 ahead of ``E``, the entry
+   {TC, f[3:0]} is written with the no-reference mark. An ``f`` behind ``E`` writes
+   nothing, because that entry holds the good copy. With a corrupted EOF symbol
+   nothing is updated. Frames that follow are discarded until the replay arrives.
+2. CRC good, not synced. The frame is accepted and sets ``E`` = FSN + 1 and ``H`` =
+   FSN. This is the first good frame after reset.
+3. CRC good, FSN = ``E``. The frame is accepted and ``E`` advances. Its replay flag
+   is set when the replay window is open and the FSN is at or behind ``H``, that is
+   (H - FSN) mod 32 <= 15. Its NAK flag is the entry's NAK bit, taken only if the
+   entry is valid and holds the same FSN.
+4. CRC good, FSN 1 to 16 behind ``E``. This is a replay of a frame already accepted.
+   It is not accepted and does not write the history. It is checked against the
+   entry {TC, FSN[3:0]}: ``replay_match`` when the entry is valid and holds the same
+   FSN, CRC and length, ``replay_mismatch`` when it differs, and unchecked
+   (replay flag only) when the entry is invalid, holds another FSN or carries the
+   no-reference mark.
+5. CRC good, otherwise (ahead of ``E``). The frame is discarded as a sequence gap,
+   ``H`` becomes max(H, FSN) and the entry is written.
+
+An AFC of the opposite direction with a good CRC acknowledges every valid entry of
+its TC whose FSN lies in the 16 values up to and including its FSN ``F``. If ``F``
+is at or up to 15 ahead of ``E``, the real receiver has taken frames that the
+engine missed: ``E`` becomes F + 1, ``H`` becomes max(H, F) and the discard state
+ends. An AFC while not synced is ignored. A NAC of the opposite direction with a
+good CRC marks every valid entry of this direction that is not acknowledged, and
+opens the replay window of both TCs.
+
+Two limits follow from what the engine can know. A retransmission is flagged as a
+replay only after a NAC that the engine saw, and only if the engine saw its FSN
+before (in a good copy or a clean EOF symbol). A replay after the sender's replay
+timer, with no NAC, is therefore accepted unflagged. No new frame is ever flagged
+as a replay, and no frame is accepted twice.
+
+History
+~~~~~~~
+
+The history has 32 entries indexed {TC, FSN[3:0]}. UniPro allows at most 16
+unacknowledged frames per TC, so this index covers the window without aliasing.
+An entry holds 46 bits: accepted (1), FSN (5), CRC (16), length (9) and
+timestamp[14:0] (15). A CRC-failed frame is written with length 0x1FF, which no
+real frame has, as its no-reference mark.
+
+Beside the macro, each entry has four flip-flops: valid, FSN[4], acknowledged and
+NAKed. They are cleared by the core reset, because the SRAM is not. A write sets
+valid and FSN[4] and clears the other two. FSN[4] is kept in a flip-flop because an
+AFC acknowledges a range of 16 entries in one cycle, and the index alone cannot tell
+FSN f from f + 16.
+
+
+Pipeline and latency
+--------------------
+
+Latencies count core cycles from the EOF pair leaving the elastic buffer's output
+register. The trigger must fire within 10 cycles, and we plan 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - 0
+     - EOF pair leaves the elastic buffer register, history read issued
+   * - 1
+     - pair with the CRC symbol leaves (or it was the same pair)
+   * - 2
+     - symbol classification, last CRC update
+   * - 3
+     - CRC compare, history data registered
+   * - 4
+     - verdict (CRC, sequence, replay, discard), history write queued
+   * - 5
+     - frame event built with the CPort and UPIU fields
+   * - 6
+     - stage match, a masked compare of 128 bits for each source
+   * - 7
+     - sequencer advance, count and fire
+   * - 8
+     - trig_out register at the pin
+
+The elastic buffer holds an entry that ends in an EOF until the next entry is
+written, so the CRC pair follows in the same or the next cycle in every mode. Without
+the hold, the CRC pair of a burst's last frame would follow 3 to 4 cycles later at
+Rate A and microseconds later in PWM.
+
+History port
+~~~~~~~~~~~~
+
+A data frame takes at least two pairs, so frame ends are at least two cycles
+apart. Each needs one read at EOF and, four cycles later, one write at the verdict,
+on a single-port macro:
+
+* Reads go first. Verdict writes wait in a two-entry write buffer that retires in
+  a cycle with no read and answers a read of an entry it holds.
+* A read can be issued before the write of an older frame that is still in
+  flight (two cycles older, or the write queued in the same cycle). Every verdict
+  write therefore also compares its index with the frames that have read but not
+  yet reached their verdict (at most two) and replaces their read data.
+* The verdict reads the acknowledge flip-flops in its own cycle. An AFC or NAC in
+  the same cycle as a verdict write to the same entry applies after the write's
+  clear, with the AFC range taken from the FSN being written. The verdict is thus
+  ordered before an AFC or NAC of its own cycle.
+
+With frame ends two cycles apart the write buffer never holds more than one entry.
+
+Timestamps are 48 bits at 1 ns, taken from the core cycle counter of the
+formatter. A frame's timestamp is that of its SOF pair.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - instances
+     - macro
+     - use
+     - port share at Rate B
+   * - u_fb_dn_tc0, u_fb_dn_tc1, u_fb_up_tc0, u_fb_up_tc1
+     - fakeram_256x64
+     - frame payload until its records are out
+     - decoder writes 0.29 words per cycle, formatter reads as many
+   * - u_cmd_dn, u_cmd_up
+     - fakeram7_128x64
+     - 8 slots of 16 words from a free list
+     - reassembly writes, formatter reads completed packets
+   * - u_hist_dn, u_hist_up
+     - fakeram_32x46
+     - frame history, index {TC, FSN[3:0]}
+     - one read and one write per data frame, at most one of each per two cycles
+   * - u_trace
+     - fakeram_256x128
+     - trace queue
+     - a queued record costs one write and one read
+
+Every wrapper registers the macro's ``rd_out`` once, so a read costs two cycles.
+The typical-only macro view gives 218 ps clock-to-output before its 10% derate,
+which leaves too little of the cycle for logic behind it. The kit ships a Liberty
+view of fakeram7_128x64 but only an empty Verilog stub, so the project has its own
+simulation models of all four macros, with a write that replaces the old word.
+
+Frame buffers
+~~~~~~~~~~~~~
+
+A pair carries 4 payload bytes, and a 64-bit word holds 8, so the decoder writes a
+word every second pair. At 0.583 pairs per cycle that is 0.29 words per cycle, and
+the formatter reads as many, which is 0.58 of one port. Decoder writes win the port
+and the formatter reads in the free cycles. A full frame of 288 bytes takes 36
+words, so a buffer of 256 words holds seven. At SOF the decoder admits a frame only
+if its buffer has 36 free words. Otherwise it drops the frame's whole payload and
+counts it (``fb_drop``), and the header record comes without payload. No queued
+descriptor can then point at overwritten payload.
+
+Trace buffer
+~~~~~~~~~~~~
+
+A frame gives one header record and ceil(length/16) payload records, and a
+completed message gives one command packet record and ceil(length/16) payload
+records. A direction moves 2 x 0.583 = 1.166 symbols per cycle.
+
+* Long frames. A 288-byte frame with its AFC in the same direction takes 150
+  symbols, or 129 cycles, and gives 19 frame records, so both directions make 0.30
+  records per cycle. If every such frame also ends a message, its command packet
+  (truncated at 128 bytes) adds 9 records and the total is 0.44.
+* Short UPIUs. A 32-byte command UPIU in one frame has 34 payload bytes, so the
+  frame with its AFC takes 23 symbols, or 19.7 cycles. It gives 4 frame records
+  and 3 command packet records, which is 0.355 records per cycle per direction and
+  0.71 for both.
+
+The single-port queue carries at most 0.5 records per cycle once it holds
+anything, since every record costs a write and a read. When records enter at rate
+r while a backlog waits, 1 - 2r of the port is left to drain it. The short-UPIU
+case (0.71) is over 0.5, so a queue that took every record would never drain after
+back-pressure. While the queue holds records, only command packet, line-state,
+mark and loss records enter it, and frame records wait in their frame buffers. The
+queue then drains at 1 - 2r with r the rate of those records alone:
+
+* 0.39 records per cycle for short UPIUs (r = 0.30),
+* 0.72 for long frames that each end a message (r = 0.14),
+* nearly 1 for long frames inside long messages.
+
+When the queue is full the formatter stops reading frame buffers, and frames that
+find no room at SOF lose their payload. A loss record with the counts follows when
+space returns.
+
+Command buffers
+~~~~~~~~~~~~~~~
+
+A message start takes a free slot. A slot is freed when the formatter has read the
+packet out, and an open slot is also freed when a new message starts on its CPort,
+on a link restart, and when the frame that opened it is rejected. With no free slot
+the packet is marked lost in its record and counted (``cmd_lost``). Reassembly
+writes win the port, and the formatter reads in the free cycles.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 16 32
+
+   * - clock
+     - source
+     - period
+     - clocks
+   * - core_clk
+     - chip PLL
+     - 1.0 ns
+     - decoders, reassembly, trigger, formatter, registers, buffer read sides
+   * - ls_clk
+     - chip PLL, 1:4 of core_clk, rising edges aligned
+     - 4.0 ns
+     - front ends in func_ls, switch control
+   * - wclk_dn, wclk_up
+     - PHY, asynchronous, stopped low between bursts
+     - 3.4303 ns (Rate A 4.006 ns)
+     - front ends in func_hs
+   * - ring_clk
+     - register ring, asynchronous
+     - 10.0 ns
+     - ring node
+
+No clock is generated inside the block. Test muxes on ls_clk, wclk_dn, wclk_up and
+ring_clk select core_clk when ``test_mode`` is high, so every register shifts from
+the core_clk pin in scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 34 28
+
+   * - mode
+     - clocks
+     - case analysis
+     - PHY window at the pin
+   * - func_hs (main)
+     - all five, switches pass wclk_*
+     - test_mode 0, scan_en 0, word enables 1, ls enables 0
+     - 1.6 ns before to 0.45 ns after wclk
+   * - func_ls
+     - all five, switches pass ls_clk
+     - test_mode 0, scan_en 0, word enables 0, ls enables 1
+     - 2.0 ns before to 0.4 ns after ls_clk
+   * - scan_shift
+     - core_clk at 10 ns only
+     - test_mode 1, scan_en 1
+     - none
+
+Clock switch
+~~~~~~~~~~~~
+
+Each direction's front-end clock comes from a switch with two branches, each gated
+by a latch-based clock gate whose enable is synchronized in its own clock's domain,
+and an OR. Case analysis on the two gate enables (``u_gate_word/u_icg/ENA`` and
+``u_gate_ls/u_icg/ENA``) selects the clock in each mode, so the constraints name
+only the five port clocks. Out of reset the switch selects ls_clk, because the link
+starts in PWM-G1.
+
+The switch follows the word clock itself, not the power-mode frames. A toggle
+register in the word domain is synchronized into the core, and two toggles within
+16 core cycles mean the word clock runs. The switch then selects the word branch.
+After 16 core cycles without a toggle it returns to ls_clk. PACP power-mode frames
+only update the status and the line-state records. Because of this rule, capture
+resumes after a core reset during HS traffic, when no PACP frame will come.
+
+* Leaving the word clock. The stopped word clock sits low and its gate's latch is
+  transparent, so the core clears the word enable directly, once, between 16 and 17
+  core cycles after the last edge it saw. The output stays low. The ls enable is
+  then set through a synchronizer in the ls domain.
+* Entering the word clock. The core clears the ls enable (synchronized in the ls
+  domain), waits until the ls branch is seen off, and then sets the word enable
+  through a two-flop synchronizer in the word domain.
+
+The exit takes at most 17 ns from the last edge seen in the core. The PHY's
+shortest gap between bursts is 64 ns, so the word clock cannot restart while the
+direct clear is pending. An enable that changes while a clock is high waits for its
+low phase, so a restart right after an exit gives no short pulse.
+
+The entry takes two word edges for the activity detector plus up to 3 core cycles
+for its synchronizer, up to 12 ns for the ls enable and 3 ns for its acknowledge,
+and three word edges for the word enable. At Rate B that is about 11 word-clock
+edges, so the PHY gives 16 locked edges before the first start-of-burst marker.
+
+Rate B's half period is 1.715 ns, and no phase may be shorter than 1.7 ns, so
+duty-cycle distortion from the pin through the test mux and the switch must stay
+under 15 ps at SS. The phase test measures at the switch output on the routed
+netlist with its extracted delays.
+
+
+Resets
+------
+
+``rst_n`` resets the core, the ls_clk domain and both front-end domains.
+``ring_rst_n`` resets the ring node alone. Each domain has its own synchronizer with
+asynchronous assertion and synchronous release (two stages), so a domain whose
+clock is stopped still enters reset. The front-end synchronizers take the core
+domain's synchronized reset as their input, so the front ends leave reset after the
+core. Flip-flops have synchronous resets from these synchronized signals, because
+the ASAP7 scan flop has no reset pin.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset alone
+     - effect
+   * - rst_n
+     - Core, ls and front-end logic return to their reset state. Registers take
+       their reset values, counters clear, the trigger returns to stage 0, not
+       fired. History valid and acknowledge flip-flops clear, and the SRAM
+       contents stay but are no longer used. The switches select ls_clk. PHY
+       words are ignored, trace_valid is held low, and the ring node answers
+       every request for this node with the error flag until the core is out of
+       reset and the handshake is idle. The ring keeps forwarding words.
+   * - ring_rst_n
+     - The ring node clears its delay line and drives ring_out_strobe low, so
+       the words inside it are lost. Both ends of the ring-to-core handshake
+       clear. The core keeps capturing, and its registers keep their values. An
+       access that was in the node when the reset came may or may not have been
+       performed, and it returns no answer.
+   * - soft reset (CTRL bit, per direction)
+     - Lane and deskew state clear and elastic buffer writes stop. The Gray
+       pointers stay, so the buffer drains into the decoder. A frame cut by the
+       soft reset is closed by the next SOF of its TC and reported with the
+       code_err flag, not accepted. The other direction is undisturbed.
+
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - crossing
+     - from, to
+     - method
+   * - elastic buffer pointers
+     - fe_clk, core_clk
+     - Gray code, each bit through lce_sync
+   * - elastic buffer data
+     - fe_clk, core_clk
+     - held from the write until the pointer reaches the read side
+   * - switch enables and acknowledge
+     - core_clk, word clock, ls_clk
+     - lce_sync in the destination domain
+   * - activity toggle
+     - word clock, core_clk
+     - lce_sync
+   * - ring request and answer
+     - ring_clk, core_clk
+     - toggle through lce_sync, held address, data and answer
+   * - resets
+     - pins, every domain
+     - lce_sync in reset mode
+   * - soft resets, status bits
+     - core_clk, fe_clk and back
+     - lce_sync, quasi-static
+
+In func_hs these paths are bounded with ``set_max_delay`` and have no hold check. In
+func_ls the front ends run on ls_clk, which is related to core_clk, so the elastic
+buffer paths are timed as ordinary 4:1 paths.
+
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, wide. Its area is the standard-cell area after
+scan plus the macro area, divided by the starting utilization of 0.54, plus 900 um2
+for the PLL keep-out. The macros add up to 5,072 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - fakeram_256x64
+     - 4
+     - 16.72 x 42.0
+     - 2,809
+   * - fakeram7_128x64
+     - 2
+     - 16.72 x 21.6
+     - 722
+   * - fakeram_32x46
+     - 2
+     - 6.08 x 11.2
+     - 136
+   * - fakeram_256x128
+     - 1
+     - 16.72 x 84.0
+     - 1,404
+
+With about 7,600 um2 of cells, (7,600 + 5,072) / 0.54 + 900 = 24,400 um2, which at
+1.5:1 is near 191 x 128 um. The outline is fixed after the first synthesis of the
+full design, and the project's own check measures utilization the same way.
+
+::
+
+   y=128 +-----+------------------------------------------------+--------+
+         | phy |  FE dn   [fb_dn_tc0][fb_dn_tc1][cmd_dn][hist]   ring pins|
+         | dn  |  deskew    decoder dn, reassembly dn            | trace  |
+    west |     |  EB        line state    trigger               |  pins  | east
+         | phy |  FE up     decoder up, reassembly up  formatter | output |
+         | up  |  deskew  [fb_up_tc0][fb_up_tc1][cmd_up][hist]  |[u_trace]
+    y=30 +-----+  switches                                       |        |
+         | PLL | clock pins, resets, scan                         |        |
+    y=0  +-----+-------------------------------------------------+--------+
+        x=0   30                                                       191
+
+* Data runs west to east, dn in the north half and up in the south half, mirrored
+  about the centre line. The trigger and the line-state tracker sit on that line
+  between the two decoders.
+* The keep-out (0,0)-(30,30) holds no cells and no metal of the block. The switches
+  and test muxes are placed against its east side next to the clock pins, and the
+  front-end trees start there.
+* PHY pins are on the west edge above the keep-out, the ring pins on the north edge,
+  and clocks, resets and scan pins on the south edge beside the keep-out.
+* The dn macros are flush with the north edge and the up macros flush with the south
+  edge (mirrored), with their pin edges facing west into 10 um channels.
+* u_trace is flush with the south-east corner, pins facing west to the formatter.
+  The output stage and the trace and trigger pins are above it on the east edge, so
+  the output flops sit within 10 um of their pins.
+* Signals use M1 to M7. Power uses M1/M2 rails, M5/M6 straps, and M8/M9 straps that
+  serve as the block's supply pins, with nothing on M7 but via stacks.
+
+
+Timing budgets
+--------------
+
+PHY capture
+~~~~~~~~~~~
+
+Data is stable at the pins from 1.6 ns before to 0.45 ns after the rising word
+clock edge (2.0 ns before and 0.4 ns after ls_clk in func_ls). The first register
+stage captures every PHY input, with nothing else on the pin. With the capture
+flop's clock arrival L, the data path d, 5% OCV and 8 ps hold uncertainty, the
+hold slack at SS is::
+
+   slack = W - 1.05 L - 0.008 - t_hold + 0.95 d
+
+where W is the hold window (0.45 ns in func_hs, 0.40 ns in func_ls). The DFFHQNx1
+hold time at SS is at most 16 ps over the slews here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - front-end tree L
+     - d needed, func_hs
+     - d needed, func_ls
+   * - 0.38 ns (aim)
+     - none
+     - 24 ps
+   * - 0.42 ns (limit)
+     - 16 ps
+     - 68 ps
+
+Setup has more than 1.5 ns in both modes. We aim at 0.38 ns for the front-end trees
+and 0.33 ns for core_clk (limit 0.35 ns), which keeps their offset at the func_ls
+crossings near 50 ps.
+
+Core paths
+~~~~~~~~~~
+
+One cycle of 1.0 ns less 30 ps setup uncertainty, 5% derates, clock-to-output and
+setup leaves about 0.85 ns for logic and wire at SS, about 12 to 15 simple gate
+levels. A 64-bit compare or a 16-bit adder fits in one cycle. A 128-bit masked
+compare with its AND reduction gets a stage of its own.
+
+* SRAM: 0.24 ns clock-to-output with derate and 55 ps setup. The wrapper register
+  takes the data, so the read costs two cycles.
+* CRC: a one-cycle loop per TC over one or two symbols, about six XOR levels and two
+  mux levels. Its selects (TC, symbol count, init) come from registers.
+* Trigger: the stage match (cycle 6) and the sequencer (cycle 7) each take a cycle,
+  and trig_out is driven by a register at the pin.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival of the port's registers.
+
+* Trace: output delay 0.40 ns, ready input 0.45 ns, 10 fF loads.
+* Trigger: output delay 0.55 ns with 20 fF. With an RVT x4 flop at the pin this
+  leaves about 0.25 ns.
+* Ring: 4.5 ns input and output delay at 100 MHz.
+* Inputs are driven by BUFx4_ASAP7_75t_R.
+
+Clock trees
+~~~~~~~~~~~
+
+Skew is at most 80 ps per domain. Insertion is at most 350 ps for core_clk and
+ring_clk, and 420 ps from the pin to the flop through the muxes for the front-end
+clocks. core_clk and ring_clk reach the north-east corner, about 280 um from their
+pins, on M6/M7 trunks. The SRAM clock pins hang on the register tree at the arrival
+of the flops that drive them, so their inputs need few hold buffers.
+
+
+Power and test
+--------------
+
+* Static IR drop is at most 3% per rail at the workload's power, with the macros at
+  3 mW (256x64, 128x64), 5 mW (256x128) and 1 mW (32x46). Feed points model the
+  chip's connection to the M9 straps. The 3% is this block's share, and the chip
+  level must keep its own drop within what remains, since the drops add.
+* SLVT cells are at most 35% of cells. RVT is the base, and LVT and SLVT go only
+  where a path needs them.
+* Clock gates sit on the configuration banks, on each direction's decoder and
+  reassembly registers while the direction is idle, and on the record staging.
+* Scan uses muxed-D flops (SDFH, so chains invert), 8 chains balanced within 10%,
+  lockup latches where a chain changes tree, and no chain ends on a synchronizer's
+  first stage. Flops are swapped after the floorplan and stitched by location after
+  global placement.
+
+
+Protocol models
+---------------
+
+The link's acknowledge, NAC and replay rules and the decoder's history pipeline
+are model-checked in Murphi, and the decoder follows the rules as they stand after
+the models' findings. The models are in ``murphi/`` and run with ``make model``
+(outside CI).
+
+``dl_messages.m``
+   One direction's data frames and the opposite direction's AFC and NAC frames,
+   run with one TC and again with two.
+   The CRC of each frame is good or bad independently at the engine and at the real
+   receiver, and a bad frame's EOF symbol may be readable or not. The sender keeps
+   a window of unacknowledged frames, replays them after a NAC or its replay timer,
+   and the engine may be reset once in mid-traffic. A message that a state does not
+   expect is an error. The checks: each accepted frame is the sender's next frame
+   (data), no frame is accepted twice (order), no new frame is flagged as a
+   replay, every retransmission after a NAC that the engine saw is flagged, a NAK
+   flag always belongs to a frame that was unacknowledged at a NAC (ownership of
+   the entry's marks), a true replay never reports a mismatch, and from every state
+   all frames can still be delivered and the engine's expected number can return
+   to the receiver's (deadlock).
+``history_pipeline.m``
+   The decoder's history port cycle by cycle: the read at EOF, the verdict four
+   cycles later, the two-entry write buffer that retires in cycles with no read and
+   forwards to reads of its entries, and AFC/NAC updates of the acknowledge
+   flip-flops in any cycle. Frame ends come two cycles apart at the closest, with no
+   stall of the input. The checks: every verdict sees the latest write of its entry
+   (data), the buffer never overflows, the flip-flops equal a model that orders
+   the verdict before an AFC or NAC of the same cycle, and the buffer always drains
+   (deadlock).
+
+Findings
+~~~~~~~~
+
+Both models pass with the rules of this document. Earlier wordings of the rules
+failed, and each counterexample is a testbench case, in the ``errors`` run or, for
+the pipeline cases, in the ``overdrive`` run. In the table, F is a data frame of TC0
+with minimum payload and the FSN given, and AFC and NAC are frames of the opposite
+direction with a good CRC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - rule that failed
+     - counterexample
+     - rule now
+   * - A CRC-failed frame was taken to carry FSN ``E``, and raised ``H`` to it.
+     - F31 good, NAC, F31 again with bad CRC, F0 good. F0 was flagged as a replay
+       although it is new.
+     - Only a clean EOF symbol gives the FSN of a CRC-failed frame.
+   * - Accepted retransmissions were flagged for FSN in (E at the NAC, H].
+     - F31 good, F0 bad CRC, NAC, F31 bad CRC, F0 good. F0 was not flagged.
+     - Flag when the window is open and FSN is at or behind ``H``.
+   * - The entry of a CRC-failed frame served as a replay reference.
+     - F31 good, F0 bad CRC, AFC(0), F31 bad CRC, F0 good. The replay F0 reported
+       a mismatch.
+     - No-reference mark (length 0x1FF), replay unchecked.
+   * - NAC marks and replay checks used entries that were never written.
+     - Reset, F31 good, NAC, F0 good. F0 was reported NAKed from a stale mark.
+     - Valid flip-flop per entry, cleared by the core reset.
+   * - An AFC that moved ``E`` closed the replay window.
+     - F31 good, F0 bad CRC, F1 bad CRC, NAC, AFC(0), F1 good. F1 was not flagged.
+     - The window closes only when ``E`` passes ``H``.
+   * - Write-buffer forwarding at read time only.
+     - Two frames on one entry with their EOF pairs 2 (or 4) cycles apart. The
+       second read the entry before the first's write and used stale data.
+     - Verdict writes update the reads in flight.
+   * - A verdict write's clear won over an AFC or NAC set of the same cycle.
+     - NAC in the cycle of a verdict write. The new entry lost its NAK mark.
+     - The set applies after the clear. The case sweeps the NAC over the
+       verdict cycle.
+
+A two-entry write buffer never holds more than one entry when frame ends are two
+cycles apart. With frame ends one cycle apart it overflows, so the decoder relies on
+a data frame taking at least two pairs.
+
+The run figures, with the two-TC runs that were cut at the five-minute limit, are in
+``murphi/README.rst``.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The message model runs with one TC and three frames, and with two TCs of one
+  frame each. Two TCs with more than one frame each ran past five minutes, so a
+  NAC with several frames of both TCs outstanding is not checked.
+* The sender window is 2 (1 with two TCs) instead of 16, so FSN aliasing at 16 and
+  32 is not exercised.
+* Frames are atomic in the message model, so preemption of a frame by another TC or
+  a control frame is not modelled.
+* A frame lost whole (its SOF hit) is not modelled, and a frame with a bad CRC is
+  always seen as a frame. A clean EOF symbol is assumed to carry the right FSN.
+* CRC, length and payload are a content number, and the frame buffers and
+  reassembly are not modelled.
+* In the message model the AFC and NAC are atomic events in link order. Their
+  timing against the verdict is covered by the cycle model, which has two entries
+  and records only whether the data is the latest write.
+
+
+Verification
+------------
+
+A Python reference model produces the trace records and trigger times for each
+stimulus, from this specification. The self-checking top-level testbench is written
+from the specification, independently of the RTL, and has these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - smoke
+     - a few frames each way, records and one trigger
+   * - workload
+     - both directions at Rate B, back-to-back frames with preemption and a
+       trace_ready low episode, printing ``FIGURE capture_pct``, which must be 100
+   * - overdrive
+     - word clocks at 2.0 ns, minimum frames back to back, nothing lost in decoding
+       or triggering, trace losses counted
+   * - errors
+     - CRC errors, code violations, sequence gaps, a NAC in mid-message, AFC and NAC
+       inside data frames, and the protocol model cases
+   * - modes
+     - clock switches both ways, from a stopped word clock, restart right after an
+       exit
+   * - resets
+     - each reset alone in mid-traffic, with an access in the first cycle after it
+   * - ring
+     - register accesses, errors, accesses during and after resets
+   * - backpressure
+     - long trace back-pressure, frame drops and loss records
+   * - slots
+     - command slots exhausted and freed
+   * - trigger
+     - stage sequences, counts, sources matching in one cycle, re-arm
+
+The PHY model stops the word clock 4 edges after a burst's last word. The project's
+own checks beside the sign-off command are ``make check-phases`` (no clock phase
+under 1.7 ns on the routed netlist), ``make check-latency`` (trigger latency over
+all four EOF positions at Rate A, Rate B and in func_ls), ``make check-scan`` (shift
+through every chain), ``make check-xprop`` (no control output unknown after reset in
+a four-state simulation) and ``make check-floorplan`` (utilization, keep-out, pin
+sides, macro orientation, chains and routing layers).
