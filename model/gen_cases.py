@@ -318,7 +318,7 @@ def case_modes():
     sc.dn.end_burst()
     sc.up.end_burst()
     sc.wait(100)
-    sc.ring_read(0x02, mask=0x000F000F)
+    sc.ring_read(0x02, mask=0x000FFFFF)
 
     # PWM bursts on ls_clk, then the request for HS-G4A
     sc.dn.set_ls_mode(1)
@@ -336,7 +336,7 @@ def case_modes():
     sc.dn.end_burst()
     sc.up.end_burst()
     sc.wait(100)
-    sc.ring_read(0x02, mask=0x000F000F)
+    sc.ring_read(0x02, mask=0x000FFFFF)
     sc.dn.set_ls_mode(0)
     sc.up.set_ls_mode(0)
     sc.dn.set_period(RATE_A)
@@ -391,7 +391,7 @@ def case_resets():
     sc.up.end_burst()
     pass_time(sc, 600)
     sc.reset("core", 100)
-    sc.ring_read_error(0x00)
+    sc.ring_read_either(0x00)
     sc.ring_read(0x01)
     sc.wait(100)
     sc.dn.burst()
@@ -474,8 +474,8 @@ def case_ring():
     sc.ring_read(0x01)
     sc.ring_write(0x01, 0x13)
     sc.ring_read(0x01)
-    sc.ring_read(0x02, mask=0xFFFF000F)
-    sc.ring_write(0x03, 0x105)
+    sc.ring_read(0x02)
+    sc.ring_write(0x03, 0x102)
     sc.ring_read(0x03)
     sc.ring_write(0x03, 0x000)
     sc.ring_read(0x03)
@@ -514,14 +514,19 @@ def case_ring():
     sc.ring_read(0x4C)
     sc.ring_read(0xF7)
 
-    # error flag while the core leaves reset, write not performed
+    # first ring cycles after a core reset, then served
     sc.reset("core", 50)
-    sc.ring_read_error(0x00)
+    sc.ring_read_either(0x00)
     sc.ring_read(0x18)
     sc.reset("core", 50)
-    sc.ring_write(0x01, 0x03, error=True)
+    sc.ring_write_either(0x01, 0x13)
     sc.ring_read(0x01)
     sc.ring_read(0x43)
+    sc.reset("core", 50)
+    sc.wait(40)
+    sc.ring_write(0x01, 0x03)
+    sc.ring_read(0x01)
+    sc.ring_write(0x01, 0x13)
     return sc
 
 
@@ -676,8 +681,88 @@ def case_trigger():
     return sc
 
 
+# REPLAYS
+def case_replays():
+    sc = Scenario("replays")
+    sc.dn.set_period(RATE_B)
+    sc.up.set_period(RATE_B)
+
+    def frame(fsn, seed, fault=None):
+        payload = raw(2, seed)
+        if fault == "crc":
+            return sy.data_frame(0, fsn, payload, corrupt=(1, 0x01))
+        if fault == "eof":
+            return sy.data_frame(0, fsn, payload, bad_eof=True)
+        return sy.data_frame(0, fsn, payload)
+
+    def steps(*sequence):
+        # Only a change of direction needs the margin between a verdict and a peer AFC or NAC.
+        for number, step in enumerate(sequence):
+            if step[0] == "NAC":
+                sc.up.send(sy.nac_frame())
+            elif step[0] == "AFC":
+                sc.up.send(sy.afc_frame(0, step[1]))
+            else:
+                sc.dn.send(frame(*step))
+            following = sequence[number + 1] if number + 1 < len(sequence) else None
+            if following is None or isinstance(following[0], str) != isinstance(step[0], str):
+                sc.sync(70)
+
+    def back_to_back(*frames):
+        for fsn, seed in frames:
+            sc.dn.send(frame(fsn, seed))
+        sc.sync(70)
+
+    def phase(note, body, period=RATE_B):
+        sc.note(note)
+        sc.reset("core", 50)
+        sc.wait(50)
+        if sc.dn.period != period / 1000.0:
+            sc.dn.set_period(period)
+        sc.dn.burst()
+        sc.up.burst()
+        body()
+        sc.dn.end_burst()
+        sc.up.end_burst()
+        sc.wait(100)
+        sc.ring_read(0x11)
+        sc.ring_read(0x13)
+
+    # FSN OF A CRC-FAILED FRAME
+    phase("failed copy of F31 after a NAC, then F0 is new",
+          lambda: steps((31, 31), ("NAC",), (31, 31, "crc"), (0, 0)))
+    phase("failed F0 with a corrupted EOF updates nothing",
+          lambda: steps((31, 31), (0, 0, "eof"), ("NAC",), (0, 0)))
+
+    # RETRANSMISSION FLAG AND WINDOW
+    phase("retransmitted F0 is the frame at E",
+          lambda: steps((31, 31), (0, 0, "crc"), ("NAC",), (31, 31, "eof"), (0, 0)))
+    phase("AFC moves E but the window stays open",
+          lambda: steps((31, 31), (0, 0, "crc"), (1, 1, "crc"), ("NAC",), ("AFC", 0), (1, 1)))
+
+    # NO-REFERENCE AND VALID ENTRIES
+    phase("replay checked against a failed frame's entry is unchecked",
+          lambda: steps((31, 31), (0, 0, "crc"), ("AFC", 0), (31, 31, "crc"), (0, 0)))
+    phase("NAC marks only entries written since the reset, entry 0 is stale",
+          lambda: steps((31, 31), ("NAC",), (0, 0)))
+
+    # VERDICT AGAINST A NAC
+    phase("NAC well before the verdict of F5",
+          lambda: steps((4, 4), ("NAC",), (5, 5), (5, 5), (4, 4)))
+    phase("NAC well after the verdict of F5",
+          lambda: steps((4, 4), (5, 5), ("NAC",), (5, 5)))
+
+    # HISTORY BYPASS AT ONE PAIR A CYCLE
+    # Entry 5 holds another copy of F5 from before each reset, so a stale read reports a mismatch.
+    phase("F5 and its replay, EOF pairs two cycles apart",
+          lambda: back_to_back((5, 55), (5, 55)), period=OVERDRIVE)
+    phase("F5, F6 and the replay of F5, EOF pairs four cycles apart",
+          lambda: back_to_back((5, 56), (6, 6), (5, 56)), period=OVERDRIVE)
+    return sc
+
+
 CASES = [case_smoke, case_workload, case_overdrive, case_errors, case_modes, case_resets, case_ring,
-         case_backpressure, case_slots, case_trigger]
+         case_backpressure, case_slots, case_trigger, case_replays]
 
 
 def main():

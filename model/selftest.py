@@ -4,7 +4,7 @@ from .lce_model import code8b10b, crc16
 from .lce_model import records as rec
 from .lce_model import symbols as sy
 from .lce_model.phy import Lane
-from .lce_model.receiver import Delineator, Receiver
+from .lce_model.receiver import NO_REFERENCE, Ambiguous, Delineator, Reassembly, Receiver
 
 COMMAS = ("0011111", "1100000")
 
@@ -63,6 +63,28 @@ def test_running_disparity_stream():
     assert "111111" not in stream and "000000" not in stream
     for comma in COMMAS:
         assert comma not in stream
+
+
+def test_wrong_disparity():
+    for rd in (-1, 1):
+        for byte in (0x40, 0x5F, 0x41, 0x7E):
+            code, rd_next = code8b10b.wrong_disparity(byte, False, rd)
+            decoded = code8b10b.decode(code, rd)
+            assert decoded[:4] == (byte, False, False, True), (byte, rd, decoded)
+            assert decoded[4] == rd_next
+    lane = Lane()
+    symbols = [sy.filler(), sy.sob()] + sy.data_frame(0, 31, b"ab", bad_eof=True) + [sy.data(0x1234)] * 8
+    for symbol in symbols:
+        lane.push(symbol)
+    text = "".join(str(bit) for bit in lane.bits)
+    rd = -1
+    errors = []
+    for position in range(0, len(text) - 9, 10):
+        group = int(text[position:position + 10][::-1], 2)
+        byte, control, code_err, disp_err, rd = code8b10b.decode(group, rd)
+        errors.append((code_err, disp_err))
+    assert errors.count((False, True)) == 1 and errors.count((True, False)) == 0
+    assert errors.index((False, True)) == 2 * 4 + 1
 
 
 def test_violation():
@@ -146,6 +168,154 @@ def test_receiver_rules():
     assert receiver.data_frame(1, 30, True, 7, 4, False) == (True, rec.ACCEPTED)
     assert receiver.data_frame(1, 31, True, 8, 4, False) == (True, rec.ACCEPTED)
     assert receiver.data_frame(1, 0, True, 8, 4, False) == (True, rec.ACCEPTED)
+
+
+GOOD = True
+BAD = False
+
+
+def _frames(receiver, steps):
+    """Steps: ("F", fsn, good[, eof clean]), ("NAC",), ("AFC", fsn). Returns the
+    flags of the data frames in order."""
+    flags = []
+    for step in steps:
+        if step[0] == "F":
+            fsn, good = step[1], step[2]
+            clean = step[3] if len(step) > 3 else True
+            flags.append(receiver.data_frame(0, fsn, good, 0x1000 + fsn, 2, not clean, clean)[1])
+        elif step[0] == "NAC":
+            receiver.peer_nac()
+        else:
+            receiver.peer_afc(0, step[1])
+    return flags
+
+
+def test_crc_failed_fsn():
+    # C1: the failed copy of F31 does not raise H to E
+    flags = _frames(Receiver(), [("F", 31, GOOD), ("NAC",), ("F", 31, BAD), ("F", 0, GOOD)])
+    assert flags == [rec.ACCEPTED, rec.CRC_ERR, rec.ACCEPTED]
+    # a corrupted EOF symbol updates nothing
+    receiver = Receiver()
+    flags = _frames(receiver, [("F", 31, GOOD), ("F", 0, BAD, False), ("NAC",), ("F", 0, GOOD)])
+    assert flags == [rec.ACCEPTED, rec.CRC_ERR | rec.CODE_ERR, rec.ACCEPTED]
+    # a clean EOF behind E writes nothing, one at or ahead of E a no-reference entry
+    receiver = Receiver()
+    _frames(receiver, [("F", 3, GOOD), ("F", 3, BAD), ("F", 5, BAD)])
+    assert receiver.history[3].length == 2 and receiver.history[4] is None
+    assert receiver.history[5].length == NO_REFERENCE and receiver.tcs[0].high == 5
+    # not synced: a failed frame leaves no entry
+    receiver = Receiver()
+    _frames(receiver, [("F", 8, BAD)])
+    assert receiver.history[8] is None and not receiver.tcs[0].synced
+
+
+def test_retransmission_flag():
+    # C2: the frame at E itself is a retransmission
+    flags = _frames(Receiver(), [("F", 31, GOOD), ("F", 0, BAD), ("NAC",), ("F", 31, BAD, False), ("F", 0, GOOD)])
+    assert flags[-1] == rec.ACCEPTED | rec.REPLAY | rec.NAKED
+    # C5: an AFC that moves E leaves the window open while E has not passed H
+    receiver = Receiver()
+    flags = _frames(receiver, [("F", 31, GOOD), ("F", 0, BAD), ("F", 1, BAD), ("NAC",), ("AFC", 0), ("F", 1, GOOD)])
+    assert flags[-1] == rec.ACCEPTED | rec.REPLAY | rec.NAKED
+    assert not receiver.tcs[0].replay_window
+    # an AFC that moves E past H closes it
+    receiver = Receiver()
+    _frames(receiver, [("F", 2, GOOD), ("F", 3, BAD), ("NAC",), ("AFC", 3)])
+    assert receiver.tcs[0].expected == 4 and not receiver.tcs[0].replay_window
+
+
+def test_replay_reference():
+    # C3: a no-reference entry leaves the replay unchecked
+    flags = _frames(Receiver(), [("F", 31, GOOD), ("F", 0, BAD), ("AFC", 0), ("F", 31, BAD), ("F", 0, GOOD)])
+    assert flags[-1] == rec.REPLAY
+    # a replay does not write its entry and keeps its marks
+    receiver = Receiver()
+    flags = _frames(receiver, [("F", 6, GOOD), ("F", 7, GOOD), ("NAC",), ("F", 6, GOOD), ("F", 6, GOOD)])
+    assert flags[1:] == [rec.ACCEPTED, rec.REPLAY | rec.NAKED, rec.REPLAY | rec.NAKED]
+    assert receiver.data_frame(0, 6, True, 0x9999, 2, False) == (False, rec.REPLAY | rec.REPLAY_MISMATCH | rec.NAKED)
+
+
+def test_valid_entries():
+    # C4: a NAC marks only written entries, even with stale contents after a reset
+    receiver = Receiver()
+    _frames(receiver, [("F", 0, GOOD)])
+    receiver.reset()
+    flags = _frames(receiver, [("F", 31, GOOD), ("NAC",), ("F", 0, GOOD)])
+    assert flags == [rec.ACCEPTED, rec.ACCEPTED]
+    assert receiver.naked[15] and not receiver.naked[1]
+    # the NAK flag needs the stored FSN to match
+    receiver = Receiver()
+    _frames(receiver, [("F", 4, GOOD), ("F", 20, GOOD), ("NAC",)])
+    assert receiver.history[4].fsn == 20
+    receiver.tcs[0].expected = 4
+    assert not receiver.data_frame(0, 4, True, 0x1004, 2, False)[1] & rec.NAKED
+
+
+def test_afc_range():
+    # entries f and f + 16 share an index: the range takes the full FSN
+    receiver = Receiver()
+    _frames(receiver, [("F", 4, GOOD), ("F", 5, GOOD), ("AFC", 26)])
+    assert not receiver.acked[4] and not receiver.acked[5] and receiver.tcs[0].expected == 6
+    receiver.peer_afc(0, 20)
+    assert not receiver.acked[4] and receiver.acked[5]
+    # an AFC while not synced moves nothing
+    receiver = Receiver()
+    receiver.peer_afc(0, 9)
+    assert not receiver.tcs[0].synced
+    assert _frames(receiver, [("F", 3, GOOD)]) == [rec.ACCEPTED] and receiver.tcs[0].expected == 4
+
+
+def test_reassembly_rules():
+    def segment(cport, eom, body=b"xy"):
+        return sy.headers(cport, eom) + body
+
+    unit = Reassembly()
+    assert unit.frame(0.0, 0, 1, segment(3, 0), True) == (True, None)
+    assert unit.frame(10.0, 0, 2, segment(3, 0), False) == (False, None)
+    assert unit.frame(20.0, 0, 2, segment(3, 1), True)[1]["length"] == 4
+    # a gap in the accepted FSNs frees the TC's open messages
+    unit.frame(30.0, 0, 3, segment(4, 0), True)
+    unit.frame(31.0, 1, 0, segment(6, 0), True)
+    assert unit.frame(40.0, 0, 9, segment(4, 1), True) == (False, None)
+    assert 4 not in unit.open and 6 in unit.open
+    assert unit.frame(50.0, 0, 12, segment(5, 1), True)[0] is True
+    # no slot: the record comes at the message end
+    unit = Reassembly()
+    for cport in range(8):
+        unit.frame(float(cport), 0, cport, segment(cport, 0), True)
+    assert unit.frame(300.0, 0, 8, segment(20, 0), True) == (True, None)
+    assert unit.frame(310.0, 0, 9, segment(20, 1), True)[1]["lost"] == 1
+    unit.frame(320.0, 0, 10, segment(21, 0), True)
+    unit.frame(330.0, 0, 11, segment(0, 1), True)
+    try:
+        unit.frame(340.0, 0, 12, segment(21, 1), True)
+        raise AssertionError("slot timing not refused")
+    except Ambiguous:
+        pass
+
+
+def test_replays_case():
+    """The protocol counterexamples as the replays case plays them, frame by frame."""
+    from . import gen_cases
+    scenario = gen_cases.case_replays()
+    scenario.finish()
+    flags = [(item.header >> 117 & 31, item.header >> 100 & 0xFF)
+             for item in sorted(scenario.items, key=lambda item: item.time) if item.kind == "frame"]
+    accepted, crc_err, replay, naked = rec.ACCEPTED, rec.CRC_ERR, rec.REPLAY, rec.NAKED
+    expected = [
+        (31, accepted), (31, crc_err), (0, accepted),
+        (31, accepted), (0, crc_err | rec.CODE_ERR), (0, accepted),
+        (31, accepted), (0, crc_err), (31, crc_err | rec.CODE_ERR), (0, accepted | replay | naked),
+        (31, accepted), (0, crc_err), (1, crc_err), (1, accepted | replay | naked),
+        (31, accepted), (0, crc_err), (31, crc_err), (0, replay),
+        (31, accepted), (0, accepted),
+        (4, accepted), (5, accepted), (5, replay), (4, replay | naked),
+        (4, accepted), (5, accepted), (5, replay | naked),
+        (5, accepted), (5, replay),
+        (5, accepted), (6, accepted), (5, replay),
+    ]
+    assert flags == expected, flags
+    assert not any(item.optional for item in scenario.items if item.kind == "frame")
 
 
 def _lane_symbols(words):

@@ -95,6 +95,21 @@ def violation(byte, control, rd):
     return string_to_int(six + four), rd_next
 
 
+def wrong_disparity(byte, control, rd):
+    """The code group of the other disparity column. A standard decoder reads
+    the byte, flags a disparity error and takes its running disparity from the
+    received blocks, which the encoder then follows."""
+    if not control and byte & 0x1F == 7:
+        raise ValueError("D.7 blocks are neutral in both columns")
+    bits, _ = encode_string(byte, control, -rd)
+    if bits == encode_string(byte, control, rd)[0]:
+        raise ValueError("0x%02X has one code group for both disparities" % byte)
+    rd_next = rd
+    for block in (bits[:6], bits[6:]):
+        rd_next = _after(block, rd_next)
+    return string_to_int(bits), rd_next
+
+
 def _build_decode_table():
     table = {}
     for rd in (-1, 1):

@@ -21,6 +21,8 @@ class Lane:
             control = symbol.ctrl and position == 0
             if symbol.violation == position:
                 code, self.rd = code8b10b.violation(byte, control, self.rd)
+            elif symbol.disparity == position:
+                code, self.rd = code8b10b.wrong_disparity(byte, control, self.rd)
             else:
                 code, self.rd = code8b10b.encode(byte, control, self.rd)
             for index in range(10):

@@ -21,11 +21,6 @@ def window_max(high, fsn):
     return fsn if 1 <= distance(fsn, high) <= 15 else high
 
 
-def in_window(fsn, low, high):
-    span = distance(high, low)
-    return span < 16 and distance(fsn, low) <= span
-
-
 # FRAME DELINEATION
 
 class FrameEnd:
@@ -44,6 +39,7 @@ class _Build:
         self.unknown = set()
         self.code_err = head.code_err
         self.fsn = None
+        self.eof_clean = True
         self.odd = False
         self.expect_crc = False
         self.tc = head.dl_field() & 1 if kind == "data" else None
@@ -107,6 +103,8 @@ class Delineator:
                 frame.covered.append(symbol.data)
                 frame.fsn = field
                 frame.odd = kind == sy.EOF_ODD
+                frame.eof_clean = not symbol.code_err
+                frame.code_err = frame.code_err or symbol.code_err
                 frame.expect_crc = True
             elif kind in (sy.AFC, sy.NAC):
                 if self.control is not None:
@@ -158,6 +156,7 @@ class Delineator:
                 data = data[:-1]
             end.tc = build.tc
             end.fsn = build.fsn
+            end.eof_clean = build.eof_clean
             end.payload = bytes(data)
             end.unknown = unknown
             end.length = len(data)
@@ -172,16 +171,35 @@ class Delineator:
 
 # DATA LINK RECEIVER
 
+NO_REFERENCE = 0x1FF
+
+
 class _TcState:
     def __init__(self):
         self.expected = 0
         self.synced = False
         self.high = 0
         self.replay_window = False
-        self.nac_expected = 0
+
+
+class Entry:
+    __slots__ = ("fsn", "crc", "length", "accepted")
+
+    def __init__(self, fsn, crc, length, accepted):
+        self.fsn = fsn
+        self.crc = crc
+        self.length = length
+        self.accepted = accepted
+
+    @property
+    def reference(self):
+        return self.length != NO_REFERENCE
 
 
 class Receiver:
+    """One direction's receiver state. An entry of None is one whose valid flop
+    is clear: the macro is not reset, the flops beside it are."""
+
     def __init__(self):
         self.reset()
 
@@ -191,77 +209,99 @@ class Receiver:
         self.acked = [False] * 32
         self.naked = [False] * 32
 
-    def _write(self, tc, index_fsn, fsn, crc, length, accepted):
-        index = tc * 16 + (index_fsn & 15)
-        self.history[index] = (fsn, crc, length, accepted)
+    def _write(self, tc, fsn, crc, length, accepted):
+        index = tc * 16 + (fsn & 15)
+        self.history[index] = Entry(fsn, crc, length, accepted)
         self.acked[index] = False
         self.naked[index] = False
 
+    def _naked(self, index, fsn):
+        entry = self.history[index]
+        return self.naked[index] and entry is not None and entry.fsn == fsn
+
     def _close_window(self, state):
-        if state.replay_window and not in_window(state.expected, state.nac_expected, state.high):
+        if 1 <= distance(state.expected, state.high) <= 16:
             state.replay_window = False
 
-    def data_frame(self, tc, fsn, crc_ok, crc, length, code_err):
+    def data_frame(self, tc, fsn, crc_ok, crc, length, code_err, eof_clean=True):
         state = self.tcs[tc]
         index = tc * 16 + (fsn & 15)
+
+        # rule 1: CRC failed, the FSN only from a clean EOF symbol
         if not crc_ok:
             flags = rec.CRC_ERR | (rec.CODE_ERR if code_err else 0)
-            if state.synced:
-                state.high = window_max(state.high, state.expected)
-            self._write(tc, state.expected, fsn, crc, length, False)
+            if state.synced and eof_clean:
+                state.high = window_max(state.high, fsn)
+                if distance(fsn, state.expected) <= 15:
+                    self._write(tc, fsn, crc, NO_REFERENCE, False)
             return False, flags
+
+        # rule 2: first good frame after reset
         if not state.synced:
             state.synced = True
             state.expected = (fsn + 1) % 32
             state.high = fsn
-            self._write(tc, fsn, fsn, crc, length, True)
+            state.replay_window = False
+            self._write(tc, fsn, crc, length, True)
             return True, rec.ACCEPTED
+
+        # rule 3: the expected frame
         if fsn == state.expected:
             flags = rec.ACCEPTED
-            if state.replay_window and in_window(fsn, state.nac_expected, state.high):
+            if state.replay_window and distance(state.high, fsn) <= 15:
                 flags |= rec.REPLAY
-                if self.naked[index]:
-                    flags |= rec.NAKED
-            state.high = window_max(state.high, fsn)
+            if self._naked(index, fsn):
+                flags |= rec.NAKED
             state.expected = (fsn + 1) % 32
-            self._write(tc, fsn, fsn, crc, length, True)
+            state.high = window_max(state.high, fsn)
             self._close_window(state)
+            self._write(tc, fsn, crc, length, True)
             return True, flags
+
+        # rule 4: replay of a frame already accepted, no write
         if 1 <= distance(state.expected, fsn) <= 16:
             flags = rec.REPLAY
             entry = self.history[index]
-            if entry is None or entry[0] != fsn or entry[1] != crc or entry[2] != length:
-                flags |= rec.REPLAY_MISMATCH
-            if self.naked[index]:
+            if entry is not None and entry.fsn == fsn and entry.reference:
+                if entry.crc != crc or entry.length != length:
+                    flags |= rec.REPLAY_MISMATCH
+            if self._naked(index, fsn):
                 flags |= rec.NAKED
             return False, flags
+
+        # rule 5: sequence gap
         state.high = window_max(state.high, fsn)
-        self._write(tc, fsn, fsn, crc, length, False)
+        self._write(tc, fsn, crc, length, False)
         return False, rec.DISCARDED
 
     def peer_afc(self, tc, fsn):
         for index in range(tc * 16, tc * 16 + 16):
             entry = self.history[index]
-            if entry is not None and distance(fsn, entry[0]) < 16:
+            if entry is not None and distance(fsn, entry.fsn) <= 15:
                 self.acked[index] = True
         state = self.tcs[tc]
-        if state.synced and distance(fsn, state.expected) < 16:
+        if state.synced and distance(fsn, state.expected) <= 15:
             state.expected = (fsn + 1) % 32
             state.high = window_max(state.high, fsn)
             self._close_window(state)
 
     def peer_nac(self):
         for index in range(32):
-            if not self.acked[index]:
+            if self.history[index] is not None and not self.acked[index]:
                 self.naked[index] = True
         for state in self.tcs:
             if state.synced:
                 state.replay_window = True
-                state.nac_expected = state.expected
-                self._close_window(state)
 
 
 # COMMAND REASSEMBLY
+
+class _Message:
+    def __init__(self, tc, lost):
+        self.tc = tc
+        self.lost = lost
+        self.data = bytearray()
+
 
 class Reassembly:
     RELEASE_NS = (0.0, 150.0)
@@ -272,38 +312,54 @@ class Reassembly:
     def reset(self):
         self.open = {}
         self.completed = []
+        self.last_fsn = [None, None]
 
     def _free(self, time, delay):
-        busy = len(self.open) + sum(1 for done in self.completed if done + delay > time)
+        held = sum(1 for message in self.open.values() if not message.lost)
+        busy = held + sum(1 for done in self.completed if done + delay > time)
         return SLOTS - busy
 
-    def frame(self, time, payload, accepted):
+    def frame(self, time, tc, fsn, payload, accepted):
         """Returns (first segment, command record or None)."""
-        if len(payload) < 2:
-            return False, None
-        l3, l4 = payload[0], payload[1]
-        if not (l3 & 0x80 and l4 & 0x80) or not accepted:
-            return False, None
-        cport = (l4 >> 2) & 0x1F
-        eom = l4 & 1
-        body = payload[2:]
-        first = cport not in self.open
+        short = len(payload) >= 2 and payload[0] & 0x80 and payload[1] & 0x80
+        cport = (payload[1] >> 2) & 0x1F if short else None
+        first = bool(short) and cport not in self.open
+        if not accepted:
+            return first, None
+
+        # a gap in the accepted FSNs frees every open message of the TC
+        last = self.last_fsn[tc]
+        self.last_fsn[tc] = fsn
+        if last is not None and fsn != (last + 1) % 32:
+            stale = [key for key, message in self.open.items() if message.tc == tc]
+            for key in stale:
+                del self.open[key]
+            if cport in stale:
+                return first, None
+        if not short:
+            return first, None
+
         if first:
             free = [self._free(time, delay) > 0 for delay in self.RELEASE_NS]
             if free[0] != free[1]:
                 raise Ambiguous("slot availability at %.1f ns depends on the formatter" % time)
-            if not free[0]:
-                return True, {"cport": cport, "length": 0, "lost": 1, "truncated": 0, "data": b""}
-            self.open[cport] = bytearray()
-        self.open[cport].extend(body)
-        if not eom:
+            self.open[cport] = _Message(tc, not free[0])
+        message = self.open[cport]
+        if not message.lost:
+            message.data.extend(payload[2:])
+        if not payload[1] & 1:
             return first, None
-        message = bytes(self.open.pop(cport))
+
+        del self.open[cport]
+        if message.lost:
+            # The lost record is written only while no other packet of the direction is queued.
+            if any(time - self.RELEASE_NS[1] < done <= time for done in self.completed):
+                raise Ambiguous("lost packet at %.1f ns may find another packet queued" % time)
+            return first, {"cport": cport, "length": 0, "lost": 1, "truncated": 0, "data": b""}
         self.completed.append(time)
-        truncated = 1 if len(message) > SLOT_BYTES else 0
-        message = message[:SLOT_BYTES]
-        return first, {"cport": cport, "length": len(message), "lost": 0, "truncated": truncated,
-                       "data": message}
+        truncated = 1 if len(message.data) > SLOT_BYTES else 0
+        return first, {"cport": cport, "length": min(len(message.data), SLOT_BYTES), "lost": 0,
+                       "truncated": truncated, "data": bytes(message.data[:SLOT_BYTES])}
 
 
 # TRIGGER
@@ -348,7 +404,7 @@ class Trigger:
 
     def write(self, address, value):
         if address == 0x03:
-            self.last = value & 7
+            self.last = min(value & 7, self.stages - 1)
             if value & 0x100:
                 self.rearm()
             return

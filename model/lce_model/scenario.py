@@ -20,6 +20,7 @@ TRIGGER_MARGIN = 100.0
 FB_WORDS = 256
 FB_ROOM = 36
 LINE_SPACING = 20.0
+RING_SETTLE = 40.0
 
 ID_VALUE = 0x4C434501
 CTRL_RESET = 0x13
@@ -36,6 +37,7 @@ class Item:
         self.mask = mask
         self.payloads = list(payloads)
         self.optional = optional
+        self.admit = False
 
 
 class RingOp:
@@ -48,8 +50,8 @@ class RingOp:
         self.expected = None
 
     def line(self):
-        if self.kind == "R":
-            return "RING R %02X %08X %08X" % (self.address, self.expected & self.mask, self.mask)
+        if self.kind in ("R", "RX"):
+            return "RING %s %02X %08X %08X" % (self.kind, self.address, self.expected & self.mask, self.mask)
         if self.kind == "RE":
             return "RING RE %02X" % self.address
         return "RING %s %02X %08X" % (self.kind, self.address, self.value)
@@ -107,32 +109,35 @@ class Scenario:
         self.emit("WAIT %d" % ns)
         self.time = end + ns
 
-    def ring_write(self, address, value, error=False):
+    def _ring_op(self, kind, address, value=0, mask=0xFFFFFFFF):
         self._flush()
         self._check_bursts(self.time + RING_NS)
-        op = RingOp("WE" if error else "W", address, self.time, value)
-        self.ring.append(op)
-        self.emit(op.line())
-        self.time += RING_NS
-        return op
-
-    def ring_read(self, address, mask=0xFFFFFFFF):
-        self._flush()
-        self._check_bursts(self.time + RING_NS)
-        op = RingOp("R", address, self.time, mask=mask)
+        settling = any(end <= self.time < end + RING_SETTLE for _, end, what in self.resets if what == "core")
+        if settling != (kind in ("RX", "WX")):
+            raise ValueError("ring %s at %.1f ns: the outcome is free only within %.0f ns of a core reset"
+                             % (kind, self.time, RING_SETTLE))
+        op = RingOp(kind, address, self.time, value, mask)
         self.ring.append(op)
         self.lines.append(op)
         self.time += RING_NS
         return op
 
+    def ring_write(self, address, value, error=False):
+        return self._ring_op("WE" if error else "W", address, value)
+
+    def ring_write_either(self, address, value):
+        """A write in the first ring cycles after a core reset, which may be refused."""
+        return self._ring_op("WX", address, value)
+
+    def ring_read(self, address, mask=0xFFFFFFFF):
+        return self._ring_op("R", address, mask=mask)
+
+    def ring_read_either(self, address, mask=0xFFFFFFFF):
+        """A read in the first ring cycles after a core reset: the error flag or the right data."""
+        return self._ring_op("RX", address, mask=mask)
+
     def ring_read_error(self, address):
-        self._flush()
-        self._check_bursts(self.time + RING_NS)
-        op = RingOp("RE", address, self.time)
-        self.ring.append(op)
-        self.emit(op.line())
-        self.time += RING_NS
-        return op
+        return self._ring_op("RE", address)
 
     def reset(self, what, ns):
         self._flush()
@@ -176,7 +181,7 @@ class Scenario:
         soft = {0: [], 1: []}
         started = {0: None, 1: None}
         for op in sorted(self.ring, key=lambda item: item.time):
-            if op.kind != "W" or op.address != 0x01:
+            if op.kind not in ("W", "WX") or op.address != 0x01:
                 continue
             time = op.time + RING_WRITE_EFFECT
             for index, bit in ((0, 2), (1, 3)):
@@ -279,9 +284,9 @@ class Scenario:
             for time, what in self._line_events(direction, soft[direction.index], core):
                 add(time, "line", (direction.index, what, 0, 0, 0))
         for op in self.ring:
-            if op.kind == "W":
+            if op.kind in ("W", "WX"):
                 add(op.time + RING_WRITE_EFFECT, "ring_write", op)
-            elif op.kind == "R":
+            elif op.kind in ("R", "RX"):
                 add(op.time + RING_READ_SAMPLE, "ring_read", op)
         for start, end in core:
             add(start, "core_reset", None)
@@ -292,8 +297,10 @@ class Scenario:
         trigger = Trigger(self.stages)
         counters = [dict.fromkeys(COUNTER_NAMES, 0), dict.fromkeys(COUNTER_NAMES, 0)]
         changes = {}
-        status = {"word": [False, False], "burst": [False, False]}
+        status = self._status_reset()
         control = CTRL_RESET
+        controls = []
+        confirms = []
         items = []
         fires = []
         verdicts = [[], []]
@@ -327,7 +334,7 @@ class Scenario:
                 index = DIRECTION_NAMES.index(end.direction)
                 receiver = receivers[index]
                 accepted, flags = receiver.data_frame(end.tc, end.fsn, end.crc_ok, end.crc, end.length,
-                                                      end.code_err)
+                                                      end.code_err, end.eof_clean)
                 verdicts[index].append(time)
                 self.frames_sent[index] += 1
                 if accepted:
@@ -348,7 +355,7 @@ class Scenario:
                 item.words = math.ceil(length / 8)
                 item.tc = end.tc
                 items.append(item)
-                first, command = reassembly[index].frame(time, end.payload, accepted)
+                first, command = reassembly[index].frame(time, end.tc, end.fsn, end.payload, accepted)
                 if command is not None:
                     header = rec.command_header(index, command["cport"], command["length"], command["lost"],
                                                 command["truncated"])
@@ -358,9 +365,9 @@ class Scenario:
                         count(index, "cmd_lost", time)
                 short = 0
                 cport = dest = eom = 0
-                if end.length >= 2:
+                if end.length >= 2 and end.payload[0] & 0x80 and end.payload[1] & 0x80:
                     l3, l4 = end.payload[0], end.payload[1]
-                    short = 1 if (l3 & 0x80 and l4 & 0x80) else 0
+                    short = 1
                     dest = l3 & 0x7F
                     cport = (l4 >> 2) & 0x1F
                     eom = l4 & 1
@@ -400,6 +407,9 @@ class Scenario:
                 mode = (param >> 7) & 7
                 gear = (param >> 4) & 7
                 series = (param >> 3) & 1
+                if what == rec.PWR_CNF:
+                    self._confirm(status, index, param)
+                    confirms.append(time)
                 items.append(Item(time, "line_" + end.direction, "line",
                                   rec.line_record(index, what, mode, gear, series), rec.TIMESTAMP_MASK))
                 trigger_event(time, 2, rec.line_event(index, what, mode, gear), None)
@@ -413,16 +423,21 @@ class Scenario:
                     status["burst"][index] = True
                 elif what == rec.BURST_END:
                     status["burst"][index] = False
+                mode = status["mode"][index]
+                gear = status["gear"][index]
                 items.append(Item(time, "line_" + DIRECTION_NAMES[index], "line",
-                                  rec.line_record(index, what), rec.LINE_STATE_MASK))
-                trigger_event(time, 2, rec.line_event(index, what), None)
+                                  rec.line_record(index, what, mode, gear, status["series"]), rec.TIMESTAMP_MASK))
+                trigger_event(time, 2, rec.line_event(index, what, mode, gear), None)
             elif kind == "code_err":
                 count(payload, "code_err", time)
             elif kind == "ring_write":
                 op = payload
                 address = op.address
+                if op.kind == "WX" and (address != 0x01 or op.value & 0x1F != control):
+                    raise Ambiguous("write at %.1f ns may be refused and must not change a register" % time)
                 if address == 0x01:
                     control = op.value & 0x1F
+                    controls.append((time, control))
                 elif address == 0x03 or self._stage_address(address):
                     trigger.write(address, op.value)
                     if address == 0x03 and op.value & 0x100:
@@ -441,8 +456,9 @@ class Scenario:
                     unit.reset()
                 trigger.reset()
                 counters = [dict.fromkeys(COUNTER_NAMES, 0), dict.fromkeys(COUNTER_NAMES, 0)]
-                status = {"word": [False, False], "burst": [False, False]}
+                status = self._status_reset()
                 control = CTRL_RESET
+                controls.append((time, control))
 
         for index in range(2):
             for peer in peers[index]:
@@ -452,10 +468,63 @@ class Scenario:
                                         % (DIRECTION_NAMES[index], verdict, peer))
         self._check_trigger(candidates, advances, rearms, trigger)
         self._check_line_spacing(items)
+        self._mask_near_confirms(items, confirms)
+        items = self._apply_control(items, controls)
         self._mark_optional(items, core)
         self._check_frame_buffers(items)
         self.items = items
         self.fires = fires
+
+    @staticmethod
+    def _status_reset():
+        return {"word": [False, False], "burst": [False, False], "mode": [sy.SLOW, sy.SLOW], "gear": [1, 1],
+                "series": 0}
+
+    @staticmethod
+    def _confirm(status, index, param):
+        fields = {index: ((param >> 7) & 7, (param >> 4) & 7), 1 - index: ((param >> 13) & 7, (param >> 10) & 7)}
+        for side, (mode, gear) in fields.items():
+            if mode != sy.UNCHANGED:
+                status["mode"][side] = mode
+                status["gear"][side] = gear
+        status["series"] = (param >> 3) & 1
+
+    def _mask_near_confirms(self, items, confirms):
+        """A line record next to a power-mode confirm may carry the old or the new status."""
+        for item in items:
+            if item.kind != "line" or item.mask != rec.TIMESTAMP_MASK:
+                continue
+            what = (item.header >> 120) & 7
+            if what in (rec.PWR_REQ, rec.PWR_CNF):
+                continue
+            if any(abs(item.time - time) < LINE_SPACING for time in confirms):
+                item.mask = rec.LINE_STATE_MASK
+
+    def _apply_control(self, items, controls):
+        """Capture bits drop a direction's records, trace enable drops every new record."""
+        kept = []
+        changes = []
+        previous = CTRL_RESET
+        for time, control in controls:
+            if (control ^ previous) & 0x13:
+                changes.append(time)
+            previous = control
+        for item in items:
+            for time in changes:
+                if abs(item.time - time) < READ_MARGIN:
+                    raise Ambiguous("%s record at %.1f ns races a CTRL change at %.1f ns"
+                                    % (item.kind, item.time, time))
+            value = CTRL_RESET
+            for time, control in controls:
+                if time <= item.time:
+                    value = control
+            direction = (item.header >> 123) & 1
+            enabled = value & 0x10
+            if item.kind in ("frame", "cmd", "line"):
+                enabled = enabled and (value >> direction) & 1
+            if enabled:
+                kept.append(item)
+        return kept
 
     def _check_line_spacing(self, items):
         for stream in ("line_dn", "line_up"):
@@ -484,6 +553,8 @@ class Scenario:
             for index in range(2):
                 value |= int(status["word"][index]) << index
                 value |= int(status["burst"][index]) << (2 + index)
+                value |= status["mode"][index] << (4 + 3 * index)
+                value |= status["gear"][index] << (10 + 3 * index)
             value |= int(trigger.fired) << 16
             value |= (trigger.stage & 7) << 17
             return value
@@ -522,6 +593,7 @@ class Scenario:
             for start, end, kinds in windows:
                 if start <= item.time <= end and (kinds is None or item.kind in kinds):
                     item.optional = True
+                    item.admit = item.admit or (kinds is not None and item.kind == "frame")
 
     def _check_frame_buffers(self, items):
         if self.ready_may_drop:
@@ -573,6 +645,8 @@ class Scenario:
                     lines.append("MASK %032X" % mask)
             if item.optional:
                 lines.append("OPTIONAL")
+            if item.admit:
+                lines.append("ADMIT")
         lines.append("END")
         return lines
 

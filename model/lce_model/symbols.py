@@ -29,16 +29,21 @@ UNCHANGED = 7
 
 
 class Symbol:
-    __slots__ = ("ctrl", "data", "violation")
+    __slots__ = ("ctrl", "data", "violation", "disparity")
 
-    def __init__(self, ctrl, data, violation=None):
+    def __init__(self, ctrl, data, violation=None, disparity=None):
         self.ctrl = ctrl
         self.data = data & 0xFFFF
         self.violation = violation  # byte 0 or 1 is sent as an invalid code group
+        self.disparity = disparity  # byte 0 or 1 is sent from the other disparity column
+
+    @property
+    def invalid(self):
+        return self.violation is not None
 
     @property
     def code_err(self):
-        return self.violation is not None
+        return self.violation is not None or self.disparity is not None
 
     def is_filler(self):
         return self.ctrl and self.data == (K28_5 << 8 | FILLER_CODE) and not self.code_err
@@ -47,7 +52,8 @@ class Symbol:
         return self.ctrl and self.data == (K28_5 << 8 | SOB_CODE) and not self.code_err
 
     def dl_type(self):
-        if self.ctrl and (self.data >> 8) == K28_3 and not self.code_err:
+        # A disparity error leaves the value readable, so the type still counts.
+        if self.ctrl and (self.data >> 8) == K28_3 and not self.invalid:
             return (self.data >> 5) & 7
         return None
 
@@ -86,14 +92,16 @@ def payload_symbols(payload):
     return values
 
 
-def data_frame(tc, fsn, payload, corrupt=None, violation=None, inserts=None, bad_crc=False):
+def data_frame(tc, fsn, payload, corrupt=None, violation=None, inserts=None, bad_crc=False, bad_eof=False):
     """Symbols of one data frame.
 
     corrupt: (byte index, xor value) applied after the CRC is computed, so the
     frame arrives with a CRC error. violation: payload byte index sent as an
     invalid code group. inserts: {data symbol index: symbols} of a preempting
     frame placed before that data symbol (the length puts it before the EOF),
-    each followed by COF(tc). bad_crc: the CRC symbol itself is wrong."""
+    each followed by COF(tc). bad_crc: the CRC symbol itself is wrong.
+    bad_eof: the EOF symbol's second byte is sent with a disparity error, so
+    its FSN cannot be trusted."""
     values = payload_symbols(payload)
     odd = len(payload) % 2 == 1
     head = esc_dl(SOF, tc)
@@ -116,6 +124,8 @@ def data_frame(tc, fsn, payload, corrupt=None, violation=None, inserts=None, bad
         if violation is not None and violation // 2 == index:
             symbol.violation = violation % 2
         symbols.append(symbol)
+    if bad_eof:
+        tail.disparity = 1
     symbols.append(tail)
     symbols.append(data(crc))
     return symbols
