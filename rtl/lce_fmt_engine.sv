@@ -32,16 +32,18 @@ module lce_fmt_engine
 
   output logic             burst_req,   // header ready, rest of the burst staged
   output logic             burst_frame, // the burst is a frame
+  input  logic             frames_open, // frame bursts may enter the trace queue
   output logic             rec_valid,
   output logic [127:0]     rec_data,
   output logic             rec_last,
   input  logic             rec_accept
 );
 
-  localparam int DESC_DEPTH = 8;
+  localparam int DESC_DEPTH = 32;     // frames that wait while the trace queue drains
   localparam int PKT_DEPTH = 8;       // one entry per command buffer slot
   localparam int WORDS = 8;           // staged payload words
-  localparam int DESC_ROOM = 5;       // at most 2 frames between SOF and verdict, plus one
+  localparam int DESC_ROOM = 29;      // at most 2 frames between SOF and verdict, plus one
+  localparam int DESC_BITS = $clog2(DESC_DEPTH);
 
   localparam logic [1:0] KIND_FRAME = 2'd0;
   localparam logic [1:0] KIND_PKT = 2'd1;
@@ -49,17 +51,17 @@ module lce_fmt_engine
 
   // DESCRIPTOR QUEUE
   lce_desc_t [DESC_DEPTH-1:0] desc_mem;
-  logic [2:0] desc_wr_ptr;
-  logic [2:0] desc_rd_ptr;
-  logic [3:0] desc_count;
+  logic [DESC_BITS-1:0] desc_wr_ptr;
+  logic [DESC_BITS-1:0] desc_rd_ptr;
+  logic [DESC_BITS:0]   desc_count;
   logic       desc_pop;
   lce_desc_t  desc_head;
 
   assign desc_head = desc_mem[desc_rd_ptr];
-  assign desc_drop = desc_valid & (desc_count == 4'(DESC_DEPTH));
+  assign desc_drop = desc_valid & (desc_count == (DESC_BITS+1)'(DESC_DEPTH));
 
   always_ff @(posedge clk) begin
-    if (desc_valid && desc_count != 4'(DESC_DEPTH)) begin
+    if (desc_valid && desc_count != (DESC_BITS+1)'(DESC_DEPTH)) begin
       desc_mem[desc_wr_ptr] <= desc;
     end
   end
@@ -70,13 +72,13 @@ module lce_fmt_engine
       desc_rd_ptr <= '0;
       desc_count <= '0;
     end else begin
-      if (desc_valid && desc_count != 4'(DESC_DEPTH)) begin
-        desc_wr_ptr <= desc_wr_ptr + 3'd1;
+      if (desc_valid && desc_count != (DESC_BITS+1)'(DESC_DEPTH)) begin
+        desc_wr_ptr <= desc_wr_ptr + 1'b1;
       end
       if (desc_pop) begin
-        desc_rd_ptr <= desc_rd_ptr + 3'd1;
+        desc_rd_ptr <= desc_rd_ptr + 1'b1;
       end
-      desc_count <= desc_count + 4'(desc_valid && desc_count != 4'(DESC_DEPTH)) - 4'(desc_pop);
+      desc_count <= desc_count + (DESC_BITS+1)'(desc_valid && desc_count != (DESC_BITS+1)'(DESC_DEPTH)) - (DESC_BITS+1)'(desc_pop);
     end
   end
 
@@ -171,8 +173,13 @@ module lce_fmt_engine
 
   assign packet_pending = lost_valid | (pkt_count != 4'd0);
   assign packet_kind = lost_valid ? KIND_LOST : KIND_PKT;
-  assign start = !active & ((desc_count != 4'd0) | packet_pending);
-  assign start_kind = ((desc_count != 4'd0) && (!turn || !packet_pending)) ? KIND_FRAME : packet_kind;
+  // A frame is not started while the trace queue drains, so that packets
+  // behind it still free their command slots.
+  logic       frame_pending;
+
+  assign frame_pending = (desc_count != '0) & frames_open;
+  assign start = !active & (frame_pending | packet_pending);
+  assign start_kind = (frame_pending && (!turn || !packet_pending)) ? KIND_FRAME : packet_kind;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -413,7 +420,7 @@ module lce_fmt_engine
           fb_consumed[tc] <= item_base + 8'(item_words);
         end
       end
-      desc_room <= (desc_count <= 4'(DESC_ROOM));
+      desc_room <= (desc_count <= (DESC_BITS+1)'(DESC_ROOM));
     end
   end
 

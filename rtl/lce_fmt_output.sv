@@ -7,6 +7,7 @@ module lce_fmt_output (
   input  logic [127:0] in_data,
   output logic         in_ready,
   output logic         queue_empty,    // nothing stored, in flight or held
+  output logic         port_stalled,   // both output registers full
 
   output logic         queue_ce,
   output logic         queue_we,
@@ -31,6 +32,7 @@ module lce_fmt_output (
   logic [127:0] push_data;
 
   assign out_space = !(trace_valid & spare_valid);
+  assign port_stalled = !out_space;
   assign pop = trace_valid & trace_ready;
 
   always_ff @(posedge clk) begin

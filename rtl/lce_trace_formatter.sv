@@ -105,6 +105,7 @@ module lce_trace_formatter
       .cmd_rdata       (cmd_rdata[d]),
       .burst_req       (burst_req[d]),
       .burst_frame     (burst_frame[d]),
+      .frames_open     (queue_empty | port_stalled),
       .rec_valid       (engine_valid[d]),
       .rec_data        (engine_data[d]),
       .rec_last        (engine_last[d]),
@@ -243,9 +244,12 @@ module lce_trace_formatter
 
   // ARBITRATION
   // Round robin over whole bursts, since payload records must follow their
-  // header. Frame bursts and the loss record start only while the trace
-  // queue is empty, so frames wait in their buffers during back-pressure.
+  // header. A frame burst starts while the trace queue is empty or while the
+  // port is stalled, when the queue's single port only takes writes. While
+  // the queue drains, frames wait in their buffers, because reads and writes
+  // would share the port and short frames could keep it from ever emptying.
   logic                     queue_empty;
+  logic                     port_stalled;
   logic                     stream_ready;
   logic [SOURCES-1:0]       eligible;
   logic [SOURCES-1:0]       rec_valid;
@@ -262,7 +266,7 @@ module lce_trace_formatter
   logic [127:0]             stream_data;
 
   for (genvar d = 0; d < 2; d++) begin : g_eligible
-    assign eligible[d] = burst_req[d] & (queue_empty | !burst_frame[d]);
+    assign eligible[d] = burst_req[d] & (queue_empty | port_stalled | !burst_frame[d]);
   end
   assign eligible[SRC_LINE] = line_valid & trace_enable;
   assign eligible[SRC_MARK] = mark_held & trace_enable;
@@ -317,6 +321,7 @@ module lce_trace_formatter
     .in_data     (stream_data),
     .in_ready    (stream_ready),
     .queue_empty (queue_empty),
+    .port_stalled (port_stalled),
     .queue_ce    (queue_ce),
     .queue_we    (queue_we),
     .queue_addr  (queue_addr),
