@@ -1,0 +1,46 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+SIGNOFF_CONFIG := signoff/unipro_lce.toml
+THREADS ?= 4
+
+RTL_FILES = rtl/lce_pkg.sv $(filter-out rtl/lce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+help:
+	@echo "make lint          Verilator lint of the RTL"
+	@echo "make cases         regenerate tests/cases from the reference model"
+	@echo "make bench         sign-off groups lock, design and bench"
+	@echo "make mutants       the bench against mutants"
+	@echo "make model         Murphi protocol models (outside CI)"
+	@echo "make place         the flow through detailed placement"
+	@echo "make ci            what CI runs"
+	@echo "make signoff       every level from a clean checkout, then the sign-off command"
+
+# RTL
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Irtl --top-module unipro_lce $(RTL_FILES) sim/*.sv
+
+# REFERENCE MODEL AND CASES
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+model-selftest:
+	python3 -m model.selftest
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C murphi model
+
+# SIGN-OFF GROUPS
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tests/checks.mk
+
+.PHONY: help lint cases model-selftest model bench mutants

@@ -1,0 +1,46 @@
+# OWN CHECKS
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECKS_FLOW ?= $(or $(FLOW_BUILD),build/flow)
+CHECKS_ENV = env THREADS=$(THREADS) SIM_HOOK="$(SIM_HOOK)"
+
+# The stitched netlist of the flow, and the layout whose delays the phase test takes. Until the
+# routed database and its extracted parasitics exist, the placed layout gives an estimate.
+CHECK_NETLIST ?= $(CHECKS_FLOW)/gp.v
+LATENCY_SDF ?=
+PHASES_DEF ?= $(CHECKS_FLOW)/placed.def
+PHASES_SPEF ?=
+PHASES_LABEL = $(if $(PHASES_SPEF),routed,estimate)
+PHASES_CLOCK_PATH = $(if $(PHASES_SPEF),,--clock-path)
+LAYOUT_CHECKS = $(CHECKS_BUILD)/layout
+
+.PHONY: checks check-latency check-xprop check-scan check-phases checks-layout
+
+checks: check-latency check-xprop check-scan check-phases
+
+# TRIGGER LATENCY
+check-latency: gp
+	$(CHECKS_ENV) python3 scripts/check_latency.py --netlist $(CHECK_NETLIST) $(if $(LATENCY_SDF),--sdf $(LATENCY_SDF)) \
+	  --out $(CHECKS_BUILD)/latency
+
+# FOUR-STATE RESET
+check-xprop: gp
+	$(CHECKS_ENV) python3 scripts/check_xprop.py --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/xprop
+
+# SCAN SHIFT
+# Both the stitched netlist and the netlist after placement repair are shifted.
+check-scan: gp checks-layout
+	$(CHECKS_ENV) python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --netlist $(LAYOUT_CHECKS)/unipro_lce.v \
+	  --out $(CHECKS_BUILD)/scan
+
+# CLOCK-SWITCH PHASES
+check-phases: checks-layout
+	$(CHECKS_ENV) python3 scripts/check_phases.py --netlist $(LAYOUT_CHECKS)/unipro_lce.v \
+	  --sdf $(LAYOUT_CHECKS)/unipro_lce.sdf $(PHASES_CLOCK_PATH) --label $(PHASES_LABEL) --out $(CHECKS_BUILD)/phases
+
+# LAYOUT NETLIST AND DELAYS
+checks-layout: place
+	@$(STAGE) $(LAYOUT_CHECKS)/layout.stamp $(LAYOUT_CHECKS)/layout.log \
+	  $(PHASES_DEF) $(PHASES_SPEF) tests/phases/write_sdf.tcl flow/read_design.tcl constraints/func_hs.sdc -- \
+	  env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=$(THREADS) PHASES_DEF=$(PHASES_DEF) \
+	  PHASES_SPEF="$(PHASES_SPEF)" PHASES_NETLIST=$(LAYOUT_CHECKS)/unipro_lce.v PHASES_SDF=$(LAYOUT_CHECKS)/unipro_lce.sdf \
+	  $(PNR) tests/phases/write_sdf.tcl
