@@ -1,12 +1,15 @@
 unipro_lce design review
 ========================
 
-The plan was reviewed against the requirements before design work. Each finding
-below is a failing case worked through the plan, and the plan in ``doc/plan.rst``
-carries its fix. Rows R1 to R12 are the findings of that review, C1 to C3 are cases
-that were checked and found sound, and L1 to L6 are later cases found by reading the
-plan (nothing was run to find them). The protocol model findings are listed in
-``doc/plan.rst``, section Protocol models.
+The design plan was reviewed against the requirements before any design work.
+Each finding below is a failing case worked through the plan, and the plan now
+carries its fix. Rows R1 to R12 are the findings of that review, and C1 to C3 are
+cases that were checked and found sound. L1 to L6 are later cases, found by reading
+the plan and not by running anything. The findings of the protocol models are
+listed in the design plan, section Protocol models.
+
+A case that a run covers only in part says so in the last column. A run that does
+not pass yet stands, with its figure, in the bench's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +26,11 @@ plan (nothing was run to find them). The protocol model findings are listed in
        previous verdict's write, on a single-port macro.
      - high
      - Reads first. Verdict writes wait in a two-entry write buffer that retires
-       in a cycle with no read and answers reads of its entries.
-     - ``history_pipeline.m``, ``bench test=overdrive``, ``bench test=workload``
+       in a cycle with no read and answers reads of its entries. The protocol
+       model added the update of reads in flight.
+     - ``murphi/history_pipeline.m``, ``bench test=replays`` (EOF pairs two and
+       four cycles apart at one pair a cycle), ``bench test=overdrive``,
+       ``bench test=workload`` (TC1 preemption next to the EOF)
    * - R2
      - An EOF as the last symbol of an elastic buffer entry puts the CRC in the
        next entry, 3 to 4 cycles later at Rate A and microseconds later in PWM,
@@ -32,7 +38,9 @@ plan (nothing was run to find them). The protocol model findings are listed in
      - high
      - The elastic buffer holds an entry ending in EOF until the next entry is
        written. The bound counts from the EOF pair and is planned at 8 cycles.
-     - ``make check-latency``
+     - ``make check-latency`` (all four EOF positions at Rate A, Rate B and in
+       func_ls, on the RTL and the stitched netlist), ``bench test=trigger``
+       (latency at the pins)
    * - R3
      - 64-bit payload records made 0.59 records per cycle at Rate B in both
        directions, over the 0.5 a single-port trace buffer carries once anything
@@ -40,7 +48,7 @@ plan (nothing was run to find them). The protocol model findings are listed in
      - high
      - A header record and 16-byte payload records, about 0.30 records per cycle
        with full-size frames.
-     - ``bench test=workload`` (capture_pct = 100, queue back to empty)
+     - ``bench test=workload`` (capture_pct = 100)
    * - R4
      - With trace_ready low for 2 us the frame buffers kept wrapping while
        descriptors waited, and records carried another frame's bytes with no loss
@@ -48,14 +56,17 @@ plan (nothing was run to find them). The protocol model findings are listed in
      - high
      - Admission at SOF for a full-size frame, whole-frame drops counted, the
        formatter stops when the queue is full, a loss record when space returns.
-     - ``bench test=backpressure``
+     - ``bench test=backpressure`` (the frames-dropped counts are checked
+       against the frames that arrive without payload or not at all)
    * - R5
      - A front-end soft reset with the write pointer at 5 set the Gray pointer to
        0, and the core saw 11 entries and replayed stale pairs.
      - high
      - The soft reset clears lane and deskew state and blocks writes, and leaves
        the pointers. rst_n releases the front ends after the core.
-     - ``bench test=resets``
+     - ``bench test=resets`` (soft reset of each direction in mid-traffic, the
+       other direction checked). Partly covered, because the write pointer at
+       the reset follows from the traffic and is not chosen.
    * - R6
      - ring_rst_n alone after one write left the request and answer toggles out of
        step. The core repeated the write, and the first read after reset returned
@@ -63,29 +74,36 @@ plan (nothing was run to find them). The protocol model findings are listed in
      - high
      - Either reset clears both ends of the handshake, and the ring node treats
        the core as in reset until the handshake is idle.
-     - ``bench test=resets``, ``bench test=ring``
+     - ``bench test=resets`` (ring reset in mid-traffic, then a read),
+       ``bench test=ring`` (accesses in the first ring cycles after a core
+       reset). Partly covered, because the ring reset follows reads and not a
+       single write.
    * - R7
      - A NAC in mid-message with two frames in flight (a dropped CRC-failed frame,
        an in-flight good frame, then the replays) rebuilt segments 1 and 3 and
        fired the trigger on wrong UPIU fields.
      - high
      - Receiver rules: accept only a good frame with the expected FSN, discard
-       after an error until the replay, a good frame up to 16 behind is a replay.
-     - ``dl_messages.m``, ``bench test=errors``
+       after an error until the replay. A good frame up to 16 behind is a
+       replay.
+     - ``murphi/dl_messages.m``, ``bench test=errors`` (NAC in mid-message with
+       two frames in flight)
    * - R8
      - An AFC inside a TC0 data frame used the TC0 CRC register, losing the data
        CRC, or reached the acknowledge state unchecked.
      - high
      - A third CRC context for control frames, and the acknowledge state changes
        only after the control frame's CRC passes.
-     - ``bench test=errors``
+     - ``bench test=errors`` (AFC and NAC inside TC0 and TC1 frames, a corrupted
+       AFC)
    * - R9
      - Two 32-byte command UPIUs on one CPort at Rate B: the second overwrote the
        first's slot within 3 to 7 cycles while the formatter was busy.
      - high
      - Slots from a free list per direction, tagged with the CPort, freed after
        the formatter reads them. With no free slot the packet is marked lost.
-     - ``bench test=slots``
+     - ``bench test=slots``, ``bench test=workload`` (six command UPIUs on one
+       CPort back to back, with trace_ready low)
    * - R10
      - The PHY stopped the word clock right after the last valid word, and the
        last frame's CRC stayed in the front end until the next burst.
@@ -101,7 +119,8 @@ plan (nothing was run to find them). The protocol model findings are listed in
      - medium
      - A 15 ps budget through the test mux and the switch at SS, latch-based
        branch gates, phases measured on the routed netlist at the switch output.
-     - ``make check-phases``
+     - ``make check-phases``. Partly covered until the check takes the routed
+       parasitics, because its delays come from the placed layout.
    * - R12
      - A separate macro clock tree needed five hold buffers on each of 686 macro
        input pins (3,400 cells), and a 280 um reach to the north-east corner on
@@ -121,7 +140,7 @@ plan (nothing was run to find them). The protocol model findings are listed in
      - none
      - The kit has its Liberty view, and only its Verilog model is an empty stub,
        so the project writes its own simulation model.
-     - ``bench test=slots``
+     - every bench run that carries command packets, ``bench test=slots``
    * - C3
      - The switch's state out of reset, and a word clock restarting during an
        exit.
@@ -130,41 +149,52 @@ plan (nothing was run to find them). The protocol model findings are listed in
        pulse.
      - ``bench test=modes``, ``make check-phases``
    * - L1
-     - After a core reset during HS traffic, capture never resumes: the switch
+     - After a core reset during HS traffic, capture never resumes. The switch
        leaves reset on ls_clk and waits for PACP frames that do not come.
      - high
      - The activity rule selects the word branch whenever the word clock runs.
-     - ``bench test=resets``, ``bench test=modes``
+     - ``bench test=resets`` (core reset in mid-traffic, then bursts with no
+       PACP frame), ``bench test=modes``
    * - L2
      - One bit error at the analyzer's own receiver mislabels the next 31 good
        frames as sequence gaps.
      - high
      - An opposite-direction AFC with a good CRC at or past the expected number
        moves it. After reset the first good frame sets it.
-     - ``dl_messages.m``, ``bench test=errors``
+     - ``murphi/dl_messages.m``, ``bench test=errors`` (bit error seen by the
+       analyzer alone, then the receiver's AFC)
    * - L3
      - The replay of a corrupted frame is accepted as new and never marked, and
        the NAK mark lands on an old entry.
      - high
      - Track the highest FSN sent, mark retransmissions after a NAC as replays
        even when accepted, and write history entries for rejected frames.
-     - ``dl_messages.m``, ``bench test=errors``
+     - ``murphi/dl_messages.m``, ``murphi/history_pipeline.m``,
+       ``bench test=replays``, ``bench test=errors``. Partly covered by the
+       bench, which places a NAC only well before or well after a verdict. The
+       cycles around the verdict are checked by the pipeline model alone.
    * - L4
      - Unfinished messages keep their command slots until none are left.
      - high
-     - An open slot is freed on a new message start on its CPort, on a link
-       restart, and when its opening frame is rejected.
-     - ``bench test=slots``
+     - An open slot is freed when a frame of its TC comes after a sequence gap,
+       on a link restart, and when its opening frame is rejected.
+     - ``bench test=slots`` (opening frames rejected by CRC and by sequence,
+       slots exhausted and freed). Partly covered, because the frees after a
+       sequence gap and at a link restart have no case of their own.
    * - L5
      - The direct clear of the word enable can cut a restarting clock pulse.
      - high
-     - The PHY's shortest gap between bursts is 64 ns, longer than the 17 ns
+     - The PHY's shortest gap between bursts is 64 ns, longer than the 20 ns
        exit, and the clear is issued only in its window.
-     - ``bench test=modes``, ``make check-phases``
+     - ``bench test=modes`` (restart right after the exit),
+       ``make check-phases``. Partly covered until the phase check takes the
+       routed parasitics.
    * - L6
      - After back-pressure, short frames at Rate B overload the single-port trace
        queue (0.71 records per cycle against 0.5).
      - high
-     - While the queue drains, only command packet and small records enter it, and
-       frames wait in their frame buffers.
-     - ``bench test=backpressure``
+     - While the queue drains, frames wait in their frame buffers and only
+       command packet and small records enter it. While the port is stalled,
+       frames enter too. The descriptor queue holds 32 frames per direction.
+     - ``bench test=workload`` (32-byte command UPIUs at Rate B with trace_ready
+       low for 250 cycles, capture_pct = 100), ``bench test=backpressure``

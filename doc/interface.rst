@@ -1,11 +1,11 @@
-unipro_lce interface
-====================
+unipro_lce interface specification
+==================================
 
 The block receives both directions of a two-lane UniPro link from the analyzer
 PHY, reports what it sees as 128-bit trace records on its east port, drives two
 trigger outputs to chip pins, and is configured over the register ring. This
 document specifies what is seen at the ports and registers. The reasons behind the
-numbers are in ``doc/plan.rst``.
+numbers are given in the design plan.
 
 All core-domain behaviour is on core_clk (1.0 ns). Bit 0 is the least significant
 bit of every field.
@@ -181,9 +181,9 @@ Inputs are assumed driven by a BUFx4_ASAP7_75t_R.
 PHY interface
 -------------
 
-Each direction has two lanes. A lane word carries four 8b/10b code groups: bit 0 is
-the first bit received, code group n is bits [10n+9:10n], and bit 10n is the code
-group's bit ``a``. Two consecutive code groups form one symbol, the first decoded
+Each direction has two lanes. A lane word carries four 8b/10b code groups. Bit 0
+is the first bit received, code group n is bits [10n+9:10n], and bit 10n is the
+code group's bit ``a``. Two consecutive code groups form one symbol, the first decoded
 byte in data[15:8] and the second in data[7:0]. Lane 0 carries the even symbols of
 the direction and lane 1 the odd ones.
 
@@ -201,7 +201,7 @@ The PHY must meet these obligations:
 * At least 4 word-clock edges after the last valid word of a burst before the word
   clock stops, so the burst's last frame leaves the front end.
 * A gap of at least 64 ns between bursts (word clock stopped low), which is longer
-  than the block's 17 ns switch-over from a stopped word clock.
+  than the 20 ns in which the block lets go of a stopped word clock.
 * At least 16 word-clock edges with lock high before the first start-of-burst
   marker, to cover the switch-over to the word clock.
 * A start-of-burst marker on both lanes with at most two words of skew between
@@ -327,7 +327,7 @@ symbol with a code error (counted in ``code_err``).
 Frame verdicts
 --------------
 
-Each data frame gets one verdict, by the receiver rules of ``doc/plan.rst``
+Each data frame gets one verdict, by the receiver rules of the design plan
 (section Data-link receiver rules). The verdict sets these flags, which appear in
 the frame header record and in the trigger event:
 
@@ -372,7 +372,8 @@ Trace port
 
 A record moves when trace_valid and trace_ready are both high at a rising edge of
 core_clk. While trace_valid is high and trace_ready low, trace_data holds its value.
-trace_valid is low while the core is in reset. With trace enable (CTRL[4]) at 0 no
+trace_valid falls at the first core_clk edge with the core in reset and stays low
+until the reset ends. With trace enable (CTRL[4]) at 0 no
 new records are made, and records already made still go out.
 
 Record types
@@ -402,12 +403,28 @@ are 0.
    * - 4 trigger mark
      - [122:120] stage, [119] fired, [95:48] timestamp
    * - 5 loss
-     - [123:108] frames dropped for lack of frame buffer room (both directions),
-       [107:92] records lost, [91:76] command packets lost, [63:16] timestamp,
-       with counts since the previous loss record
+     - [123:108] frames dropped (both directions), [107:92] records lost,
+       [91:76] command packets lost, [63:16] timestamp, with counts since the
+       previous loss record (see Losses)
    * - payload
      - byte k at [127-8k:120-8k], zero padded, ceil(length/16) records after a frame
        header (none if the payload was not admitted) or after a command packet
+
+Line-state records
+~~~~~~~~~~~~~~~~~~
+
+An HS burst gives, for its direction and in this order, clock to word (when the
+word clock is seen running), burst start (at the start-of-burst marker), burst end
+(when valid falls) and clock to ls (when the switch has returned to ls_clk). A burst on ls_clk gives only burst start and burst end. A PACP frame with a
+good CRC gives a power mode request (function 0x0001) or confirm (0x0002) record
+carrying the frame's tx mode and gear and its series bit. Every other line-state
+record carries its direction's status at the time of the change.
+
+A confirm updates the status of both directions. Its own direction takes the tx
+fields and the other direction the rx fields, a mode field of 7 leaves that
+direction's mode and gear unchanged, and the series bit is shared. A request
+changes no status. Out of reset both directions are at mode 2 (SLOW), gear 1,
+series A. AFC, NAC and PACP frames give no frame record.
 
 Order and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,20 +432,49 @@ Order and back-pressure
 * Within a direction, a frame header and its payload records are consecutive, and
   frame records come in verdict order.
 * The order between directions and between record kinds is free (the formatter
-  arbitrates round-robin). A checker sorts records into streams (frame dn, frame
-  up, command dn, command up, line state, mark, loss) and compares each in order.
-  Timestamps are non-decreasing within a stream.
-* Records go to the trace buffer (256 records) when they cannot go out. While it
-  holds records, only command packet, line-state, mark and loss records enter it,
-  and frame records wait in their frame buffers.
-* When the trace buffer is full the formatter stops reading the frame buffers. A
-  frame that finds no room in its frame buffer at SOF loses its whole payload. Its
-  header record still comes, with the truncated flag and no payload records, and
-  fb_drop and the next loss record count it. A loss record with the counts follows
-  when space returns. Decoding, the counters and the trigger are not affected by
-  back-pressure.
+  arbitrates round-robin over whole items). A checker sorts records into streams
+  (frame dn, frame up, command dn, command up, line state, mark, loss) and compares
+  each in order.
+* Timestamps are non-decreasing within a stream, except that frame records are
+  ordered by verdict. A TC1 frame that preempts a TC0 frame ends first, so its
+  record comes first with the later SOF time. Frame timestamps are therefore
+  non-decreasing per direction and TC.
+* Records go to the trace queue (256 records) when they cannot go out. While the
+  port is stalled (trace_ready low with both output registers full), every kind of
+  record enters the queue, frame records included. Once the port moves and the
+  queue drains, no frame is started and frames wait in their frame buffers, while
+  command packet, line-state, mark and loss records still enter the queue.
+* Each direction queues up to 32 frame descriptors in verdict order. At SOF a
+  frame is admitted only when its frame buffer has room for 288 bytes and at most
+  29 descriptors of its direction are queued.
+* When the trace queue is full the formatter stops reading the frame buffers.
 * CTRL[0] and CTRL[1] enable the records of the dn and up direction (frame, command
-  and line-state records). Decoding, the counters and the trigger run regardless.
+  and line-state records). Decoding, the counters and the trigger run regardless,
+  and back-pressure does not affect them either.
+
+Losses
+~~~~~~
+
+Every frame that does not arrive in full is counted exactly once, in the
+frames-dropped field of a loss record:
+
+* A frame refused at SOF gives its header record with flag [0] set and no payload
+  records. fb_drop counts it as well.
+* A frame whose descriptor finds its queue full at the verdict gives no record, and
+  only the loss record counts it.
+
+A command packet that finds no free slot is counted in cmd_lost. Its record (lost
+set, length 0, no payload records) is written when no other packet of its
+direction is queued, and otherwise the packet is counted in the command-packets-lost
+field of the next loss record instead. The records-lost field and the trace_lost
+register count line-state and mark records lost because their two-entry hold was
+full.
+
+A loss record is written when one of its counts is non-zero, the trace queue is
+empty, trace enable is 1 and no frame has been refused or lost for the last 64
+core cycles. Its counts cover every loss since the previous loss record and
+saturate at 0xFFFF. A loss in the cycle the record leaves counts towards the next
+one.
 
 
 Trigger
@@ -471,7 +517,8 @@ line-state event. Both are 128-bit vectors:
      - UPIU byte 16 (CDB[0])
 
 A line-state event has kind 2 in [3:0], dir in [4], the change in [7:5] (codes as in
-the line-state record), mode in [10:8] and gear in [13:11]. Other bits are 0 in both
+the line-state record), mode in [10:8], gear in [13:11] and series in [14]. Other
+bits are 0 in both
 kinds. CPort, DestDeviceID, first segment and EOM are 0 unless bit 42 is set (a
 frame with short headers that is reassembled), and each UPIU byte is 0 unless the
 frame starts a message and holds that byte.
@@ -484,7 +531,8 @@ mark record is written. Each advance also writes a mark record.
 
 * trig_out rises at most 10 core cycles (8 planned) after the pair holding the EOF
   symbol leaves its elastic buffer.
-* Writing 1 to TRIG_CTRL[8] re-arms: stage 0, not fired, trig_out low.
+* Writing 1 to TRIG_CTRL[8] re-arms the trigger. It returns to stage 0, not fired,
+  with trig_out low.
 * A stage that has just been entered compares the next event.
 
 
@@ -573,7 +621,7 @@ addresses read 0 and ignore writes.
    * - 0x20
      - trace_lost
      - RO, write clears
-     - records lost to back-pressure
+     - line-state and mark records lost (see Losses)
    * - 0x40 + 16s + 0 to 3
      - STAGE s VALUE
      - RW
@@ -591,8 +639,34 @@ addresses read 0 and ignore writes.
      - RW
      - [0] dn frame events, [1] up frame events, [2] line-state events
 
-Counters are 32 bits and saturate. Stage registers reset to 0, so a stage with no
-source enabled never matches. The front-end soft reset holds while its CTRL bit is 1.
+Counters are 32 bits and saturate. Each counts, for its own direction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - counter
+     - counts
+   * - frames_ok
+     - accepted data frames
+   * - crc_err
+     - data frames with the crc_err flag, and AFC and NAC frames with a bad CRC
+       (PACP frames are not counted)
+   * - seq_err
+     - data frames discarded as a sequence gap
+   * - replay
+     - verdicts with the replay flag
+   * - nak_marked
+     - verdicts with the naked flag
+   * - code_err
+     - symbols with a code or disparity error
+   * - fb_drop
+     - frames refused at SOF (see Losses)
+   * - cmd_lost
+     - command packets that found no free slot
+
+Stage registers reset to 0, so a stage with no source enabled never matches. The
+front-end soft reset holds while its CTRL bit is 1.
 
 
 Resets at the ports
@@ -605,26 +679,34 @@ Resets at the ports
    * - reset
      - what the ports show
    * - rst_n low
-     - trace_valid low, trig_out and trig_stage 0, PHY inputs ignored, ring words
-       still forwarded with 8 cycles latency, requests to node 5 answered with the
-       error flag (writes not performed)
+     - trace_valid falls at the first core_clk edge in reset. The trace item in
+       flight (a header and its payload records) can be cut after any of its
+       records, and it is lost and not counted in any loss record. trig_out and
+       trig_stage go to 0 and PHY inputs are ignored. The ring still forwards
+       every word with 8 cycles latency, and requests to node 5 get the error
+       flag, so writes are not performed. A read whose header left without the
+       error flag before rst_n fell still carries its answer in its data words.
    * - after rst_n rises
-     - registers at their reset values, counters 0, trigger armed at stage 0,
-       clocks on ls_clk until the word clock is seen running. A ring request whose
-       header arrives in the first ring cycle after the release always gets the
-       error flag, and one arriving from the third ring cycle on is served.
-       The first good data frame of each TC syncs the decoder.
+     - Registers are at their reset values, counters at 0 and the trigger armed
+       at stage 0. The front-end clocks stay on ls_clk until the word clock is
+       seen running. Capture starts at the next start-of-burst marker, and the
+       first good data frame of each TC syncs the decoder. Ring cycles are
+       counted as rising edges of ring_clk after rst_n rises. A request whose
+       header arrives in ring cycles 1 to 3 may get the error flag (a write is
+       then not performed) or may be served normally. A request whose header
+       arrives from ring cycle 4 on is served.
    * - ring_rst_n low
-     - ring_out_strobe low, ring words dropped, capture, trace and trigger
-       continue
+     - ring_out_strobe is low and ring words are dropped. Capture, trace and
+       trigger continue.
    * - after ring_rst_n rises
-     - the node's reset is released two ring cycles later, and words arriving
+     - The node's reset is released two ring cycles later, and words arriving
        before that are dropped as well. A request arriving from the third ring
-       cycle on is served
+       cycle on is served.
    * - soft reset dn or up
-     - that direction's PHY words ignored, records of frames already in the block
-       still appear, the other direction undisturbed
-
+     - That direction's PHY words are ignored and its burst ends with a burst
+       end record. Records of frames already in the block still appear, and
+       capture resumes at the next start-of-burst marker after the CTRL bit is
+       cleared. The other direction is undisturbed.
 
 Where requests meet
 -------------------
@@ -647,18 +729,29 @@ Where requests meet
    * - Reassembly write and formatter read of one command buffer
      - The reassembly write wins, the formatter reads in the next free cycle.
    * - Command slot needed, none free
-     - The packet record at the message end has lost = 1, length 0 and no payload
-       records, and cmd_lost counts it.
-   * - New message on a CPort with an open slot
-     - The open slot is freed without a record, and the new message takes a slot.
-   * - Ring request during rst_n, or within the first ring cycles after it
-     - Error flag in the header, write not performed (see Resets at the ports).
+     - The packet is lost. The rest of its message on that CPort stays lost, and
+       its record or loss count comes at the message end (see Losses).
+   * - Accepted frame on a CPort with an open message
+     - The frame continues the message if its FSN is the last accepted FSN + 1 of
+       its TC. Otherwise every open message of that TC is freed without a
+       record, and the frame is dropped as well if it continued one of them. A
+       frame that starts a new message keeps its slot.
+   * - Slot freed and slot needed, same cycle
+     - The freed slot can be taken from the next cycle.
+   * - Ring request during rst_n, or in ring cycles 1 to 3 after it
+     - During rst_n the header gets the error flag and a write is not performed.
+       In cycles 1 to 3 either outcome can occur (see Resets at the ports).
+   * - rst_n falls while a ring read passes the node
+     - If the header has already left without the error flag, the data words
+       carry the answer. Otherwise the header gets the error flag.
+   * - rst_n falls while a trace item leaves
+     - The item is cut after any of its records and is not counted as lost.
    * - Ring request to node 5 while another is inside the node
      - The second gets the error flag and is not performed.
    * - Ring write to a counter and an increment, same cycle
      - The write clears the counter, and that increment is lost.
    * - Re-arm write and a trigger fire, same cycle
-     - The re-arm wins: stage 0, not fired.
+     - The re-arm wins, and the trigger is at stage 0, not fired.
    * - Write to a stage's registers while events arrive
      - Each event is compared with the register values of its own cycle.
    * - Write of a lower last stage while the trigger runs

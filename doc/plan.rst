@@ -8,9 +8,9 @@ trigger and streams timestamped 128-bit trace records to the trace memory
 controller. It is one flat ASAP7 block of about 50,000 placed cells and nine SRAM
 macros, closed at 1.0 GHz at SS (0.63 V, 100 C) in three modes on one layout.
 
-This document is the specification of the block with its floorplan and clocking.
-What is seen at the ports and registers is specified in ``doc/interface.rst``. The
-design review and the cases it found are kept in ``doc/design_review.rst``.
+This plan is the specification of the block, with its floorplan and clocking.
+What is seen at the ports and registers is specified in the interface
+specification, and chip integration is covered by the integration notes.
 
 We call the host-to-device direction ``dn`` and the device-to-host direction
 ``up``. Every unit below exists once per direction unless stated.
@@ -103,20 +103,40 @@ Units
    * - lce_trace_formatter
      - 1
      - core_clk
-     - records, timestamps, trace buffer, east port
-     - 4,000
+     - timestamps, arbitration, loss counts
+     - 4,000 with its parts below
+   * - lce_fmt_engine
+     - 2
+     - core_clk
+     - descriptor queue, frame and command packet records of one direction
+     -
+   * - lce_fmt_hold
+     - 2
+     - core_clk
+     - two-entry holds for line-state and mark records
+     -
+   * - lce_fmt_output
+     - 1
+     - core_clk
+     - trace queue and output register of the east port
+     -
    * - lce_ring_node, lce_regs
      - 1
      - ring_clk, core_clk
      - register ring node, registers, counters
      - 2,500
 
-Synthesis should give about 46,000 cells with four trigger stages, and placement,
-the clock trees and repair bring the block near 50,000 placed instances. The first
-synthesis of the full design counts the cells, and ``TRIGGER_STAGES`` is then set
-within 2 to 6 to come nearest 50,000 placed instances. SRAMs, clock gates, clock
-muxes and synchronizers sit behind the wrappers ``lce_sram_*``,
+The front end decodes each code group in ``lce_8b10b_decode`` (four per lane),
+and the decoder updates its CRC contexts in ``lce_crc16``. SRAMs, clock gates,
+clock muxes and synchronizers sit behind the wrappers ``lce_sram_*``,
 ``lce_clock_gate``, ``lce_clock_mux`` and ``lce_sync``.
+
+The estimates added up to about 46,000 cells with four trigger stages, and
+placement, the clock trees and repair were to bring the block near 50,000 placed
+instances, with ``TRIGGER_STAGES`` set within 2 to 6 after the first synthesis of
+the full design. That synthesis gave 58,306 cells at four stages, of which 18,781
+are registers, with the register enables turned into clock gates (see `Power and
+test`_). The block is built with four stages.
 
 
 Throughput
@@ -301,9 +321,10 @@ word every second pair. At 0.583 pairs per cycle that is 0.29 words per cycle, a
 the formatter reads as many, which is 0.58 of one port. Decoder writes win the port
 and the formatter reads in the free cycles. A full frame of 288 bytes takes 36
 words, so a buffer of 256 words holds seven. At SOF the decoder admits a frame only
-if its buffer has 36 free words. Otherwise it drops the frame's whole payload and
-counts it (``fb_drop``), and the header record comes without payload. No queued
-descriptor can then point at overwritten payload.
+if its buffer has 36 free words and its direction's descriptor queue has room (see
+`Trace buffer`_). Otherwise it refuses the frame's whole payload and counts it
+(``fb_drop``), and the header record comes without payload. No queued descriptor
+can then point at overwritten payload.
 
 Trace buffer
 ~~~~~~~~~~~~
@@ -325,24 +346,43 @@ The single-port queue carries at most 0.5 records per cycle once it holds
 anything, since every record costs a write and a read. When records enter at rate
 r while a backlog waits, 1 - 2r of the port is left to drain it. The short-UPIU
 case (0.71) is over 0.5, so a queue that took every record would never drain after
-back-pressure. While the queue holds records, only command packet, line-state,
-mark and loss records enter it, and frame records wait in their frame buffers. The
-queue then drains at 1 - 2r with r the rate of those records alone:
+back-pressure. The formatter therefore treats the two phases of an episode apart:
+
+* While the trace port is stalled (both output registers full), the queue's port
+  only takes writes, and every kind of record enters it, frame bursts included.
+* While the queue drains, no frame burst is started. Frames wait in their frame
+  buffers and their direction's descriptor queue, and only command packet,
+  line-state, mark and loss records enter the queue.
+
+The queue then drains at 1 - 2r with r the rate of those records alone:
 
 * 0.39 records per cycle for short UPIUs (r = 0.30),
 * 0.72 for long frames that each end a message (r = 0.14),
 * nearly 1 for long frames inside long messages.
 
+The short-UPIU case sets the depth of the descriptor queue. With trace_ready low
+for 250 cycles, the queue takes about 0.71 x 250 = 178 records and then needs
+about 178 / 0.39 = 460 cycles to drain. A direction ends a frame every 19.7
+cycles, so about 23 frames of each direction wait for the drain. Each direction
+has a descriptor queue of 32 entries, and a frame is admitted at SOF only while
+at most 29 are queued, because up to two more frames can lie between their SOF
+and their verdict. The 23 waiting frames hold 5 words each, 115 of a frame
+buffer's 256 words, so the frame buffers are not the limit. This depth is what
+keeps capture_pct at 100 through the workload's 250-cycle episode.
+
 When the queue is full the formatter stops reading frame buffers, and frames that
-find no room at SOF lose their payload. A loss record with the counts follows when
-space returns.
+find no room at SOF lose their payload. A loss record with the counts follows once
+the queue is empty and the losses have stopped. The interface specification
+(section Losses) gives the exact rule and how each lost frame is counted.
 
 Command buffers
 ~~~~~~~~~~~~~~~
 
 A message start takes a free slot. A slot is freed when the formatter has read the
-packet out, and an open slot is also freed when a new message starts on its CPort,
-on a link restart, and when the frame that opened it is rejected. With no free slot
+packet out. An open slot is also freed on a link restart, when the frame that
+opened it is rejected, and when an accepted frame of its TC does not carry the last
+accepted FSN + 1. The short headers do not show where a message starts, so a gap
+in the sequence is the only sign that the rest of an open message was lost. With no free slot
 the packet is marked lost in its record and counted (``cmd_lost``). Reassembly
 writes win the port, and the formatter reads in the free cycles.
 
@@ -389,11 +429,11 @@ the core_clk pin in scan.
      - PHY window at the pin
    * - func_hs (main)
      - all five, switches pass wclk_*
-     - test_mode 0, scan_en 0, word enables 1, ls enables 0
+     - test_mode 0, scan_en 0, ls enables 0
      - 1.6 ns before to 0.45 ns after wclk
    * - func_ls
      - all five, switches pass ls_clk
-     - test_mode 0, scan_en 0, word enables 0, ls enables 1
+     - test_mode 0, scan_en 0, word enables 0
      - 2.0 ns before to 0.4 ns after ls_clk
    * - scan_shift
      - core_clk at 10 ns only
@@ -405,9 +445,11 @@ Clock switch
 
 Each direction's front-end clock comes from a switch with two branches, each gated
 by a latch-based clock gate whose enable is synchronized in its own clock's domain,
-and an OR. Case analysis on the two gate enables (``u_gate_word/u_icg/ENA`` and
-``u_gate_ls/u_icg/ENA``) selects the clock in each mode, so the constraints name
-only the five port clocks. Out of reset the switch selects ls_clk, because the link
+and an OR. Case analysis holds the enable of the branch that a mode does not use at
+0 (``u_gate_word/u_icg/ENA`` or ``u_gate_ls/u_icg/ENA``), so the constraints name
+only the five port clocks. The other enable is left free, because a gate whose
+enable is held at 1 passes no rising edge in timing analysis and its registers
+would go untimed. Out of reset the switch selects ls_clk, because the link
 starts in PWM-G1.
 
 The switch follows the word clock itself, not the power-mode frames. A toggle
@@ -425,15 +467,17 @@ resumes after a core reset during HS traffic, when no PACP frame will come.
   domain), waits until the ls branch is seen off, and then sets the word enable
   through a two-flop synchronizer in the word domain.
 
-The exit takes at most 17 ns from the last edge seen in the core. The PHY's
-shortest gap between bursts is 64 ns, so the word clock cannot restart while the
-direct clear is pending. An enable that changes while a clock is high waits for its
+The word enable is cleared at most 20 ns after the last word-clock edge at the
+switch input, which includes the synchronizer into the core, and the first ls_clk
+pulse follows within 32 ns. The PHY's shortest gap between bursts is 64 ns, so the
+word clock cannot restart while the direct clear is pending. An enable that changes while a clock is high waits for its
 low phase, so a restart right after an exit gives no short pulse.
 
 The entry takes two word edges for the activity detector plus up to 3 core cycles
 for its synchronizer, up to 12 ns for the ls enable and 3 ns for its acknowledge,
-and three word edges for the word enable. At Rate B that is about 11 word-clock
-edges, so the PHY gives 16 locked edges before the first start-of-burst marker.
+and three word edges for the word enable. The first word-branch pulse comes at
+most 31 ns after the first word-clock edge, 10 edges at Rate B, so the PHY gives 16
+locked edges before the first start-of-burst marker.
 
 Rate B's half period is 1.715 ns, and no phase may be shorter than 1.7 ns, so
 duty-cycle distortion from the pin through the test mux and the switch must stay
@@ -465,9 +509,13 @@ No port accepts a transfer while the logic behind it is in reset.
        their reset values, counters clear, the trigger returns to stage 0, not
        fired. History valid and acknowledge flip-flops clear, and the SRAM
        contents stay but are no longer used. The switches select ls_clk. PHY
-       words are ignored, trace_valid is held low, and the ring node answers
-       every request for this node with the error flag until the core is out of
-       reset and the handshake is idle. The ring keeps forwarding words.
+       words are ignored. The trace port stops at once, so the item in flight
+       (a header with its payload records) can be cut after any of its records,
+       and it is lost without being counted. The ring node answers every request
+       for this node with the error flag until the core is out of reset and the
+       handshake is idle. A read whose header has already left without the error
+       flag still carries its answer, because the node copies the answer into
+       the ring domain as the header leaves. The ring keeps forwarding words.
    * - ring_rst_n
      - The ring node clears its delay line and drives ring_out_strobe low, so
        the words inside it are lost. Both ends of the ring-to-core handshake
@@ -550,13 +598,16 @@ for the PLL keep-out. The macros add up to 5,072 um2:
      - 16.72 x 84.0
      - 1,404
 
-With about 7,600 um2 of cells, (7,600 + 5,072) / 0.54 + 900 = 24,400 um2, which at
-1.5:1 is near 191 x 128 um. The outline is fixed after the first synthesis of the
-full design, and the project's own check measures utilization the same way.
+The plan assumed about 7,600 um2 of cells, which gave 24,400 um2. The first
+synthesis of the full design gave 10,000 um2 of standard cells, and the scan swap
+adds 1,600 um2, so (10,000 + 1,600 + 5,072) / 0.54 + 900 = 31,770 um2, which at
+1.5:1 is 218.3 x 145.5 um. The floorplan script computes the outline from the
+netlist in this way, and the project's own check measures utilization the same
+way.
 
 ::
 
-   y=128 +-----+------------------------------------------------+--------+
+   y=146 +-----+------------------------------------------------+--------+
          | phy |  FE dn   [fb_dn_tc0][fb_dn_tc1][cmd_dn][hist]   ring pins|
          | dn  |  deskew    decoder dn, reassembly dn            | trace  |
     west |     |  EB        line state    trigger               |  pins  | east
@@ -565,7 +616,7 @@ full design, and the project's own check measures utilization the same way.
     y=30 +-----+  switches                                       |        |
          | PLL | clock pins, resets, scan                         |        |
     y=0  +-----+-------------------------------------------------+--------+
-        x=0   30                                                       191
+        x=0   30                                                       218
 
 * Data runs west to east, dn in the north half and up in the south half, mirrored
   about the centre line. The trigger and the line-state tracker sit on that line
@@ -627,23 +678,20 @@ setup leaves about 0.85 ns for logic and wire at SS, about 12 to 15 simple gate
 levels. A 64-bit compare or a 16-bit adder fits in one cycle. A 128-bit masked
 compare with its AND reduction gets a stage of its own.
 
-* SRAM: 0.24 ns clock-to-output with derate and 55 ps setup. The wrapper register
-  takes the data, so the read costs two cycles.
-* CRC: a one-cycle loop per TC over one or two symbols, about six XOR levels and two
-  mux levels. Its selects (TC, symbol count, init) come from registers.
-* Trigger: the stage match (cycle 6) and the sequencer (cycle 7) each take a cycle,
+* An SRAM read gives data 0.24 ns after the clock with derate and needs 55 ps
+  setup. The wrapper register takes the data, so the read costs two cycles.
+* The CRC is a one-cycle loop per TC over one or two symbols, about six XOR levels
+  and two mux levels. Its selects (TC, symbol count, init) come from registers.
+* The trigger's stage match (cycle 6) and sequencer (cycle 7) each take a cycle,
   and trig_out is driven by a register at the pin.
 
 Ports
 ~~~~~
 
-Port budgets count from the mean clock arrival of the port's registers.
-
-* Trace: output delay 0.40 ns, ready input 0.45 ns, 10 fF loads.
-* Trigger: output delay 0.55 ns with 20 fF. With an RVT x4 flop at the pin this
-  leaves about 0.25 ns.
-* Ring: 4.5 ns input and output delay at 100 MHz.
-* Inputs are driven by BUFx4_ASAP7_75t_R.
+The port budgets are listed in the interface specification (section Ports). They
+count from the mean clock arrival of the port's registers, not from the clock at
+the pin. The tightest is trig_out at 0.55 ns with 20 fF, which leaves about
+0.25 ns when an RVT x4 flop drives the pin from within 10 um.
 
 Clock trees
 ~~~~~~~~~~~
@@ -660,16 +708,22 @@ Power and test
 
 * Static IR drop is at most 3% per rail at the workload's power, with the macros at
   3 mW (256x64, 128x64), 5 mW (256x128) and 1 mW (32x46). Feed points model the
-  chip's connection to the M9 straps. The 3% is this block's share, and the chip
-  level must keep its own drop within what remains, since the drops add.
-* SLVT cells are at most 35% of cells. RVT is the base, and LVT and SLVT go only
-  where a path needs them.
-* Clock gates sit on the configuration banks, on each direction's decoder and
-  reassembly registers while the direction is idle, and on the record staging.
+  chip's connection to the M9 straps. The drops of the levels of a hierarchy add,
+  so the 3% is claimed for the block's own grid alone, from its M9 straps to the
+  cells. The chip level budgets its own grid, up to those straps, on top of it.
+* SLVT cells are at most 35% of cells. RVT is the base and LVT goes where a path
+  needs it. Synthesis and repair are given no SLVT cells at all.
+* Synthesis turns every register enable of 4 bits or more into an ICGx1 clock
+  gate. This gates the configuration banks, the decoder and reassembly registers
+  and the record staging, as planned. Synthesis uses the gates' SE pins for part
+  of the enable, so the scan swap puts an OR with scan_en in front of every SE
+  pin, and every gated register shifts. The clock switches' own gates bring their
+  test enable with them.
 * Scan uses muxed-D flops (SDFH, so chains invert), 8 chains balanced within 10%,
   lockup latches where a chain changes tree, and no chain ends on a synchronizer's
   first stage. Flops are swapped after the floorplan and stitched by location after
-  global placement.
+  global placement. The flops of the reset synchronizers have an asynchronous
+  reset and no scan twin, so they stay out of the chains.
 
 
 Protocol models
@@ -708,10 +762,11 @@ Findings
 ~~~~~~~~
 
 Both models pass with the rules of this document. Earlier wordings of the rules
-failed, and each counterexample is a testbench case, in the ``errors`` run or, for
-the pipeline cases, in the ``overdrive`` run. In the table, F is a data frame of TC0
-with minimum payload and the FSN given, and AFC and NAC are frames of the opposite
-direction with a good CRC.
+failed, and each counterexample is a testbench case in the ``replays`` run, with a
+core reset before each. The two bypass cases run with the dn word clock at 2.0 ns,
+so that the EOF pairs of the two frames leave the elastic buffer two and four
+cycles apart. In the table, F is a data frame of TC0 with minimum payload and the
+FSN given, and AFC and NAC are frames of the opposite direction with a good CRC.
 
 .. list-table::
    :header-rows: 1
@@ -743,15 +798,16 @@ direction with a good CRC.
      - Verdict writes update the reads in flight.
    * - A verdict write's clear won over an AFC or NAC set of the same cycle.
      - NAC in the cycle of a verdict write. The new entry lost its NAK mark.
-     - The set applies after the clear. The case sweeps the NAC over the
-       verdict cycle.
+     - The set applies after the clear. The bench places the NAC well before
+       and well after the verdict only, so the cycles around it are checked by
+       the pipeline model alone.
 
 A two-entry write buffer never holds more than one entry when frame ends are two
 cycles apart. With frame ends one cycle apart it overflows, so the decoder relies on
 a data frame taking at least two pairs.
 
-The run figures, with the two-TC runs that were cut at the five-minute limit, are in
-``murphi/README.rst``.
+The run figures, with the two-TC runs that were cut at the five-minute limit, are
+in the notes of the protocol models, section Runs.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -776,8 +832,10 @@ Verification
 ------------
 
 A Python reference model produces the trace records and trigger times for each
-stimulus, from this specification. The self-checking top-level testbench is written
-from the specification, independently of the RTL, and has these runs:
+stimulus, from this specification, and writes each run as a case file in
+``tests/cases``. The self-checking top-level testbench is written from the
+specification, independently of the RTL, and plays these runs
+(``bench test=NAME``):
 
 .. list-table::
    :header-rows: 1
@@ -794,8 +852,9 @@ from the specification, independently of the RTL, and has these runs:
      - word clocks at 2.0 ns, minimum frames back to back, nothing lost in decoding
        or triggering, trace losses counted
    * - errors
-     - CRC errors, code violations, sequence gaps, a NAC in mid-message, AFC and NAC
-       inside data frames, and the protocol model cases
+     - CRC errors, code violations, sequence gaps, a bit error seen by the
+       analyzer alone followed by the receiver's AFC, a NAC in mid-message, AFC
+       and NAC inside data frames, a corrupted AFC
    * - modes
      - clock switches both ways, from a stopped word clock, restart right after an
        exit
@@ -804,16 +863,44 @@ from the specification, independently of the RTL, and has these runs:
    * - ring
      - register accesses, errors, accesses during and after resets
    * - backpressure
-     - long trace back-pressure, frame drops and loss records
+     - trace_ready low for 1,800 cycles under long frames, refused payloads and
+       loss records, with the frames-dropped counts checked against the missing
+       payloads
    * - slots
-     - command slots exhausted and freed
+     - message starts rejected by CRC or sequence, command slots exhausted and
+       freed
    * - trigger
-     - stage sequences, counts, sources matching in one cycle, re-arm
+     - four-stage sequences over frame and line-state events, counts, re-arm,
+       latency at the pins
+   * - replays
+     - the protocol model counterexamples, with a core reset before each
 
-The PHY model stops the word clock 4 edges after a burst's last word. The project's
-own checks beside the sign-off command are ``make check-phases`` (no clock phase
-under 1.7 ns on the routed netlist), ``make check-latency`` (trigger latency over
-all four EOF positions at Rate A, Rate B and in func_ls), ``make check-scan`` (shift
-through every chain), ``make check-xprop`` (no control output unknown after reset in
-a four-state simulation) and ``make check-floorplan`` (utilization, keep-out, pin
-sides, macro orientation, chains and routing layers).
+The PHY model stops the word clock 4 edges after a burst's last word. Two sources
+that match one stage in the same cycle are not played, because the reference model
+cannot place events to the cycle.
+
+The project's own checks beside the sign-off command are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - check
+     - content
+   * - ``make check-latency``
+     - trigger latency over all four EOF positions at Rate A, Rate B and in
+       func_ls, on the RTL and the stitched netlist
+   * - ``make check-xprop``
+     - no control output unknown after reset in a four-state simulation
+   * - ``make check-scan``
+     - a pattern shifted through every chain of the stitched and the placed
+       netlist
+   * - ``make check-phases``
+     - no clock phase under 1.7 ns at the switch outputs, both ways, from a
+       stopped word clock and with restarts after the exit
+   * - ``make check-floorplan``
+     - utilization, keep-out, pin sides, macro orientation, chains and routing
+       layers
+
+The phase check takes its delays from the placed layout until the routed
+parasitics are passed to it, and its figures are estimates until then.
