@@ -1,0 +1,90 @@
+# CLOCKS
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name ls_clk -period 4000 -waveform {0 2000} [get_ports ls_clk]
+create_clock -name wclk_dn -period 3430.3 [get_ports wclk_dn]
+create_clock -name wclk_up -period 3430.3 [get_ports wclk_up]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 120 [get_clocks ls_clk]
+set_clock_uncertainty -setup 102.9 [get_clocks {wclk_dn wclk_up}]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have a typical view only, so their own delays get twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# MODE
+# Functional capture on ls_clk (PWM gears and hibernate). The word branch of each clock switch is
+# held off, so the switch passes only ls_clk. The ls branch enable is left free, because a clock gate
+# whose enable is held at 1 passes no rising edge in the timer and its registers would go untimed.
+# Test mode and scan enable are low in every functional mode.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins {u_switch_dn.u_gate_word.u_icg/ENA}]
+set_case_analysis 0 [get_pins {u_switch_up.u_gate_word.u_icg/ENA}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 20 [get_ports trig_*]
+
+# PHY WINDOWS
+# Both directions are captured on ls_clk. Data is stable from 2000 ps before to 400 ps after its
+# edge at the pin.
+set_input_delay -clock ls_clk -max 2000 [get_ports {phy_*}]
+set_input_delay -clock ls_clk -min 400 [get_ports {phy_*}]
+
+# TRACE AND TRIGGER
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 450 [get_ports trace_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports trace_ready]
+set_output_delay {*}$core_outside -max 400 [get_ports {trace_data[*] trace_valid}]
+set_output_delay {*}$core_outside -min 0 [get_ports {trace_data[*] trace_valid}]
+set_output_delay {*}$core_outside -max 550 [get_ports {trig_out trig_stage[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {trig_out trig_stage[*]}]
+
+# REGISTER RING
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 4500 [get_ports {ring_in_data[*] ring_in_strobe}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_strobe}]
+set_output_delay {*}$ring_outside -max 4500 [get_ports {ring_out_data[*] ring_out_strobe}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_strobe}]
+
+# RESETS
+# Both resets assert asynchronously and are released through a synchronizer in every domain.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CROSSINGS
+# The front ends run on ls_clk, which is related to core_clk, so the elastic buffers are timed as
+# ordinary 4:1 paths here. The word clocks still reach the word branch enable synchronizers and
+# the activity toggles, which cross to and from the core through synchronizers.
+foreach word {wclk_dn wclk_up} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks $word] -to [get_clocks core_clk]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $word]
+  set_false_path -hold -from [get_clocks $word] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $word]
+}
+
+# The ring clock is asynchronous too. The request and answer toggles pass through synchronizers and
+# the request and answer words are held until the far side has seen the toggle.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# SCAN PATHS
+# Where a chain passes from one clock tree to another it goes through a lockup latch. In the
+# functional modes those trees run on unrelated clocks and scan_en is low, so the path from the
+# latch is only bounded like a crossing. The latches exist once the chains are stitched.
+set scan_lockups [get_cells -quiet scan_lockup_*]
+if {[llength $scan_lockups]} {
+  set_max_delay 1000 -ignore_clock_latency -from $scan_lockups
+  set_false_path -hold -from $scan_lockups
+}

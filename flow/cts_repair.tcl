@@ -1,0 +1,37 @@
+source flow/corners.tcl
+
+read_db $build/cts/tree.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean arrival of the tree, which the constraints find only once
+# the tree is marked as built.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_scenes tree
+
+# REPAIR
+# Setup first, then hold in every mode and at both corners. The hold margin covers the few
+# picoseconds that extraction and the router move early paths.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+report_scenes repaired
+
+# LEGALIZE
+detailed_placement
+check_placement
+global_connect
+
+write_db $build/cts.odb
+write_def $build/cts.def
+
+# REPORTS
+estimate_parasitics -placement
+report_scenes cts
+foreach mode $modes {
+  set_mode $mode
+  report_clock_skew
+}

@@ -1,0 +1,74 @@
+ROUTE_THREADS ?= $(THREADS)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+IMAGE_OUT ?= doc/layout.png
+IMAGE_WIDTH ?= 800
+ECO_SPEF ?= $(FLOW_BUILD)/final.spef
+ROUTE_TCL := flow/settings.tcl flow/corners.tcl $(SDC_ALL)
+
+.PHONY: cts route final-db finish gds image eco views
+
+# CLOCK TREES
+cts: place
+	@$(STAGE) $(STAMPS)/cts_tree.stamp $(FLOW_BUILD)/cts_tree.log \
+	  $(FLOW_BUILD)/placed.odb flow/settings.tcl flow/read_design.tcl flow/cts.tcl $(SDC_MAIN) $(SDC_SCAN) -- \
+	  $(FLOW_ENV) $(PNR) flow/cts.tcl
+	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/cts_tree.log
+	@$(STAGE) $(STAMPS)/cts.stamp $(FLOW_BUILD)/cts.log \
+	  $(FLOW_BUILD)/cts/tree.odb $(ROUTE_TCL) flow/cts_repair.tcl -- \
+	  $(FLOW_ENV) $(PNR) flow/cts_repair.tcl
+	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/cts.log
+
+# ROUTING
+route: cts
+	@$(STAGE) $(STAMPS)/route.stamp $(FLOW_BUILD)/route.log \
+	  $(FLOW_BUILD)/cts.odb $(ROUTE_TCL) flow/route.tcl -- \
+	  env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(ROUTE_THREADS) $(PNR) flow/route.tcl
+	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/route.log
+
+# FILL, FINAL DATABASE, GDS AND PICTURE
+finish: gds image
+
+final-db: route
+	@$(STAGE) $(STAMPS)/finish.stamp $(FLOW_BUILD)/finish.log \
+	  $(FLOW_BUILD)/routed.odb $(ROUTE_TCL) flow/finish.tcl -- \
+	  $(FLOW_ENV) $(PNR) flow/finish.tcl
+	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/finish.log
+
+gds: final-db
+	@$(STAGE) $(STAMPS)/gds.stamp $(FLOW_BUILD)/gds.log \
+	  $(FLOW_BUILD)/final.def flow/merge_gds.py -- \
+	  $(KLAYOUT_PYTHON) flow/merge_gds.py --def $(FLOW_BUILD)/final.def \
+	  --platform $(FLOW_HOME)/platforms/asap7 --top $(TOP) --macros $(MACROS) --out $(FLOW_BUILD)/$(TOP).gds
+
+image: final-db
+	@$(STAGE) $(STAMPS)/final_image.stamp $(FLOW_BUILD)/final_image.log \
+	  $(FLOW_BUILD)/final.def flow/final_image.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_IMAGE_DEF=$(FLOW_BUILD)/final.def \
+	  FLOW_IMAGE=$(IMAGE_OUT) FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE) flow/final_image.tcl
+
+# ECO ROUND
+# Repairs the final database against the parasitics in ECO_SPEF (by default the flow's own; the
+# sign-off run's parasitics/CORNER.spef serve as well) and writes it again, with its GDS, under eco/.
+eco:
+	@$(STAGE) $(STAMPS)/eco.stamp $(FLOW_BUILD)/eco.log \
+	  $(FLOW_BUILD)/final.odb $(ECO_SPEF) $(ROUTE_TCL) flow/eco.tcl -- \
+	  env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(ROUTE_THREADS) \
+	  FLOW_ECO_SPEF=$(ECO_SPEF) $(PNR) flow/eco.tcl
+	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/eco.log
+	@$(STAGE) $(STAMPS)/eco_gds.stamp $(FLOW_BUILD)/eco_gds.log \
+	  $(FLOW_BUILD)/eco/final.def flow/merge_gds.py -- \
+	  $(KLAYOUT_PYTHON) flow/merge_gds.py --def $(FLOW_BUILD)/eco/final.def \
+	  --platform $(FLOW_HOME)/platforms/asap7 --top $(TOP) --macros $(MACROS) --out $(FLOW_BUILD)/eco/$(TOP).gds
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, with one corner loaded.
+views: finish
+	@$(STAGE) $(STAMPS)/views.stamp $(FLOW_BUILD)/views.log \
+	  $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(ROUTE_TCL) flow/views.tcl -- \
+	  $(FLOW_ENV) FLOW_VIEW=abstract $(PNR) flow/views.tcl
+	@for corner in slow fast; do \
+	  $(STAGE) $(STAMPS)/views_$$corner.stamp $(FLOW_BUILD)/views_$$corner.log \
+	    $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(ROUTE_TCL) flow/views.tcl -- \
+	    $(FLOW_ENV) FLOW_VIEW=liberty FLOW_CORNER=$$corner $(PNR) flow/views.tcl || exit 1; \
+	done
+	@cp $(FLOW_BUILD)/$(TOP).gds $(FLOW_BUILD)/views/

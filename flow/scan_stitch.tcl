@@ -1,0 +1,243 @@
+# SCAN STITCHING
+# The scan flops are cut into chains of equal length in an order that follows each clock tree
+# through the die. Where a chain passes from one tree to another, a lockup latch on the launching
+# tree holds the bit for half a cycle. A chain never ends on the first stage of a synchronizer.
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock tree of a flop is the net at which its clock leaves the last gate that is neither a
+# buffer, an inverter nor a clock gate, or the clock port.
+proc clock_root {net} {
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set input [$inst findITerm A]
+    } else {
+      return [$net getName]
+    }
+    set next [$input getNet]
+    if {$next eq "NULL"} {
+      return [$net getName]
+    }
+    set net $next
+  }
+}
+
+proc is_scan_flop {inst} {
+  string match SDFH* [[$inst getMaster] getName]
+}
+
+# A first synchronizer stage takes its data from a flop on another clock tree, through at most
+# three gates (its synchronous reset, buffers that placement has added). Flops that load data
+# across a crossing count too, which costs nothing but a place in the order.
+proc is_first_stage {inst root_of} {
+  set root [dict get $root_of [$inst getName]]
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set inputs {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      set driver [driver_iterm $net]
+      if {$driver eq ""} continue
+      set source [$driver getInst]
+      set clock_pin [$source findITerm CLK]
+      if {$clock_pin ne "NULL"} {
+        if {[$clock_pin getNet] ne "NULL" && [clock_root [$clock_pin getNet]] ne $root} {
+          return 1
+        }
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+    }
+    set nets $inputs
+  }
+  return 0
+}
+
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Orders flops in bands of the given height, west to east and east to west in turn.
+proc serpentine {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  return $order
+}
+
+# Moves a flop that is no first stage to the end of a tree's order, so that the tree's last flop
+# may feed a lockup latch.
+proc end_off_first_stage {order root_of} {
+  if {![llength $order] || ![is_first_stage [lindex $order end] $root_of]} {
+    return $order
+  }
+  for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {![is_first_stage $inst $root_of]} {
+      return [concat [lreplace $order $index $index] [list $inst]]
+    }
+  }
+  return $order
+}
+
+proc stitch_scan_chains {block count} {
+  set db [ord::get_db]
+  set dbu [$block getDefUnits]
+  set band [expr {10 * $dbu}]
+
+  # FLOPS BY TREE
+  set core_root [[$block findBTerm core_clk] getNet]
+  set core_root [$core_root getName]
+  set trees {}
+  set root_of {}
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    dict lappend trees $root $inst
+    dict set root_of [$inst getName] $root
+  }
+
+  # ORDER
+  # The other trees go west to east by their mean x, each walked in bands of 10 um with the
+  # direction of travel turning at every band, and so is the core_clk tree. Every chain takes a
+  # share of both and wraps its share of the other trees in core_clk flops, so that it starts and
+  # ends on the clock that times the scan ports.
+  set ranked {}
+  dict for {root insts} $trees {
+    if {$root eq $core_root} continue
+    set sum 0
+    foreach inst $insts {
+      incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend ranked [list [expr {$sum / [llength $insts]}] $root]
+  }
+  set others {}
+  foreach entry [lsort -integer -index 0 $ranked] {
+    lappend others {*}[end_off_first_stage [serpentine [dict get $trees [lindex $entry 1]] $band] $root_of]
+  }
+  set core [serpentine [dict get $trees $core_root] $band]
+
+  # CHAINS
+  # The shares of the other trees are cut where the flop before the cut is no first stage, and
+  # the core_clk shares make up the difference, so that the chains stay within one flop.
+  set other_total [llength $others]
+  set total [expr {$other_total + [llength $core]}]
+  set cuts [list 0]
+  for {set chain 1} {$chain < $count} {incr chain} {
+    set cut [expr {$chain * $other_total / $count}]
+    while {$cut > [lindex $cuts end] + 1 && [is_first_stage [lindex $others [expr {$cut - 1}]] $root_of]} {
+      incr cut -1
+    }
+    lappend cuts $cut
+  }
+  lappend cuts $other_total
+  set core_start 0
+  set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+  set lockups 0
+  set lengths {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set other_share [lrange $others [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+    set length [expr {($chain + 1) * $total / $count - $chain * $total / $count}]
+    set core_end [expr {$core_start + $length - [llength $other_share]}]
+    set core_share [lrange $core $core_start [expr {$core_end - 1}]]
+    set core_start $core_end
+    set half [expr {[llength $core_share] / 2}]
+    set members [concat [lrange $core_share 0 [expr {$half - 1}]] $other_share [lrange $core_share $half end]]
+
+    # The flop before a lockup latch or the scan output must not be the first stage of a
+    # synchronizer, which may feed its second stage alone. It trades places with an earlier flop
+    # of its own run on the same tree.
+    set last_index [expr {[llength $members] - 1}]
+    for {set index 0} {$index <= $last_index} {incr index} {
+      set inst [lindex $members $index]
+      set root [dict get $root_of [$inst getName]]
+      if {$index < $last_index && [dict get $root_of [[lindex $members [expr {$index + 1}]] getName]] eq $root} continue
+      if {![is_first_stage $inst $root_of]} continue
+      for {set earlier [expr {$index - 1}]} {$earlier >= 0} {incr earlier -1} {
+        set other [lindex $members $earlier]
+        if {[dict get $root_of [$other getName]] ne $root} break
+        if {![is_first_stage $other $root_of]} {
+          lset members $earlier $inst
+          lset members $index $other
+          break
+        }
+      }
+    }
+    lappend lengths [llength $members]
+
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $input connect $net
+    }
+    set previous ""
+    foreach inst $members {
+      if {$previous ne "" && [dict get $root_of [$previous getName]] ne [dict get $root_of [$inst getName]]} {
+        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+        lassign [$previous getLocation] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        [$latch findITerm D] connect $net
+        [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+        set net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+        [$latch findITerm Q] connect $net
+        incr lockups
+      }
+      [$inst findITerm SI] connect $net
+      set net [output_net $block $inst QN]
+      set previous $inst
+    }
+
+    # The scan output is tied low until it is stitched.
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$output getNet]
+    if {$tie_net ne "NULL"} {
+      $output disconnect
+      foreach iterm [$tie_net getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      if {[llength [$tie_net getITerms]] == 0} {
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    $output connect $net
+  }
+  puts "SCAN chains [join $lengths { }] flops, $lockups lockup latches, [dict size $trees] clock trees"
+  return $lengths
+}

@@ -1,0 +1,136 @@
+include = "signoff/unipro_lce.limits.toml"
+design = "design.json"
+
+# core_clk and ls_clk come from one PLL with aligned rising edges, 4:1.
+related_clocks = [["core_clk", "ls_clk"]]
+
+[files]
+synth = "build/flow/synth/unipro_lce.v"
+def = "build/flow/final.def"
+gds = "build/flow/unipro_lce.gds"
+
+# MODES
+[[mode]]
+name = "func_hs"
+sdc = ["constraints/func_hs.sdc", "constraints/scan_ports.sdc"]
+
+[[mode]]
+name = "func_ls"
+sdc = ["constraints/func_ls.sdc", "constraints/scan_ports.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc", "constraints/scan_ports.sdc"]
+
+# PORT BUDGETS SET BY THE FLOW
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# PORT DRIVERS AND LOADS
+[[timing.port]]
+name = "trig_*"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb_*.wr_gray", "u_eb_*.rd_gray"]
+reason = "Gray-coded pointers of the elastic buffers, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_deskew_*.burst", "u_deskew_*.lanes_aligned"]
+reason = "burst and lane alignment levels of the front ends, which change once a burst"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req_toggle", "u_regs.ack_toggle"]
+reason = "request and answer toggles of the handshake between the register ring and the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_switch_*.word_request", "u_switch_*.u_word_enable_sync.stage[1]", "u_switch_*.word_toggle"]
+reason = "word branch enable of each clock switch, its acknowledge, and the word-clock activity toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl"]
+to = ["u_soft_dn.stage", "u_soft_up.stage"]
+gated_by = ["u_switch_dn.u_fe_rst.stage[1]", "u_switch_up.u_fe_rst.stage[1]"]
+reason = "front-end soft reset bits, held by software, cleared with the front end's own reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb_dn.mem", "u_eb_up.mem"]
+reason = "elastic buffer entries, read only once the write pointer that covers them has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_write", "u_ring_node.req_addr", "u_ring_node.req_wdata"]
+reason = "request words, held until the core has seen the request toggle through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.ack_rdata"]
+to = ["u_ring_node.answer_data"]
+reason = "the answer word is copied as the request header leaves the ring node, and is used only if the answer toggle has passed its synchronizer by then; otherwise the header carries the error flag"
+
+[[crossing]]
+scheme = "other"
+from = ["u_switch_dn.word_hold", "u_switch_up.word_hold"]
+to = ["u_switch_dn.u_gate_word.u_icg.ENA", "u_switch_up.u_gate_word.u_icg.ENA"]
+reason = "word_hold rises with word_request, so the gate opens only after the word-domain synchronizer, and it falls only while the word clock is stopped low and the gate latch holds the output low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage", "u_rst_ls.stage", "u_ring_node.u_core_reset.stage"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_ring.stage", "u_regs.u_ring_reset.stage"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.stage[1]"]
+reason = "the front ends and word domains leave reset after the core, through their own reset synchronizers"
