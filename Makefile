@@ -4,6 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/unipro_lce.toml
 THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES = rtl/lce_pkg.sv $(filter-out rtl/lce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -18,8 +19,14 @@ help:
 	@echo "make signoff       every level from a clean checkout, then the sign-off command"
 
 # RTL
+# Kit cells that the RTL instantiates (clock gates, test muxes) come from the kit's own models.
+KIT_MODELS := $(addprefix -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
 lint:
-	verilator --lint-only -Wall -Wno-fatal -Irtl --top-module unipro_lce $(RTL_FILES) sim/*.sv
+	verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Irtl --top-module unipro_lce \
+	  $(RTL_FILES) sim/*.sv $(KIT_MODELS) 2>&1 | grep -v -e '/stdcell/' | tee $(BUILD)/lint.log
+	@! grep -q '%Error' $(BUILD)/lint.log
 
 # REFERENCE MODEL AND CASES
 cases:

@@ -31,8 +31,7 @@ module lce_fmt_engine
   input  logic [63:0]      cmd_rdata,
 
   output logic             burst_req,   // header ready, rest of the burst staged
-  output logic             burst_frame, // the burst is a frame
-  input  logic             frames_open, // frame bursts may enter the trace queue
+  input  logic             frames_open, // frames may start
   output logic             rec_valid,
   output logic [127:0]     rec_data,
   output logic             rec_last,
@@ -319,7 +318,6 @@ module lce_fmt_engine
   assign landed_all = fetch_done & !inflight1 & !inflight2;
   assign staged_need = (item_recs >= 5'(WORDS)) ? 4'(WORDS) : 4'(item_recs);
   assign burst_req = active & !skip & !header_sent & (landed_all | word_count >= staged_need);
-  assign burst_frame = (kind == KIND_FRAME);
 
   assign last_rec = (rec_index == item_recs - 5'd1);
   assign odd_tail = last_rec & (item_tail != 4'd0) & (item_tail <= 4'd8);

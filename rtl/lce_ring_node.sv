@@ -194,6 +194,7 @@ module lce_ring_node #(
   logic [15:0] last_data;
   logic       answer_ok;
   logic       header_error;
+  logic [31:0] answer_data;           // read answer, held in the ring domain
 
   assign last_strobe = line_strobe[LINE_STAGES-1];
   assign last_tag = line_tag[LINE_STAGES-1];
@@ -205,6 +206,14 @@ module lce_ring_node #(
       answer_ok <= 1'b0;
     end else if (last_strobe && last_tag == TAG_HEADER) begin
       answer_ok <= !header_error & !txn_write;
+    end
+  end
+
+  // The answer is copied into the ring domain as the header leaves. A core
+  // reset after that point clears ack_rdata but not the data words.
+  always_ff @(posedge clk) begin
+    if (last_strobe && last_tag == TAG_HEADER) begin
+      answer_data <= ack_rdata;
     end
   end
 
@@ -220,9 +229,9 @@ module lce_ring_node #(
       end else if (last_strobe && line_reject[LINE_STAGES-1]) begin
         ring_out_data[ERROR_BIT] <= 1'b1;
       end else if (last_strobe && last_tag == TAG_HIGH && answer_ok) begin
-        ring_out_data <= ack_rdata[31:16];
+        ring_out_data <= answer_data[31:16];
       end else if (last_strobe && last_tag == TAG_LOW && answer_ok) begin
-        ring_out_data <= ack_rdata[15:0];
+        ring_out_data <= answer_data[15:0];
       end
     end
   end

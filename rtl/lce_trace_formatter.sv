@@ -72,13 +72,16 @@ module lce_trace_formatter
   logic [1:0]         cmd_rd_en;
   logic [1:0][6:0]    cmd_rd_addr;
   logic [1:0]         burst_req;
-  logic [1:0]         burst_frame;
   logic [1:0]         engine_valid;
   logic [1:0][127:0]  engine_data;
   logic [1:0]         engine_last;
   logic [SOURCES-1:0] accept;
+  logic               queue_empty;
+  logic               port_stalled;
+  logic               frames_open;
 
   assign engine_enable = capture & {2{trace_enable}};
+  assign frames_open = queue_empty | port_stalled;
 
   for (genvar d = 0; d < 2; d++) begin : g_engine
     lce_fmt_engine #(.DIR(d[0])) u_engine (
@@ -104,8 +107,7 @@ module lce_trace_formatter
       .cmd_rd_addr     (cmd_rd_addr[d]),
       .cmd_rdata       (cmd_rdata[d]),
       .burst_req       (burst_req[d]),
-      .burst_frame     (burst_frame[d]),
-      .frames_open     (queue_empty | port_stalled),
+      .frames_open     (frames_open),
       .rec_valid       (engine_valid[d]),
       .rec_data        (engine_data[d]),
       .rec_last        (engine_last[d]),
@@ -125,8 +127,11 @@ module lce_trace_formatter
   end
 
   // LINE STATE RECORDS
-  // Two events wait here, each stamped on arrival. Series sits in bit 14
-  // of the line-state event, above the gear.
+  // Events wait here, each stamped on arrival. A long frame burst at a low
+  // fetch rate lasts up to about 75 cycles, in which each direction can
+  // give a power mode, a burst end and a clock to ls record, so the hold
+  // takes eight. Series sits in bit 14 of the line-state event, above the
+  // gear.
   localparam int LINE_BITS = 59;
   localparam int MARK_BITS = 52;
 
@@ -140,7 +145,7 @@ module lce_trace_formatter
   assign line_take = ls_event_valid & trace_enable & capture[ls_event[4]];
   assign line_drop = line_take & line_full & !accept[SRC_LINE];
 
-  lce_fmt_hold #(.WIDTH(LINE_BITS)) u_line_hold (
+  lce_fmt_hold #(.WIDTH(LINE_BITS), .DEPTH(8)) u_line_hold (
     .clk      (clk),
     .rst_n    (rst_n),
     .in_valid (line_take),
@@ -173,7 +178,7 @@ module lce_trace_formatter
   assign mark_take = mark_valid & trace_enable;
   assign mark_drop = mark_take & mark_full & !accept[SRC_MARK];
 
-  lce_fmt_hold #(.WIDTH(MARK_BITS)) u_mark_hold (
+  lce_fmt_hold #(.WIDTH(MARK_BITS), .DEPTH(4)) u_mark_hold (
     .clk      (clk),
     .rst_n    (rst_n),
     .in_valid (mark_take),
@@ -194,7 +199,9 @@ module lce_trace_formatter
 
   // LOSS COUNTS
   // Counts since the previous loss record, saturating. An increment in the
-  // cycle that the record leaves counts towards the next one.
+  // cycle that the record leaves counts towards the next one. A refused
+  // frame is counted at SOF, so its descriptor is not counted again when it
+  // finds the descriptor queue full.
   logic [15:0]  lost_frames;
   logic [15:0]  lost_records;
   logic [15:0]  lost_packets;
@@ -204,7 +211,8 @@ module lce_trace_formatter
   logic         loss_pending;
   logic [127:0] loss_record;
 
-  assign frames_inc = 3'(fb_drop[0]) + 3'(fb_drop[1]) + 3'(desc_drop[0]) + 3'(desc_drop[1]);
+  assign frames_inc = 3'(fb_drop[0]) + 3'(fb_drop[1])
+                    + 3'(desc_drop[0] & desc[0].admitted) + 3'(desc_drop[1] & desc[1].admitted);
   assign records_inc = 2'(line_drop) + 2'(mark_drop);
   assign packets_inc = 2'(pkt_drop[0]) + 2'(pkt_drop[1]);
   assign trace_lost_inc = records_inc;
@@ -233,6 +241,26 @@ module lce_trace_formatter
 
   assign loss_pending = (lost_frames != 16'd0) | (lost_records != 16'd0) | (lost_packets != 16'd0);
 
+  // LOSS WINDOW
+  // The record waits for 64 cycles without any loss, so that a run of
+  // drops under overload gives one record and not one per frame.
+  logic       loss_now;
+  logic [6:0] quiet_cycles;
+  logic       quiet;
+
+  assign loss_now = (fb_drop != 2'b00) | (desc_drop != 2'b00) | (records_inc != 2'd0) | (packets_inc != 2'd0);
+  assign quiet = quiet_cycles[6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_cycles <= '0;
+    end else if (loss_now) begin
+      quiet_cycles <= '0;
+    end else if (!quiet) begin
+      quiet_cycles <= quiet_cycles + 7'd1;
+    end
+  end
+
   always_comb begin
     loss_record = '0;
     loss_record[127:124] = REC_LOSS;
@@ -244,12 +272,10 @@ module lce_trace_formatter
 
   // ARBITRATION
   // Round robin over whole bursts, since payload records must follow their
-  // header. A frame burst starts while the trace queue is empty or while the
-  // port is stalled, when the queue's single port only takes writes. While
-  // the queue drains, frames wait in their buffers, because reads and writes
-  // would share the port and short frames could keep it from ever emptying.
-  logic                     queue_empty;
-  logic                     port_stalled;
+  // header. An engine starts a frame only while the trace queue is empty or
+  // the port is stalled, so that a draining queue is not kept from emptying
+  // by a stream of short frames. A frame that has started is always served,
+  // because packets queued behind it hold command slots.
   logic                     stream_ready;
   logic [SOURCES-1:0]       eligible;
   logic [SOURCES-1:0]       rec_valid;
@@ -265,17 +291,18 @@ module lce_trace_formatter
   logic                     stream_valid;
   logic [127:0]             stream_data;
 
-  for (genvar d = 0; d < 2; d++) begin : g_eligible
-    assign eligible[d] = burst_req[d] & (queue_empty | port_stalled | !burst_frame[d]);
-  end
+  assign eligible[1:0] = burst_req;
   assign eligible[SRC_LINE] = line_valid & trace_enable;
   assign eligible[SRC_MARK] = mark_held & trace_enable;
-  assign eligible[SRC_LOSS] = loss_pending & queue_empty & trace_enable;
+  assign eligible[SRC_LOSS] = loss_pending & quiet & queue_empty & trace_enable;
 
   assign rec_valid = {eligible[SRC_LOSS], eligible[SRC_MARK], eligible[SRC_LINE], engine_valid};
   assign rec_last = {3'b111, engine_last};
   assign rec_data = {loss_record, mark_record, line_record, engine_data};
 
+  // Line-state and mark records go ahead of the round robin, so that their
+  // holds wait for at most one frame burst. Their grants leave the turn
+  // alone, which keeps the two engines in step.
   always_comb begin
     pick = '0;
     pick_valid = 1'b0;
@@ -286,6 +313,12 @@ module lce_trace_formatter
         pick = candidate;
         pick_valid = 1'b1;
       end
+    end
+    if (eligible[SRC_MARK]) begin
+      pick = 3'(SRC_MARK);
+    end
+    if (eligible[SRC_LINE]) begin
+      pick = 3'(SRC_LINE);
     end
   end
 
@@ -307,7 +340,7 @@ module lce_trace_formatter
     end else if (stream_valid && stream_ready) begin
       locked <= !rec_last[grant];
       lock_source <= grant;
-      if (!locked) begin
+      if (!locked && grant != 3'(SRC_LINE) && grant != 3'(SRC_MARK)) begin
         turn <= (grant == 3'(SOURCES - 1)) ? 3'd0 : grant + 3'd1;
       end
     end
