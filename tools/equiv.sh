@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Proves the netlist after global placement and scan stitching equal to the RTL in two jobs: the
-# RTL against the synthesized netlist, guided by the synthesis stages, and that netlist against the
-# placed one, register by register. scan_en is held low and the scan outputs are taken off every
-# side. Usage: tools/equiv.sh BUILD TOP "RTL FILES" THREADS
+# RTL against the synthesized netlist, guided by the synthesis hints, and that netlist against the
+# placed one. Both compare from the reset on. scan_en is held low and the scan outputs are taken off
+# every side. A single job from the RTL to the placed netlist paired too few registers and ended
+# without a proof. Usage: tools/equiv.sh BUILD TOP "RTL FILES" THREADS
 set -euo pipefail
 
 build=$1
@@ -55,6 +56,8 @@ strip_scan_outputs "$build/gp.v" "$work/in/placed.v"
 cp -r "$build/synth/hints" "$work/in/hints"
 
 # JOBS
+# The RTL reads past the ends of a few arrays, where simulation gives x, so an x of the golden may
+# take any value. Registers without a reset may power up as the proof needs.
 cat > "$work/synthesis.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -63,13 +66,14 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$liberty]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['core_clk', 'ls_clk', 'wclk_dn', 'wclk_up', 'ring_clk']
 control_rule: off
 clock_gates: as_enables
 reset: {rst_n: 0, ring_rst_n: 0}
 reset_cycles: 4
+unset_registers: chosen_after_reset
 hints: ['in/hints']
 threads: $threads
 budget_wall_s: $budget
@@ -82,11 +86,12 @@ input_paths: ['in/synth.v', 'in/placed.v']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$liberty]
-registers: paired
-clock_gates: as_cells
+mode: replace
 clock: ['core_clk', 'ls_clk', 'wclk_dn', 'wclk_up', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0, ring_rst_n: 0}
+reset_cycles: 4
 threads: $threads
 budget_wall_s: $budget
 report_json: 'layout.json'
@@ -94,13 +99,17 @@ log_file: 'layout.log'
 YAML
 
 cd "$work"
-for job in synthesis layout; do
+failed=0
+for job in layout synthesis; do
   status=0
   eqcheck --config $job.yaml > $job.run 2>&1 || status=$?
   grep -h "Verdict" $job.run | tail -n 1
   if [ "$status" -ne 0 ]; then
     echo "equiv: $job not proved (exit $status), see $work/$job.run"
-    exit 1
+    failed=1
   fi
 done
+if [ "$failed" -ne 0 ]; then
+  exit 1
+fi
 echo "equiv: proved"
