@@ -19,12 +19,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # MODE
-# Functional capture on ls_clk (PWM gears and hibernate). The word branch of each clock switch is
-# held off, so the switch passes only ls_clk. The ls branch enable is left free, because a clock gate
-# whose enable is held at 1 passes no rising edge in the timer and its registers would go untimed.
 # Test mode and scan enable are low in every functional mode.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# Functional capture on ls_clk (PWM gears and hibernate). The word branch of each clock switch is
+# held off, so the switch passes only ls_clk. The ls branch enable is left free, because a clock gate
+# whose enable is held at 1 passes no rising edge in the timer and its registers would go untimed.
 set_case_analysis 0 [get_pins {u_switch_dn.u_gate_word.u_icg/ENA}]
 set_case_analysis 0 [get_pins {u_switch_up.u_gate_word.u_icg/ENA}]
 

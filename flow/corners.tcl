@@ -40,10 +40,18 @@ foreach macro $macro_masters {
   }
 }
 
-# Barred as in placement. The hold buffers (HB*xp67) are freed again, because hold repair after the
-# tree needs a delay cell that is small in area.
+# Barred as in placement.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
-unset_dont_use {HB*xp67_ASAP7*}
+
+# HOLD REPAIR
+# The hold buffers (HB*xp67) are freed for hold repair alone. Left free for the other repairs, they
+# were taken as weak repeaters on long nets, whose edges then broke the slew limit after routing.
+set hold_cells {HB*xp67_ASAP7*}
+proc repair_hold {margin buffer_percent} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  set_dont_use $::hold_cells
+}
 
 # MODES AND SCENES
 # Each mode gets a slow and a fast scene, defined before its constraints are read, so that the port
@@ -117,4 +125,35 @@ proc report_register_arrivals {mode} {
       [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
       [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
   }
+}
+
+# PORT BUFFERS
+# Every input that is not a clock must meet a buffer before any logic. Timing repair removes buffers
+# that synthesis put at the ports, so this runs after each repair and puts one back where needed.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set name [$bterm getName]
+    if {$name in $clock_ports} continue
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+      -buffer_name port_buffer_$safe -net_name ${safe}_buffered
+    incr added
+  }
+  puts "PORT BUFFERS $added added"
 }

@@ -14,10 +14,12 @@ report_scenes tree
 
 # REPAIR
 # Setup first, then hold in every mode and at both corners. The hold margin covers the few
-# picoseconds that extraction and the router move early paths.
-repair_design
+# picoseconds that extraction and the router move early paths. Slew and load keep a margin,
+# because the routed wires come out longer than the estimate.
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+repair_hold 8 20
+buffer_bare_inputs
 report_scenes repaired
 
 # LEGALIZE

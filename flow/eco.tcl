@@ -20,9 +20,10 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+repair_hold 3 10
+buffer_bare_inputs
 
 # LEGALIZE
 # Cells that the repair left as they were are locked, so that only new and resized cells move.

@@ -30,4 +30,5 @@ report_scenes final
 foreach mode $modes {
   report_register_arrivals $mode
 }
+report_check_types -max_slew -max_capacitance -violators
 report_design_area

@@ -89,10 +89,11 @@ equiv: gp
 # unconstrained endpoint, an illegal macro, an unconnected supply or a constraint that matches
 # nothing. Equivalence of that netlist with the RTL and the early sign-off follow. The floorplan
 # and scan targets are checked on the legalized placement, which takes seconds more.
-flow-ci: gp
+flow-ci: place
 	@$(EQUIV_JOB) $(FLOW_BUILD) $(TOP) "$(FLOW_RTL)" $(THREADS)
 	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/gp.def
-	$(MAKE) -f flow/flow.mk check-floorplan FLOW_RTL="$(FLOW_RTL)" FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS)
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --settings flow/settings.tcl \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

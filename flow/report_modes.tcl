@@ -12,30 +12,32 @@ estimate_parasitics -placement
 # Clocks are ideal, as the tree is not built at this stage.
 set mode $::env(FLOW_MODE)
 set report [open $::env(FLOW_MODE_REPORT) w]
-puts $report "mode\tgroup\tcheck\twns_ps\ttns_ps\tfailing"
+puts $report "mode\tgroup\tcheck\tworst_ps\ttns_ps\tfailing"
 foreach check {max min} {
   set worst {}
   set total {}
   set failing {}
   foreach name [sta::path_group_names] {
-    dict set worst $name 0.0
+    dict set worst $name none
     dict set total $name 0.0
     dict set failing $name 0
   }
+  foreach path [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1] {
+    dict set worst [$path path_group_name] [get_property $path slack]
+  }
   foreach path [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
     set name [$path path_group_name]
-    set slack [get_property $path slack]
-    dict set total $name [expr {[dict get $total $name] + $slack}]
+    dict set total $name [expr {[dict get $total $name] + [get_property $path slack]}]
     dict incr failing $name
-    if {$slack < [dict get $worst $name]} {
-      dict set worst $name $slack
-    }
   }
   set label [expr {$check eq "max" ? "setup" : "hold"}]
   foreach name [dict keys $worst] {
     if {$name eq "unconstrained"} continue
-    puts $report [format "%s\t%s\t%s\t%.1f\t%.1f\t%d" $mode $name $label \
-      [dict get $worst $name] [dict get $total $name] [dict get $failing $name]]
+    set wns [dict get $worst $name]
+    if {$wns ne "none"} {
+      set wns [format %.1f $wns]
+    }
+    puts $report [format "%s\t%s\t%s\t%s\t%.1f\t%d" $mode $name $label $wns [dict get $total $name] [dict get $failing $name]]
   }
 }
 close $report

@@ -40,11 +40,13 @@ gds: final-db
 	  $(KLAYOUT_PYTHON) flow/merge_gds.py --def $(FLOW_BUILD)/final.def \
 	  --platform $(FLOW_HOME)/platforms/asap7 --top $(TOP) --macros $(MACROS) --out $(FLOW_BUILD)/$(TOP).gds
 
+# The picture is cut to a palette of 64 colours, which keeps it near 170 kB for the repository.
 image: final-db
 	@$(STAGE) $(STAMPS)/final_image.stamp $(FLOW_BUILD)/final_image.log \
 	  $(FLOW_BUILD)/final.def flow/final_image.tcl -- \
 	  env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_IMAGE_DEF=$(FLOW_BUILD)/final.def \
-	  FLOW_IMAGE=$(IMAGE_OUT) FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE) flow/final_image.tcl
+	  FLOW_IMAGE=$(FLOW_BUILD)/final_image.png FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE) flow/final_image.tcl
+	convert $(FLOW_BUILD)/final_image.png -colors 64 PNG8:$(IMAGE_OUT)
 
 # ECO ROUND
 # Repairs the final database against the parasitics in ECO_SPEF (by default the flow's own; the

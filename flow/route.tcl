@@ -28,9 +28,10 @@ report_scenes global_route
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_hold 5 20
+buffer_bare_inputs
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -23,7 +23,6 @@ set pin_margin 1.0
 
 # POWER GRID
 set rail_width 0.018
-set rail_pitch 0.54
 set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288

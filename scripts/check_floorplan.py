@@ -123,11 +123,15 @@ def read_def(path):
                 last_x, last_y = points[-1] if points else (0.0, 0.0)
                 points.append((last_x if x == "*" else int(x) / DEF_UNITS,
                                last_y if y == "*" else int(y) / DEF_UNITS))
-            xs = [point[0] for point in points]
-            ys = [point[1] for point in points]
-            if xs:
-                half = width / 2
-                shapes.append((layer, min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half))
+            # Special wires end at their points; only their width spreads across the path.
+            half = width / 2
+            for start, end in zip(points, points[1:]):
+                if start[1] == end[1]:
+                    shapes.append((layer, min(start[0], end[0]), start[1] - half, max(start[0], end[0]), start[1] + half))
+                else:
+                    shapes.append((layer, start[0] - half, min(start[1], end[1]), start[0] + half, max(start[1], end[1])))
+            if len(points) == 1:
+                shapes.append((layer, points[0][0], points[0][1], points[0][0], points[0][1]))
     design["shapes"] = shapes
     return design
 
@@ -252,6 +256,10 @@ def check(design, settings, sizes, pin_edges, floorplan, failures, notes):
     for layer, *box in design["shapes"]:
         if overlaps(box, region):
             failures.append("supply shape on %s at (%.2f %.2f) lies in the keep-out" % (layer, box[0], box[1]))
+            break
+    for layer, *box in design["shapes"]:
+        if box[0] < 0 or box[1] < 0 or box[2] > width or box[3] > height:
+            failures.append("supply shape on %s at (%.2f %.2f) leaves the die" % (layer, box[0], box[1]))
             break
 
     # MACROS
