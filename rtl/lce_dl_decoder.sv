@@ -1017,7 +1017,7 @@ module lce_dl_decoder
       v_window[tc] = seq_window[tc];
     end
     flags = '0;
-    flags.truncated = s3_end.truncated || !s3_end.admitted;
+    flags.truncated = s3_end.truncated;
     flags.code_err = s3_end.code_err;
     write_entry = 1'b0;
     write_length = s3_end.length;

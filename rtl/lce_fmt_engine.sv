@@ -41,7 +41,7 @@ module lce_fmt_engine
   localparam int DESC_DEPTH = 32;     // frames that wait while the trace queue drains
   localparam int PKT_DEPTH = 8;       // one entry per command buffer slot
   localparam int WORDS = 8;           // staged payload words
-  localparam int DESC_ROOM = 29;      // at most 2 frames between SOF and verdict, plus one
+  localparam int DESC_ROOM = 27;      // 3 frames between SOF and verdict, plus the registered room
   localparam int DESC_BITS = $clog2(DESC_DEPTH);
 
   localparam logic [1:0] KIND_FRAME = 2'd0;
@@ -347,7 +347,7 @@ module lce_fmt_engine
       header[121:117] = desc_head.fsn;
       header[116:108] = desc_head.length;
       header[107:100] = desc_head.flags;
-      header[100] = desc_head.flags.truncated | !desc_head.admitted;
+      header[96] = !desc_head.admitted;
       header[95:48] = desc_head.timestamp;
     end else begin
       header[127:124] = REC_CMD;

@@ -73,7 +73,7 @@ package lce_pkg;
     logic discarded;
     logic naked;
     logic code_err;
-    logic truncated;        // over 288 bytes, or payload not admitted
+    logic truncated;        // over 288 bytes, cut
   } lce_flags_t;
 
   // FRAME DESCRIPTOR, DECODER TO FORMATTER

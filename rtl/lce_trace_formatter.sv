@@ -168,6 +168,7 @@ module lce_trace_formatter
   end
 
   // TRIGGER MARK RECORDS
+  // Eight entries hold a mark from every stage of the largest trigger.
   logic                 mark_take;
   logic                 mark_held;
   logic                 mark_full;
@@ -178,7 +179,7 @@ module lce_trace_formatter
   assign mark_take = mark_valid & trace_enable;
   assign mark_drop = mark_take & mark_full & !accept[SRC_MARK];
 
-  lce_fmt_hold #(.WIDTH(MARK_BITS), .DEPTH(4)) u_mark_hold (
+  lce_fmt_hold #(.WIDTH(MARK_BITS), .DEPTH(8)) u_mark_hold (
     .clk      (clk),
     .rst_n    (rst_n),
     .in_valid (mark_take),
@@ -242,11 +243,17 @@ module lce_trace_formatter
   assign loss_pending = (lost_frames != 16'd0) | (lost_records != 16'd0) | (lost_packets != 16'd0);
 
   // LOSS WINDOW
-  // The record waits for 64 cycles without any loss, so that a run of
-  // drops under overload gives one record and not one per frame.
+  // The record waits for 64 cycles without any loss and for an empty trace
+  // queue, so that a run of drops under overload gives one record and not
+  // one per frame. Under sustained overload that wait never ends, so a
+  // count that reaches 0x8000 sends the record at once, through the queue,
+  // long before any count can saturate.
   logic       loss_now;
   logic [6:0] quiet_cycles;
   logic       quiet;
+  logic       loss_half;
+
+  assign loss_half = lost_frames[15] | lost_records[15] | lost_packets[15];
 
   assign loss_now = (fb_drop != 2'b00) | (desc_drop != 2'b00) | (records_inc != 2'd0) | (packets_inc != 2'd0);
   assign quiet = quiet_cycles[6];
@@ -294,7 +301,7 @@ module lce_trace_formatter
   assign eligible[1:0] = burst_req;
   assign eligible[SRC_LINE] = line_valid & trace_enable;
   assign eligible[SRC_MARK] = mark_held & trace_enable;
-  assign eligible[SRC_LOSS] = loss_pending & quiet & queue_empty & trace_enable;
+  assign eligible[SRC_LOSS] = trace_enable & ((loss_pending & quiet & queue_empty) | loss_half);
 
   assign rec_valid = {eligible[SRC_LOSS], eligible[SRC_MARK], eligible[SRC_LINE], engine_valid};
   assign rec_last = {3'b111, engine_last};

@@ -2,7 +2,7 @@
 module unipro_lce
   import lce_pkg::*;
 #(
-  parameter int TRIGGER_STAGES = 4
+  parameter int TRIGGER_STAGES = 2
 ) (
   input  logic          core_clk,
   input  logic          ls_clk,
