@@ -18,7 +18,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Cut pitches wider than the defaults keep the V6, V7 and V8 arrays within the spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# M6 runs east to west, so the stack's M6 landing must stay under 0.64 um tall: three rows of cuts
+# keep it near 0.3 um, where a full array under the 1.6 um M8 strap broke the M6 width rule.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MEMORY GRID
