@@ -76,6 +76,8 @@ def case_smoke():
     sc = Scenario("smoke")
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_B)
+    sc.dn.lane_shape(offsets=(0, 1))
+    sc.up.lane_shape(offsets=(14, 5))
     dn = Sender(sc.dn)
     up = Sender(sc.up)
 
@@ -170,7 +172,7 @@ def case_overdrive():
     sc.up.set_period(OVERDRIVE)
     sc.fire_lines = True
     sc.dropcheck = True
-    sc.losses = (1, 60, None)
+    sc.losses = (1, None)
     sc.optional_windows.append((0.0, float("inf"), ("frame",)))
     frames = 1100
 
@@ -204,6 +206,8 @@ def case_errors():
     sc = Scenario("errors")
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_A)
+    sc.dn.lane_shape(offsets=(9, 36))
+    sc.up.lane_shape(offsets=(33, 22))
     dn = Sender(sc.dn)
     up = Sender(sc.up)
     sc.dn.burst()
@@ -304,6 +308,7 @@ def case_modes():
     up = Sender(sc.up)
     to_slow = sy.pacp_param(sy.SLOW, 1, sy.SLOW, 1, 0)
     to_fast = sy.pacp_param(sy.FAST, 4, sy.FAST, 4, 0)
+    granted = sy.pacp_param(sy.FAST, 3, sy.FAST, 3, 0)
 
     # HS at Rate B, then the request for PWM-G1
     sc.dn.burst()
@@ -320,7 +325,7 @@ def case_modes():
     sc.wait(100)
     sc.ring_read(0x02, mask=0x000FFFFF)
 
-    # PWM bursts on ls_clk, then the request for HS-G4A
+    # PWM bursts on ls_clk, then the request for HS-G4A, of which the device grants G3
     sc.dn.set_ls_mode(1)
     sc.up.set_ls_mode(1)
     sc.dn.burst()
@@ -331,7 +336,7 @@ def case_modes():
     sc.sync(100)
     sc.dn.send(sy.pacp_frame(sy.PACP_PWR_REQ, to_fast))
     sc.sync(100)
-    sc.up.send(sy.pacp_frame(sy.PACP_PWR_CNF, to_fast))
+    sc.up.send(sy.pacp_frame(sy.PACP_PWR_CNF, granted))
     sc.sync(100)
     sc.dn.end_burst()
     sc.up.end_burst()
@@ -360,9 +365,14 @@ def case_modes():
     dn.send(0, raw(36, 7))
     up.send(0, message(2, sy.pattern(22, 8)))
     sc.sync(40)
+
+    # a request that is never confirmed leaves the status alone
+    sc.dn.send(sy.pacp_frame(sy.PACP_PWR_REQ, to_slow))
+    sc.sync(100)
     sc.dn.end_burst()
     sc.up.end_burst()
     sc.wait(100)
+    sc.ring_read(0x02, mask=0x000FFFFF)
     sc.ring_read(0x10)
     sc.ring_read(0x18)
     return sc
@@ -475,7 +485,7 @@ def case_ring():
     sc.ring_write(0x01, 0x13)
     sc.ring_read(0x01)
     sc.ring_read(0x02)
-    sc.ring_write(0x03, 0x102)
+    sc.ring_write(0x03, 0x101)
     sc.ring_read(0x03)
     sc.ring_write(0x03, 0x000)
     sc.ring_read(0x03)
@@ -494,18 +504,22 @@ def case_ring():
     sc.ring_write(0x20, 1)
     sc.ring_read(0x20)
 
-    # trigger stage registers
-    for stage in range(4):
+    # trigger stage registers, every value and mask word
+    for stage in range(2):
         base = 0x40 + 16 * stage
-        sc.ring_write(base + 0, 0xA5000000 | stage)
-        sc.ring_write(base + 7, 0x5A000000 | stage << 8)
+        for word in range(8):
+            sc.ring_write(base + word, (0xA5000000 if word < 4 else 0x5A000000) | stage << 8 | word)
         sc.ring_write(base + 8, 0x12340 | stage)
         sc.ring_write(base + 9, 0x5)
-        sc.ring_read(base + 0)
-        sc.ring_read(base + 7)
-        sc.ring_read(base + 8)
-        sc.ring_read(base + 9)
+        for word in range(10):
+            sc.ring_read(base + word)
         sc.ring_write(base + 9, 0x0)
+
+    # each stage keeps its values through the writes to the others
+    for stage in range(2):
+        base = 0x40 + 16 * stage
+        for word in range(9):
+            sc.ring_read(base + word)
 
     # unmapped addresses
     sc.ring_read(0x05)
@@ -539,15 +553,27 @@ def case_backpressure():
     sc.ready_may_drop = True
     sc.recovery_ns = 1500.0
     sc.dropcheck = True
-    sc.losses = (1, 20, 0)
+    sc.recordcheck = True
+    sc.losses = (1, None)
     dn = Sender(sc.dn)
     up = Sender(sc.up)
     sc.dn.burst()
     sc.up.burst()
+
+    # A run of power-mode requests late in the stall overflows the line-state hold while the queue is
+    # full. Each has other fields, so that a lost one is told from its neighbours.
+    requests = 0
     for index in range(84):
         dn.send(1 if index % 5 == 4 else 0, raw(64 + 48 * (index % 5), index))
         if index < 66:
             up.send(1 if index % 4 == 3 else 0, raw(96 + 32 * (index % 4), index + 100))
+        while requests < 36 and sc.up.queue_end > 1900.0:
+            mode = (sy.FAST, sy.SLOW, sy.FASTAUTO, sy.SLOWAUTO)[requests // 7 % 4]
+            parameter = sy.pacp_param(mode, 1 + requests % 7, mode, 1 + requests % 7, requests // 28 % 2)
+            sc.up.idle(20)
+            sc.up.send(sy.pacp_frame(sy.PACP_PWR_REQ, parameter))
+            requests += 1
+    sc.up.idle(20)
     sc.dn.end_burst()
     sc.up.end_burst()
     sc.wait(2500)
@@ -591,9 +617,9 @@ def case_slots():
         sender.send(0, message(11, sy.pattern(30, 4), eom=1))
     sc.sync(300)
 
-    # eight open messages hold every slot, a ninth is lost
+    # eight open messages hold every slot, a ninth is lost, and the eight are cut at 128 bytes
     for cport in range(12, 20):
-        dn.send(0, message(cport, sy.pattern(16, cport), eom=0))
+        dn.send(0, message(cport, sy.pattern(130, cport), eom=0))
     sc.sync(40)
     dn.send(0, message(20, sy.pattern(16, 20), eom=1))
     sc.sync(40)
@@ -630,18 +656,21 @@ def case_trigger():
     upiu0 = 0xFF << 104
     cdb0 = 0xFF << 112
 
-    # up burst start, three accepted dn TC0 frames, a WRITE(10), then the response
-    sc.write_stage(0, kind_line | dir_bit, 0xF | dir_bit | 0x7 << 5, 1, 4)
-    sc.write_stage(1, kind_frame | accepted, 0xF | dir_bit | 1 << 5 | accepted, 3, 1)
-    sc.write_stage(2, kind_frame | first | short | 0x01 << 104 | 0x2A << 112,
-                   0xF | first | short | upiu0 | cdb0, 1, 1)
-    sc.write_stage(3, kind_frame | dir_bit | first | short | 0x21 << 104,
-                   0xF | dir_bit | first | short | upiu0, 1, 2)
-    sc.ring_write(0x03, 0x103)
-    sc.wait(100)
+    # first round: up burst start, then three accepted dn TC0 frames
+    first_round = ((kind_line | dir_bit, 0xF | dir_bit | 0x7 << 5, 1, 4),
+                   (kind_frame | accepted, 0xF | dir_bit | 1 << 5 | accepted, 3, 1))
 
-    for round_index in range(2):
+    # second round: a SYNCHRONIZE CACHE(10), then the response
+    opcode = 0x35
+    second_round = ((kind_frame | first | short | 0x01 << 104 | opcode << 112, 0xF | first | short | upiu0 | cdb0, 1, 1),
+                    (kind_frame | dir_bit | first | short | 0x21 << 104, 0xF | dir_bit | first | short | upiu0, 1, 2))
+
+    for round_index, settings in enumerate((first_round, second_round)):
         tag = 8 * round_index
+        for stage, setting in enumerate(settings):
+            sc.write_stage(stage, *setting, every=round_index > 0)
+        sc.ring_write(0x03, 0x101)
+        sc.wait(100)
         sc.dn.burst()
         dn.send(0, raw(20, tag))
         dn.send(0, raw(20, tag + 1))
@@ -665,7 +694,7 @@ def case_trigger():
 
         dn.send(0, message(1, sy.command_upiu(tag + 1, 0x28)))
         sc.dn.idle(60)
-        dn.send(0, message(1, sy.command_upiu(tag + 2, 0x2A)))
+        dn.send(0, message(1, sy.command_upiu(tag + 2, 0x2A if round_index == 0 else opcode)))
         sc.sync(150)
         up.send(0, message(1, sy.response_upiu(tag + 1)))
         sc.up.idle(60)
@@ -675,7 +704,7 @@ def case_trigger():
         sc.up.end_burst()
         sc.wait(150)
         sc.ring_read(0x02, mask=0x000F0000)
-        sc.ring_write(0x03, 0x103)
+        sc.ring_write(0x03, 0x101)
         sc.ring_read(0x02, mask=0x000F0000)
         sc.wait(100)
     return sc

@@ -346,7 +346,8 @@ def test_case_words():
             words = ([], [])
             for line in lines:
                 fields = line.split()
-                if fields[:2] == ["W", direction.name]:
+                # A word with either lane invalid holds only fillers of the other lane.
+                if fields[:2] == ["W", direction.name] and fields[4] == "3":
                     words[0].append(int(fields[2], 16))
                     words[1].append(int(fields[3], 16))
             lanes = [_lane_symbols(words[lane]) for lane in (0, 1)]

@@ -8,6 +8,10 @@ TRAILING_EDGES = 4
 SHORTEST_GAP_NS = 64.0
 LS_PERIOD_NS = 4.0
 
+# Lane 0 drops valid one word before lane 1 at the end of every burst, and the PHY then drives code
+# groups that are not in the code, which the front end must not take.
+INVALID_WORD = 0
+
 
 class Lane:
     def __init__(self, offset_bits=0, skew_words=0):
@@ -92,7 +96,7 @@ class Direction:
             return max(now, self.stop_time() + self.gap)
         return max(now, self.queue_end)
 
-    def _emit(self, symbols):
+    def _emit(self, symbols, valid=3):
         start = self._start_time()
         if self.stop_pending or not self.running_at(self.scenario.time):
             self.gap = SHORTEST_GAP_NS
@@ -105,9 +109,13 @@ class Direction:
         lanes[1].push(symbols[3])
         word0 = lanes[0].pop_word()
         word1 = lanes[1].pop_word()
+        if not valid & 1:
+            word0 = INVALID_WORD
+        if not valid & 2:
+            word1 = INVALID_WORD
         self.words.append(Word(start, period, not self.ls_mode, symbols))
         self.queue_end = start + period
-        self.scenario.emit("W %s %010X %010X 3 3" % (self.name, word0, word1))
+        self.scenario.emit("W %s %010X %010X %X 3" % (self.name, word0, word1, valid))
 
     def send(self, symbols):
         if not self.in_burst:
@@ -148,7 +156,8 @@ class Direction:
 
     def end_burst(self):
         self.pad()
-        self.send([filler() for _ in range(2 * WORD_SYMBOLS)])
+        self.send([filler() for _ in range(WORD_SYMBOLS)])
+        self._emit([filler() for _ in range(WORD_SYMBOLS)], valid=2)
         self.in_burst = False
         self.closing = True
 

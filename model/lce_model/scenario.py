@@ -12,7 +12,6 @@ RING_READ_SAMPLE = 25.0
 FRAME_LATENCY = 25.0
 WORD_DETECT = 30.0
 SWITCH_EXIT = 20.0
-RESET_WINDOW_BEFORE = 300.0
 RESET_WINDOW_AFTER = 100.0
 PEER_MARGIN = 60.0
 READ_MARGIN = 100.0
@@ -21,6 +20,26 @@ FB_WORDS = 256
 FB_ROOM = 36
 LINE_SPACING = 20.0
 RING_SETTLE = 40.0
+
+# IN FLIGHT AT A CORE RESET
+# Without back-pressure an item can leave the port up to 2 x 8 x 19 ns after its verdict: eight
+# descriptors of each direction queued ahead of it, each a 288-byte frame of 19 records, at one record
+# a cycle. The bench issues a ring request 5 ns sooner than RING_NS, and up to 15 ns sooner after a
+# WAIT or RESET, so a reset that follows ring requests comes that much earlier than modelled.
+DESCRIPTOR_DEPTH = 8
+RECORDS_PER_FRAME = 19
+RESET_WINDOW_BEFORE = 2 * DESCRIPTOR_DEPTH * RECORDS_PER_FRAME * 1.0
+RING_LEAD = 5.0
+RING_FIRST_LEAD = 15.0
+
+# After trace_ready returns, the trace queue (256 records) drains at 0.19 records a cycle, and the four
+# frame buffers (256 words each, two words a payload record) then follow at one record a cycle.
+TRACE_QUEUE = 256
+QUEUE_DRAIN = 0.19
+BACKLOG_NS = TRACE_QUEUE / QUEUE_DRAIN + 4 * 128 * 1.0
+
+# A loss record needs a loss since the previous one and 64 quiet cycles after it.
+LOSS_QUIET_NS = 64.0
 
 ID_VALUE = 0x4C434501
 CTRL_RESET = 0x13
@@ -58,7 +77,7 @@ class RingOp:
 
 
 class Scenario:
-    def __init__(self, name, stages=4):
+    def __init__(self, name, stages=2):
         self.name = name
         self.stages = stages
         self.time = 0.0
@@ -73,8 +92,10 @@ class Scenario:
         self.recovery_ns = 0.0
         self.optional_windows = []
         self.losses = None
+        self.ring_lead = 0.0
         self.figures = []
         self.dropcheck = False
+        self.recordcheck = False
         self.fire_lines = False
         self.counters_unknown = set()
         self.emit("CASE %s" % name)
@@ -108,11 +129,12 @@ class Scenario:
                 end = max(end, direction.queue_end)
         self.emit("WAIT %d" % ns)
         self.time = end + ns
+        self.ring_lead = 0.0
 
     def _ring_op(self, kind, address, value=0, mask=0xFFFFFFFF):
         self._flush()
         self._check_bursts(self.time + RING_NS)
-        settling = any(end <= self.time < end + RING_SETTLE for _, end, what in self.resets if what == "core")
+        settling = any(end <= self.time < end + RING_SETTLE for _, end, what, _ in self.resets if what == "core")
         if settling != (kind in ("RX", "WX")):
             raise ValueError("ring %s at %.1f ns: the outcome is free only within %.0f ns of a core reset"
                              % (kind, self.time, RING_SETTLE))
@@ -120,6 +142,7 @@ class Scenario:
         self.ring.append(op)
         self.lines.append(op)
         self.time += RING_NS
+        self.ring_lead += RING_LEAD if self.ring_lead else RING_FIRST_LEAD
         return op
 
     def ring_write(self, address, value, error=False):
@@ -143,9 +166,10 @@ class Scenario:
         self._flush()
         settle = 2.0 if what == "core" else 20.0
         self._check_bursts(self.time + ns + settle)
-        self.resets.append((self.time, self.time + ns, what))
+        self.resets.append((self.time, self.time + ns, what, self.ring_lead))
         self.emit("RESET %s %d" % (what, ns))
         self.time += ns + settle
+        self.ring_lead = 0.0
 
     def ready_low(self, first_cycle, last_cycle):
         self.ready.append((first_cycle - 30.0, last_cycle - 30.0))
@@ -162,17 +186,18 @@ class Scenario:
     def figure(self, name, value):
         self.figures.append((name, value))
 
-    def write_stage(self, stage, value, mask, count, sources):
+    def write_stage(self, stage, value, mask, count, sources, every=False):
+        """Zero words are skipped unless every word must be written over an earlier setting."""
         base = 0x40 + 16 * stage
         for word in range(4):
             part = (value >> 32 * word) & 0xFFFFFFFF
-            if part:
+            if part or every:
                 self.ring_write(base + word, part)
         for word in range(4):
             part = (mask >> 32 * word) & 0xFFFFFFFF
-            if part:
+            if part or every:
                 self.ring_write(base + 4 + word, part)
-        if count > 1:
+        if count > 1 or every:
             self.ring_write(base + 8, count)
         self.ring_write(base + 9, sources)
 
@@ -191,7 +216,7 @@ class Scenario:
                 elif not on and started[index] is not None:
                     soft[index].append((started[index], time))
                     started[index] = None
-        core = [(start, end) for start, end, what in self.resets if what == "core"]
+        core = [(start, end) for start, end, what, _ in self.resets if what == "core"]
         return soft, core
 
     def _line_events(self, direction, soft, core):
@@ -584,10 +609,25 @@ class Scenario:
                 if abs(other_time - time) < 150.0 and trigger.matches_stage(0, other_source, other_vector):
                     raise Ambiguous("re-arm at %.1f ns races an event at %.1f ns" % (time, other_time))
 
+    def _reset_windows(self):
+        """Items that may still be leaving the port when rst_n falls, or come after it."""
+        windows = []
+        for start, end, what, lead in self.resets:
+            if what != "core":
+                continue
+            first = start - lead - RESET_WINDOW_BEFORE
+            for low, high in self.ready:
+                if low - RESET_WINDOW_BEFORE <= start - lead and start <= high + BACKLOG_NS:
+                    first = min(first, low - RESET_WINDOW_BEFORE)
+            windows.append((first, end + RESET_WINDOW_AFTER, None))
+        return windows
+
     def _mark_optional(self, items, core):
-        windows = [(start - RESET_WINDOW_BEFORE, end + RESET_WINDOW_AFTER, None) for start, end in core]
+        windows = self._reset_windows()
         if self.ready_may_drop:
             windows += [(start - 300.0, end + self.recovery_ns, ("frame",)) for start, end in self.ready]
+        if self.recordcheck:
+            windows += [(start - 300.0, end + self.recovery_ns, ("line", "mark")) for start, end in self.ready]
         windows += self.optional_windows
         for item in items:
             for start, end, kinds in windows:
@@ -624,11 +664,14 @@ class Scenario:
                 lines.append("FIRE %s %d %d" % (DIRECTION_NAMES[index], tc, fsn))
         if self.dropcheck:
             lines.append("DROPCHECK")
+        if self.recordcheck:
+            lines.append("RECORDCHECK")
         for name, value in self.figures:
             lines.append("FIGURE %s %s" % (name, value))
         items = sorted(self.items, key=lambda item: item.time)
         if self.losses is not None:
-            required, optional, records_lost = self.losses
+            required, records_lost = self.losses
+            optional = self._loss_records_possible() - required
             mask = rec.LOSS_MASK ^ rec.bits(123, 108)
             if records_lost is None:
                 mask ^= rec.bits(107, 92)
@@ -649,6 +692,14 @@ class Scenario:
                 lines.append("ADMIT")
         lines.append("END")
         return lines
+
+    def _loss_records_possible(self):
+        """Loss records are at least 64 cycles apart, each after a loss of its own, and frames are lost
+        only around the verdicts of the frames that may be refused."""
+        times = [item.time for item in self.items if item.kind == "frame" and item.admit]
+        if not times:
+            return 1
+        return 1 + int((max(times) - min(times) + LOSS_QUIET_NS) // LOSS_QUIET_NS)
 
     def summary(self):
         streams = {}
