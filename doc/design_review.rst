@@ -1,15 +1,22 @@
 unipro_lce design review
 ========================
 
-The design plan was reviewed against the requirements before any design work.
-Each finding below is a failing case worked through the plan, and the plan now
-carries its fix. Rows R1 to R12 are the findings of that review, and C1 to C3 are
-cases that were checked and found sound. L1 to L6 are later cases, found by reading
-the plan and not by running anything. The findings of the protocol models are
-listed in the design plan, section Protocol models.
+The design plan was reviewed against the requirements before any design work,
+and the later changes to the architecture were reviewed again. Each finding is a
+failing case worked through the plan, and the plan now carries its fix or states
+the limit. The findings of the protocol models are listed in the design plan,
+section Protocol models.
 
 A case that a run covers only in part says so in the last column. A run that does
 not pass yet stands, with its figure, in the bench's pending list.
+
+
+Review of the plan
+------------------
+
+Rows R1 to R12 are the findings of the first review, and C1 to C3 are cases that
+were checked and found sound. L1 to L6 are later cases, found by reading the plan
+and not by running anything.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +205,109 @@ not pass yet stands, with its figure, in the bench's pending list.
        frames enter too. The descriptor queue holds 32 frames per direction.
      - ``bench test=workload`` (32-byte command UPIUs at Rate B with trace_ready
        low for 250 cycles, capture_pct = 100), ``bench test=backpressure``
+
+
+Review of the later changes
+---------------------------
+
+The second review covered these changes, worked by hand from the plan's rates and
+confirmed by reading the RTL, without running anything:
+
+* frames entering the trace queue while the port is stalled, with descriptor
+  queues of 32 entries per direction,
+* the loss-record rule,
+* the cut of a trace item at a core reset,
+* the clock gates that synthesis infers,
+* two trigger stages in place of four.
+
+Rates are at Rate B, with 32-byte command UPIUs in both directions and trace_ready
+low for 250 cycles unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - S1
+     - The trace queue was read at most every second cycle, so it drained at
+       0.5 - r instead of 1 - 2r. The drain took about 900 cycles instead of 450,
+       and about 17 frames per direction were refused.
+     - high
+     - Three skid registers behind the head register, so a read issues in every
+       cycle.
+     - ``bench test=workload`` (the short-UPIU episode),
+       ``bench test=backpressure``
+   * - S2
+     - The descriptor depth assumes one AFC per data frame. With AFCs that each
+       cover up to 16 frames, 38 frames of a direction wait against the 27 that
+       are admitted.
+     - medium
+     - None. The interface specification states it as a limit of the
+       back-pressure tolerance.
+     - no run covers it
+   * - S3
+     - A refused frame set flag [0], which the trigger event carries. A stage set
+       to catch over-length frames fired under back-pressure alone.
+     - medium
+     - The refusal goes in header bit [96], outside the trigger event. Flag [0]
+       means only a frame over 288 bytes that was cut.
+     - ``bench test=backpressure``, ``bench test=overdrive`` (bit [96] checked)
+   * - S4
+     - A refused 288-byte frame and an over-length frame gave the same header,
+       followed by 0 and by 18 payload records, so a reader of the stored trace
+       lost its alignment.
+     - medium
+     - Header bit [96], as for S3.
+     - the same runs
+   * - S5
+     - A core reset after a header and 4 of its 18 payload records. A reader takes
+       the next 14 records as payload, and no record in the stream can repair
+       it.
+     - medium
+     - None in band. The interface requires the trace memory controller to close
+       its stream whenever rst_n is asserted, and lists what a core reset
+       discards.
+     - ``bench test=resets`` (one cut item)
+   * - S6
+     - rst_n falling just before a core_clk edge reached trace_valid after that
+       edge, so trace_valid fell one edge later than specified.
+     - medium
+     - The specification now has trace_valid low from the third core_clk edge
+       after rst_n falls.
+     - ``bench test=resets`` (trace_valid low during the reset). The exact edge
+       is not checked.
+   * - S7
+     - Two trigger stages do not bring the block near 50,000 cells, and the
+       specification still said four.
+     - medium
+     - Specification updated. Two is the lowest count the plan allows, and the
+       measured size (about 58,300 cells after synthesis) is recorded against
+       the figure.
+     - ``bench test=trigger`` (a two-stage sequence)
+   * - S8
+     - A TC0 frame preempted by two TC1 frames, with the registered room signal,
+       took the queue from the 29-entry admission limit to 33 descriptors, so an
+       admitted frame lost its descriptor.
+     - low
+     - Admission only while at most 27 descriptors are queued.
+     - No run builds the case. Covered by the argument in the design plan,
+       section Trace buffer, only.
+   * - S9
+     - The RTL restarted the 64-cycle loss window on any loss, and the
+       specification only on frame losses. A packet lost late in the window gave
+       one loss record in the RTL and two in the reference model.
+     - low
+     - The specification now restarts the window on any loss.
+     - ``bench test=backpressure``, ``bench test=overdrive`` (the bench checks
+       at least 64 cycles between loss records)
+   * - S10
+     - Under sustained overload no loss record was written until the overload
+       ended, and the counts saturated.
+     - low
+     - A loss record at once when any count reaches 0x8000.
+     - No top-level run reaches 0x8000. The rule was simulated only in a unit
+       bench of the formatter, which is not in the repository.

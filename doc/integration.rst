@@ -64,7 +64,7 @@ Note these points about the views:
 * The SRAMs have a typical view only, so every timing figure of the block that
   involves them is an estimate.
 * The SDC files in ``views/`` are written out by the flow and stand alone. The
-  source constraints read a helper of the sign-off installation for the mean
+  source constraints read a script of the sign-off installation for the mean
   clock arrival of the port registers.
 
 
@@ -268,7 +268,10 @@ Resets
        ends leave reset after the core without any sequencing by the top. The
        registers reset synchronously, so core_clk and ls_clk must run while
        rst_n is low. The word clocks need not run, because the switches select
-       ls_clk in reset.
+       ls_clk in reset. trace_valid is low from the third core_clk edge after
+       rst_n falls. The reset can cut a trace item after any of its records,
+       and the cut cannot be marked in the record stream, so the trace memory
+       controller must close its stream whenever rst_n is asserted.
    * - ring_rst_n
      - Active low, asserted asynchronously, and it resets the ring node alone.
        ring_clk must run while it is low. Requests are served from the third

@@ -191,7 +191,8 @@ In func_hs the words are timed by the direction's word clock, and in func_ls (PW
 gears and hibernate) by ls_clk. The PHY changes data at the falling edge and keeps
 it stable around the rising edge, which is the arrangement of a forwarded clock
 described in HotRIO backplane interfaces, section Description of the interfaces.
-A word is taken only with its lane's valid bit high. Each lane takes its code-group
+A lane's data is ignored while its valid bit is low, and at the end of a burst the
+two lanes' valid bits may fall one word apart. Each lane takes its code-group
 alignment from the first K28.5 after lock rises and keeps it until lock falls or
 eight consecutive words have a code error.
 
@@ -364,7 +365,7 @@ the frame header record and in the trigger event:
        without EOF (a new SOF of its TC came first)
    * - 0
      - truncated
-     - over 288 bytes, or the payload was not admitted to its frame buffer
+     - the frame was over 288 bytes and is cut at 288
 
 
 Trace port
@@ -372,9 +373,17 @@ Trace port
 
 A record moves when trace_valid and trace_ready are both high at a rising edge of
 core_clk. While trace_valid is high and trace_ready low, trace_data holds its value.
-trace_valid falls at the first core_clk edge with the core in reset and stays low
-until the reset ends. With trace enable (CTRL[4]) at 0 no
-new records are made, and records already made still go out.
+With trace enable (CTRL[4]) at 0 no new records are made, and records already made
+still go out.
+
+rst_n is asserted asynchronously into the core's reset synchronizer and reaches
+the registers as a synchronous reset. trace_valid is therefore low from the third
+rising edge of core_clk after rst_n falls, and stays low until the reset ends. A
+record can still move at the first two edges. The reset can cut an item (a header
+and its payload records) after any of its records, and a cut cannot be marked in
+the record stream, because a reader takes every record after a header as its
+payload. The trace memory controller must therefore close its stream whenever
+rst_n is asserted (see Resets at the ports).
 
 Record types
 ~~~~~~~~~~~~
@@ -391,7 +400,8 @@ are 0.
      - fields
    * - 1 frame header
      - [123] dir (0 dn, 1 up), [122] TC, [121:117] FSN, [116:108] length in bytes,
-       [107:100] flags, [95:48] timestamp of the SOF pair
+       [107:100] flags, [96] no payload records follow, [95:48] timestamp of the
+       SOF pair
    * - 2 command packet
      - [123] dir, [122:118] CPort, [117:110] length in bytes (0 to 128), [109] lost
        (no free slot), [108] truncated (message over 128 bytes), [95:48] timestamp
@@ -408,7 +418,11 @@ are 0.
        previous loss record (see Losses)
    * - payload
      - byte k at [127-8k:120-8k], zero padded, ceil(length/16) records after a frame
-       header (none if the payload was not admitted) or after a command packet
+       header (none if its bit [96] is set) or after a command packet
+
+Bit [96] of a frame header is set when the frame's payload was refused at SOF (see
+Losses), or was not kept because a new SOF of the same TC restarted the frame. It
+is not part of the frame flags, so back-pressure never changes a trigger event.
 
 Line-state records
 ~~~~~~~~~~~~~~~~~~
@@ -431,50 +445,70 @@ Order and back-pressure
 
 * Within a direction, a frame header and its payload records are consecutive, and
   frame records come in verdict order.
-* The order between directions and between record kinds is free (the formatter
-  arbitrates round-robin over whole items). A checker sorts records into streams
-  (frame dn, frame up, command dn, command up, line state, mark, loss) and compares
-  each in order.
+* The order between directions and between record kinds is free. The formatter
+  arbitrates round-robin over whole items, with line-state and mark records ahead
+  of the round robin. A checker sorts records into streams (frame dn, frame up,
+  command dn, command up, line state, mark, loss) and compares each in order.
 * Timestamps are non-decreasing within a stream, except that frame records are
   ordered by verdict. A TC1 frame that preempts a TC0 frame ends first, so its
   record comes first with the later SOF time. Frame timestamps are therefore
   non-decreasing per direction and TC.
-* Records go to the trace queue (256 records) when they cannot go out. While the
-  port is stalled (trace_ready low with both output registers full), every kind of
-  record enters the queue, frame records included. Once the port moves and the
-  queue drains, no frame is started and frames wait in their frame buffers, while
-  command packet, line-state, mark and loss records still enter the queue.
+* The port has four output registers, trace_data and three skid registers behind
+  it. A record goes straight into them while the trace queue (256 records) is
+  empty and one of them is free, and into the queue otherwise.
+* The port is stalled when all four output registers are full. A frame is started
+  only while the trace queue is empty or the port is stalled, and a frame that has
+  started is served to its last record. While the queue drains, frames therefore
+  wait in their frame buffers, and command packet, line-state, mark and loss
+  records still enter the queue.
 * Each direction queues up to 32 frame descriptors in verdict order. At SOF a
   frame is admitted only when its frame buffer has room for 288 bytes and at most
-  29 descriptors of its direction are queued.
+  27 descriptors of its direction are queued.
+* Line-state and mark records wait in a hold of 8 entries each.
 * When the trace queue is full the formatter stops reading the frame buffers.
 * CTRL[0] and CTRL[1] enable the records of the dn and up direction (frame, command
   and line-state records). Decoding, the counters and the trigger run regardless,
   and back-pressure does not affect them either.
 
+The descriptor queues limit the tolerance of back-pressure. They are sized for
+one AFC per data frame, and with 32-byte command UPIUs in both directions at
+Rate B a trace_ready low episode of 250 cycles then loses nothing. When one AFC
+covers up to 16 frames, more frames wait than are admitted, and the same episode
+refuses some of them at SOF (counted as under Losses). The design plan, section
+Trace buffer, gives the figures.
+
 Losses
 ~~~~~~
 
-Every frame that does not arrive in full is counted exactly once, in the
-frames-dropped field of a loss record:
+Every frame that loses its payload or its record to back-pressure is counted
+exactly once, in the frames-dropped field of a loss record:
 
-* A frame refused at SOF gives its header record with flag [0] set and no payload
+* A frame refused at SOF gives its header record with bit [96] set and no payload
   records. fb_drop counts it as well.
-* A frame whose descriptor finds its queue full at the verdict gives no record, and
-  only the loss record counts it.
+* An admitted frame whose descriptor finds its queue full at the verdict gives no
+  record, and only the loss record counts it.
+
+A frame restarted by a new SOF of its TC is not admitted, so if its descriptor is
+also lost, no count shows it.
 
 A command packet that finds no free slot is counted in cmd_lost. Its record (lost
 set, length 0, no payload records) is written when no other packet of its
 direction is queued, and otherwise the packet is counted in the command-packets-lost
 field of the next loss record instead. The records-lost field and the trace_lost
-register count line-state and mark records lost because their two-entry hold was
-full.
+register count line-state and mark records lost because their hold was full.
 
-A loss record is written when one of its counts is non-zero, the trace queue is
-empty, trace enable is 1 and no frame has been refused or lost for the last 64
-core cycles. Its counts cover every loss since the previous loss record and
-saturate at 0xFFFF. A loss in the cycle the record leaves counts towards the next
-one.
+With trace enable at 1, a loss record is written in either of these cases:
+
+* One of its counts is non-zero, the trace queue is empty, and no loss of any
+  kind (a frame refused or lost, a record lost, a packet lost) has happened for
+  the last 64 core cycles.
+* One of its counts has reached 0x8000. The record is then written at once,
+  through the trace queue if the port is busy, so that sustained overload still
+  gives loss records.
+
+Its counts cover every loss since the previous loss record and restart when the
+record is taken. A loss in the cycle the record is taken counts towards the next
+one. The counts saturate at 0xFFFF.
 
 
 Trigger
@@ -523,7 +557,7 @@ kinds. CPort, DestDeviceID, first segment and EOM are 0 unless bit 42 is set (a
 frame with short headers that is reassembled), and each UPIU byte is 0 unless the
 frame starts a message and holds that byte.
 
-The trigger has ``TRIGGER_STAGES`` stages (4 in this build). Stage s matches an
+The trigger has ``TRIGGER_STAGES`` stages (2 in this build). Stage s matches an
 event of an enabled source when (event & MASK) == (VALUE & MASK). It advances after
 COUNT matches (COUNT 0 counts as 1), and after the stage set by TRIG_CTRL[2:0] it
 fires. trig_out then rises and stays high, trig_stage shows the last stage, and a
@@ -665,7 +699,9 @@ Counters are 32 bits and saturate. Each counts, for its own direction:
    * - cmd_lost
      - command packets that found no free slot
 
-Stage registers reset to 0, so a stage with no source enabled never matches. The
+The stage registers exist for s = 0 to TRIGGER_STAGES - 1 (0x40 to 0x59 in this
+build), and the addresses of higher stages are unmapped and read 0. Stage
+registers reset to 0, so a stage with no source enabled never matches. The
 front-end soft reset holds while its CTRL bit is 1.
 
 
@@ -679,13 +715,16 @@ Resets at the ports
    * - reset
      - what the ports show
    * - rst_n low
-     - trace_valid falls at the first core_clk edge in reset. The trace item in
-       flight (a header and its payload records) can be cut after any of its
-       records, and it is lost and not counted in any loss record. trig_out and
-       trig_stage go to 0 and PHY inputs are ignored. The ring still forwards
-       every word with 8 cycles latency, and requests to node 5 get the error
-       flag, so writes are not performed. A read whose header left without the
-       error flag before rst_n fell still carries its answer in its data words.
+     - The trace port stops, and trace_valid is low from the third rising
+       core_clk edge after rst_n falls (see Trace port). The item in flight (a
+       header and its payload records) can be cut after any of its records, and
+       it is lost and counted nowhere. The reset also discards the trace queue,
+       the descriptor and command packet queues and the line-state and mark
+       holds, without counting them. trig_out and trig_stage go to 0 and PHY
+       inputs are ignored. The ring still forwards every word with 8 cycles
+       latency, and requests to node 5 get the error flag, so writes are not
+       performed. A read whose header left without the error flag before rst_n
+       fell still carries its answer in its data words.
    * - after rst_n rises
      - Registers are at their reset values, counters at 0 and the trigger armed
        at stage 0. The front-end clocks stay on ls_clk until the word clock is
@@ -745,7 +784,8 @@ Where requests meet
      - If the header has already left without the error flag, the data words
        carry the answer. Otherwise the header gets the error flag.
    * - rst_n falls while a trace item leaves
-     - The item is cut after any of its records and is not counted as lost.
+     - The item is cut after any of its records and is counted nowhere. The
+       trace memory controller must close its stream (see Trace port).
    * - Ring request to node 5 while another is inside the node
      - The second gets the error flag and is not performed.
    * - Ring write to a counter and an increment, same cycle
@@ -763,4 +803,5 @@ Where requests meet
      - Each match counts. If they complete the stage, the stage advances once,
        and matches beyond the needed count are not carried to the next stage.
    * - Records of both directions and other kinds ready together
-     - Order free (round-robin), as under Order and back-pressure.
+     - A line-state or mark record goes first. The order of the others is free
+       (round-robin), as under Order and back-pressure.

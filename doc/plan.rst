@@ -113,12 +113,12 @@ Units
    * - lce_fmt_hold
      - 2
      - core_clk
-     - two-entry holds for line-state and mark records
+     - holds of 8 entries for line-state and mark records
      -
    * - lce_fmt_output
      - 1
      - core_clk
-     - trace queue and output register of the east port
+     - trace queue, head and skid registers of the east port
      -
    * - lce_ring_node, lce_regs
      - 1
@@ -134,9 +134,15 @@ clock muxes and synchronizers sit behind the wrappers ``lce_sram_*``,
 The estimates added up to about 46,000 cells with four trigger stages, and
 placement, the clock trees and repair were to bring the block near 50,000 placed
 instances, with ``TRIGGER_STAGES`` set within 2 to 6 after the first synthesis of
-the full design. That synthesis gave 58,306 cells at four stages, of which 18,781
-are registers, with the register enables turned into clock gates (see `Power and
-test`_). The block is built with four stages.
+the full design. Synthesis of the design as built gives about 59,400 cells with
+four stages and 58,300 with two, so the trigger is not where the estimate fell
+short. The formatter's two descriptor queues of 32 entries hold 5,120 flip-flops,
+and the skid registers of the trace port add more (see `Trace buffer`_).
+Synthesis also infers about 2,800 clock gates, each of which gets an OR with
+scan_en (see `Power and test`_). We build the block with two stages, the lowest
+count the plan allows, because it comes nearest 50,000 placed instances, and we
+record the measured size against that figure. The registers of stages 2 and up
+are unmapped.
 
 
 Throughput
@@ -323,8 +329,10 @@ and the formatter reads in the free cycles. A full frame of 288 bytes takes 36
 words, so a buffer of 256 words holds seven. At SOF the decoder admits a frame only
 if its buffer has 36 free words and its direction's descriptor queue has room (see
 `Trace buffer`_). Otherwise it refuses the frame's whole payload and counts it
-(``fb_drop``), and the header record comes without payload. No queued descriptor
-can then point at overwritten payload.
+(``fb_drop``), and the header record comes with bit [96] set and no payload. No
+queued descriptor can then point at overwritten payload. The refusal is kept out of
+the frame flags, so that back-pressure never changes a trigger event, and flag [0]
+means only that a frame over 288 bytes was cut.
 
 Trace buffer
 ~~~~~~~~~~~~
@@ -344,17 +352,38 @@ records. A direction moves 2 x 0.583 = 1.166 symbols per cycle.
 
 The single-port queue carries at most 0.5 records per cycle once it holds
 anything, since every record costs a write and a read. When records enter at rate
-r while a backlog waits, 1 - 2r of the port is left to drain it. The short-UPIU
-case (0.71) is over 0.5, so a queue that took every record would never drain after
-back-pressure. The formatter therefore treats the two phases of an episode apart:
+r while a backlog waits, 1 - 2r of the port is left to drain it, provided that the
+queue is read in every cycle in which it is not written. The short-UPIU case (0.71)
+is over 0.5, so a queue that took every record would never drain after
+back-pressure.
 
-* While the trace port is stalled (both output registers full), the queue's port
-  only takes writes, and every kind of record enters it, frame bursts included.
-* While the queue drains, no frame burst is started. Frames wait in their frame
-  buffers and their direction's descriptor queue, and only command packet,
-  line-state, mark and loss records enter the queue.
+The east port has four output registers, the head register at the pins and three
+skid registers behind it. A queue read takes two cycles (macro and wrapper
+register), so a read can issue in every cycle only if the output registers have
+room for it and for the two reads in flight. The queue port works as follows:
 
-The queue then drains at 1 - 2r with r the rate of those records alone:
+* A read issues in every cycle in which the queue holds a record and the output
+  registers have that room. Reads come before writes, and a write is taken only in
+  a cycle with no read.
+* The queue is bypassed while it is empty (nothing stored and no read in flight)
+  and fewer than four output registers are full.
+* The port is stalled when all four output registers are full, and the queue's
+  port then only takes writes.
+
+The formatter treats the two phases of an episode apart:
+
+* While the port is stalled, every kind of record enters the queue, frames
+  included.
+* While the queue drains, no frame is started. Frames wait in their frame buffers
+  and their direction's descriptor queue, and only command packet, line-state,
+  mark and loss records enter the queue. A frame that has started is always served
+  to its last record, because the command packets queued behind it hold command
+  slots.
+* Line-state and mark records go ahead of the round robin, so their holds of 8
+  entries wait for at most one frame. Their grants leave the turn of the round
+  robin alone.
+
+The queue then drains at 1 - 2r with r the rate of the records that still enter:
 
 * 0.39 records per cycle for short UPIUs (r = 0.30),
 * 0.72 for long frames that each end a message (r = 0.14),
@@ -365,15 +394,27 @@ for 250 cycles, the queue takes about 0.71 x 250 = 178 records and then needs
 about 178 / 0.39 = 460 cycles to drain. A direction ends a frame every 19.7
 cycles, so about 23 frames of each direction wait for the drain. Each direction
 has a descriptor queue of 32 entries, and a frame is admitted at SOF only while
-at most 29 are queued, because up to two more frames can lie between their SOF
-and their verdict. The 23 waiting frames hold 5 words each, 115 of a frame
-buffer's 256 words, so the frame buffers are not the limit. This depth is what
-keeps capture_pct at 100 through the workload's 250-cycle episode.
+at most 27 are queued. Up to three admitted frames can lie between their SOF and
+their verdict (a TC0 frame preempted by two TC1 frames), and the room signal is
+registered, which lets one more through, so an admitted frame always finds an
+entry. The 23 waiting frames hold 5 words each, 115 of a frame buffer's 256
+words, so the frame buffers are not the limit. This depth is what keeps
+capture_pct at 100 through the workload's 250-cycle episode.
+
+The depth assumes one AFC per data frame. An AFC may acknowledge up to 16 frames,
+and with such AFCs the short-UPIU traffic makes 0.81 records per cycle, with
+r = 0.35. The same episode then queues about 202 records, the drain takes about
+660 cycles, and about 38 frames of each direction wait against the 27 that are
+admitted. The later frames lose their payload and are counted. The interface
+specification (section Order and back-pressure) states this as a limit of the
+back-pressure tolerance.
 
 When the queue is full the formatter stops reading frame buffers, and frames that
 find no room at SOF lose their payload. A loss record with the counts follows once
-the queue is empty and the losses have stopped. The interface specification
-(section Losses) gives the exact rule and how each lost frame is counted.
+the queue is empty and no loss of any kind has happened for 64 cycles, or at once
+when a count reaches 0x8000, so that sustained overload still reports its losses.
+The interface specification (section Losses) gives the exact rule and how each
+lost frame is counted.
 
 Command buffers
 ~~~~~~~~~~~~~~~
@@ -508,14 +549,22 @@ No port accepts a transfer while the logic behind it is in reset.
      - Core, ls and front-end logic return to their reset state. Registers take
        their reset values, counters clear, the trigger returns to stage 0, not
        fired. History valid and acknowledge flip-flops clear, and the SRAM
-       contents stay but are no longer used. The switches select ls_clk. PHY
-       words are ignored. The trace port stops at once, so the item in flight
-       (a header with its payload records) can be cut after any of its records,
-       and it is lost without being counted. The ring node answers every request
-       for this node with the error flag until the core is out of reset and the
-       handshake is idle. A read whose header has already left without the error
-       flag still carries its answer, because the node copies the answer into
-       the ring domain as the header leaves. The ring keeps forwarding words.
+       contents stay but are no longer used. The switches select ls_clk. PHY words
+       are ignored. The trace port stops at once, and trace_valid is low from the
+       third core_clk edge after rst_n falls. The path from rst_n through the
+       synchronizer to the registers is bounded to one cycle and not timed against
+       the clock, so the first two edges may miss the reset. The item in flight (a
+       header with its payload records) can be cut after any of its records, and
+       it is lost and counted nowhere. The reset also discards the trace queue,
+       the descriptor and command packet queues and the line-state and mark holds.
+       A cut item cannot be marked in the record stream, because a reader takes
+       every record after a header as payload, so the interface requires the trace
+       memory controller to close its stream whenever rst_n is asserted. The ring
+       node answers every request for this node with the error flag until the core
+       is out of reset and the handshake is idle. A read whose header has already
+       left without the error flag still carries its answer, because the node
+       copies the answer into the ring domain as the header leaves. The ring keeps
+       forwarding words.
    * - ring_rst_n
      - The ring node clears its delay line and drives ring_out_strobe low, so
        the words inside it are lost. Both ends of the ring-to-core handshake
@@ -870,7 +919,7 @@ specification, independently of the RTL, and plays these runs
      - message starts rejected by CRC or sequence, command slots exhausted and
        freed
    * - trigger
-     - four-stage sequences over frame and line-state events, counts, re-arm,
+     - two-stage sequences over frame and line-state events, counts, re-arm,
        latency at the pins
    * - replays
      - the protocol model counterexamples, with a core reset before each
@@ -904,3 +953,67 @@ The project's own checks beside the sign-off command are:
 
 The phase check takes its delays from the placed layout until the routed
 parasitics are passed to it, and its figures are estimates until then.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The bench runs were judged by the sign-off command's mutant and coverage checks
+(``signoff run --only mutants`` and ``--only coverage``) on the RTL of commit
+04c66a5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - result
+     - bar
+   * - mutants caught, drawn over all modules
+     - 26 of 30
+     - 26 of 30
+   * - mutants caught, drawn in control logic
+     - 15 of 20
+     - 14 of 20
+   * - line coverage
+     - 96.8%
+     - 90%
+   * - branch coverage
+     - 94.6%
+     - 90%
+
+No bench run kills the surviving mutants below. Each needs a case that the
+pin-level stimulus cannot build, or sits in logic that appears redundant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - mutant
+     - draw
+     - why no run kills it
+   * - first stage of a read-pointer synchronizer bit in u_eb_up, stuck at 0
+     - all
+     - shows only above one pair a cycle, faster than the overdrive run
+   * - one lane's aligned bit inverted in lanes_aligned of u_deskew_up
+     - all
+     - needs a loss of lock in mid-message
+   * - slot_trunc[4] of u_rsm_dn, stuck at 0
+     - all
+     - appears redundant with the byte count
+   * - a constant bit in the logic of fr_near in u_dec_dn
+     - all
+     - needs timing inside the design that pin-level cases cannot aim at
+   * - read-data register enable of u_hist_up, stuck at 1
+     - control
+     - the same
+   * - CRC select s1_crc_now of u_dec_dn, inverted
+     - control
+     - the same
+   * - word-activity detector (edge_seen) of u_switch_up, stuck at 1
+     - control
+     - the same
+   * - comma search at one bit position, in u_fe_up0 and in u_fe_up1 (two
+       mutants)
+     - control
+     - every lead-in word carries two commas, so the other position still
+       finds one
