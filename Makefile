@@ -51,3 +51,27 @@ mutants:
 -include tests/checks.mk
 
 .PHONY: help lint cases model-selftest model bench mutants
+
+# CONTINUOUS INTEGRATION
+# Each step runs even after an earlier one failed, and the last line counts them.
+CI_STEPS := ci-model ci-lint ci-signoff ci-flow ci-floorplan-bad
+
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-model:
+	python3 -m model.selftest
+
+ci-lint: lint
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+ci-flow: flow-ci
+
+ci-floorplan-bad: check-floorplan-bad
+
+.PHONY: ci $(CI_STEPS)
