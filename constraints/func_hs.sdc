@@ -74,19 +74,10 @@ foreach word {wclk_dn wclk_up} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $word]
 }
 
-# The ring clock is asynchronous too. The request and answer toggles pass through synchronizers and
-# the request and answer words are held until the far side has seen the toggle.
+# The ring clock is asynchronous too. The request and answer toggles pass through synchronizers.
+# The request words are held until the core has seen its toggle, and the ring node copies the held
+# answer as the request header leaves, using the copy only if the answer toggle had arrived by then.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-
-# SCAN PATHS
-# Where a chain passes from one clock tree to another it goes through a lockup latch. In the
-# functional modes those trees run on unrelated clocks and scan_en is low, so the path from the
-# latch is only bounded like a crossing. The latches exist once the chains are stitched.
-set scan_lockups [get_cells -quiet scan_lockup_*]
-if {[llength $scan_lockups]} {
-  set_max_delay 1000 -ignore_clock_latency -from $scan_lockups
-  set_false_path -hold -from $scan_lockups
-}

@@ -1,7 +1,10 @@
 # SCAN STITCHING
 # The scan flops are cut into chains of equal length in an order that follows each clock tree
 # through the die. Where a chain passes from one tree to another, a lockup latch on the launching
-# tree holds the bit for half a cycle. A chain never ends on the first stage of a synchronizer.
+# tree holds the bit for half a cycle. Every such passage has a core_clk flop on one side, so that
+# in the functional modes a lockup path is either timed within related clocks or bounded by the
+# crossing constraints between core_clk and the other clock. A chain never ends on the first stage
+# of a synchronizer.
 
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
@@ -80,6 +83,79 @@ proc output_net {block inst pin} {
     $iterm connect $net
   }
   return $net
+}
+
+# Removes the tie cells and buffers that drove a net whose loads are gone, back to the first net
+# that still has a load. Left in place, the port's old net keeps a driver under the port's name.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set input "NULL"
+    set input_pin [$inst findITerm A]
+    if {$input_pin ne "NULL"} {
+      set input [$input_pin getNet]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Every run of flops on a tree other than core_clk is entered from a core_clk flop, the one of the
+# chain nearest to the run's first flop that is no first stage and does not end the chain. Between
+# two such runs this adds a core_clk flop. The lockup latch of a core_clk flop opens half a cycle
+# before a front-end flop captures in func_ls, so the long wire goes ahead of the latch.
+proc enter_trees_from_core {members root_of core_root} {
+  set anchors {}
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    set next [lindex $members $index]
+    set next_root [dict get $root_of [$next getName]]
+    set root [dict get $root_of [[lindex $members [expr {$index - 1}]] getName]]
+    if {$next_root eq $core_root || $root eq $next_root} continue
+    lassign [$next getLocation] x y
+    set candidates {}
+    set last_index [expr {[llength $members] - 1}]
+    for {set candidate 1} {$candidate < $last_index} {incr candidate} {
+      set inst [lindex $members $candidate]
+      if {[dict get $root_of [$inst getName]] ne $core_root || [lsearch -exact $anchors $inst] >= 0} continue
+      lassign [$inst getLocation] cx cy
+      lappend candidates [list [expr {abs($cx - $x) + abs($cy - $y)}] $candidate]
+    }
+    set best -1
+    foreach entry [lsort -integer -index 0 $candidates] {
+      if {![is_first_stage [lindex $members [lindex $entry 1]] $root_of]} {
+        set best [lindex $entry 1]
+        break
+      }
+    }
+    if {$best < 0} {
+      puts "SCAN no core_clk flop left to enter the tree of [$next getName]"
+      continue
+    }
+    set anchor [lindex $members $best]
+    lappend anchors $anchor
+    if {$best == $index - 1} continue
+    set members [lreplace $members $best $best]
+    if {$best < $index} {
+      incr index -1
+    }
+    set members [linsert $members $index $anchor]
+    incr index
+  }
+  return $members
 }
 
 # Orders flops in bands of the given height, west to east and east to west in turn.
@@ -175,6 +251,7 @@ proc stitch_scan_chains {block count} {
     set core_start $core_end
     set half [expr {[llength $core_share] / 2}]
     set members [concat [lrange $core_share 0 [expr {$half - 1}]] $other_share [lrange $core_share $half end]]
+    set members [enter_trees_from_core $members $root_of $core_root]
 
     # The flop before a lockup latch or the scan output must not be the first stage of a
     # synchronizer, which may feed its second stage alone. It trades places with an earlier flop
@@ -207,7 +284,7 @@ proc stitch_scan_chains {block count} {
     foreach inst $members {
       if {$previous ne "" && [dict get $root_of [$previous getName]] ne [dict get $root_of [$inst getName]]} {
         set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
-        lassign [$previous getLocation] x y
+        lassign [$inst getLocation] x y
         $latch setLocation $x $y
         $latch setPlacementStatus PLACED
         [$latch findITerm D] connect $net
@@ -221,20 +298,13 @@ proc stitch_scan_chains {block count} {
       set previous $inst
     }
 
-    # The scan output is tied low until it is stitched.
+    # The RTL ties the scan output low, through buffers that synthesis adds. The tie and its
+    # buffers go before the chain takes the port, or two drivers would meet on its old net.
     set output [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$output getNet]
     if {$tie_net ne "NULL"} {
       $output disconnect
-      foreach iterm [$tie_net getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-          odb::dbInst_destroy $tie
-        }
-      }
-      if {[llength [$tie_net getITerms]] == 0} {
-        odb::dbNet_destroy $tie_net
-      }
+      remove_dead_drivers $tie_net
     }
     $output connect $net
   }

@@ -68,6 +68,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched after global placement"
 
+# SCAN LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where a chain passes from one clock tree to another, transparent while the launching clock is low"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -110,7 +116,7 @@ reason = "request words, held until the core has seen the request toggle through
 scheme = "other"
 from = ["u_regs.ack_rdata"]
 to = ["u_ring_node.answer_data"]
-reason = "the answer word is copied as the request header leaves the ring node, and is used only if the answer toggle has passed its synchronizer by then; otherwise the header carries the error flag"
+reason = "The core sets the answer word a cycle before it flips the answer toggle, and holds it until the next request. The ring node copies it into answer_data as the request header leaves, and sends the copy only if the toggle had passed its synchronizer by then (idle). Otherwise the header carries the error flag. The copy is loaded at every header, so its enable does not follow from the synchronizer."
 
 [[crossing]]
 scheme = "other"
