@@ -12,6 +12,26 @@ file mkdir $build/cts
 # would overstate the tree's delay. M5 stands for the leaves and the lower trunk.
 set_wire_rc -clock -layer M5
 
+# CLOCK SWITCHES
+# The two gates and the OR of each clock switch go against the east side of the PLL keep-out, next
+# to the clock pins and their test muxes, so that each front-end tree starts there. The up switch
+# takes the lower place, as the up front ends fill the south half.
+set dbu [$block getDefUnits]
+set switch_places {up 6.0 dn 18.0}
+foreach {side y} $switch_places {
+  set x [expr {$keepout_size + 1.0}]
+  foreach name [list u_switch_$side.u_gate_word.u_icg u_switch_$side.u_gate_ls.u_icg u_switch_$side.u_or] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "cts.tcl: no instance $name"
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + 0.5}]
+  }
+}
+detailed_placement
+
 # SRAM CLOCK PINS
 # The memories are taken off their clock nets while the tree is built, because the builder would
 # put them on a tree of their own, clocked apart from the registers that feed them. Their launching
@@ -151,7 +171,6 @@ dict for {name entry} $macro_sources {
     set parent [[$leaf_driver findITerm A] getNet]
     $clock_pin connect $parent
     lassign [$clock_pin getAvgXY] found x y
-    set dbu [$block getDefUnits]
     insert_buffer -buffer_cell $sram_buffer -net [$parent getName] \
       -load_pins [get_pins $name/clk] -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
       -buffer_name clkbuf_sram_$macro_count -net_name clknet_sram_$macro_count
@@ -161,7 +180,7 @@ dict for {name entry} $macro_sources {
   }
   incr macro_count
   lappend hung [format "%s on %s, launch at %s ps, leaf %.1f ps apart, %.1f um away" \
-    $name [$net getName] $target $gap [expr {$length / double([$block getDefUnits])}]]
+    $name [$net getName] $target $gap [expr {$length / double($dbu)}]]
 }
 foreach line $hung {
   puts "SRAM CLOCK $line"

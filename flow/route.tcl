@@ -9,13 +9,12 @@ file mkdir $build/route
 
 # ROUTING LAYERS
 # Signals and the clock leaves use M2 to M7. The clock trunks, which reach no register, keep to M6
-# and M7, whose resistance is half that of M4 and M5, so the far corners stay inside the insertion
-# budget.
+# and M7, whose resistance is about 60% of that of M4 and M5, so the far corners stay inside the
+# insertion budget.
 set trunk_layers M6-M7
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
-# M2 and M3 carry most of the pin access and M5 and M6 lose tracks to the straps, so the global
-# router plans with less of their capacity than of the other layers.
+# M2 and M3 carry most of the pin access, so the global router plans with less of their capacity.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
@@ -40,8 +39,8 @@ report_scenes global_repaired
 
 write_db $build/route/global.odb
 
-# Detailed routing starts only when setup is within a few picoseconds at global route, because the
-# router gives back little of a larger miss and takes half an hour.
+# Detailed routing starts only when timing is within a few picoseconds at global route, because
+# the router gives back little of a larger miss.
 set route_slack_floor -20.0
 set worst 0.0
 foreach scene [sta::scenes] {
@@ -64,8 +63,8 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $build/route/drc.rpt -verbose 1
 
 # ANTENNAS
-# The technology LEF of the kit holds no antenna rules, so the check finds nothing here; it stays in
-# the flow for a LEF that has them.
+# The kit's technology LEF holds no antenna rules, so the check finds nothing. It stays in the flow
+# for a LEF that has them, and the kit has no diode cell, so the repair uses metal bridges.
 set antenna_violations [check_antennas -report_file $build/route/antenna.rpt]
 if {$antenna_violations > 0} {
   repair_antennas -jumper_only
