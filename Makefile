@@ -52,6 +52,14 @@ mutants:
 
 .PHONY: help lint cases model-selftest model bench mutants
 
+# SIGN-OFF
+# Every stage from synthesis to the GDS and the hand-off views, the own checks, then the sign-off
+# command, whose figures are written to runs/signoff.csv.
+signoff: finish views checks checks-routed check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/unipro_lce
+
+.PHONY: signoff
+
 # CONTINUOUS INTEGRATION
 # Each step runs even after an earlier one failed, and the last line counts them.
 CI_STEPS := ci-model ci-lint ci-signoff ci-flow ci-floorplan-bad

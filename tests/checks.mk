@@ -13,7 +13,7 @@ PHASES_LABEL = $(if $(PHASES_SPEF),routed,estimate)
 PHASES_CLOCK_PATH = $(if $(PHASES_SPEF),,--clock-path)
 LAYOUT_CHECKS = $(CHECKS_BUILD)/layout
 
-.PHONY: checks check-latency check-xprop check-scan check-phases checks-layout
+.PHONY: checks check-latency check-xprop check-scan check-phases checks-layout checks-routed check-clocks check-vt
 
 checks: check-latency check-xprop check-scan check-phases
 
@@ -44,3 +44,22 @@ checks-layout: place
 	  env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=$(THREADS) PHASES_DEF=$(PHASES_DEF) \
 	  PHASES_SPEF="$(PHASES_SPEF)" PHASES_NETLIST=$(LAYOUT_CHECKS)/unipro_lce.v PHASES_SDF=$(LAYOUT_CHECKS)/unipro_lce.sdf \
 	  $(PNR) tests/phases/write_sdf.tcl
+
+# ROUTED LAYOUT
+# The layout that sign-off judges: the flow's final DEF, or the ECO's when the configuration names
+# it, with the parasitics extracted beside it.
+ROUTED_DEF ?= $(or $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/unipro_lce.toml", "rb"))["files"]["def"])' 2>/dev/null),$(CHECKS_FLOW)/final.def)
+ROUTED_SPEF ?= $(ROUTED_DEF:.def=.spef)
+ROUTED_STAGE = $(if $(findstring /eco/,$(ROUTED_DEF)),eco,final-db)
+ROUTED_CHECKS = $(CHECKS_BUILD)/routed
+
+checks-routed: check-clocks check-vt
+
+# CLOCK SKEW AND INSERTION
+check-clocks: $(ROUTED_STAGE)
+	python3 scripts/check_clocks.py --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) --pnr "$(PNR)" \
+	  --flow-home $(FLOW_HOME) --threads $(THREADS) --out $(ROUTED_CHECKS)/clocks
+
+# THRESHOLD VOLTAGE SHARES
+check-vt: $(ROUTED_STAGE)
+	python3 scripts/check_vt.py --def $(ROUTED_DEF)
