@@ -1,7 +1,7 @@
 unipro_lce integration notes
 ============================
 
-``unipro_lce`` is one flat ASAP7 block of the analyzer, 218.3 x 145.5 um with nine
+``unipro_lce`` is one flat ASAP7 block of the analyzer, 220.3 x 146.9 um with nine
 SRAM macros, closed at 1.0 GHz at SS in three modes on one layout. It takes both
 directions of the link from the analyzer PHY on its west edge, sends trace records
 and trigger outputs east, and sits on the register ring along its north edge. The
@@ -30,28 +30,27 @@ one session per corner. Paths are under ``build/flow/``.
    * - GDS
      - ``unipro_lce.gds``, copied to ``views/``
      - ``make gds``
-     - built for the first routed layout (run route-01), not yet for the netlist
-       with inferred clock gates
+     - built from the final layout
    * - abstract (LEF)
      - ``views/unipro_lce.lef``
      - ``make views``
-     - not built yet
+     - built by ``make views``
    * - timing model (Liberty)
      - ``views/unipro_lce_slow.lib`` (SS), ``views/unipro_lce_fast.lib`` (FF)
      - ``make views``
-     - not built yet
+     - built by ``make views``
    * - netlist
      - ``views/unipro_lce.v``
      - ``make views``
-     - not built yet
+     - built by ``make views``
    * - parasitics (SPEF)
      - ``views/unipro_lce.spef``
      - ``make views``
-     - not built yet
+     - built by ``make views``
    * - constraints per mode
      - ``views/unipro_lce_func_hs.sdc``, ``_func_ls.sdc``, ``_scan_shift.sdc``
      - ``make views``
-     - not built yet
+     - built by ``make views``
 
 Note these points about the views:
 
@@ -237,7 +236,7 @@ Supply
 ------
 
 VDD and VSS reach the top as straps on M8 (east to west) and M9 (south to north),
-1.6 um wide at a pitch of 21.6 um, with 2.0 um between a VDD and a VSS strap. These
+1.6 um wide at a pitch of 10.8 um, with 2.0 um between a VDD and a VSS strap. These
 straps are the block's supply pins, and the top connects its grid to the M9 straps.
 Below them the block has M5 and M6 straps and M1 and M2 rails, with M7 left to
 signals apart from via stacks. The top crosses the block with signals only on M8
@@ -287,7 +286,7 @@ the error flag. The testbench holds rst_n low for 40 ns at start and for 50 to
 Scan
 ----
 
-The block has 8 scan chains of about 2,345 flops each, from scan_in[n] to
+The block has 8 scan chains of 2,468 or 2,469 flops each, from scan_in[n] to
 scan_out[n], with lockup latches where a chain passes from one clock tree to
 another. The shift runs at 10 ns from the core_clk pin:
 

@@ -648,9 +648,9 @@ for the PLL keep-out. The macros add up to 5,072 um2:
      - 1,404
 
 The plan assumed about 7,600 um2 of cells, which gave 24,400 um2. The first
-synthesis of the full design gave 10,000 um2 of standard cells, and the scan swap
-adds 1,600 um2, so (10,000 + 1,600 + 5,072) / 0.54 + 900 = 31,770 um2, which at
-1.5:1 is 218.3 x 145.5 um. The floorplan script computes the outline from the
+synthesis of the final RTL gave 10,210 um2 of standard cells, and the scan swap
+adds 1,688 um2, so (10,210 + 1,688 + 5,072) / 0.54 + 900 = 32,326 um2. On the
+placement grid at 1.5:1 that is 220.32 x 146.88 um (32,361 um2). The floorplan script computes the outline from the
 netlist in this way, and the project's own check measures utilization the same
 way.
 

@@ -28,7 +28,7 @@ set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
 set top_strap_width 1.6
-set top_strap_pitch 21.6
+set top_strap_pitch 10.8
 
 # ROUTING
 # Signals stay within M1 to M7. M1 holds the cell pins, so the router starts on M2.
