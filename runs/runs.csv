@@ -1,7 +1,11 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+synth-01,synthesis (4 stages; estimate before layout),-74.6,,,,,14452
+place-01,detailed placement (ideal clocks),73.6,0.0,-2.8,,,
 route-01,routed (sign-off slack),57.5,0.0,8.0,0,0,16317
 route-02,routed (sign-off slack),37.6,0.0,7.3,0,0,17576
 route-03,routed (full sign-off),53.1,0.0,8.2,0,103,17581
 route-04,routed (flow timing),-543.9,-735.9,-34.9,0,0,17976
 route-05,global route (stopped by the slack gate),-468.6,-722.8,2.7,0,,
 route-06,full sign-off (fails IR drop only),68.2,0.0,7.9,0,0,17923
+route-07,IR trials (sign-off power and ir only),,,,0,0,
+route-08,full sign-off (fails IR drop only),42.9,0.0,7.0,0,0,17783
