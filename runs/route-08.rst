@@ -30,3 +30,10 @@ hold (sign-off)           +7.9 ps       +7.0 ps
 IR drop VDD / VSS         4.63 / 5.46%  4.23 / 3.26%
 placed instances          71,253        71,110
 ========================  ============  ============
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d7487e3, from which this layout was built. Later changes to the
+design go through the ECO stage: a script on the routed database, with any RTL or test change as
+a patch in eco/.
