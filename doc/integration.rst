@@ -1,166 +1,142 @@
 unipro_lce integration notes
 ============================
 
-``unipro_lce`` is one flat ASAP7 block of the analyzer, 220.3 x 146.9 um with nine
-SRAM macros, closed at 1.0 GHz at SS in three modes on one layout. It takes both
-directions of the link from the analyzer PHY on its west edge, sends trace records
-and trigger outputs east, and sits on the register ring along its north edge. The
-chip PLL sits in a 30 x 30 um keep-out at the block's south-west corner. These notes
-cover what the top level needs to place, connect and time the block. The behaviour
-at the ports is given in the interface specification, and the reasons behind the
-numbers in the design plan.
+``unipro_lce`` is one flat ASAP7 block of the analyzer, 220.32 x 146.88 um with nine
+SRAM macros, closed at 1.0 GHz at SS in three modes (func_hs, func_ls, scan_shift) on
+one layout. It takes both directions of the link from the analyzer PHY on its west
+edge, sends trace records and the trigger outputs east, and sits on the register ring
+along its north edge. The chip PLL stands in a 30 x 30 um keep-out at the block's
+south-west corner, and every clock enters on the south edge next to it. The
+behaviour at the ports is given in the interface specification, and the reasons
+behind the numbers in the design plan.
+
+The block is not signed off. Static IR drop misses its limit (see `Supply`_), and
+every figure below comes from the layout of route 08.
+
+.. image:: floorplan.png
+   :width: 640
+   :alt: floorplan of unipro_lce with the macros, the units, the keep-out and the pin sides
 
 
-Hand-off views
---------------
+Pins and outline
+----------------
 
-Every view is built by make from a clean checkout. ``make views`` runs the flow
-through routing, fill and the GDS merge first, and then writes the abstract, the
-netlist, the parasitics and the constraints in one session and the timing model in
-one session per corner. Paths are under ``build/flow/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 34 14 34
-
-   * - view
-     - file
-     - target
-     - state
-   * - GDS
-     - ``unipro_lce.gds``, copied to ``views/``
-     - ``make gds``
-     - built from the final layout
-   * - abstract (LEF)
-     - ``views/unipro_lce.lef``
-     - ``make views``
-     - built by ``make views``
-   * - timing model (Liberty)
-     - ``views/unipro_lce_slow.lib`` (SS), ``views/unipro_lce_fast.lib`` (FF)
-     - ``make views``
-     - built by ``make views``
-   * - netlist
-     - ``views/unipro_lce.v``
-     - ``make views``
-     - built by ``make views``
-   * - parasitics (SPEF)
-     - ``views/unipro_lce.spef``
-     - ``make views``
-     - built by ``make views``
-   * - constraints per mode
-     - ``views/unipro_lce_func_hs.sdc``, ``_func_ls.sdc``, ``_scan_shift.sdc``
-     - ``make views``
-     - built by ``make views``
-
-Note these points about the views:
-
-* The timing model is written in func_hs alone, one corner per session. For
-  func_ls and scan_shift the top times the block flat from its netlist and SPEF
-  with the mode's constraints.
-* The views are timed from copies of the constraints without
-  ``set_driving_cell``, because a timing model would count the driving cell into
-  every arc. The top drives the ports itself.
-* The SRAMs have a typical view only, so every timing figure of the block that
-  involves them is an estimate.
-* The SDC files in ``views/`` are written out by the flow and stand alone. The
-  source constraints read a script of the sign-off installation for the mean
-  clock arrival of the port registers.
-
-
-Modes and constraints
----------------------
-
-The block signs off on one layout in three modes. Each mode reads its own file and
-the scan port budgets in ``constraints/scan_ports.sdc``.
+The block has 28 ports with 361 signal pins. Pins on the west and east edges are on
+M4 and those on the north and south edges on M5. The spans below are measured on the
+final layout, from the south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 28 58
+   :widths: 34 10 8 48
 
-   * - mode
-     - constraints
-     - setting
-   * - func_hs
-     - ``constraints/func_hs.sdc``
-     - all five clocks, front ends on the word clocks, test_mode 0, scan_en 0
-   * - func_ls
-     - ``constraints/func_ls.sdc``
-     - all five clocks, front ends on ls_clk (PWM gears and hibernate),
-       test_mode 0, scan_en 0
-   * - scan_shift
-     - ``constraints/scan_shift.sdc``
-     - core_clk at 10 ns alone, test_mode 1, scan_en 1
+   * - ports
+     - side
+     - pins
+     - span (um)
+   * - phy_dn_data0, phy_dn_data1, phy_dn_valid, phy_dn_lock
+     - west
+     - 84
+     - y 100.6 to 125.7
+   * - phy_up_data0, phy_up_data1, phy_up_valid, phy_up_lock
+     - west
+     - 84
+     - y 35.2 to 57.9, above the keep-out
+   * - trace_data, trace_valid, trace_ready, trig_out, trig_stage
+     - east
+     - 134
+     - y 85.1 to 97.8, above the trace buffer
+   * - ring_in_data, ring_in_strobe, ring_out_data, ring_out_strobe
+     - north
+     - 34
+     - x 184.7 to 187.9, east of the dn memories
+   * - clocks, resets, scan_en, test_mode, scan_in, scan_out
+     - south
+     - 25
+     - x 31.0 to 86.3, between the keep-out and the up memories
 
-The mode is held by case analysis on test_mode, scan_en and the enables of the
-clock switches, so the constraints name only the five port clocks.
+The block's signals use M1 to M7, so the top can cross the block only on M8 and M9,
+between the supply straps. The PLL keep-out (0,0)-(30,30) holds no rows and no
+metal of the block, and the abstract carries an obstruction over it on every routing
+and cut layer.
 
 
 Clocks
 ------
 
-No clock is generated inside the block. Every clock enters on the south edge,
-beside the keep-out.
+No clock is generated inside the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 16 36
+   :widths: 16 30 18 14 22
 
    * - port
      - source
      - period
+     - pin x (um)
      - note
    * - core_clk
      - chip PLL
      - 1.0 ns
+     - 86.3
      - also the scan clock, at 10 ns
    * - ls_clk
-     - chip PLL, divided by 4 from core_clk
+     - chip PLL, core_clk divided by 4
      - 4.0 ns
-     - rising edges aligned with core_clk at the block's pins
+     - 49.1
+     - rising edges aligned with core_clk at the pins
    * - wclk_dn, wclk_up
      - PHY word clocks, asynchronous
      - 3.4303 ns (Rate B), 4.006 ns (Rate A)
+     - 47.5, 47.9
      - stopped low between bursts
    * - ring_clk
      - register ring, asynchronous
      - 10.0 ns
+     - 50.2
      -
 
-The block is timed with core_clk and ls_clk edges aligned at its pins. In func_ls
+The word clocks, ls_clk, ring_clk and the resets enter on the south edge 17 to
+28 um east of the keep-out, and core_clk 56 um east of it, so the PLL outputs reach
+them without crossing the block. The test muxes stand at these pins, and the gates
+and ORs of the two clock switches against the keep-out's east side, where the
+front-end trees start.
+
+The block is timed with core_clk and ls_clk rising together at its pins. In func_ls
 the elastic buffers cross from ls_clk to core_clk as ordinary 4:1 paths, so any
-offset between the two clocks at the pins comes off those paths and must be
-checked at the top.
+offset between the two clocks at the pins comes off those paths and must be checked
+at the top.
 
 The PHY windows hold at the block's pins, while the word clocks enter on the south
 edge and the PHY data on the west edge. The top must route each word clock and its
-data so that the window below is kept at the pins.
+data so that the window is kept at the pins.
 
 
 PHY obligations
 ---------------
 
-The PHY must meet these conditions, which the interface specification (section
-PHY interface) states in full:
+The PHY must meet these conditions, which the interface specification (section PHY
+interface) states in full:
 
 * Data, valid and lock stable at the pins from 1.6 ns before to 0.45 ns after the
   rising word-clock edge in func_hs, and from 2.0 ns before to 0.4 ns after ls_clk
   in func_ls.
 * At least 4 word-clock edges after the last valid word of a burst before the word
-  clock stops.
-* At least 64 ns with the word clock stopped low between bursts.
+  clock stops, so that the burst's last frame leaves the front end.
+* At least 64 ns with the word clock stopped low between bursts. The block lets go
+  of a stopped word clock within 20 ns, and the gap keeps a restart from meeting
+  that exit.
 * At least 16 word-clock edges with lock high before the first start-of-burst
-  marker.
+  marker, which covers the switch-over to the word clock.
 * At most two words of skew between the start-of-burst markers of the two lanes.
 
 
 Port budgets
 ------------
 
-The functional budgets below are those of the specification's limits, and the
-scan budgets are set by the constraints. The PHY windows are given against the
-clock at the pin. The other budgets count from the mean clock
-arrival of the port's registers, so the block's own clock insertion is not part of
-them.
+The functional budgets are those of the specification's limits, and the scan budgets
+are set by the constraints. The PHY windows are given against the clock at the pin.
+The other budgets count from the mean clock arrival of the port's registers, so the
+block's own clock insertion is not part of them.
 
 .. list-table::
    :header-rows: 1
@@ -193,43 +169,89 @@ them.
    * - scan_in, scan_out
      - all three
      - a fifth of the core_clk period (2.0 ns in scan_shift)
-   * - other ports in scan_shift
+   * - other ports
      - scan_shift
      - 2.0 ns, held steady by the tester
 
-Every input is driven by a BUFx4_ASAP7_75t_R in the constraints.
+The sign-off constraints drive every input with a BUFx4_ASAP7_75t_R. The hand-off
+views leave the drivers to the top (see `Hand-off views`_).
 
 
-Pins and outline
-----------------
+Resets
+------
+
+Both resets are active low and asserted asynchronously, and either may be asserted
+alone at any time. The top needs no order between them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 46
+   :widths: 18 82
 
-   * - ports
-     - side
-     - span
-   * - phy_dn_*
-     - west
-     - upper half
-   * - phy_up_*
-     - west
-     - lower half, above the keep-out
-   * - trace_*, trig_*
-     - east
-     - above the trace buffer in the south-east corner
-   * - ring_in_*, ring_out_*
-     - north
-     - east of the dn memories
-   * - core_clk, ls_clk, wclk_dn, wclk_up, ring_clk, rst_n, ring_rst_n, scan_en,
-       test_mode, scan_in, scan_out
-     - south
-     - between the keep-out and the up memories
+   * - reset
+     - what the top must know
+   * - rst_n
+     - Resets the core, ls_clk and both front-end domains, each through its own
+       two-stage synchronizer. The front-end synchronizers take the core's
+       synchronized reset, so the front ends leave reset after the core without any
+       sequencing by the top. The registers reset synchronously, so core_clk and
+       ls_clk must run while rst_n is low. The word clocks need not run, because the
+       switches select ls_clk in reset. trace_valid is low from the third core_clk
+       edge after rst_n falls. The reset can cut a trace item after any of its
+       records, and the cut cannot be marked in the record stream, so the trace
+       memory controller must close its stream whenever rst_n is asserted. Ring
+       requests to this node get the error flag during the reset and are served
+       from the fourth ring cycle after rst_n rises.
+   * - ring_rst_n
+     - Resets the ring node alone and clears both ends of the ring-to-core
+       handshake. ring_clk must run while it is low. Ring words are dropped, and
+       requests are served from the third ring cycle after it rises. Capture,
+       trace and trigger go on.
+   * - soft resets
+     - CTRL[2] and CTRL[3] hold the dn or up front end in reset while they are 1.
+       Lane and deskew state clear and elastic buffer writes stop, the other
+       direction is undisturbed, and the top sees nothing but the missing records.
 
-Pins on the west and east edges are on M4 and those on the north and south edges on
-M5. The block's signals use M1 to M7. The keep-out (0,0)-(30,30) holds no rows, and
-every routing and cut layer of the block carries an obstruction over it.
+The testbench holds rst_n low for 40 ns at start and for 50 to 100 ns in
+mid-traffic, and ring_rst_n for 100 ns. Shorter pulses are not tested.
+
+
+Test mode and scan
+------------------
+
+The block has 8 scan chains, from scan_in[n] to scan_out[n], with 19,751 flops in
+all and 26 lockup latches where a chain passes from one of the 7 clock trees to
+another. Their lengths, read from the stitched netlist's log, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - chains
+     - flops each
+     - ports
+   * - 0
+     - 2,468
+     - scan_in[0], scan_out[0]
+   * - 1 to 7
+     - 2,469
+     - scan_in[n], scan_out[n]
+
+The shift runs at 10 ns from the core_clk pin:
+
+* test_mode is held at 1 for the whole test. The test muxes then put ls_clk,
+  wclk_dn, wclk_up and ring_clk on core_clk.
+* scan_en at 1 selects the scan input of every flop and opens every clock gate that
+  synthesis inferred, so gated registers shift. In the clock switches test_mode opens
+  the ls branch, which then carries core_clk from its test mux.
+* rst_n and ring_rst_n are held high during the shift.
+
+The scan flops (SDFH) have an inverting output, so a chain may invert its data. The
+polarity of each chain comes from the stitched netlist. The 18 flops of the reset
+synchronizers have an asynchronous reset and are on no chain. Only the shift is
+timed (scan_shift). A capture cycle with scan_en low is not constrained.
+
+In the functional modes scan_out[1:0] stay unknown after reset, because chains 0 and
+1 end on flops without a reset. The top must not use scan_out outside scan_shift.
 
 
 Supply
@@ -237,68 +259,118 @@ Supply
 
 VDD and VSS reach the top as straps on M8 (east to west) and M9 (south to north),
 1.6 um wide at a pitch of 10.8 um, with 2.0 um between a VDD and a VSS strap. These
-straps are the block's supply pins, and the top connects its grid to the M9 straps.
-Below them the block has M5 and M6 straps and M1 and M2 rails, with M7 left to
-signals apart from via stacks. The top crosses the block with signals only on M8
-and M9 between the straps.
+straps are the block's supply pins, 20 per net on M9. Below them the block has M5
+straps (0.12 um at 5.4 um) and M6 straps (0.288 um at 5.4 um), M1 and M2 rails
+along the rows. The M4 supply pins of the macros connect to the M5 straps above
+them. M7 carries signals apart from via stacks.
 
 The requirements limit static IR drop to 3% per rail. In a hierarchy the drops of
-the levels add, so we claim the block's own drop, from its M9 straps to the cells,
-within its 3% at the workload's power, with the macros at 3 mW (256x64, 128x64),
-5 mW (256x128) and 1 mW (32x46). The top must budget the drop of its own grid, up to
-the block's M9 straps, on top of that. The feed points of the block's analysis
-model the top's connection to the M9 straps. The IR-drop check has not been run on
-the current layout yet.
+the levels add, so the block claims its 3% for its own grid, from its M9 straps to
+the cells, at the workload's power with the macros at 3 mW (256x64, 128x64), 5 mW
+(256x128) and 1 mW (32x46). The top must budget the drop of its own grid, up to the
+M9 straps, on top of that. The block's analysis feeds each net at all of its M9
+straps, so the top must connect every one of them.
 
-
-Resets
-------
+The block misses its share at route 08, and the miss is open:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 20 20 60
 
-   * - port
-     - sequence
-   * - rst_n
-     - Active low, asserted asynchronously. It resets the core, ls_clk and both
-       front-end domains, each through its own two-stage synchronizer. The
-       front-end synchronizers take the core's synchronized reset, so the front
-       ends leave reset after the core without any sequencing by the top. The
-       registers reset synchronously, so core_clk and ls_clk must run while
-       rst_n is low. The word clocks need not run, because the switches select
-       ls_clk in reset. trace_valid is low from the third core_clk edge after
-       rst_n falls. The reset can cut a trace item after any of its records,
-       and the cut cannot be marked in the record stream, so the trace memory
-       controller must close its stream whenever rst_n is asserted.
-   * - ring_rst_n
-     - Active low, asserted asynchronously, and it resets the ring node alone.
-       ring_clk must run while it is low. Requests are served from the third
-       ring cycle after it rises.
-
-Either reset may be asserted alone at any time. The design plan (section Resets)
-states what each does to the other domains. After rst_n rises, ring requests to
-this node are served from the fourth ring cycle on, and the first three may get
-the error flag. The testbench holds rst_n low for 40 ns at start and for 50 to
-100 ns in mid-traffic. Shorter pulses are not tested.
+   * - rail
+     - drop
+     - worst point
+   * - VDD
+     - 4.23% (29.6 mV)
+     - u_hist_dn, at the north edge (180.6, 141.1)
+   * - VSS
+     - 3.26% (22.8 mV)
+     - u_hist_up, at the south edge (180.6, 5.8)
 
 
-Scan
-----
+Power
+-----
 
-The block has 8 scan chains of 2,468 or 2,469 flops each, from scan_in[n] to
-scan_out[n], with lockup latches where a chain passes from one clock tree to
-another. The shift runs at 10 ns from the core_clk pin:
+The sign-off run of route 08 gives 66.4 mW on the workload run (both directions at
+Rate B), in func_hs at TT. This is an estimate. The activity comes from a simulation
+without cell delays, so glitch power is left out, and 50.4 mW of it is counted for
+the SRAM macros, whose only power data are their typical-only views and the figures
+above. The rest divides into 8.6 mW for the clock trees, 5.7 mW for the registers
+and 1.6 mW for the other logic.
 
-* test_mode is held at 1 for the whole test. The test muxes then put every clock of
-  the block on core_clk.
-* scan_en at 1 selects the scan input of every flop and opens every clock gate
-  that synthesis inferred, so gated registers shift. In the clock switches
-  test_mode opens the ls branch, which then carries core_clk from its test mux.
-* rst_n and ring_rst_n are held high during the shift.
 
-The scan flops (SDFH) have an inverting output, so a chain may invert its data.
-The length and polarity of each chain come from the stitched netlist. The flops of
-the reset synchronizers have an asynchronous reset and are not on any chain. Only
-the shift is timed (scan_shift mode). A capture cycle with scan_en low is not
-constrained.
+Hand-off views
+--------------
+
+``make views`` builds every view from the final database of a clean checkout. It
+runs the flow through routing, fill and the GDS merge first, and each timing view is
+written in a session of its own with one corner loaded. Results are under the build
+folder, in ``views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - view
+     - how it is made
+     - checked against
+   * - GDS
+     - the final DEF streamed out with the standard-cell and SRAM layouts merged in
+     - DRC and LVS in sign-off, and the abstract
+   * - abstract (LEF)
+     - written from the final database, with M1 to M7 closed over the block, the
+       PLL keep-out obstructed on every layer and the M8 and M9 straps as the only
+       supply pins
+     - the GDS and the final DEF: signal pins, keep-out and supply pins
+   * - netlist
+     - written from the final database, once without and once with the supply
+       connections (the second for LVS at the top)
+     - the stand-in top, which reads the first
+   * - parasitics (SPEF)
+     - extracted from the final layout for the SS, TT and FF corners. The kit has
+       one set of extraction rules, so the corners carry the same parasitics
+       (sign-off reads 67.85 pF of wire capacitance at each), and one file serves
+       all three.
+     - the flat timing of the Liberty check
+   * - timing model (Liberty)
+     - one per mode (func_hs, func_ls, scan_shift) and corner (SS, TT, FF), each
+       corner in a session of its own, from copies of the mode's constraints without
+       ``set_driving_cell``
+     - the flat timing of the block with its SPEF, in the same mode and corner
+   * - constraints (SDC)
+     - stand-alone files per mode, with the mean clock arrival at the port
+       registers measured on the layout and written in as a number, so that they
+       need no script of the sign-off installation and name no register of the
+       netlist
+     - the stand-in top
+
+Note these points about the views:
+
+* The timing models leave out the driving cell, because a model would count it into
+  every arc. The top drives the ports itself.
+* The SRAMs have a typical view only, so every timing figure of the block that
+  involves them is an estimate, at every corner.
+* The source constraints in ``constraints/`` read a script of the sign-off
+  installation for the mean clock arrival and are not meant for the top.
+
+Three checks compare the views with the layout they come from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - check
+     - what it compares
+     - result
+   * - timing model
+     - every boundary arc and check of each Liberty view against the flat timing
+       of the netlist with its SPEF in the same mode and corner, within 5 ps
+     - not run yet
+   * - abstract
+     - the LEF against the GDS and the final DEF: every signal pin with its layer and
+       position, the keep-out obstruction and the M8 and M9 supply pins
+     - not run yet
+   * - stand-in top
+     - a top level that instantiates the block from its views alone (LEF, Liberty,
+       SDC) and times the boundary paths against the port budgets above
+     - not run yet

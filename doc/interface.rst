@@ -16,11 +16,12 @@ Ports
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 8 14 8 38
+   :widths: 22 7 7 10 13 7 34
 
    * - port
      - dir
      - width
+     - reset
      - clock
      - side
      - function
@@ -28,17 +29,20 @@ Ports
      - in
      - 1
      -
+     -
      - south
      - core clock at 1.0 ns, and the scan clock at 10 ns
    * - ls_clk
      - in
      - 1
      -
+     -
      - south
      - 4.0 ns, from the same PLL as core_clk, rising edges aligned
    * - wclk_dn, wclk_up
      - in
      - 1
+     -
      -
      - south
      - PHY word clocks, 3.4303 ns (Rate B) or 4.006 ns (Rate A), stopped low
@@ -47,104 +51,127 @@ Ports
      - in
      - 1
      -
+     -
      - south
      - register ring clock, 10.0 ns, asynchronous
    * - rst_n
      - in
      - 1
+     -
      - async
      - south
      - reset of the core, ls and front-end domains, active low
    * - ring_rst_n
      - in
      - 1
+     -
      - async
      - south
      - reset of the ring node, active low
    * - phy_dn_data0, phy_dn_data1
      - in
      - 40
+     -
      - wclk_dn or ls_clk
      - west
      - dn lane 0 and lane 1 words, four 10-bit code groups each
    * - phy_dn_valid
      - in
      - 2
+     -
      - wclk_dn or ls_clk
      - west
      - word valid, [0] lane 0, [1] lane 1
    * - phy_dn_lock
      - in
      - 2
+     -
      - wclk_dn or ls_clk
      - west
      - lane locked, [0] lane 0, [1] lane 1
    * - phy_up_data0, phy_up_data1, phy_up_valid, phy_up_lock
      - in
      - 40, 40, 2, 2
+     -
      - wclk_up or ls_clk
      - west
      - the same for the up direction
    * - trace_data
      - out
      - 128
+     - not reset
      - core_clk
      - east
      - trace record
    * - trace_valid
      - out
      - 1
+     - 0
      - core_clk
      - east
      - record valid
    * - trace_ready
      - in
      - 1
+     -
      - core_clk
      - east
      - trace memory controller takes the record
    * - trig_out
      - out
      - 1
+     - 0
      - core_clk
      - east
      - rises when the last trigger stage completes, held until re-armed
    * - trig_stage
      - out
      - 3
+     - 0
      - core_clk
      - east
-     - current trigger stage, or the last stage once fired
+     - current trigger stage, or the stage that fired
    * - ring_in_data, ring_in_strobe
      - in
      - 16, 1
+     -
      - ring_clk
      - north
      - ring words in, strobe marks a valid word
    * - ring_out_data, ring_out_strobe
      - out
      - 16, 1
+     - 0 (ring_rst_n)
      - ring_clk
      - north
      - ring words out, 8 ring cycles after they came in
    * - scan_en
      - in
      - 1
+     -
      - core_clk
      - south
      - scan shift enable
    * - test_mode
      - in
      - 1
+     -
      - static
      - south
      - selects core_clk for every clock of the block
    * - scan_in, scan_out
      - in, out
      - 8, 8
+     - see note
      - core_clk
      - south
-     - scan chains (scan_out is 0 in the RTL and driven by the stitched chains)
+     - scan chains
+
+The reset column gives the value that an output takes at the reset of its domain
+(rst_n unless stated). trace_data is not reset and has no meaning while trace_valid
+is low. scan_out is 0 in the RTL and driven by the stitched chains in the
+netlist, where scan_out[1:0] stay unknown after reset in the functional modes
+because chains 0 and 1 end on flops without a reset.
 
 Timing at the ports is given against the clock at the pin for the PHY, and from the
 mean clock arrival of the port's registers otherwise:
@@ -344,7 +371,7 @@ the frame header record and in the trigger event:
      - good CRC and the expected FSN, or the first good frame after reset
    * - 6
      - crc_err
-     - the CRC check failed
+     - the CRC check failed, or the frame ended without EOF
    * - 5
      - replay
      - a good frame 1 to 16 behind the expected FSN, or an accepted retransmission
@@ -368,13 +395,24 @@ the frame header record and in the trigger event:
      - the frame was over 288 bytes and is cut at 288
 
 
+A frame that ends without EOF, because a new SOF of its TC came first (after a
+front-end soft reset, for example), gets the verdict flags crc_err and code_err,
+FSN 0 in its header record and trigger event, and the length received up to the new
+SOF. It counts in crc_err and writes no history entry.
+
 Trace port
 ----------
 
 A record moves when trace_valid and trace_ready are both high at a rising edge of
 core_clk. While trace_valid is high and trace_ready low, trace_data holds its value.
-With trace enable (CTRL[4]) at 0 no new records are made, and records already made
-still go out.
+Trace enable (CTRL[4]) and the capture bits (CTRL[0], CTRL[1]) act where records
+are made. With trace enable at 0, no line-state or mark event enters its hold, and a
+frame or command packet whose turn comes at the formatter is discarded without a
+record or a count, its frame buffer words and command slot freed. An item already
+being sent completes. Records in the trace queue and the output registers still go
+out, while line-state, mark and loss records that wait in the formatter stay there
+until trace enable returns to 1. A capture bit at 0 does the same for the frame,
+command packet and line-state records of its direction.
 
 rst_n is asserted asynchronously into the core's reset synchronizer and reaches
 the registers as a synchronous reset. trace_valid is therefore low from the third
@@ -612,68 +650,100 @@ must come from the core within the 8 cycles.
 Registers
 ---------
 
-Registers are 32 bits in the core domain, at the header's 8-bit address. Unmapped
-addresses read 0 and ignore writes.
+Registers are in the core_clk domain, at the header's 8-bit address, and are read
+and written as 32-bit words. Bits above a register's width read 0 and ignore writes,
+and so do unmapped addresses. The reset values are those after rst_n. ring_rst_n
+leaves the registers alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 12 60
+   :widths: 16 13 12 7 13 39
 
    * - address
      - name
      - access
+     - width
+     - reset
      - bits
    * - 0x00
      - ID
      - RO
+     - 32
      - 0x4C43_4501
+     - constant
    * - 0x01
      - CTRL
      - RW
-     - [0] capture dn (1 after reset), [1] capture up (1), [2] front-end soft
-       reset dn (0), [3] front-end soft reset up (0), [4] trace enable (1)
+     - 5
+     - 0x13
+     - [0] capture dn, [1] capture up, [2] front-end soft reset dn, [3]
+       front-end soft reset up, [4] trace enable
    * - 0x02
      - STATUS
      - RO
+     - 20
+     - 0x0000_2520
      - [0] dn clock is word, [1] up clock is word, [2] dn burst, [3] up burst,
        [6:4] dn mode, [9:7] up mode, [12:10] dn gear, [15:13] up gear, [16]
-       trigger fired, [19:17] trigger stage
+       trigger fired (trig_out), [19:17] trigger stage (trig_stage)
    * - 0x03
      - TRIG_CTRL
      - RW
+     - 3
+     - 0
      - [2:0] last stage (a value above TRIGGER_STAGES - 1 is stored as
        TRIGGER_STAGES - 1), [8] writing 1 re-arms, reads 0
    * - 0x10 to 0x17
      - dn counters
-     - RO, write clears
+     - RO, any write clears
+     - 32
+     - 0
      - frames_ok, crc_err, seq_err, replay, nak_marked, code_err, fb_drop,
        cmd_lost
    * - 0x18 to 0x1F
      - up counters
-     - RO, write clears
+     - RO, any write clears
+     - 32
+     - 0
      - the same, in the same order
    * - 0x20
      - trace_lost
-     - RO, write clears
+     - RO, any write clears
+     - 32
+     - 0
      - line-state and mark records lost (see Losses)
    * - 0x40 + 16s + 0 to 3
      - STAGE s VALUE
      - RW
+     - 4 x 32
+     - 0
      - value[31:0] to value[127:96]
    * - 0x40 + 16s + 4 to 7
      - STAGE s MASK
      - RW
+     - 4 x 32
+     - 0
      - mask[31:0] to mask[127:96], 1 = compare
    * - 0x40 + 16s + 8
      - STAGE s COUNT
      - RW
+     - 16
+     - 0
      - [15:0] matches needed (0 counts as 1)
    * - 0x40 + 16s + 9
      - STAGE s CTRL
      - RW
+     - 3
+     - 0
      - [0] dn frame events, [1] up frame events, [2] line-state events
 
-Counters are 32 bits and saturate. Each counts, for its own direction:
+STATUS reads 0x0000_2520 after reset because both directions then report mode 2
+(SLOW) and gear 1. A read of any register returns its value in the core cycle in
+which the request is served, before a write or a hardware change of that cycle
+takes effect. No register clears on a read.
+
+Counters are 32 bits and saturate at 0xFFFF_FFFF. Each counts, for its own
+direction:
 
 .. list-table::
    :header-rows: 1
@@ -757,51 +827,78 @@ Where requests meet
    * - requests
      - outcome
    * - History read at EOF and a verdict write, same cycle
-     - The read goes first. The write waits in a two-entry buffer, and a read of an
-       entry that is waiting, or written by an older frame still in the pipeline,
-       gets the newest data. Never visible at the ports.
+     - The read goes first. The write waits in a two-entry buffer that retires in a
+       cycle with no read, and a read of an entry that is waiting, or that an older
+       frame still in the pipeline writes, gets the newest data.
+   * - Two frame ends on one history macro
+     - Cannot meet in one cycle. Each direction has its own history, and a pair
+       holds at most one EOF, because an EOF is followed by its CRC symbol. Frames
+       without data symbols back to back can end in consecutive cycles. A read that
+       would then find the write buffer full with a verdict due is not issued, and
+       that frame, if it is a replay, is not checked against the history (replay
+       flag, no replay_mismatch).
    * - AFC or NAC of the opposite direction and a verdict, same cycle
      - The verdict is ordered first. A NAC therefore marks the frame just judged,
        and an AFC covering its FSN acknowledges it.
    * - Decoder write and formatter read of one frame buffer
-     - The decoder write wins, the formatter reads in the next free cycle.
+     - The decoder write wins, and the formatter reads in the next free cycle.
    * - Reassembly write and formatter read of one command buffer
-     - The reassembly write wins, the formatter reads in the next free cycle.
+     - The reassembly write wins, and the formatter reads in the next free cycle.
    * - Command slot needed, none free
      - The packet is lost. The rest of its message on that CPort stays lost, and
        its record or loss count comes at the message end (see Losses).
    * - Accepted frame on a CPort with an open message
      - The frame continues the message if its FSN is the last accepted FSN + 1 of
-       its TC. Otherwise every open message of that TC is freed without a
-       record, and the frame is dropped as well if it continued one of them. A
-       frame that starts a new message keeps its slot.
+       its TC. Otherwise every open message of that TC is freed without a record,
+       and the frame is dropped as well if it continued one of them. A frame that
+       starts a new message keeps its slot.
    * - Slot freed and slot needed, same cycle
-     - The freed slot can be taken from the next cycle.
+     - A slot that the formatter frees can be taken by a message start in the same
+       cycle. A slot that a verdict frees (a rejected frame or a sequence gap) can
+       be taken from the next cycle.
+   * - PACP confirms of both directions in the same cycle
+     - Both give their line-state records. For the status, the up confirm wins
+       every field that both set, and the series bit comes from the up confirm.
    * - Ring request during rst_n, or in ring cycles 1 to 3 after it
-     - During rst_n the header gets the error flag and a write is not performed.
-       In cycles 1 to 3 either outcome can occur (see Resets at the ports).
+     - During rst_n the header gets the error flag and a write is not performed. In
+       cycles 1 to 3 either outcome can occur (see Resets at the ports).
    * - rst_n falls while a ring read passes the node
-     - If the header has already left without the error flag, the data words
-       carry the answer. Otherwise the header gets the error flag.
+     - If the header has already left without the error flag, the data words carry
+       the answer. Otherwise the header gets the error flag.
+   * - ring_rst_n falls while a request is in the node
+     - Its words are dropped and no answer leaves. A write may or may not have been
+       performed in the core.
    * - rst_n falls while a trace item leaves
-     - The item is cut after any of its records and is counted nowhere. The
-       trace memory controller must close its stream (see Trace port).
+     - The item is cut after any of its records and is counted nowhere. The trace
+       memory controller must close its stream (see Trace port).
    * - Ring request to node 5 while another is inside the node
      - The second gets the error flag and is not performed.
    * - Ring write to a counter and an increment, same cycle
      - The write clears the counter, and that increment is lost.
+   * - Ring read of a counter or STATUS while the hardware changes it
+     - The read returns the value held in its cycle, before that cycle's change. No
+       register clears on a read, so nothing is lost. When the read falls against
+       the traffic is not visible at the ring, so the order is free.
+   * - Two increments of one counter in one cycle
+     - Both count. code_err takes both symbols of a pair in one cycle. A data frame
+       with crc_err and an AFC or NAC with a bad CRC in the same cycle both count
+       in crc_err, the second one cycle later.
    * - Re-arm write and a trigger fire, same cycle
-     - The re-arm wins, and the trigger is at stage 0, not fired.
+     - The re-arm wins. The trigger is at stage 0, not fired, and no mark record is
+       written for that cycle.
    * - Write to a stage's registers while events arrive
      - Each event is compared with the register values of its own cycle.
    * - Write of a lower last stage while the trigger runs
      - Takes effect in the next cycle. If the current stage is at or past the new
-       last stage, the trigger fires when the current stage completes.
-   * - Ring read of STATUS or a counter while the hardware changes it
-     - The value of one cycle, before or after the change (order free).
+       last stage, the trigger fires when the current stage completes, and
+       trig_stage shows that stage.
    * - Two or three sources match the current stage in one cycle
-     - Each match counts. If they complete the stage, the stage advances once,
-       and matches beyond the needed count are not carried to the next stage.
+     - Each match counts. If they complete the stage, the stage advances once, and
+       matches beyond the needed count are not carried to the next stage.
    * - Records of both directions and other kinds ready together
      - A line-state or mark record goes first. The order of the others is free
        (round-robin), as under Order and back-pressure.
+   * - Capture or trace enable cleared while items wait in the
+       formatter
+     - An item being sent completes. A waiting frame or command packet is discarded
+       without a record or a count when its turn comes (see Trace port).

@@ -5,8 +5,9 @@ unipro_lce design plan
 watches both directions of a two-lane HS-G4B link through the analyzer PHY,
 decodes the data-link layer, rebuilds command packets per CPort, runs a staged
 trigger and streams timestamped 128-bit trace records to the trace memory
-controller. It is one flat ASAP7 block of about 50,000 placed cells and nine SRAM
-macros, closed at 1.0 GHz at SS (0.63 V, 100 C) in three modes on one layout.
+controller. It is one flat ASAP7 block of 71,110 placed cells (58,329 after
+synthesis) and nine SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C) in three
+modes on one layout.
 
 This plan is the specification of the block, with its floorplan and clocking.
 What is seen at the ports and registers is specified in the interface
@@ -131,18 +132,164 @@ and the decoder updates its CRC contexts in ``lce_crc16``. SRAMs, clock gates,
 clock muxes and synchronizers sit behind the wrappers ``lce_sram_*``,
 ``lce_clock_gate``, ``lce_clock_mux`` and ``lce_sync``.
 
-The estimates added up to about 46,000 cells with four trigger stages, and
+Size
+~~~~
+
+The estimates above added up to about 46,000 cells with four trigger stages, and
 placement, the clock trees and repair were to bring the block near 50,000 placed
-instances, with ``TRIGGER_STAGES`` set within 2 to 6 after the first synthesis of
-the full design. Synthesis of the design as built gives about 59,400 cells with
-four stages and 58,300 with two, so the trigger is not where the estimate fell
-short. The formatter's two descriptor queues of 32 entries hold 5,120 flip-flops,
-and the skid registers of the trace port add more (see `Trace buffer`_).
-Synthesis also infers about 2,800 clock gates, each of which gets an OR with
-scan_en (see `Power and test`_). We build the block with two stages, the lowest
-count the plan allows, because it comes nearest 50,000 placed instances, and we
-record the measured size against that figure. The registers of stages 2 and up
-are unmapped.
+instances. The block as built has 58,329 cells after synthesis and 71,110 placed
+instances in the final layout (route 08), with ``TRIGGER_STAGES`` at 2, the lowest
+count the plan allows. The registers of stages 2 and up are unmapped. Synthesis with
+four stages gives about 59,400 cells, so the trigger is not where the estimate fell
+short.
+
+The table counts both netlists by class. The synthesized netlist is flat, but its
+registers keep the hierarchy prefix in their names. Every other logic cell is given
+the unit that most of its loads belong to, or failing that, most of its drivers.
+Fill and the 4,518 tap cells are not counted, as in sign-off. The counts come from
+``scripts/cell_classes.py``, which reruns on any netlist or DEF of the flow and fails
+when a cell matches no class or the classes do not add up to the cells read::
+
+   python3 scripts/cell_classes.py build/flow/final.def --expect 71110
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - class
+     - estimate
+     - synthesis
+     - placed
+     - registers
+   * - lane front ends (4)
+     - 6,000
+     - 6,029
+     - 6,024
+     - 552
+   * - deskew (2)
+     - 2,000
+     - 1,663
+     - 1,662
+     - 510
+   * - elastic buffers (2)
+     - 2,800
+     - 2,617
+     - 2,615
+     - 1,424
+   * - clock switches, test muxes, reset synchronizers
+     - 60
+     - 222
+     - 218
+     - 66
+   * - line state
+     - 1,500
+     - 1,151
+     - 1,156
+     - 486
+   * - data-link decoders (2)
+     - 10,000
+     - 11,118
+     - 11,002
+     - 2,874
+   * - reassembly (2)
+     - 7,000
+     - 8,514
+     - 8,435
+     - 2,724
+   * - trigger, two stages
+     - 6,000
+     - 1,696
+     - 1,693
+     - 36
+   * - formatter without the descriptor queues
+     - 4,000
+     - 11,958
+     - 11,901
+     - 3,958
+   * - formatter descriptor queues (2)
+     -
+     - 5,376
+     - 5,359
+     - 5,120
+   * - ring node and registers
+     - 2,500
+     - 4,527
+     - 4,512
+     - 1,448
+   * - SRAM read registers (9 wrappers)
+     -
+     - 621
+     - 648
+     - 571
+   * - logic, subtotal
+     - 41,860
+     - 55,492
+     - 55,225
+     - 19,769
+   * - inferred clock gates
+     -
+     - 2,835
+     - 2,835
+     -
+   * - scan ORs of the clock gates
+     -
+     -
+     - 2,835
+     -
+   * - scan lockup latches
+     -
+     -
+     - 26
+     - 26
+   * - hold buffers
+     -
+     -
+     - 3,029
+     -
+   * - clock tree buffers
+     -
+     -
+     - 552
+     -
+   * - repair buffers and inverters
+     -
+     -
+     - 3,390
+     -
+   * - port buffers
+     -
+     -
+     - 180
+     -
+   * - tie cells
+     -
+     - 2
+     - 3,038
+     -
+   * - total
+     -
+     - 58,329
+     - 71,110
+     - 19,795
+
+* The formatter is the largest miss. Its two descriptor queues of 32 entries of 80
+  bits are 5,120 flip-flops (see `Trace buffer`_), and the rest of it holds 3,958
+  more registers against an estimate of 4,000 cells in all.
+* The trigger's stage registers (VALUE, MASK, COUNT and CTRL, 275 bits a stage) and
+  the 17 counters of 32 bits sit in the register block, which is why the trigger
+  comes in under its estimate and the ring node and registers over theirs.
+* Synthesis turns every register enable of 4 bits or more into a clock gate, 2,835
+  in all, which the estimate left out. The scan swap puts an OR with scan_en in
+  front of the SE pin of each. Synthesis ties every one of these SE pins low, so each
+  OR passes scan_en alone, and repair gives each OR its own tie cell (2,834 of the
+  3,038 tie cells).
+* Placement, the clock trees and routing add 3,029 hold buffers, 552 clock tree
+  buffers, 3,390 repair buffers and inverters and 180 port buffers, 7,151 cells in
+  all, against the 4,000 that the plan allowed for them.
+
+The block is planned at this size. The first synthesis gave no setting of
+``TRIGGER_STAGES`` within 2 to 6 that comes near 50,000 placed instances, so the
+plan's figure no longer holds.
 
 
 Throughput
