@@ -241,6 +241,8 @@ proc stitch_scan_chains {block count} {
   lappend cuts $other_total
   set core_start 0
   set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+  set and_master [$db findMaster AND2x2_ASAP7_75t_R]
+  set test_mode_net [[$block findBTerm test_mode] getNet]
   set lockups 0
   set lengths {}
   for {set chain 0} {$chain < $count} {incr chain} {
@@ -297,6 +299,17 @@ proc stitch_scan_chains {block count} {
       set net [output_net $block $inst QN]
       set previous $inst
     }
+
+    # The scan output is the chain's last bit ANDed with test_mode, so that it stays low in the
+    # functional modes, where the last flop may hold an unknown value after reset.
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+    lassign [[lindex $members end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode_net
+    set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $net
 
     # The RTL ties the scan output low, through buffers that synthesis adds. The tie and its
     # buffers go before the chain takes the port, or two drivers would meet on its old net.

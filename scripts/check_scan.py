@@ -99,6 +99,11 @@ def is_buffer(cell):
     return re.match(r"(BUF|HB)", cell) is not None
 
 
+# The AND with test_mode that holds a scan output low in the functional modes.
+def is_output_gate(name, cell):
+    return cell.startswith("AND2") and name.startswith("scan_out_gate")
+
+
 def is_inverter(cell):
     return re.match(r"(INV|CKINV)", cell) is not None
 
@@ -114,6 +119,8 @@ def next_steps(nets, net):
         elif is_lockup(cell) and pin == "D" and name.startswith("scan_lockup"):
             steps.append((name, cell, pins.get("Q")))
         elif (is_buffer(cell) or is_inverter(cell)) and pin == "A":
+            steps.append((name, cell, pins.get("Y")))
+        elif is_output_gate(name, cell) and pin == "A":
             steps.append((name, cell, pins.get("Y")))
     return steps
 
