@@ -9,11 +9,23 @@ proc scan_twin {master_name} {
   return ""
 }
 
-# Clock gates from synthesis use their SE pin for part of the enable. An OR with scan_en goes in
-# front of it, so that every gated register shifts. The RTL's own gates (u_icg) bring their test
-# enable with them.
+# Clock gates from synthesis either tie their SE pin low or use it for part of the enable. A tied
+# SE is moved to scan_en, and an OR with scan_en goes in front of a used one, so that every gated
+# register shifts. The RTL's own gates (u_icg) bring their test enable with them.
 proc synthesis_clock_gate {inst} {
   expr {[string match ICG* [[$inst getMaster] getName]] && ![string match *u_icg [$inst getName]]}
+}
+
+proc tied_low {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc scan_area_delta {block} {
@@ -24,7 +36,9 @@ proc scan_area_delta {block} {
   set or_area [expr {[$or_master getWidth] * [$or_master getHeight] / double($dbu * $dbu)}]
   foreach inst [$block getInsts] {
     if {[synthesis_clock_gate $inst]} {
-      set delta [expr {$delta + $or_area}]
+      if {![tied_low [[$inst findITerm SE] getNet]]} {
+        set delta [expr {$delta + $or_area}]
+      }
       continue
     }
     set master [$inst getMaster]
@@ -60,11 +74,22 @@ proc swap_scan_flops {block} {
   }
 
   set gates 0
+  set tied 0
+  set ties {}
   set or_master [$db findMaster OR2x2_ASAP7_75t_R]
   foreach inst [$block getInsts] {
     if {![synthesis_clock_gate $inst]} continue
     set pin [$inst findITerm SE]
     set net [$pin getNet]
+    if {[tied_low $net]} {
+      $pin disconnect
+      $pin connect $enable
+      if {$net ne "NULL"} {
+        dict set ties [$net getName] $net
+      }
+      incr tied
+      continue
+    }
     set joined [odb::dbNet_create $block "scan_gate_$gates"]
     set gate [odb::dbInst_create $block $or_master "scan_gate_or_$gates"]
     $pin disconnect
@@ -78,7 +103,21 @@ proc swap_scan_flops {block} {
     }
     incr gates
   }
-  puts "SCAN $gates clock gates opened by scan_en"
+  # Tie cells left without a load go.
+  dict for {name net} $ties {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+  puts "SCAN $tied clock gates with SE on scan_en, $gates opened by an OR with scan_en"
   puts "SCAN swapped $count flops"
   return $count
 }
