@@ -126,8 +126,10 @@ and not by running anything.
      - medium
      - A 15 ps budget through the test mux and the switch at SS, latch-based
        branch gates, phases measured on the routed netlist at the switch output.
-     - ``make check-phases``. Partly covered until the check takes the routed
-       parasitics, because its delays come from the placed layout.
+     - ``make check-phases-routed``, on the routed netlist with its extracted
+       parasitics at SS, TT and FF. The shortest phase of the final layout is
+       listed in the README for each corner; route 08 gave 1.701, 1.706 and
+       1.711 ns.
    * - R12
      - A separate macro clock tree needed five hold buffers on each of 686 macro
        input pins (3,400 cells), and a 280 um reach to the north-east corner on
@@ -194,8 +196,9 @@ and not by running anything.
      - The PHY's shortest gap between bursts is 64 ns, longer than the 20 ns
        exit, and the clear is issued only in its window.
      - ``bench test=modes`` (restart right after the exit),
-       ``make check-phases``. Partly covered until the phase check takes the
-       routed parasitics.
+       ``make check-phases-routed`` (the word clock restarts from 8 ns to
+       39.5 ns after the stop, on the routed netlist at SS, TT and FF; no
+       phase under 1.7 ns at route 08).
    * - L6
      - After back-pressure, short frames at Rate B overload the single-port trace
        queue (0.71 records per cycle against 0.5).

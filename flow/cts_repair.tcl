@@ -4,6 +4,10 @@ read_db $build/cts/tree.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# SCAN ORDER
+source flow/scan_reorder.tcl
+reorder_scan_chains [ord::get_db_block] $scan_chains
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean arrival of the tree, which the constraints find only once
 # the tree is marked as built.

@@ -12,8 +12,15 @@ foreach vt {R L} {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
+# The flow works at the slow corner. A check may ask for another (FLOW_LIB_CORNER = TT or FF).
+set lib_corner SS
+if {[info exists ::env(FLOW_LIB_CORNER)]} {
+  set lib_corner $::env(FLOW_LIB_CORNER)
+}
 foreach vt {RVT LVT} {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${lib_corner}_nldm_2*.lib*] {
+    # The kit ships a second, newer FF view of the RVT simple cells, which would link twice.
+    if {[string match *_250407.* $lib]} continue
     read_liberty $lib
   }
 }

@@ -14,7 +14,7 @@ cts: place
 	  $(FLOW_ENV) $(PNR) flow/cts.tcl
 	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/cts_tree.log
 	@$(STAGE) $(STAMPS)/cts.stamp $(FLOW_BUILD)/cts.log \
-	  $(FLOW_BUILD)/cts/tree.odb $(ROUTE_TCL) flow/cts_repair.tcl -- \
+	  $(FLOW_BUILD)/cts/tree.odb $(ROUTE_TCL) flow/cts_repair.tcl flow/scan_reorder.tcl -- \
 	  $(FLOW_ENV) $(PNR) flow/cts_repair.tcl
 	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/cts.log
 

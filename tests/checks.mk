@@ -13,7 +13,8 @@ PHASES_LABEL = $(if $(PHASES_SPEF),routed,estimate)
 PHASES_CLOCK_PATH = $(if $(PHASES_SPEF),,--clock-path)
 LAYOUT_CHECKS = $(CHECKS_BUILD)/layout
 
-.PHONY: checks check-latency check-xprop check-scan check-phases checks-layout checks-routed check-clocks check-vt
+.PHONY: checks check-latency check-xprop check-scan check-phases checks-layout checks-routed check-clocks check-vt \
+  check-phases-routed check-scan-routed check-xprop-routed report-hold report-paths
 
 checks: check-latency check-xprop check-scan check-phases
 
@@ -53,7 +54,31 @@ ROUTED_SPEF ?= $(ROUTED_DEF:.def=.spef)
 ROUTED_STAGE = $(if $(findstring /eco/,$(ROUTED_DEF)),eco,final-db)
 ROUTED_CHECKS = $(CHECKS_BUILD)/routed
 
-checks-routed: check-clocks check-vt
+checks-routed: check-clocks check-vt check-phases-routed check-scan-routed check-xprop-routed
+
+# SCAN SHIFT AND FOUR-STATE RESET ON THE ROUTED NETLIST
+# The chains are reordered once the clock trees exist, so the routed netlist is shifted as well.
+check-scan-routed: $(ROUTED_STAGE)
+	$(CHECKS_ENV) python3 scripts/check_scan.py --netlist $(ROUTED_DEF:.def=.v) --out $(ROUTED_CHECKS)/scan
+
+check-xprop-routed: $(ROUTED_STAGE)
+	$(CHECKS_ENV) python3 scripts/check_xprop.py --netlist $(ROUTED_DEF:.def=.v) --out $(ROUTED_CHECKS)/xprop
+
+# CLOCK-SWITCH PHASES ON THE ROUTED LAYOUT
+# The same test with the extracted parasitics, at the slow, typical and fast corners in turn.
+PHASE_CORNERS := SS TT FF
+
+check-phases-routed: $(ROUTED_STAGE)
+	@failed=0; for corner in $(PHASE_CORNERS); do \
+	  dir=$(ROUTED_CHECKS)/phases_layout_$$corner; \
+	  $(STAGE) $$dir/layout.stamp $$dir/layout.log \
+	    $(ROUTED_DEF) $(ROUTED_SPEF) tests/phases/write_sdf.tcl flow/read_design.tcl constraints/func_hs.sdc -- \
+	    env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=$(THREADS) FLOW_LIB_CORNER=$$corner \
+	    PHASES_DEF=$(ROUTED_DEF) PHASES_SPEF=$(ROUTED_SPEF) PHASES_NETLIST=$$dir/unipro_lce.v \
+	    PHASES_SDF=$$dir/unipro_lce.sdf $(PNR) tests/phases/write_sdf.tcl || { failed=1; continue; }; \
+	  $(CHECKS_ENV) python3 scripts/check_phases.py --netlist $$dir/unipro_lce.v --sdf $$dir/unipro_lce.sdf \
+	    --label routed_$$corner --out $(ROUTED_CHECKS)/phases || failed=1; \
+	done; test $$failed -eq 0
 
 # CLOCK SKEW AND INSERTION
 check-clocks: $(ROUTED_STAGE)
@@ -63,3 +88,16 @@ check-clocks: $(ROUTED_STAGE)
 # THRESHOLD VOLTAGE SHARES
 check-vt: $(ROUTED_STAGE)
 	python3 scripts/check_vt.py --def $(ROUTED_DEF)
+
+# HOLD BUFFERS BY CLASS
+# A report, not a check: the hold buffers of the routed layout by the kind of path they delay.
+report-hold: $(ROUTED_STAGE)
+	@mkdir -p $(ROUTED_CHECKS)
+	env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=$(THREADS) \
+	  FLOW_HOLD_ODB=$(ROUTED_DEF:.def=.odb) $(PNR) flow/hold_classes.tcl > $(ROUTED_CHECKS)/hold_classes.log
+	@grep '^HOLD' $(ROUTED_CHECKS)/hold_classes.log
+
+# WORST PATHS
+# The five worst setup and hold paths of each mode, from the last full sign-off run.
+report-paths:
+	python3 scripts/worst_paths.py $(BUILD)/signoff/unipro_lce/timing
