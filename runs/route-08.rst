@@ -31,6 +31,54 @@ IR drop VDD / VSS         4.63 / 5.46%  4.23 / 3.26%
 placed instances          71,253        71,110
 ========================  ============  ============
 
+Worst paths
+-----------
+
+The five worst setup paths (SS) and hold paths (FF) of each mode, from the sign-off timing
+reports of this run (``make report-paths``)::
+
+    ==========  ========  ======================================================  =========================================================  ===================  ==========
+    mode        check     start                                                   end                                                        clocks               slack (ps)
+    ==========  ========  ======================================================  =========================================================  ===================  ==========
+    func_hs     setup SS  u_dec_up.s1_crc_init[2]$_DFF_P_                         u_dec_up.crc_q[2][5]$_SDFFE_PP1P_                          core_clk > core_clk  42.9
+    func_hs     setup SS  u_dec_dn.s1_data1[4]$_DFF_P_                            u_dec_dn.crc_q[1][12]$_SDFFE_PP1P_                         core_clk > core_clk  53.4
+    func_hs     setup SS  u_rsm_up.b_tc$_DFF_P_                                   u_rsm_up.cmd_wr_data[22]$_DFF_P_                           core_clk > core_clk  58.4
+    func_hs     setup SS  u_rsm_up.b_tc$_DFF_P_                                   u_rsm_up.cmd_wr_data[21]$_DFF_P_                           core_clk > core_clk  58.7
+    func_hs     setup SS  u_regs.counter[193]$_SDFF_PP0_                          u_regs.counter[219]$_SDFF_PP0_                             core_clk > core_clk  60.6
+    func_hs     hold FF   u_dec_dn.fb_wr_data[46]$_DFF_P_                         u_fb_dn_tc0.u_macro                                        core_clk > core_clk  7.7
+    func_hs     hold FF   u_formatter.g_engine[0].u_engine.pkt_mem[91]$_DFFE_PP_  u_dec_dn.s1_ts[0]$_DFF_P_                                  core_clk > core_clk  8.7
+    func_hs     hold FF   u_line_state.pacp_crc[28]$_DFFE_PP_                     u_line_state.check_crc[25]$_DFF_P_                         core_clk > core_clk  8.8
+    func_hs     hold FF   u_eb_dn.out_pair[37]$_DFFE_PP_                          u_dec_dn.s1_info1[7]$_SDFF_PP0_                            core_clk > core_clk  9.0
+    func_hs     hold FF   u_rsm_dn.slot_tail[6][27]$_DFFE_PP_                     u_rsm_dn.slot_tail[6][30]$_DFFE_PP_                        core_clk > core_clk  9.1
+    func_ls     setup SS  u_dec_up.s1_crc_init[2]$_DFF_P_                         u_dec_up.crc_q[2][5]$_SDFFE_PP1P_                          core_clk > core_clk  42.9
+    func_ls     setup SS  u_dec_dn.s1_data1[4]$_DFF_P_                            u_dec_dn.crc_q[1][12]$_SDFFE_PP1P_                         core_clk > core_clk  53.4
+    func_ls     setup SS  u_rsm_up.b_tc$_DFF_P_                                   u_rsm_up.cmd_wr_data[22]$_DFF_P_                           core_clk > core_clk  58.4
+    func_ls     setup SS  u_rsm_up.b_tc$_DFF_P_                                   u_rsm_up.cmd_wr_data[21]$_DFF_P_                           core_clk > core_clk  58.7
+    func_ls     setup SS  u_regs.counter[193]$_SDFF_PP0_                          u_regs.counter[219]$_SDFF_PP0_                             core_clk > core_clk  60.6
+    func_ls     hold FF   u_dec_dn.fb_wr_data[46]$_DFF_P_                         u_fb_dn_tc0.u_macro                                        core_clk > core_clk  7.7
+    func_ls     hold FF   u_formatter.g_engine[0].u_engine.pkt_mem[91]$_DFFE_PP_  u_dec_dn.s1_ts[0]$_DFF_P_                                  core_clk > core_clk  8.7
+    func_ls     hold FF   u_line_state.pacp_crc[28]$_DFFE_PP_                     u_line_state.check_crc[25]$_DFF_P_                         core_clk > core_clk  8.8
+    func_ls     hold FF   u_eb_dn.out_pair[37]$_DFFE_PP_                          u_dec_dn.s1_info1[7]$_SDFF_PP0_                            core_clk > core_clk  9.0
+    func_ls     hold FF   u_rsm_dn.slot_tail[6][27]$_DFFE_PP_                     u_rsm_dn.slot_tail[6][30]$_DFFE_PP_                        core_clk > core_clk  9.1
+    scan_shift  setup SS  scan_lockup_6_15                                        u_formatter.g_engine[0].u_engine.desc_mem[401]$_DFFE_PP_   core_clk > core_clk  4322.2
+    scan_shift  setup SS  scan_lockup_3_9                                         u_formatter.u_output.trace_data[50]$_DFFE_PP_              core_clk             4359.4
+    scan_shift  setup SS  scan_lockup_2_5                                         u_formatter.g_engine[1].u_engine.pkt_mem[210]$_DFFE_PP_    core_clk             4370.6
+    scan_shift  setup SS  scan_lockup_7_25                                        u_formatter.g_engine[0].u_engine.desc_mem[1708]$_DFFE_PP_  core_clk > core_clk  4413.2
+    scan_shift  setup SS  scan_lockup_7_17                                        u_line_state.pacp_function[13]$_DFFE_PP_                   core_clk > core_clk  4425.0
+    scan_shift  hold FF   ring_in_data[15]                                        u_ring_node.line_data[15]$_DFF_P_                          core_clk             7.0
+    scan_shift  hold FF   u_dec_dn.fb_wr_data[46]$_DFF_P_                         u_fb_dn_tc0.u_macro                                        core_clk > core_clk  7.7
+    scan_shift  hold FF   ring_in_data[2]                                         u_ring_node.line_data[2]$_DFF_P_                           core_clk             7.8
+    scan_shift  hold FF   ring_in_data[8]                                         u_ring_node.line_data[8]$_DFF_P_                           core_clk             8.1
+    scan_shift  hold FF   u_formatter.g_engine[0].u_engine.pkt_mem[91]$_DFFE_PP_  u_dec_dn.s1_ts[0]$_DFF_P_                                  core_clk > core_clk  8.7
+    ==========  ========  ======================================================  =========================================================  ===================  ==========
+
+Setup binds on the CRC registers of both decoders, fed from the first pipeline stage's CRC
+select and data, and on the command-packet write data of the up reassembly. With the RTL frozen,
+the next try on them would be a placement region that keeps each decoder's CRC cone beside its
+registers, or LVT on those cones. Hold binds at the 8 ps margin that repair aims for, on SRAM data
+inputs, the ring input ports in scan_shift and short paths inside one tree. Nothing further is
+planned for them beyond keeping the margin.
+
 RTL freeze
 ----------
 

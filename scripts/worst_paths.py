@@ -57,9 +57,9 @@ def table(rows):
     header = ("mode", "check", "start", "end", "clocks", "slack (ps)")
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)), rule]
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
     for row in rows:
-        lines.append("  ".join(str(text).ljust(width) for text, width in zip(row, widths)))
+        lines.append("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
     lines.append(rule)
     return "\n".join(lines)
 

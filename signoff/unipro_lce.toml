@@ -4,10 +4,14 @@ design = "design.json"
 # core_clk and ls_clk come from one PLL with aligned rising edges, 4:1.
 related_clocks = [["core_clk", "ls_clk"]]
 
+# The flow's build folder; a trial layout elsewhere is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/unipro_lce.v"
-def = "build/flow/final.def"
-gds = "build/flow/unipro_lce.gds"
+synth = "$flow/synth/unipro_lce.v"
+def = "$flow/final.def"
+gds = "$flow/unipro_lce.gds"
 
 # MODES
 [[mode]]

@@ -49,7 +49,7 @@ checks-layout: place
 # ROUTED LAYOUT
 # The layout that sign-off judges: the flow's final DEF, or the ECO's when the configuration names
 # it, with the parasitics extracted beside it.
-ROUTED_DEF ?= $(or $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/unipro_lce.toml", "rb"))["files"]["def"])' 2>/dev/null),$(CHECKS_FLOW)/final.def)
+ROUTED_DEF ?= $(or $(shell python3 -c 'import tomllib; c = tomllib.load(open("signoff/unipro_lce.toml", "rb")); print(c["files"]["def"].replace("$$flow", "$(CHECKS_FLOW)"))' 2>/dev/null),$(CHECKS_FLOW)/final.def)
 ROUTED_SPEF ?= $(ROUTED_DEF:.def=.spef)
 ROUTED_STAGE = $(if $(findstring /eco/,$(ROUTED_DEF)),eco,final-db)
 ROUTED_CHECKS = $(CHECKS_BUILD)/routed
