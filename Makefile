@@ -49,6 +49,7 @@ mutants:
 -include tools/tools.mk
 -include flow/flow.mk
 -include tests/checks.mk
+-include tests/views.mk
 
 .PHONY: help lint cases model-selftest model bench mutants
 

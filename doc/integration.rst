@@ -173,8 +173,9 @@ block's own clock insertion is not part of them.
      - scan_shift
      - 2.0 ns, held steady by the tester
 
-The sign-off constraints drive every input with a BUFx4_ASAP7_75t_R. The hand-off
-views leave the drivers to the top (see `Hand-off views`_).
+The sign-off constraints and the boundary constraints of the hand-off views drive
+every input with a BUFx4_ASAP7_75t_R. The timing models are written without it (see
+`Hand-off views`_).
 
 
 Resets
@@ -303,74 +304,95 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the final database of a clean checkout. It
-runs the flow through routing, fill and the GDS merge first, and each timing view is
-written in a session of its own with one corner loaded. Results are under the build
-folder, in ``views/``.
+runs the flow through routing, fill and the GDS merge first. The abstract, the
+netlists and the parasitics come from one session, and each timing model from a
+session of its own with one mode and one corner loaded. The views are written to
+``VIEWS_BUILD``, by default ``views/`` in the flow's build folder, and the rest of
+that folder is only read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 45 35
+   :widths: 18 32 50
 
    * - view
+     - file
      - how it is made
-     - checked against
    * - GDS
-     - the final DEF streamed out with the standard-cell and SRAM layouts merged in
-     - DRC and LVS in sign-off, and the abstract
+     - ``unipro_lce.gds``
+     - the flow's merge of the final DEF with the kit's standard-cell layouts. The
+       kit has no layout for the SRAMs, so they keep the outline and pins of their
+       LEF.
    * - abstract (LEF)
-     - written from the final database, with M1 to M7 closed over the block, the
-       PLL keep-out obstructed on every layer and the M8 and M9 straps as the only
-       supply pins
-     - the GDS and the final DEF: signal pins, keep-out and supply pins
-   * - netlist
-     - written from the final database, once without and once with the supply
-       connections (the second for LVS at the top)
-     - the stand-in top, which reads the first
+     - ``unipro_lce.lef``
+     - M1 to M7 closed over the whole block. Above M7 only the block's own
+       blockage over the PLL keep-out remains, so the top can route on M8 and M9
+       between the straps. The keep-out is obstructed on every routing and cut
+       layer, and the supply pins are the M8 and M9 straps alone.
+   * - netlists
+     - ``unipro_lce.v``, ``unipro_lce_pg.v``
+     - without and with the supply connections. The second, which also holds the
+       fill and tap cells, is for LVS at the top.
    * - parasitics (SPEF)
-     - extracted from the final layout for the SS, TT and FF corners. The kit has
-       one set of extraction rules, so the corners carry the same parasitics
-       (sign-off reads 67.85 pF of wire capacitance at each), and one file serves
-       all three.
-     - the flat timing of the Liberty check
-   * - timing model (Liberty)
-     - one per mode (func_hs, func_ls, scan_shift) and corner (SS, TT, FF), each
-       corner in a session of its own, from copies of the mode's constraints without
-       ``set_driving_cell``
-     - the flat timing of the block with its SPEF, in the same mode and corner
+     - ``unipro_lce.spef``
+     - one file for every corner. The kit has one set of extraction rules, so
+       there is one RC corner: sign-off extracts the same parasitics for SS, TT
+       and FF.
+   * - timing models (Liberty)
+     - ``unipro_lce_MODE_CORNER.lib``
+     - nine, one for each mode (func_hs, func_ls, scan_shift) and corner (slow,
+       typ, fast: SS, TT, FF), written from copies of the mode's constraints
+       without ``set_driving_cell``, with the corner's nominal voltage and
+       temperature.
    * - constraints (SDC)
-     - stand-alone files per mode, with the mean clock arrival at the port
-       registers measured on the layout and written in as a number, so that they
-       need no script of the sign-off installation and name no register of the
-       netlist
-     - the stand-in top
+     - ``unipro_lce_MODE_CORNER.sdc``, ``unipro_lce_MODE_CORNER_netlist.sdc``
+     - the boundary file stands alone and serves the timing model. The second file
+       holds what names cells and pins inside the block (the case analysis on the
+       clock-switch enables, the SRAM derates) and the propagated clocks, and is
+       read after the first only with the netlist.
 
 Note these points about the views:
 
-* The timing models leave out the driving cell, because a model would count it into
-  every arc. The top drives the ports itself.
+* The budgets that count from the mean clock arrival at the port registers are
+  written against the clock at the pin, with that arrival measured on the layout
+  and written in as a number (core_clk 248.6 ps in func_hs at SS on route 08). The
+  arrival depends on the corner, so the constraints come per mode and corner.
+* The models hold the 5% derate in their setup and hold arcs, but give
+  clock-to-output at nominal delay. The top must apply its own 5% cell-delay
+  derate to the model, as the boundary constraints do, and no check derate.
+* A Liberty arc always counts from the clock pin, so the model cannot carry the
+  reset bound (1 ns from rst_n and ring_rst_n to their synchronizers with the
+  clock insertion ignored, 10 ns in scan_shift). It credits the insertion of the
+  synchronizers' clocks, 105 to 236 ps. The top must take the reset bound from the
+  netlist with its SPEF, where rst_n uses 36 ps of it and ring_rst_n 38 ps at SS.
 * The SRAMs have a typical view only, so every timing figure of the block that
   involves them is an estimate, at every corner.
 * The source constraints in ``constraints/`` read a script of the sign-off
   installation for the mean clock arrival and are not meant for the top.
 
-Three checks compare the views with the layout they come from:
+Three checks compare the views with the layout they come from, and each has a
+bad-input run (the same target with ``-bad``) that must see it fail:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 52 24
+   :widths: 18 44 38
 
    * - check
      - what it compares
-     - result
-   * - timing model
-     - every boundary arc and check of each Liberty view against the flat timing
-       of the netlist with its SPEF in the same mode and corner, within 5 ps
-     - not run yet
-   * - abstract
-     - the LEF against the GDS and the final DEF: every signal pin with its layer and
-       position, the keep-out obstruction and the M8 and M9 supply pins
-     - not run yet
-   * - stand-in top
-     - a top level that instantiates the block from its views alone (LEF, Liberty,
-       SDC) and times the boundary paths against the port budgets above
-     - not run yet
+     - result on route 08
+   * - ``check-liberty``
+     - the slack of every port, setup and hold, in a stand-in top that holds the
+       model, against the netlist with its SPEF under the same constraints, in
+       every mode and corner, within 5 ps
+     - fails at three of 356 ports: rst_n and ring_rst_n (see above) and
+       ring_in_data[10] (up to 10.5 ps, whose first buffer stands 90 um from the
+       pin). Every other port is within 4.9 ps, and the outputs within 0.8 ps.
+   * - ``check-abstract``
+     - the LEF against the GDS and the final DEF: every signal pin with its side,
+       layer and position, the keep-out free of pins and obstructed on all 20
+       routing and cut layers, the supply pins against the grid's M8 and M9 straps
+     - passes
+   * - ``check-standin``
+     - a top that instantiates the block from its views alone (LEF, Liberty and the
+       boundary SDC) and times every boundary path in each mode and corner
+     - passes. The worst setup slack is 100.3 ps (trig_out, func_hs at SS), the
+       worst hold slack 16.5 ps (ring_in_data[7], scan_shift at FF).

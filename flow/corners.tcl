@@ -15,11 +15,11 @@ foreach macro $macro_masters {
 
 # Every library is read once, with no corner, and each scene then names its own files. The SRAMs
 # have a typical view only, which serves both corners. A session that writes a timing view loads
-# one corner alone (FLOW_CORNER), since with several loaded every view would get the slow
-# clock-to-output.
+# one corner alone (FLOW_CORNER), since with several loaded a view takes some of its values from
+# the slow corner. The typical corner (typ) is loaded only on request, for the views.
 set corner_tags {slow SS fast FF}
 if {[info exists ::env(FLOW_CORNER)]} {
-  set corner_tags [list $::env(FLOW_CORNER) [dict get $corner_tags $::env(FLOW_CORNER)]]
+  set corner_tags [list $::env(FLOW_CORNER) [dict get [concat $corner_tags {typ TT}] $::env(FLOW_CORNER)]]
 }
 foreach {corner tag} $corner_tags {
   set corner_libs($corner) {}
@@ -128,8 +128,9 @@ proc report_register_arrivals {mode} {
 }
 
 # PORT BUFFERS
-# Every input that is not a clock must meet a buffer before any logic. Timing repair removes buffers
-# that synthesis put at the ports, so this runs after each repair and puts one back where needed.
+# Every input that is not a clock must meet a buffer near its pin before any logic. Timing repair
+# removes buffers that synthesis put at the ports, so this runs after each repair and puts one back
+# where needed.
 proc buffer_bare_inputs {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -140,16 +141,24 @@ proc buffer_bare_inputs {} {
     set name [$bterm getName]
     if {$name in $clock_ports} continue
     set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    # A buffer far from the pin leaves the wire to it on the pin, which the top's timing model
+    # then sees as a lumped load.
     set bare 0
     foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        set bare 1
+        continue
+      }
+      lassign [$inst getLocation] load_x load_y
+      if {abs($load_x / double($dbu) - $x) + abs($load_y / double($dbu) - $y) > $::port_buffer_reach} {
         set bare 1
       }
     }
     if {!$bare} continue
-    set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set safe [regsub -all {[^A-Za-z0-9_]} $name _]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
       -buffer_name port_buffer_$safe -net_name ${safe}_buffered

@@ -242,6 +242,7 @@ proc stitch_scan_chains {block count} {
   set core_start 0
   set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
   set and_master [$db findMaster AND2x2_ASAP7_75t_R]
+  set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
   set test_mode_net [[$block findBTerm test_mode] getNet]
   set lockups 0
   set lengths {}
@@ -301,7 +302,8 @@ proc stitch_scan_chains {block count} {
     }
 
     # The scan output is the chain's last bit ANDed with test_mode, so that it stays low in the
-    # functional modes, where the last flop may hold an unknown value after reset.
+    # functional modes, where the last flop may hold an unknown value after reset. A buffer
+    # drives the port.
     set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
     lassign [[lindex $members end] getLocation] x y
     $gate setLocation $x $y
@@ -310,6 +312,13 @@ proc stitch_scan_chains {block count} {
     [$gate findITerm B] connect $test_mode_net
     set net [odb::dbNet_create $block "scan_out_gated_$chain"]
     [$gate findITerm Y] connect $net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    [$buffer findITerm Y] connect $net
 
     # The RTL ties the scan output low, through buffers that synthesis adds. The tie and its
     # buffers go before the chain takes the port, or two drivers would meet on its old net.

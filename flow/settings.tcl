@@ -17,6 +17,7 @@ set site_width 0.054
 set tap_distance 25
 
 # PINS
+set port_buffer_reach 10.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_margin 1.0

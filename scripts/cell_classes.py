@@ -18,7 +18,7 @@ FLOW_CLASSES = [
     (re.compile(r"^clockgate\$"), "clock gates (inferred)"),
     (re.compile(r"^scan_gate_or_\d+$"), "scan ORs of the clock gates"),
     (re.compile(r"^scan_lockup_"), "scan lockup latches"),
-    (re.compile(r"^scan_out_gate_\d+$"), "scan output gates"),
+    (re.compile(r"^scan_out_(gate|buffer)_\d+$"), "scan output gates and buffers"),
     (re.compile(r"^hold\d+$"), "hold buffers"),
     (re.compile(r"^clkbuf_"), "clock tree"),
     (re.compile(r"^(rebuffer|load_slew)\d+$"), "repair buffers"),

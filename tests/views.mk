@@ -1,0 +1,38 @@
+# HAND-OFF VIEW CHECKS
+VIEWS_CHECKS ?= $(VIEWS_BUILD)/checks
+VIEWS_TOOLS = --flow-home $(FLOW_HOME) --pnr "$(PNR)" --log-check $(PNR_LOG_CHECK) --threads $(THREADS)
+VIEWS_CHECK_STEPS := check-abstract check-liberty check-standin check-abstract-bad check-liberty-bad check-standin-bad
+
+.PHONY: views-checks $(VIEWS_CHECK_STEPS)
+
+# Each check runs even after an earlier one failed, and the last line counts them.
+views-checks: views
+	@passed=0; failed=0; for step in $(VIEWS_CHECK_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "views-checks: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "views-checks: $$step FAILED"; fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# ABSTRACT AGAINST THE DEF AND THE GDS
+check-abstract: views
+	python3 scripts/check_abstract.py --lef $(VIEWS_BUILD)/$(TOP).lef --def $(FLOW_BUILD)/final.def \
+	  --gds $(VIEWS_BUILD)/$(TOP).gds --platform $(FLOW_HOME)/platforms/asap7
+
+check-abstract-bad: views
+	tests/views/abstract_bad.sh $(VIEWS_BUILD)/$(TOP).lef $(FLOW_BUILD)/final.def $(VIEWS_BUILD)/$(TOP).gds \
+	  $(FLOW_HOME)/platforms/asap7 $(VIEWS_CHECKS)/abstract_bad
+
+# TIMING MODELS AGAINST FLAT TIMING
+check-liberty: views
+	python3 scripts/check_liberty.py --views $(VIEWS_BUILD) --flow-build $(FLOW_BUILD) $(VIEWS_TOOLS) \
+	  --out $(VIEWS_CHECKS)/liberty
+
+check-liberty-bad: views
+	tests/views/liberty_bad.sh $(VIEWS_BUILD) $(FLOW_BUILD) $(FLOW_HOME) "$(PNR)" $(PNR_LOG_CHECK) \
+	  $(VIEWS_CHECKS)/liberty_bad
+
+# TOP-LEVEL STAND-IN
+check-standin: views
+	python3 scripts/check_standin.py --views $(VIEWS_BUILD) $(VIEWS_TOOLS) --out $(VIEWS_CHECKS)/standin
+
+check-standin-bad: views
+	tests/views/standin_bad.sh $(VIEWS_BUILD) $(FLOW_HOME) "$(PNR)" $(PNR_LOG_CHECK) $(VIEWS_CHECKS)/standin_bad
