@@ -54,10 +54,21 @@ mutants:
 .PHONY: help lint cases model-selftest model bench mutants
 
 # SIGN-OFF
-# Every stage from synthesis to the GDS and the hand-off views, the own checks, then the sign-off
-# command, whose figures are written to runs/signoff.csv.
-signoff: finish views checks checks-routed check-floorplan
-	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/unipro_lce
+# Every stage from synthesis to the GDS and the hand-off views, then the own checks and the sign-off
+# command, whose figures are written to runs/signoff.csv. Each check runs even after an earlier one
+# failed, and the last line counts them.
+SIGNOFF_CHECKS := checks checks-routed check-floorplan views-checks
+
+signoff: finish views
+	@passed=0; failed=0; for step in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	if signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/unipro_lce; then \
+	  passed=$$((passed + 1)); echo "signoff: sign-off command ended"; \
+	else failed=$$((failed + 1)); echo "signoff: sign-off command FAILED"; fi; \
+	$(MAKE) --no-print-directory report-paths report-hold || failed=$$((failed + 1)); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 .PHONY: signoff
 

@@ -5,7 +5,7 @@ IMAGE_WIDTH ?= 800
 ECO_SPEF ?= $(FLOW_BUILD)/final.spef
 ROUTE_TCL := flow/settings.tcl flow/corners.tcl $(SDC_ALL)
 
-.PHONY: cts route final-db finish gds image eco views
+.PHONY: cts route final-db finish gds image floorplan-picture eco views
 
 # CLOCK TREES
 cts: place
@@ -48,6 +48,10 @@ image: final-db
 	  FLOW_IMAGE=$(FLOW_BUILD)/final_image.png FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE) flow/final_image.tcl
 	convert $(FLOW_BUILD)/final_image.png -colors 64 PNG8:$(IMAGE_OUT)
 
+# The floorplan picture of the README: macros, units, keep-out and pin sides, without wires.
+floorplan-picture: final-db
+	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py --def $(FLOW_BUILD)/final.def --out doc/floorplan.png
+
 # ECO ROUND
 # Repairs the final database against the parasitics in ECO_SPEF (by default the flow's own; the
 # sign-off run's parasitics/CORNER.spef serve as well) and writes it again, with its GDS, under eco/.
@@ -63,14 +67,21 @@ eco:
 	  --platform $(FLOW_HOME)/platforms/asap7 --top $(TOP) --macros $(MACROS) --out $(FLOW_BUILD)/eco/$(TOP).gds
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session of its own, with one corner loaded.
+# The abstract, netlists and parasitics come from one session. Each timing model is written in a
+# session of its own, one mode and one corner, with its stand-alone constraints beside it. Every
+# view is written under VIEWS_BUILD, so the flow's own folder is only read.
+VIEWS_BUILD ?= $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEWS_ENV = env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(THREADS) FLOW_VIEWS=$(VIEWS_BUILD)
+VIEWS_INPUTS = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(ROUTE_TCL) flow/views.tcl
+
 views: finish
-	@$(STAGE) $(STAMPS)/views.stamp $(FLOW_BUILD)/views.log \
-	  $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(ROUTE_TCL) flow/views.tcl -- \
-	  $(FLOW_ENV) FLOW_VIEW=abstract $(PNR) flow/views.tcl
-	@for corner in slow fast; do \
-	  $(STAGE) $(STAMPS)/views_$$corner.stamp $(FLOW_BUILD)/views_$$corner.log \
-	    $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(ROUTE_TCL) flow/views.tcl -- \
-	    $(FLOW_ENV) FLOW_VIEW=liberty FLOW_CORNER=$$corner $(PNR) flow/views.tcl || exit 1; \
-	done
-	@cp $(FLOW_BUILD)/$(TOP).gds $(FLOW_BUILD)/views/
+	@$(STAGE) $(VIEWS_BUILD)/stamps/abstract.stamp $(VIEWS_BUILD)/logs/abstract.log $(VIEWS_INPUTS) -- \
+	  $(VIEWS_ENV) FLOW_VIEW=abstract $(PNR) flow/views.tcl
+	@$(PNR_LOG_CHECK) $(VIEWS_BUILD)/logs/abstract.log
+	@for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(STAGE) $(VIEWS_BUILD)/stamps/$${mode}_$$corner.stamp $(VIEWS_BUILD)/logs/$${mode}_$$corner.log $(VIEWS_INPUTS) -- \
+	    $(VIEWS_ENV) FLOW_VIEW=timing FLOW_MODE=$$mode FLOW_CORNER=$$corner $(PNR) flow/views.tcl || exit 1; \
+	  $(PNR_LOG_CHECK) $(VIEWS_BUILD)/logs/$${mode}_$$corner.log || exit 1; \
+	done; done
+	@cp $(FLOW_BUILD)/$(TOP).gds $(VIEWS_BUILD)/$(TOP).gds
