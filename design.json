@@ -93,7 +93,8 @@
       "+test=backpressure",
       "+test=slots",
       "+test=trigger",
-      "+test=replays"
+      "+test=replays",
+      "+test=directed"
     ]
   },
   "spec": "doc/plan.rst",

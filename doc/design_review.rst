@@ -72,8 +72,9 @@ and not by running anything.
      - The soft reset clears lane and deskew state and blocks writes, and leaves
        the pointers. rst_n releases the front ends after the core.
      - ``bench test=resets`` (soft reset of each direction in mid-traffic, the
-       other direction checked). Partly covered, because the write pointer at
-       the reset follows from the traffic and is not chosen.
+       other direction checked, and again after a core reset with the write
+       pointer at 5, 6, 15 and at 0 after a wrap, each value set by the number
+       of words sent before the reset)
    * - R6
      - ring_rst_n alone after one write left the request and answer toggles out of
        step. The core repeated the write, and the first read after reset returned
@@ -81,10 +82,11 @@ and not by running anything.
      - high
      - Either reset clears both ends of the handshake, and the ring node treats
        the core as in reset until the handshake is idle.
-     - ``bench test=resets`` (ring reset in mid-traffic, then a read),
-       ``bench test=ring`` (accesses in the first ring cycles after a core
-       reset). Partly covered, because the ring reset follows reads and not a
-       single write.
+     - ``bench test=resets`` (ring reset in mid-traffic, then a read, and ring
+       resets after a single write, followed in the first ring cycle served by
+       a read of another register and by a write to the same one, so that a
+       stale answer or a repeated write shows), ``bench test=ring`` (accesses in
+       the first ring cycles after a core reset)
    * - R7
      - A NAC in mid-message with two frames in flight (a dropped CRC-failed frame,
        an in-flight good frame, then the replays) rebuilt segments 1 and 3 and
@@ -179,17 +181,21 @@ and not by running anything.
      - Track the highest FSN sent, mark retransmissions after a NAC as replays
        even when accepted, and write history entries for rejected frames.
      - ``murphi/dl_messages.m``, ``murphi/history_pipeline.m``,
-       ``bench test=replays``, ``bench test=errors``. Partly covered by the
-       bench, which places a NAC only well before or well after a verdict. The
-       cycles around the verdict are checked by the pipeline model alone.
+       ``bench test=replays``, ``bench test=errors``, ``bench test=directed``
+       (at one pair a cycle, a NAC swept across the verdict of a retransmitted
+       frame in 48 steps of one symbol. Each step must give the records of one
+       order whole, NAC before the verdict or with and after it, and the order
+       may change only once along the sweep.)
    * - L4
      - Unfinished messages keep their command slots until none are left.
      - high
      - An open slot is freed when a frame of its TC comes after a sequence gap,
        on a link restart, and when its opening frame is rejected.
      - ``bench test=slots`` (opening frames rejected by CRC and by sequence,
-       slots exhausted and freed). Partly covered, because the frees after a
-       sequence gap and at a link restart have no case of their own.
+       slots exhausted and freed), ``bench test=directed`` (eight open messages
+       freed by a sequence gap and all slots taken again, and a link restart
+       by a lane of either direction losing lock between two segments of a
+       message, whose last segment then opens a message of its own)
    * - L5
      - The direct clear of the word enable can cut a restarting clock pulse.
      - high
@@ -249,9 +255,14 @@ low for 250 cycles unless stated.
        cover up to 16 frames, 38 frames of a direction wait against the 27 that
        are admitted.
      - medium
-     - None. The interface specification states it as a limit of the
+     - None. The interface specification states the measured limit of the
        back-pressure tolerance.
-     - no run covers it
+     - ``bench test=directed`` (32-byte command UPIUs both ways at Rate B with
+       one AFC for 16 frames and trace_ready low for 10, 40 and 250 cycles,
+       ``FIGURE afc16_capture_pct_*``, losses checked against the loss
+       records). Frames lost their payload after only 10 cycles at some points
+       of the traffic, and 250 cycles kept 62.5% of the frames whole, far below
+       the estimate above.
    * - S3
      - A refused frame set flag [0], which the trigger event carries. A stage set
        to catch over-length frames fired under back-pressure alone.
@@ -297,8 +308,10 @@ low for 250 cycles unless stated.
        admitted frame lost its descriptor.
      - low
      - Admission only while at most 27 descriptors are queued.
-     - No run builds the case. Covered by the argument in the design plan,
-       section Trace buffer, only.
+     - ``bench test=directed`` (the trace queue filled while the port is
+       stalled, then dn frames far apart. The frame that finds 27 descriptors
+       queued is admitted, those that find 28 to 31 give their header alone,
+       and the rest no record, checked against fb_drop and the loss record.)
    * - S9
      - The RTL restarted the 64-cycle loss window on any loss, and the
        specification only on frame losses. A packet lost late in the window gave
@@ -312,5 +325,7 @@ low for 250 cycles unless stated.
        ended, and the counts saturated.
      - low
      - A loss record at once when any count reaches 0x8000.
-     - No top-level run reaches 0x8000. The rule was simulated only in a unit
-       bench of the formatter, which is not in the repository.
+     - ``bench test=directed`` (one-word frames both ways at one pair a cycle
+       with trace_ready low for 35,000 cycles. The loss record whose
+       frames-dropped count passed 0x8000 must come while the losses go on,
+       and the counts must match the frames missing or without payload.)

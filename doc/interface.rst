@@ -513,7 +513,10 @@ one AFC per data frame, and with 32-byte command UPIUs in both directions at
 Rate B a trace_ready low episode of 250 cycles then loses nothing. When one AFC
 covers up to 16 frames, more frames wait than are admitted, and the same episode
 refuses some of them at SOF (counted as under Losses). The design plan, section
-Trace buffer, gives the figures.
+Trace buffer, gives the figures. Measured in simulation with one AFC for every 16
+frames, this traffic already loses the payload of some frames when trace_ready is
+low for 10 cycles at an unfavourable point, and of 96 frames per direction around
+a 250-cycle episode only 62.5% keep their payload.
 
 Losses
 ~~~~~~

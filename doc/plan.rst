@@ -1128,39 +1128,48 @@ The bench runs were judged by the sign-off command's mutant and coverage checks
      - 94.6%
      - 90%
 
-No bench run kills the surviving mutants below. Each needs a case that the
-pin-level stimulus cannot build, or sits in logic that appears redundant.
+The runs of that commit left the mutants below alive. Each now has a case in the
+``directed`` run, and one survives for the reason given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 48
+   :widths: 34 10 56
 
    * - mutant
      - draw
-     - why no run kills it
+     - case and result
    * - first stage of a read-pointer synchronizer bit in u_eb_up, stuck at 0
      - all
-     - shows only above one pair a cycle, faster than the overdrive run
+     - survives. It moves the write side's view of the read pointer by one
+       entry, which matters only when that view reaches the 8 entries of the
+       buffer. At one pair a cycle (overdrive run) the write side sees at most
+       4, and the PHY delivers at most 0.58 pairs a cycle, so no input within
+       this specification fills the buffer.
    * - one lane's aligned bit inverted in lanes_aligned of u_deskew_up
      - all
-     - needs a loss of lock in mid-message
+     - killed. A lane loses lock between two segments of a message, and the
+       link restart must free the open slot.
    * - slot_trunc[4] of u_rsm_dn, stuck at 0
      - all
-     - appears redundant with the byte count
+     - killed, so not redundant. A message cut at 128 bytes ends with a segment
+       that adds no bytes, and only the slot's mark then carries the
+       truncation.
    * - a constant bit in the logic of fr_near in u_dec_dn
      - all
-     - needs timing inside the design that pin-level cases cannot aim at
+     - killed by frames of both TCs that start on each symbol of a word and
+       frames around the 288-byte limit
    * - read-data register enable of u_hist_up, stuck at 1
      - control
-     - the same
+     - killed by replays with a filler between the EOF and the CRC, whose
+       history data is taken cycles after the read
    * - CRC select s1_crc_now of u_dec_dn, inverted
      - control
-     - the same
+     - killed by a filler between the EOF and the CRC
    * - word-activity detector (edge_seen) of u_switch_up, stuck at 1
      - control
-     - the same
+     - killed by a single word-clock edge inside a PWM burst
    * - comma search at one bit position, in u_fe_up0 and in u_fe_up1 (two
        mutants)
      - control
-     - every lead-in word carries two commas, so the other position still
-       finds one
+     - killed by relocks on a lead-in with a single comma, at every bit
+       position of the search window

@@ -454,6 +454,60 @@ def case_resets():
         sc.wait(100)
     sc.ring_read(0x10)
     sc.ring_read(0x18)
+
+    # SOFT RESET AT CHOSEN WRITE POINTERS
+    # After a core reset both write pointers are 0, and every word that carries a frame symbol writes
+    # one elastic buffer entry. The victim sends that many one-word frames and then idles, so its
+    # pointer at the soft reset is odd, even, at the last value before the wrap, and wrapped to 0.
+    for victim, entries in ((sc.dn, 5), (sc.up, 6), (sc.dn, 15), (sc.up, 16)):
+        other = sc.up if victim is sc.dn else sc.dn
+        sender = dn if victim is sc.dn else up
+        sc.note("soft reset of %s with its write pointer at %d" % (victim.name, entries % 16))
+        sc.reset("core", 50)
+        sc.wait(100)
+        sc.dn.burst()
+        sc.up.burst()
+        for index in range(entries):
+            sender.send(0, raw(2, 600 + index))
+        sc.sync(0)
+        quiet = victim.queue_end
+        victim.idle(900)
+        for index in range(24):
+            if other is sc.up:
+                up.send(0, raw(48, 650 + index))
+            else:
+                dn.send(0, message(2, sy.pattern(44, 650 + index)))
+        victim.end_burst()
+        other.end_burst()
+        pass_until(sc, quiet + 60)
+        bit = 0x04 if victim is sc.dn else 0x08
+        sc.ring_write(0x01, 0x13 | bit)
+        sc.ring_write(0x01, 0x13)
+        sc.ring_read(0x01)
+        sc.wait(100)
+        sc.dn.burst()
+        sc.up.burst()
+        traffic(3, 700 + entries)
+        sc.dn.end_burst()
+        sc.up.end_burst()
+        sc.wait(100)
+        sc.ring_read(0x10)
+        sc.ring_read(0x18)
+
+    # RING RESET AFTER A SINGLE WRITE
+    # The first access after each ring reset comes in the first ring cycle in which the node serves.
+    # A read of another register shows no stale answer, and a write that follows a written value
+    # shows that the earlier write was not repeated.
+    sc.note("ring reset after a single write, then a read and then a write as the first access")
+    sc.ring_write(0x50, 0x13572468)
+    sc.reset("ring", 100)
+    sc.ring_read(0x51)
+    sc.ring_read(0x50)
+    sc.ring_write(0x52, 0x0A0B0C0D)
+    sc.reset("ring", 100)
+    sc.ring_write(0x52, 0x11223344)
+    sc.ring_read(0x52)
+    sc.ring_read(0x50)
     return sc
 
 
@@ -790,8 +844,271 @@ def case_replays():
     return sc
 
 
+# DIRECTED
+# trace_ready low episodes with one AFC for 16 frames, in core cycles, with the capture they must keep
+EPISODES = ((10, 600, None), (40, 800, None), (250, 400, 60))
+FULL_COUNT_LOW = 35000
+
+
+def case_directed():
+    sc = Scenario("directed")
+    sc.dropcheck = True
+    sc.losses = (1, None)
+    sc.dn.set_period(RATE_B)
+    sc.up.set_period(RATE_B)
+    sc.up.lane_shape(offsets=(7, 26))
+    dn = Sender(sc.dn)
+    up = Sender(sc.up)
+
+    # LINK RESTART
+    # A lane that loses lock in mid-message restarts the link: the open message is freed without a
+    # record, and its last segment after the restart opens a message of its own.
+    sc.note("loss of lock on each up lane and on dn lane 0 between two segments of a message")
+    sc.dn.burst()
+    sc.up.burst()
+    for number, (direction, sender, lane) in enumerate(((sc.up, up, 1), (sc.up, up, 0), (sc.dn, dn, 0))):
+        cport = 3 + number
+        sender.send(0, message(cport, sy.pattern(40, 70 + number), eom=0))
+        direction.idle(100)
+        direction.drop_lock(lane, 6)
+        direction.relock(comma_slot=lane + 4)
+        direction.idle(60)
+        sender.send(0, message(cport, sy.pattern(24, 80 + number), eom=1))
+        sc.sync(100)
+
+    # COMMA ON EVERY BIT POSITION
+    # Each relock finds a lead-in with a single comma. The lane's bit phase moves by one bit at every
+    # other relock, so over 40 relocks the comma takes every position of the search window.
+    sc.note("relocks of each up lane on a lead-in with one comma, at every bit position")
+    for lane in (0, 1):
+        for step in range(40):
+            sc.up.drop_lock(lane, 3, slip_bits=step % 2)
+            sc.up.relock(comma_slot=lane + 2 * (step % 2), lead_words=4, tail_words=2)
+            sc.up.idle(30)
+            up.send(0, raw(2, 90 + step))
+            sc.up.idle(40)
+        sc.sync(60)
+
+    # SLOTS FREED BY A SEQUENCE GAP
+    # Eight open messages of dn TC0 hold every slot. A frame lost at the analyzer alone and the
+    # receiver's AFC move the expected number, so the next accepted frame is not the last + 1: it
+    # frees the eight, and it is dropped itself because it continues one of them.
+    sc.note("every dn slot freed by a sequence gap, then taken again")
+    for cport in range(12, 20):
+        dn.send(0, message(cport, sy.pattern(30, cport), eom=0))
+    sc.sync(100)
+    dn.send(0, raw(24, 40), corrupt=(5, 0x10))
+    dn.send(0, raw(24, 41))
+    sc.sync(100)
+    sc.up.send(sy.afc_frame(0, dn.last(0)))
+    sc.sync(100)
+    dn.send(0, message(12, sy.pattern(20, 42), eom=1))
+    sc.sync(100)
+    for cport in range(20, 28):
+        dn.send(0, message(cport, sy.pattern(20, cport), eom=0))
+    sc.sync(40)
+    for cport in range(20, 28):
+        dn.send(0, message(cport, sy.pattern(12, cport + 40), eom=1))
+    sc.sync(300)
+
+    # TRUNCATED MESSAGES ENDED BY A HEADER-ONLY SEGMENT
+    # The last segment adds no bytes, so only the slot's own mark can carry the truncation.
+    sc.note("eight truncated messages in each direction, each ended by a segment without message bytes")
+    for sender in (dn, up):
+        for cport in range(12, 20):
+            sender.send(0, message(cport, sy.pattern(130, cport + 60), eom=0))
+        sc.sync(40)
+        for cport in range(12, 20):
+            sender.send(0, message(cport, b"", eom=1))
+        sc.sync(300)
+
+    # FRAME STARTS AND LENGTH LIMIT
+    # Frames of both TCs start on each symbol of a word, and frames around the 288-byte limit end on
+    # either symbol of a pair, one of them preempted by TC1 next to its limit.
+    sc.note("dn frames starting on each symbol of a word, and frames around 288 bytes")
+    for tc in (0, 1):
+        for lead in range(4):
+            sc.dn.send([sy.filler() for _ in range(lead)])
+            dn.send(tc, raw(12 + lead, 100 + lead))
+            sc.dn.idle(30)
+        for length in (285, 286, 287, 288, 289, 290, 291):
+            sc.dn.send([sy.filler() for _ in range(length % 2)])
+            dn.send(tc, raw(length, length))
+            sc.dn.idle(60)
+    _, urgent = dn.frame(1, raw(20, 120))
+    dn.send(0, raw(292, 121), inserts={143: urgent})
+    sc.sync(300)
+
+    # FILLER BETWEEN EOF AND CRC
+    # A filler that shares a pair with another symbol is ignored, also where the CRC is due, so the
+    # CRC can come one pair or one word after the EOF. Each frame is then sent again as a replay,
+    # which is checked against its history entry as read at the EOF.
+    sc.note("frames and their replays with a filler between the EOF and the CRC, the EOF on each symbol")
+
+    def filler_before_crc(symbols, lead):
+        return [sy.filler() for _ in range(lead)] + symbols[:-1] + [sy.filler()] + symbols[-1:]
+
+    for sender, direction in ((dn, sc.dn), (up, sc.up)):
+        for lead in range(4):
+            fsn, symbols = sender.frame(0, raw(6, 130 + lead))
+            direction.send(filler_before_crc(symbols, lead))
+            direction.idle(40)
+            direction.send(filler_before_crc(symbols, lead))
+            direction.idle(40)
+            sender.next[0] = (fsn + 1) % 32
+    sc.sync(100)
+
+    # ADMISSION AT 27 AND 28 QUEUED DESCRIPTORS
+    # trace_ready stays low while 15 full-size up frames fill the trace queue and its four output
+    # registers. The dn frames that follow, far apart, then only queue descriptors: the frame that
+    # finds 27 queued is admitted, the one that finds 28 gives its header alone, and so do the rest
+    # up to the 32 entries of the queue. The last two give no record.
+    sc.note("dn frames admitted at SOF with 27 descriptors queued and refused with 28")
+    start = sc.dn.queue_end
+    for index in range(15):
+        up.send(0, raw(288, 140 + index))
+    sc.sync(100)
+    first = sc.dn.queue_end
+    for index in range(34):
+        dn.send(0, raw(8, 160 + index))
+        sc.dn.idle(60)
+    sc.sync(100)
+    sc.ready_low(int(start) + 30, int(sc.dn.queue_end) + 130)
+    sc.admission(sc.dn, first, sc.dn.queue_end + 100, admitted=28)
+    sc.dn.idle(2500)
+    sc.sync(0)
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(200)
+    sc.ring_read(0x16)
+    sc.ring_read(0x1E)
+    sc.ring_read(0x17)
+    sc.ring_read(0x1F)
+
+    # BACK-PRESSURE WITH ONE AFC FOR 16 FRAMES
+    # 32-byte command UPIUs and responses, one a frame, in both directions at Rate B, each direction
+    # acknowledged by one AFC for every 16 frames, with trace_ready low for the length given. Frames of
+    # the episode may lose their payload, which the loss records must count, and the capture of each
+    # window is printed. Which messages find no free command slot is not predicted, so their packets
+    # may be missing or come as lost records. The CPort changes from frame to frame, so that a missing
+    # packet cannot shift the ones after it.
+    sc.lost_packets = True
+    tag = 0
+    for low, offset, minimum in EPISODES:
+        sc.measure("afc16_capture_pct_%d" % low, minimum)
+        sc.dn.burst()
+        sc.up.burst()
+        start = sc.dn.queue_end
+        for index in range(96):
+            dn.send(0, message(index % 32, sy.command_upiu(tag & 0xFF, 0x2A, length=4096)))
+            up.send(0, message(index % 32, sy.response_upiu(tag & 0xFF)))
+            tag += 1
+            # The AFC leaves out the frame just sent, so that it never races that frame's verdict.
+            if index % 16 == 15:
+                sc.sync(0)
+                sc.up.send(sy.afc_frame(0, (dn.last(0) - 1) % 32))
+                sc.dn.send(sy.afc_frame(0, (up.last(0) - 1) % 32))
+        sc.sync(100)
+        sc.dn.end_burst()
+        sc.up.end_burst()
+        episode = start + offset
+        sc.ready_low(int(episode) + 30, int(episode) + 30 + low)
+        sc.optional_windows.append((episode - 300, sc.dn.queue_end + 100, ("frame",)))
+        sc.optional_windows.append((episode - 300, sc.dn.queue_end + 1500, ("cmd",)))
+        sc.slots_unknown.append((start, sc.dn.queue_end + 100))
+        sc.wait(1500)
+    sc.measure("END")
+
+    # LONE WORD-CLOCK EDGE
+    # The switch takes the word clock only after two edges within 16 core cycles, so a single edge
+    # inside a PWM burst or between two changes nothing, and the PWM traffic around it is captured.
+    sc.note("one up word-clock edge inside a PWM burst and one between bursts")
+    sc.up.set_ls_mode(1)
+    sc.up.burst()
+    up.send(0, raw(12, 95))
+    sc.up.idle(8)
+    sc.up.edge()
+    up.send(0, message(7, sy.pattern(30, 97)))
+    sc.up.idle(40)
+    sc.up.end_burst()
+    sc.up.stop(200)
+    sc.up.edge()
+    sc.up.stop(200)
+    sc.wait(100)
+    sc.up.burst()
+    up.send(0, message(7, sy.pattern(14, 96)))
+    sc.up.idle(40)
+    sc.up.end_burst()
+    sc.wait(100)
+    sc.ring_read(0x02, mask=0x0000000F)
+    sc.up.set_ls_mode(0)
+
+    # NAC AROUND A VERDICT
+    # F5 comes back good after a CRC-failed copy with a clean EOF, and a NAC of the up direction is
+    # swept across its verdict in steps of one symbol. A NAC before the verdict opens the replay
+    # window first, so F5 is flagged a NAKed replay. A NAC in the verdict's cycle or later marks
+    # F5's new entry, so its next copy is flagged NAKed. Both words run at one pair a cycle.
+    sc.dn.set_period(OVERDRIVE)
+    sc.up.set_period(OVERDRIVE)
+    for step in range(48):
+        sc.reset("core", 50)
+        sc.wait(50)
+        sc.dn.burst()
+        sc.up.burst()
+        sc.dn.send(sy.data_frame(0, 4, raw(2, 4)))
+        sc.dn.send(sy.data_frame(0, 5, raw(2, 5), corrupt=(1, 0x01)))
+        sc.sync(70)
+        start = sc.dn.queue_end
+        sc.dn.idle(18)
+        sc.dn.send(sy.data_frame(0, 5, raw(2, 5)))
+        sc.up.send([sy.filler() for _ in range(step)] + sy.nac_frame())
+        sc.sync(40)
+        sc.race(start, sc.dn.queue_end)
+        sc.sync(70)
+        sc.dn.send(sy.data_frame(0, 5, raw(2, 5)))
+        sc.sync(70)
+        sc.dn.end_burst()
+        sc.up.end_burst()
+        sc.wait(100)
+
+    # LOSS RECORD AT A FULL COUNT
+    # One-word frames in both directions at one pair a cycle, with trace_ready low for 35,000 cycles,
+    # lose about one frame a cycle once the queues are full. The frames-dropped count passes 0x8000
+    # while the port is stalled, and its loss record must come soon after trace_ready returns, while
+    # the losses go on, not after 64 quiet cycles.
+    sc.note("frames dropped past 0x8000 under sustained overload")
+    sc.wait(1000)
+    sc.reset("core", 50)
+    sc.wait(50)
+    sc.full_count = True
+    sc.unlisted("ON")
+    sc.dn.burst()
+    sc.up.burst()
+    start = sc.dn.queue_end
+
+    # Two rounds of the 32 FSNs, because every code group keeps or flips the running disparity
+    # whatever it starts from, so a block played twice ends on the disparity it began with.
+    def block():
+        for fsn in list(range(32)) * 2:
+            sc.dn.send(sy.data_frame(0, fsn, raw(2, fsn)))
+            sc.up.send(sy.data_frame(0, fsn, raw(2, fsn + 32)))
+
+    # A first round leaves the lanes' spare bits as the block itself leaves them.
+    block()
+    sc.repeat(299, block)
+    sc.sync(40)
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.ready_low(int(start) + 30, int(start) + 30 + FULL_COUNT_LOW)
+    sc.wait(0)
+    sc.unlisted("QUIET")
+    sc.wait(3000)
+    sc.unlisted("OFF")
+    return sc
+
+
 CASES = [case_smoke, case_workload, case_overdrive, case_errors, case_modes, case_resets, case_ring,
-         case_backpressure, case_slots, case_trigger, case_replays]
+         case_backpressure, case_slots, case_trigger, case_replays, case_directed]
 
 
 def main():

@@ -342,6 +342,10 @@ def test_case_words():
     for build in gen_cases.CASES:
         scenario = build()
         lines = scenario.finish()
+        # Loss of lock moves a lane's bit phase, and a repeated block stands once in the file, so the
+        # lanes of such a case are not one stream from the first word.
+        if any(direction.lock_drops for direction in scenario.directions) or "ENDREPEAT" in lines:
+            continue
         for direction in scenario.directions:
             words = ([], [])
             for line in lines:

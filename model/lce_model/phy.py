@@ -1,7 +1,7 @@
 from collections import deque
 
 from . import code8b10b
-from .symbols import filler, sob
+from .symbols import data, filler, sob
 
 WORD_SYMBOLS = 4
 TRAILING_EDGES = 4
@@ -65,6 +65,7 @@ class Direction:
         self.in_burst = False
         self.closing = False
         self.sob_times = []
+        self.lock_drops = []
 
     # LANE GEOMETRY
     def lane_shape(self, offsets=(0, 0), skews=(0, 0)):
@@ -96,7 +97,7 @@ class Direction:
             return max(now, self.stop_time() + self.gap)
         return max(now, self.queue_end)
 
-    def _emit(self, symbols, valid=3):
+    def _emit(self, symbols, valid=3, lock=3):
         start = self._start_time()
         if self.stop_pending or not self.running_at(self.scenario.time):
             self.gap = SHORTEST_GAP_NS
@@ -115,7 +116,7 @@ class Direction:
             word1 = INVALID_WORD
         self.words.append(Word(start, period, not self.ls_mode, symbols))
         self.queue_end = start + period
-        self.scenario.emit("W %s %010X %010X %X 3" % (self.name, word0, word1, valid))
+        self.scenario.emit("W %s %010X %010X %X %X" % (self.name, word0, word1, valid, lock))
 
     def send(self, symbols):
         if not self.in_burst:
@@ -161,7 +162,42 @@ class Direction:
         self.in_burst = False
         self.closing = True
 
+    # LOSS OF LOCK
+    def drop_lock(self, lane, words, slip_bits=0):
+        """One lane loses lock for some words inside a burst. Its bit phase may move by slip_bits
+        before lock returns, and it must then find a comma again."""
+        if not self.in_burst:
+            raise ValueError("%s: lock drop outside a burst" % self.name)
+        self.pad()
+        mask = 3 ^ (1 << lane)
+        self.lock_drops.append((self._start_time(), lane))
+        # Data symbols, not fillers, so that the bits left over for the first word after the drop
+        # hold no part of a comma.
+        for _ in range(words):
+            self._emit([data(0x4A4A) for _ in range(WORD_SYMBOLS)], valid=mask, lock=mask)
+        self.lanes[lane].bits.extend([0] * slip_bits)
+
+    def relock(self, comma_slot, lead_words=20, tail_words=6):
+        """Lead-in of data symbols with one filler, on symbol comma_slot of the lead-in, then the
+        start-of-burst marker right after data symbols, so that a lane that misses the one comma
+        aligns on the marker itself and loses it."""
+        self.pad()
+        stuffing = [data(0x4A4A) for _ in range(WORD_SYMBOLS * lead_words)]
+        stuffing[comma_slot] = filler()
+        self.send(stuffing)
+        self.send([data(0x4A4A) for _ in range(WORD_SYMBOLS * tail_words)])
+        self.send([data(0x4A4A), data(0x4A4A), sob(), sob()])
+        self.sob_times.append(self.words[-1].time)
+
     # QUEUE COMMANDS
+    def edge(self):
+        """One word-clock pulse while the word clock is stopped, and no word with it. In PWM it may
+        come inside a burst."""
+        if self.in_burst and not self.ls_mode:
+            raise ValueError("%s: single word-clock edge inside an HS burst" % self.name)
+        self.pad()
+        self.scenario.emit("EDGE %s" % self.name)
+
     def set_period(self, picoseconds):
         if self.running_at(self.scenario.time) or self.in_burst:
             raise ValueError("%s: period change inside a burst" % self.name)

@@ -314,6 +314,12 @@ class Reassembly:
         self.completed = []
         self.last_fsn = [None, None]
 
+    def restart(self):
+        """A lane of the direction lost its alignment: open messages are freed without a record, and
+        the next accepted frame is not taken as a gap."""
+        self.open = {}
+        self.last_fsn = [None, None]
+
     def _free(self, time, delay):
         held = sum(1 for message in self.open.values() if not message.lost)
         busy = held + sum(1 for done in self.completed if done + delay > time)
@@ -341,7 +347,7 @@ class Reassembly:
 
         if first:
             free = [self._free(time, delay) > 0 for delay in self.RELEASE_NS]
-            if free[0] != free[1]:
+            if free[0] != free[1] and not self.hopeful:
                 raise Ambiguous("slot availability at %.1f ns depends on the formatter" % time)
             self.open[cport] = _Message(tc, not free[0])
         message = self.open[cport]
