@@ -23,6 +23,9 @@ POSITIONS = (
     (3, "pair B sym1"),
 )
 
+# Fillers between the EOF and its CRC, which the receiver must ignore.
+CRC_GAPS = (0, 1, 2, 5)
+
 PAYLOAD_BYTES = 20
 FRAMES_BEFORE = 2
 
@@ -60,8 +63,9 @@ def build(name, period, ls_mode):
     next_fsn = [0, 0]
     seed = 0
 
+    cases = [(position, label, gap) for gap in CRC_GAPS for position, label in POSITIONS]
     for index, direction in enumerate(sc.directions):
-        for position, label in POSITIONS:
+        for position, label, gap in cases:
             target = (next_fsn[index] + FRAMES_BEFORE) % 32
             value = KIND_FRAME | (DIR_BIT if index else 0) | target << FSN_SHIFT | ACCEPTED
             mask = KIND_MASK | DIR_BIT | TC_BIT | FSN_MASK | ACCEPTED
@@ -80,9 +84,12 @@ def build(name, period, ls_mode):
             # Fillers ahead of SOF put the EOF symbol at the wanted word position.
             eof_index = 1 + (PAYLOAD_BYTES + 1) // 2
             lead = (position - eof_index) % 4
+            if gap:
+                label += ", %d filler%s before the CRC" % (gap, "" if gap == 1 else "s")
             sc.note("LABEL %s %s" % (direction.name, label))
-            direction.send([sy.filler() for _ in range(lead)]
-                           + sy.data_frame(0, next_fsn[index], payload(seed)))
+            frame = sy.data_frame(0, next_fsn[index], payload(seed))
+            frame = frame[:-1] + [sy.filler() for _ in range(gap)] + frame[-1:]
+            direction.send([sy.filler() for _ in range(lead)] + frame)
             next_fsn[index] = (next_fsn[index] + 1) % 32
             seed += 1
             direction.idle(60)
