@@ -56,10 +56,6 @@ module lce_deskew
     return result;
   endfunction
 
-  function automatic logic is_filler(input lce_sym_t sym);
-    return sym.ctrl && (sym.data == {K28_5, FILLER_CODE}) && !sym.code_err && !sym.disp_err;
-  endfunction
-
   // DELAY LINES
   always_ff @(posedge clk) begin
     prev1_sym <= lane_sym;

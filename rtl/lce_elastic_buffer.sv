@@ -22,7 +22,7 @@ module lce_elastic_buffer
   typedef struct packed {
     lce_pair_t [1:0] pair;
     logic [1:0]      pair_valid;
-    logic            eof_last;   // last valid symbol is an EOF
+    logic            eof_last;   // last valid pair ends in an EOF, fillers aside
   } entry_t;
 
   function automatic logic [3:0] to_gray(input logic [3:0] value);
@@ -52,6 +52,7 @@ module lce_elastic_buffer
   logic       write;
   logic       lost;
   entry_t     wr_entry;
+  lce_pair_t  wr_last_pair;
 
   logic [2:0] rd_index;
   logic [3:0] rd_gray;
@@ -89,12 +90,17 @@ module lce_elastic_buffer
   assign full = (wr_ptr[3] != rd_ptr_at_wr[3]) && (wr_ptr[2:0] == rd_ptr_at_wr[2:0]);
   assign write = wr_valid && !wr_block && (|wr_pair_valid) && !full;
 
+  // A filler may follow the EOF, so an EOF in symbol 0 with a filler behind
+  // it also waits for the CRC.
+  assign wr_last_pair = wr_pair_valid[1] ? wr_pair[1] : wr_pair[0];
+
   // An entry that follows a dropped one carries a code error on its first
   // symbol, so the decoder marks the frame instead of joining two frames.
   always_comb begin
     wr_entry.pair = wr_pair;
     wr_entry.pair_valid = wr_pair_valid;
-    wr_entry.eof_last = wr_pair_valid[1] ? is_eof(wr_pair[1].sym1) : is_eof(wr_pair[0].sym1);
+    wr_entry.eof_last = is_eof(wr_last_pair.sym1)
+                        || (is_eof(wr_last_pair.sym0) && is_filler(wr_last_pair.sym1));
     if (lost) begin
       if (wr_pair_valid[0]) begin
         wr_entry.pair[0].sym0.code_err = 1'b1;

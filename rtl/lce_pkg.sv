@@ -25,6 +25,10 @@ package lce_pkg;
   localparam logic [7:0] SOB_CODE = 8'h80;
   localparam logic [7:0] PACP_BEGIN = 8'h01;
 
+  function automatic logic is_filler(input lce_sym_t sym);
+    return sym.ctrl && (sym.data == {K28_5, FILLER_CODE}) && !sym.code_err && !sym.disp_err;
+  endfunction
+
   // DATA LINK CONTROL SYMBOL TYPES
   localparam logic [2:0] DL_SOF = 3'd0;
   localparam logic [2:0] DL_COF = 3'd1;
