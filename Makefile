@@ -17,6 +17,7 @@ help:
 	@echo "make place         the flow through detailed placement"
 	@echo "make ci            what CI runs"
 	@echo "make signoff       every level from a clean checkout, then the sign-off command"
+	@echo "make release       the sign-off command's release bars on that layout"
 
 # RTL
 # Kit cells that the RTL instantiates (clock gates, test muxes) come from the kit's own models.
@@ -70,7 +71,12 @@ signoff: finish views
 	$(MAKE) --no-print-directory report-paths report-hold || failed=$$((failed + 1)); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: signoff
+# RELEASE
+# The release bars on the layout that make signoff built: nothing may be open.
+release:
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release
+
+.PHONY: signoff release
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after an earlier one failed, and the last line counts them.

@@ -251,8 +251,10 @@ polarity of each chain comes from the stitched netlist. The 18 flops of the rese
 synchronizers have an asynchronous reset and are on no chain. Only the shift is
 timed (scan_shift). A capture cycle with scan_en low is not constrained.
 
-In the functional modes scan_out[1:0] stay unknown after reset, because chains 0 and
-1 end on flops without a reset. The top must not use scan_out outside scan_shift.
+Each scan output leaves its chain through an AND with test_mode and a buffer, so
+every scan_out is 0 whenever test_mode is low. The chain order inside each clock tree
+is set after the tree is built, by leaf, so the order in the routed netlist differs
+from the stitched one, and test patterns must come from the routed netlist.
 
 
 Supply

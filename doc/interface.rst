@@ -169,9 +169,8 @@ Ports
 
 The reset column gives the value that an output takes at the reset of its domain
 (rst_n unless stated). trace_data is not reset and has no meaning while trace_valid
-is low. scan_out is 0 in the RTL and driven by the stitched chains in the
-netlist, where scan_out[1:0] stay unknown after reset in the functional modes
-because chains 0 and 1 end on flops without a reset.
+is low. scan_out is 0 in the RTL. In the netlist each scan_out is the end of its
+stitched chain ANDed with test_mode, so it is 0 whenever test_mode is low.
 
 Timing at the ports is given against the clock at the pin for the PHY, and from the
 mean clock arrival of the port's registers otherwise:
