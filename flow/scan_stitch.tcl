@@ -315,7 +315,6 @@ proc stitch_scan_chains {block count} {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "scan_out_buffered_$chain"]
     [$buffer findITerm Y] connect $net
@@ -329,6 +328,7 @@ proc stitch_scan_chains {block count} {
       remove_dead_drivers $tie_net
     }
     $output connect $net
+    $buffer setDoNotTouch 1
   }
   puts "SCAN chains [join $lengths { }] flops, $lockups lockup latches, [dict size $trees] clock trees"
   return $lengths
