@@ -33,8 +33,9 @@ its input.
    the odd one, so each word clock edge gives two pairs.
 3. The elastic buffer (8 entries of two pairs) crosses into core_clk with Gray
    pointers and gives one pair per core cycle. Filler pairs are dropped before the
-   write. An entry whose last symbol is an EOF is held until the next entry is
-   written, so the EOF pair and the pair with its CRC leave on consecutive cycles.
+   write. An entry whose last symbol is an EOF, or whose last pair is an EOF and a
+   filler, is held until the next entry is written, so the EOF pair and the pair
+   with its CRC leave on consecutive cycles.
 4. The data-link decoder delineates frames, with TC1 preempting TC0 and control
    frames preempting either. It keeps three CRC-16 contexts (TC0, TC1, control
    frame), applies the receiver rules below, writes the payload into the frame
@@ -406,7 +407,10 @@ register. The trigger must fire within 10 cycles, and we plan 8.
 The elastic buffer holds an entry that ends in an EOF until the next entry is
 written, so the CRC pair follows in the same or the next cycle in every mode. Without
 the hold, the CRC pair of a burst's last frame would follow 3 to 4 cycles later at
-Rate A and microseconds later in PWM.
+Rate A and microseconds later in PWM. A single filler may sit between an EOF in
+symbol 0 and its CRC, since only pairs of fillers are dropped, so an entry whose
+last pair is an EOF and a filler is held in the same way. ``make check-latency``
+sends 0, 1, 2 and 5 fillers between every EOF and its CRC.
 
 History port
 ~~~~~~~~~~~~
@@ -795,15 +799,17 @@ for the PLL keep-out. The macros add up to 5,072 um2:
      - 1,404
 
 The plan assumed about 7,600 um2 of cells, which gave 24,400 um2. The first
-synthesis of the final RTL gave 10,210 um2 of standard cells, and the scan swap
-adds 1,688 um2, so (10,210 + 1,688 + 5,072) / 0.54 + 900 = 32,326 um2. On the
-placement grid at 1.5:1 that is 220.32 x 146.88 um (32,361 um2). The floorplan script computes the outline from the
-netlist in this way, and the project's own check measures utilization the same
-way.
+synthesis of the final RTL gave 10,210 um2 of standard cells. The scan swap first
+added 1,688 um2, which set the outline at 220.32 x 146.88 um (32,361 um2), now the
+locked limit. Since the swap moves tied clock-gate enables to scan_en instead of
+adding an OR gate, it adds 1,440 um2, so (10,210 + 1,440 + 5,072) / 0.54 + 900 =
+31,867 um2, or 218.70 x 145.80 um (31,886 um2) on the placement grid at 1.5:1. The
+floorplan script computes the outline from the netlist in this way, and the
+project's own check measures utilization the same way.
 
 ::
 
-   y=146 +-----+------------------------------------------------+--------+
+   y=145 +-----+------------------------------------------------+--------+
          | phy |  FE dn   [fb_dn_tc0][fb_dn_tc1][cmd_dn][hist]   ring pins|
          | dn  |  deskew    decoder dn, reassembly dn            | trace  |
     west |     |  EB        line state    trigger               |  pins  | east
@@ -829,6 +835,87 @@ way.
   the output flops sit within 10 um of their pins.
 * Signals use M1 to M7. Power uses M1/M2 rails, M5/M6 straps, and M8/M9 straps that
   serve as the block's supply pins, with nothing on M7 but via stacks.
+
+Power grid
+~~~~~~~~~~
+
+The chip feeds the block at its M9 straps, so every drop from there down to the cell
+rails and the memory pins counts against the block's 3% (21 mV at 0.7 V). We aim at
+2.5% or less, because the memory powers are fixed figures while the workload's
+activity moves from run to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 15 15 30
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - east-west
+     - 0.018
+     - 0.54
+     - rails on the row boundaries
+   * - M5
+     - north-south
+     - 0.12
+     - 5.4
+     - core straps
+   * - M6
+     - east-west
+     - 0.288
+     - 5.4
+     - core straps
+   * - M5 over memories
+     - north-south
+     - 0.216
+     - 1.08
+     - memory straps
+   * - M8
+     - east-west
+     - 1.6
+     - 10.8
+     - supply pins
+   * - M9
+     - north-south
+     - 1.6
+     - 10.8
+     - supply pins, feed points
+
+Pitches are per net, and VDD and VSS straps alternate. M7 carries no straps, only
+the stacks from M5 to M8. Those stacks have at most three rows of cuts at 0.08 um,
+because their M6 landing must stay within the M6 width table, and the M8 to M9
+arrays have a cut pitch of 0.114 um.
+
+Every memory carries VDD and VSS as M4 straps, 0.096 um wide, across its full width,
+one of each net every 0.768 um (14 VDD and 15 VSS on a 32x46 memory). The core M5
+straps cross a memory wherever their pitch happens to fall, which gave a 32x46
+memory one via on each supply pin. The memories therefore have a grid of their own:
+
+* M5 straps of 0.216 um every 1.08 um per net, the first centred 0.7 um in from the
+  pin edge, clear of the signal pins.
+* A via from each strap to every M4 strap of its net that it crosses, and a stack of
+  3 x 2 cuts a level up to every M8 strap above. The two columns stand 0.128 um
+  apart, so that the M7 landing is 0.16 um wide, a width of the M7 width table.
+  Three columns at 0.08 um make it 0.192 um, which the deck rejects (M7.W.3).
+* No halo, so the core straps run up to the memory edge and the rails beside it keep
+  their vias.
+
+A 32x46 memory then has five vias on each supply pin and a 16.72 um memory fifteen.
+The floorplan check requires at least four on every supply pin of every memory.
+
+The memories dominate the drop. A 32x46 memory draws 3.8 mW in the sign-off run
+(1 mW from the specification plus 2.8 mW from its Liberty view), which is 5.5 mA on
+each rail. It is crossed by one M8 strap of each net, so that current climbs five
+stacks of 6 cuts a level. At 11.8 ohm a V5 cut and 8.2 ohm a V6 or V7 cut, that is
+0.9 ohm or 5.2 mV, and the M5 straps and the pins add about 3 mV. Sign-off reads
+8.3 mV (VDD) and 8.0 mV (VSS) at the history memories, 1.2%, where the one core strap
+and its three stacks of 3 cuts had given 29.6 mV. The history memories stay flush with
+their edges: a 32x46 memory is crossed by one M8 strap of each net wherever it
+stands, and moving it 5.4 or 10.8 um in from the edge changed the estimated drop by
+less than 0.3 mV.
 
 
 Timing budgets

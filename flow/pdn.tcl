@@ -24,7 +24,19 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MEMORY GRID
-define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+# The memories carry VDD and VSS as M4 straps across their full width. Dense M5 straps reach every
+# one of them with vias and join the M8 straps above through stacks, so a memory does not hang on
+# the one or two core M5 straps that happen to cross it. The first strap stands clear of the signal
+# pins on the west edge. A halo would cut the core straps back a pitch short of each memory and
+# leave the rails beside it without vias, so the grid has none.
+define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {0.0 0.0 0.0 0.0}
+add_pdn_stripe -grid memories -layer M5 -width $macro_strap_width \
+  -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+# Two columns of cuts at 0.128 um make the M7 landing of a stack 0.16 um wide, a width that M7
+# allows. Three columns at 0.08 um gave 0.192 um, an even multiple of the M7 minimum width, which
+# the deck rejects (M7.W.3).
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.128 0.08} -max_rows 3
 
 pdngen

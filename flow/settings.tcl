@@ -30,6 +30,10 @@ set m6_width 0.288
 set m6_pitch 5.4
 set top_strap_width 1.6
 set top_strap_pitch 10.8
+set macro_strap_width 0.216
+set macro_strap_pitch 1.08
+set macro_strap_offset 0.7
+set macro_pin_vias 4
 
 # ROUTING
 # Signals stay within M1 to M7. M1 holds the cell pins, so the router starts on M2.

@@ -33,9 +33,12 @@ def read_settings(path):
 def read_lef_sizes(lef_dir):
     sizes = {}
     pin_edges = {}
+    supply_pins = {}
     for path in glob.glob(os.path.join(lef_dir, "*.lef")):
         macro = None
         in_pin = None
+        supply = None
+        layer = None
         for line in open(path, errors="replace"):
             words = line.split()
             if not words:
@@ -43,18 +46,28 @@ def read_lef_sizes(lef_dir):
             if words[0] == "MACRO":
                 macro = words[1]
                 pin_edges[macro] = []
+                supply_pins[macro] = []
             elif macro and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif macro and words[0] == "PIN":
                 in_pin = words[1]
-            elif macro and in_pin and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                supply = None
+            elif macro and words[0] == "OBS":
                 in_pin = None
+                supply = None
+            elif macro and in_pin and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                supply = in_pin
+                in_pin = None
+            elif macro and words[0] == "LAYER":
+                layer = words[1].rstrip(";")
+            elif macro and supply and words[0] == "RECT":
+                supply_pins[macro].append((supply, layer, tuple(float(value) for value in words[1:5])))
             elif macro and in_pin and words[0] == "RECT":
                 pin_edges[macro].append(float(words[1]))
                 in_pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
-    return sizes, pin_edges
+    return sizes, pin_edges, supply_pins
 
 
 # DEF
@@ -107,11 +120,26 @@ def read_def(path):
     design["nets"] = nets
     design["routed_layers"] = routed_layers
 
+    # Only the cut layer of each via is kept: a via is counted where its origin lies.
+    via_cuts = {}
+    via_section = re.search(r"^VIAS\b.*?^END VIAS", text, re.S | re.M)
+    for statement in (via_section.group(0).split(";") if via_section else []):
+        name = re.match(r"\s*-\s*(\S+)", statement)
+        cut = re.search(r"\+\s*LAYERS\s+\S+\s+(\S+)", statement) or re.search(r"\+\s*RECT\s+(V\d+)", statement)
+        if name and cut:
+            via_cuts[name.group(1)] = cut.group(1)
+
     shapes = []
+    vias = []
     for statement in statements(text, "SPECIALNETS"):
+        net = statement.split()[1]
         for part in re.split(r"\+\s*ROUTED|\+\s*FIXED|\bNEW\b", statement)[1:]:
             words = part.split()
             if len(words) < 2:
+                continue
+            via = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)\s*$", part)
+            if via and via.group(3) in via_cuts:
+                vias.append((net, via_cuts[via.group(3)], int(via.group(1)) / DEF_UNITS, int(via.group(2)) / DEF_UNITS))
                 continue
             layer = words[0]
             try:
@@ -133,7 +161,24 @@ def read_def(path):
             if len(points) == 1:
                 shapes.append((layer, points[0][0], points[0][1], points[0][0], points[0][1]))
     design["shapes"] = shapes
+    design["vias"] = vias
     return design
+
+
+def place_rect(rect, component, sizes):
+    """Moves a rectangle of a master into the layout, for the orientations the macros use."""
+    master, (x, y, orient) = component
+    width, height = sizes[master]
+    x0, y0, x1, y1 = rect
+    if orient == "FS":
+        y0, y1 = height - y1, height - y0
+    elif orient == "FN":
+        x0, x1 = width - x1, width - x0
+    elif orient == "S":
+        x0, x1, y0, y1 = width - x1, width - x0, height - y1, height - y0
+    elif orient != "N":
+        return None
+    return (x + x0, y + y0, x + x1, y + y1)
 
 
 def box_of(component, sizes):
@@ -152,7 +197,8 @@ def overlaps(box, other):
 # SCAN CHAINS
 
 def trace_chains(design, count):
-    """Follows each chain from scan_in[i] through buffers, lockups and flops to scan_out[i]."""
+    """Follows each chain from scan_in[i] through buffers, lockups and flops to scan_out[i], the last
+    step through the AND with test_mode that holds the output low in the functional modes."""
     loads = {}
     driven_by = {}
     for net, connections in design["nets"].items():
@@ -192,7 +238,8 @@ def trace_chains(design, count):
                             found = ("flop", output_net.get((inst, "QN")))
                         elif master.startswith("DLL") and pin == "D":
                             found = ("lockup", output_net.get((inst, "Q")))
-                        elif re.match(r"(BUF|HB|INV)", master) and pin == "A":
+                        elif pin == "A" and (re.match(r"(BUF|HB|INV)", master) or
+                                             (master.startswith("AND2") and inst.startswith("scan_out_gate"))):
                             after = output_net.get((inst, "Y"))
                             if after and after not in visited:
                                 visited.add(after)
@@ -216,7 +263,7 @@ def trace_chains(design, count):
 
 # CHECKS
 
-def check(design, settings, sizes, pin_edges, floorplan, failures, notes):
+def check(design, settings, sizes, pin_edges, supply_pins, floorplan, failures, notes):
     x0, y0, width, height = design["die"]
     keepout = settings["keepout_size"]
     components = design["components"]
@@ -293,6 +340,42 @@ def check(design, settings, sizes, pin_edges, floorplan, failures, notes):
             if other < name and overlaps(other_box, box):
                 failures.append("macros %s and %s overlap" % (name, other))
 
+    # MACRO SUPPLY PINS
+    # Each supply pin of a memory runs across its full width, and must be joined to the grid by vias
+    # from the straps above at several places along it.
+    wanted = int(settings["macro_pin_vias"])
+    vias_by_row = {}
+    for net, cut, x, y in design["vias"]:
+        vias_by_row.setdefault(round(y, 3), []).append((net, cut, x))
+    fewest_overall = None
+    for name in sorted(macros):
+        master = macros[name][0]
+        if not supply_pins.get(master):
+            failures.append("%s has no supply pins in its LEF" % master)
+            continue
+        counts = []
+        for net, layer, rect in supply_pins[master]:
+            box = place_rect(rect, macros[name], sizes)
+            if box is None:
+                failures.append("macro %s has an orientation the check does not read" % name)
+                break
+            cut_layer = "V%d" % int(layer[1:])
+            count = 0
+            for row, row_vias in vias_by_row.items():
+                if box[1] <= row <= box[3]:
+                    count += sum(1 for via_net, cut, x in row_vias
+                                 if via_net == net and cut == cut_layer and box[0] <= x <= box[2])
+            counts.append(count)
+        if not counts:
+            continue
+        short = sum(1 for count in counts if count < wanted)
+        if short:
+            failures.append("macro %s: %d of its %d supply pins have fewer than %d vias to the grid (fewest %d)"
+                            % (name, short, len(counts), wanted, min(counts)))
+        fewest_overall = min(counts) if fewest_overall is None else min(fewest_overall, min(counts))
+    if fewest_overall is not None:
+        notes.append("macro supply pins have at least %d vias each" % fewest_overall)
+
     # PINS
     trace_top = max((box[3] for name, box in boxes.items() if "u_trace" in name), default=0.0)
     dn_east = max((box[2] for name, box in boxes.items() if "_dn" in name), default=0.0)
@@ -363,7 +446,7 @@ def main():
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
-    sizes, pin_edges = read_lef_sizes(arguments.lef_dir)
+    sizes, pin_edges, supply_pins = read_lef_sizes(arguments.lef_dir)
     design = read_def(arguments.def_path)
     floorplan_path = arguments.floorplan_def or os.path.join(os.path.dirname(arguments.def_path), "floorplan.def")
     floorplan = read_def(floorplan_path) if os.path.exists(floorplan_path) else None
@@ -372,7 +455,7 @@ def main():
 
     failures = []
     notes = []
-    check(design, settings, sizes, pin_edges, floorplan, failures, notes)
+    check(design, settings, sizes, pin_edges, supply_pins, floorplan, failures, notes)
     for note in notes:
         print("check_floorplan: %s" % note)
     for failure in failures:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a good layout DEF with four known faults for the floorplan check."""
+"""Writes a copy of a good layout DEF with five known faults for the floorplan check."""
 
 import re
 import sys
@@ -25,5 +25,23 @@ assert count == 1, "no phy_up_valid[0] pin"
 # CHAIN CUT BEFORE ITS OUTPUT
 text, count = re.subn(r"\( PIN scan_out\[3\] \) ?", "", text, count=1)
 assert count == 1, "no scan_out[3] connection"
+
+# MEMORY CUT OFF FROM THE GRID
+# Every via that lands on u_hist_dn's supply pins goes, so the macro hangs on its straps alone.
+place = re.search(r"- \S*u_hist_dn\S* fakeram_32x46 \+ FIXED \( (-?\d+) (-?\d+) \) N", text)
+assert place, "no u_hist_dn macro"
+left, bottom = int(place.group(1)), int(place.group(2))
+cut_names = set(re.findall(r"^\s*- (\S+)[^;]*LAYERS M4 V4 M5", text, re.M))
+cut_names |= set(re.findall(r"^\s*- (\S+)[^;]*RECT V4 ", text, re.M))
+
+
+def on_macro(match):
+    x, y = int(match.group(1)), int(match.group(2))
+    inside = left <= x <= left + 6080 and bottom <= y <= bottom + 11200 and match.group(3) in cut_names
+    return "" if inside else match.group(0)
+
+
+text, count = re.subn(r"^\s*NEW M4 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) (\S+)\n", on_macro, text, flags=re.M)
+assert count, "no supply vias"
 
 open(target, "w").write(text)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The floorplan check must fail on a layout with a turned macro, a cell in the keep-out, a pin on
-# the wrong edge and a chain that does not reach its output. Usage: run.sh GOOD_DEF [BUILD]
+# the wrong edge, a chain that does not reach its output and a memory without vias to the grid.
+# Usage: run.sh GOOD_DEF [BUILD]
 set -euo pipefail
 
 good=$1
@@ -16,7 +17,7 @@ cat "$build/check.log"
 
 missed=0
 for expected in "u_hist_up.* is N, not FS" "TAPCELL\|lies in the keep-out" "pin phy_up_valid\[0\] .* on the east side" \
-                "chain 3 does not reach scan_out\[3\]"; do
+                "chain 3 does not reach scan_out\[3\]" "u_hist_dn.* supply pins have fewer than"; do
   if ! grep -q "$expected" "$build/check.log"; then
     echo "floorplan_bad: the check missed: $expected"
     missed=1
