@@ -132,6 +132,52 @@ whose flop stands at (94.9, 96.7), 90 um from its pin and far from any memory. A
 moved hold at the flow by 3 ps with nearly the same grid, so we take the 1.4 ps against route 08
 as the spread of hold repair, which was not proven.
 
+Worst paths
+-----------
+
+The five worst setup (SS) and hold (FF) paths of each mode in the slack run of attempt e
+(``signoff run --only slack``, ``scripts/worst_paths.py``)::
+
+    ==========  ========  =========================================================  =========================================================  ===================  ==========
+    mode        check     start                                                      end                                                        clocks               slack (ps)
+    ==========  ========  =========================================================  =========================================================  ===================  ==========
+    func_hs     setup SS  u_dec_up.s3_end[74]$_DFF_P_                                u_dec_up.seq_window[0]$_SDFF_PP0_                          core_clk > core_clk  71.9
+    func_hs     setup SS  u_dec_up.s3_end[74]$_DFF_P_                                u_dec_up.seq_h[1][0]$_SDFF_PP0_                            core_clk > core_clk  72.6
+    func_hs     setup SS  u_dec_up.s3_end[74]$_DFF_P_                                u_dec_up.seq_window[1]$_SDFF_PP0_                          core_clk > core_clk  73.1
+    func_hs     setup SS  u_dec_up.s3_end[74]$_DFF_P_                                u_dec_up.seq_h[0][0]$_SDFF_PP0_                            core_clk > core_clk  73.1
+    func_hs     setup SS  u_dec_up.s1_crc_alt[0]$_DFF_P_                             u_dec_up.crc_q[0][5]$_SDFFE_PP1P_                          core_clk > core_clk  75.1
+    func_hs     hold FF   u_formatter.g_engine[0].u_engine.desc_mem[1096]$_DFFE_PP_  u_formatter.g_engine[0].u_engine.desc_mem[1016]$_DFFE_PP_  core_clk > core_clk  10.0
+    func_hs     hold FF   u_rsm_dn.ctx_upiu[1][25]$_DFF_P_                           u_rsm_dn.g_delay.data_line[0][23]$_DFF_P_                  core_clk > core_clk  10.2
+    func_hs     hold FF   u_formatter.g_engine[0].u_engine.desc_mem[871]$_DFFE_PP_   u_formatter.g_engine[0].u_engine.desc_mem[954]$_DFFE_PP_   core_clk > core_clk  10.2
+    func_hs     hold FF   u_rsm_up.ctx_base[0][1]$_DFFE_PP_                          u_rsm_up.ctx_base[1][1]$_DFFE_PP_                          core_clk > core_clk  10.4
+    func_hs     hold FF   u_dec_dn.s2_end[66]$_DFFE_PP_                              u_dec_dn.s3_end[66]$_DFF_P_                                core_clk > core_clk  10.4
+    func_ls     setup SS  u_dec_up.s3_end[74]$_DFF_P_                                u_dec_up.seq_window[0]$_SDFF_PP0_                          core_clk > core_clk  71.9
+    func_ls     setup SS  u_dec_up.s3_end[74]$_DFF_P_                                u_dec_up.seq_h[1][0]$_SDFF_PP0_                            core_clk > core_clk  72.6
+    func_ls     setup SS  u_dec_up.s3_end[74]$_DFF_P_                                u_dec_up.seq_window[1]$_SDFF_PP0_                          core_clk > core_clk  73.1
+    func_ls     setup SS  u_dec_up.s3_end[74]$_DFF_P_                                u_dec_up.seq_h[0][0]$_SDFF_PP0_                            core_clk > core_clk  73.1
+    func_ls     setup SS  u_dec_up.s1_crc_alt[0]$_DFF_P_                             u_dec_up.crc_q[0][5]$_SDFFE_PP1P_                          core_clk > core_clk  75.1
+    func_ls     hold FF   u_formatter.g_engine[0].u_engine.desc_mem[1096]$_DFFE_PP_  u_formatter.g_engine[0].u_engine.desc_mem[1016]$_DFFE_PP_  core_clk > core_clk  10.0
+    func_ls     hold FF   u_rsm_dn.ctx_upiu[1][25]$_DFF_P_                           u_rsm_dn.g_delay.data_line[0][23]$_DFF_P_                  core_clk > core_clk  10.2
+    func_ls     hold FF   u_formatter.g_engine[0].u_engine.desc_mem[871]$_DFFE_PP_   u_formatter.g_engine[0].u_engine.desc_mem[954]$_DFFE_PP_   core_clk > core_clk  10.2
+    func_ls     hold FF   u_rsm_up.ctx_base[0][1]$_DFFE_PP_                          u_rsm_up.ctx_base[1][1]$_DFFE_PP_                          core_clk > core_clk  10.4
+    func_ls     hold FF   u_dec_dn.s2_end[66]$_DFFE_PP_                              u_dec_dn.s3_end[66]$_DFF_P_                                core_clk > core_clk  10.4
+    scan_shift  setup SS  scan_lockup_6_15                                           u_formatter.g_engine[0].u_engine.desc_mem[92]$_DFFE_PP_    core_clk > core_clk  4346.9
+    scan_shift  setup SS  scan_lockup_3_9                                            u_formatter.g_engine[1].u_engine.word_mem[81]$_DFFE_PP_    core_clk             4401.6
+    scan_shift  setup SS  scan_lockup_2_5                                            u_formatter.g_engine[1].u_engine.desc_mem[1899]$_DFFE_PP_  core_clk             4408.8
+    scan_shift  setup SS  scan_lockup_3_7                                            u_rsm_up.event_data[103]$_DFFE_PP_                         core_clk             4413.5
+    scan_shift  setup SS  scan_lockup_7_21                                           u_dec_dn.ent_naked[23]$_SDFF_PP0_                          core_clk > core_clk  4413.9
+    scan_shift  hold FF   ring_in_data[7]                                            u_ring_node.line_data[7]$_DFF_P_                           core_clk             5.6
+    scan_shift  hold FF   ring_in_data[14]                                           u_ring_node.line_data[14]$_DFF_P_                          core_clk             5.8
+    scan_shift  hold FF   ring_in_data[10]                                           u_ring_node.line_data[10]$_DFF_P_                          core_clk             7.1
+    scan_shift  hold FF   ring_in_data[15]                                           u_ring_node.line_data[15]$_DFF_P_                          core_clk             7.8
+    scan_shift  hold FF   ring_in_data[4]                                            u_ring_node.line_data[4]$_DFF_P_                           core_clk             7.9
+    ==========  ========  =========================================================  =========================================================  ===================  ==========
+
+Setup binds in the up decoder's sequence window and its CRC registers, 72 to 75 ps above the
+limit. Hold binds on the ring data inputs in scan_shift, whose flops stand about 90 um from the
+pins; the port buffer at the pin that a later commit puts on every input shortens that wire and
+would be the next thing to look at. Nothing else was tried on these paths.
+
 Not checked
 -----------
 

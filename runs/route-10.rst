@@ -71,6 +71,50 @@ order now changes after placement: 8 chains of 2,468 and 2,469 flops, 256 bits r
 Placed instances fell from 71,110 to 64,399 (``scripts/cell_classes.py`` on the final DEF):
 2,835 ORs and about 2,830 tie cells fewer, 1,317 hold buffers fewer.
 
+Worst paths
+-----------
+
+The five worst setup (SS) and hold (FF) paths of each mode in the full sign-off run of this
+layout (``scripts/worst_paths.py``)::
+
+    ==========  ========  ===========================================================  ========================================================  ===================  ==========
+    mode        check     start                                                        end                                                       clocks               slack (ps)
+    ==========  ========  ===========================================================  ========================================================  ===================  ==========
+    func_hs     setup SS  u_rsm_up.ctx_slot[1][0]$_DFFE_PP_                            u_rsm_up.cmd_wr_data[34]$_DFF_P_                          core_clk > core_clk  91.5
+    func_hs     setup SS  u_dec_dn.s1_sum[4]$_SDFF_PP0_                                clockgate$_24                                             core_clk > core_clk  95.9
+    func_hs     setup SS  u_dec_dn.verdict_length[0]$_DFF_P_                           u_rsm_dn.cmd_wr_addr[6]$_DFF_P_                           core_clk > core_clk  99.8
+    func_hs     setup SS  u_dec_up.fr_pos[1][1]$_SDFFE_PP0P_                           clockgate$_32                                             core_clk > core_clk  101.2
+    func_hs     setup SS  u_dec_up.fr_pos[1][1]$_SDFFE_PP0P_                           clockgate$_33                                             core_clk > core_clk  101.2
+    func_hs     hold FF   u_formatter.g_engine[1].u_engine.pkt_rd_ptr[2]$_SDFFE_PP0P_  u_formatter.g_engine[1].u_engine.pkt_mem[411]$_DFFE_PP_   core_clk > core_clk  9.3
+    func_hs     hold FF   u_formatter.g_engine[1].u_engine.desc_mem[158]$_DFFE_PP_     u_formatter.g_engine[1].u_engine.desc_mem[208]$_DFFE_PP_  core_clk > core_clk  9.7
+    func_hs     hold FF   u_rsm_up.ctx_has_slot[0]$_DFFE_PP_                           u_rsm_up.slot_tail[7][5]$_DFFE_PP_                        core_clk > core_clk  9.7
+    func_hs     hold FF   u_rsm_up.ctx_slot[0][0]$_DFFE_PP_                            u_rsm_up.ctx_cport[1][1]$_DFFE_PP_                        core_clk > core_clk  9.8
+    func_hs     hold FF   u_trigger.remaining[13]$_DFFE_PP_                            u_regs.counter[451]$_SDFF_PP0_                            core_clk > core_clk  9.9
+    func_ls     setup SS  u_rsm_up.ctx_slot[1][0]$_DFFE_PP_                            u_rsm_up.cmd_wr_data[34]$_DFF_P_                          core_clk > core_clk  91.5
+    func_ls     setup SS  u_dec_dn.s1_sum[4]$_SDFF_PP0_                                clockgate$_24                                             core_clk > core_clk  95.9
+    func_ls     setup SS  u_dec_dn.verdict_length[0]$_DFF_P_                           u_rsm_dn.cmd_wr_addr[6]$_DFF_P_                           core_clk > core_clk  99.8
+    func_ls     setup SS  u_dec_up.fr_pos[1][1]$_SDFFE_PP0P_                           clockgate$_32                                             core_clk > core_clk  101.2
+    func_ls     setup SS  u_dec_up.fr_pos[1][1]$_SDFFE_PP0P_                           clockgate$_33                                             core_clk > core_clk  101.2
+    func_ls     hold FF   u_formatter.g_engine[1].u_engine.pkt_rd_ptr[2]$_SDFFE_PP0P_  u_formatter.g_engine[1].u_engine.pkt_mem[411]$_DFFE_PP_   core_clk > core_clk  9.3
+    func_ls     hold FF   u_formatter.g_engine[1].u_engine.desc_mem[158]$_DFFE_PP_     u_formatter.g_engine[1].u_engine.desc_mem[208]$_DFFE_PP_  core_clk > core_clk  9.7
+    func_ls     hold FF   u_rsm_up.ctx_has_slot[0]$_DFFE_PP_                           u_rsm_up.slot_tail[7][5]$_DFFE_PP_                        core_clk > core_clk  9.7
+    func_ls     hold FF   u_rsm_up.ctx_slot[0][0]$_DFFE_PP_                            u_rsm_up.ctx_cport[1][1]$_DFFE_PP_                        core_clk > core_clk  9.8
+    func_ls     hold FF   u_trigger.remaining[13]$_DFFE_PP_                            u_regs.counter[451]$_SDFF_PP0_                            core_clk > core_clk  9.9
+    scan_shift  setup SS  scan_lockup_6_15                                             u_formatter.g_engine[0].u_engine.desc_mem[92]$_DFFE_PP_   core_clk > core_clk  4332.3
+    scan_shift  setup SS  scan_lockup_7_21                                             u_dec_dn.ent_naked[23]$_SDFF_PP0_                         core_clk > core_clk  4380.0
+    scan_shift  setup SS  scan_lockup_3_9                                              u_formatter.g_engine[1].u_engine.word_mem[81]$_DFFE_PP_   core_clk             4395.0
+    scan_shift  setup SS  scan_lockup_0_1                                              u_dec_up.s1_info1[5]$_SDFF_PP0_                           core_clk             4402.0
+    scan_shift  setup SS  scan_lockup_4_11                                             u_formatter.u_line_hold.entry[415]$_DFFE_PP_              core_clk > core_clk  4407.5
+    scan_shift  hold FF   u_formatter.g_engine[1].u_engine.pkt_rd_ptr[2]$_SDFFE_PP0P_  u_formatter.g_engine[1].u_engine.pkt_mem[411]$_DFFE_PP_   core_clk > core_clk  9.3
+    scan_shift  hold FF   u_formatter.g_engine[1].u_engine.desc_mem[158]$_DFFE_PP_     u_formatter.g_engine[1].u_engine.desc_mem[208]$_DFFE_PP_  core_clk > core_clk  9.7
+    scan_shift  hold FF   u_rsm_up.ctx_has_slot[0]$_DFFE_PP_                           u_rsm_up.slot_tail[7][5]$_DFFE_PP_                        core_clk > core_clk  9.7
+    scan_shift  hold FF   u_rsm_up.ctx_slot[0][0]$_DFFE_PP_                            u_rsm_up.ctx_cport[1][1]$_DFFE_PP_                        core_clk > core_clk  9.8
+    scan_shift  hold FF   u_trigger.remaining[13]$_DFFE_PP_                            u_regs.counter[451]$_SDFF_PP0_                            core_clk > core_clk  9.9
+    ==========  ========  ===========================================================  ========================================================  ===================  ==========
+
+Setup binds on the up reassembly's command write data and on a decoder clock-gate enable, 91 to
+96 ps above the limit. Hold binds at the repair margin. Nothing was tried on these paths.
+
 Not checked
 -----------
 
