@@ -16,15 +16,14 @@ proc reorder_driver {net} {
 }
 
 # The next element of a chain from a net: the scan pin that the net reaches, directly or through
-# buffers, and the buffers on the way. No scan pin, or more than one, stops the reorder of the
-# chain.
+# buffers and pairs of inverters that repair has put on the net, and those cells. No scan pin, more
+# than one, or one behind an odd number of inverters stops the reorder of the chain.
 proc scan_step {net} {
   set found {}
-  set buffers {}
-  set queue [list [list $net {}]]
+  set queue [list [list $net {} 0]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry current path
+    lassign $entry current path inverted
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
@@ -33,9 +32,13 @@ proc scan_step {net} {
       if {([string match SDFH* $master] && $pin eq "SI")
           || ([string match scan_lockup_* [$inst getName]] && $pin eq "D")
           || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
+        if {$inverted} {
+          return {}
+        }
         lappend found [list $iterm $path]
-      } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A" && [llength $path] < 8} {
-        lappend queue [list [[$inst findITerm Y] getNet] [concat $path [list $inst]]]
+      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A" && [llength $path] < 8} {
+        set flip [string match INV* $master]
+        lappend queue [list [[$inst findITerm Y] getNet] [concat $path [list $inst]] [expr {$inverted ^ $flip}]]
       }
     }
   }
