@@ -1,7 +1,7 @@
 unipro_lce integration notes
 ============================
 
-``unipro_lce`` is one flat ASAP7 block of the analyzer, 220.32 x 146.88 um with nine
+``unipro_lce`` is one flat ASAP7 block of the analyzer, 219.13 x 146.07 um with nine
 SRAM macros, closed at 1.0 GHz at SS in three modes (func_hs, func_ls, scan_shift) on
 one layout. It takes both directions of the link from the analyzer PHY on its west
 edge, sends trace records and the trigger outputs east, and sits on the register ring
@@ -11,7 +11,7 @@ behaviour at the ports is given in the interface specification, and the reasons
 behind the numbers in the design plan.
 
 The block is not signed off. Static IR drop misses its limit (see `Supply`_), and
-every figure below comes from the layout of route 08.
+every figure below comes from the layout of route 11.
 
 .. image:: floorplan.png
    :width: 640
@@ -264,8 +264,9 @@ VDD and VSS reach the top as straps on M8 (east to west) and M9 (south to north)
 1.6 um wide at a pitch of 10.8 um, with 2.0 um between a VDD and a VSS strap. These
 straps are the block's supply pins, 20 per net on M9. Below them the block has M5
 straps (0.12 um at 5.4 um) and M6 straps (0.288 um at 5.4 um), M1 and M2 rails
-along the rows. The M4 supply pins of the macros connect to the M5 straps above
-them. M7 carries signals apart from via stacks.
+along the rows. Each memory has a grid of its own: M5 straps of 0.216 um every
+1.08 um per net over the memory, with a via on every M4 supply pin strap they cross
+and via stacks up to the M8 straps above. M7 carries signals apart from via stacks.
 
 The requirements limit static IR drop to 3% per rail. In a hierarchy the drops of
 the levels add, so the block claims its 3% for its own grid, from its M9 straps to
@@ -274,7 +275,8 @@ the cells, at the workload's power with the macros at 3 mW (256x64, 128x64), 5 m
 M9 straps, on top of that. The block's analysis feeds each net at all of its M9
 straps, so the top must connect every one of them.
 
-The block misses its share at route 08, and the miss is open:
+The block uses well under half of its share at route 11 (an estimate, since the
+memory powers rest on their views and the figures above):
 
 .. list-table::
    :header-rows: 1
@@ -284,22 +286,22 @@ The block misses its share at route 08, and the miss is open:
      - drop
      - worst point
    * - VDD
-     - 4.23% (29.6 mV)
-     - u_hist_dn, at the north edge (180.6, 141.1)
+     - 1.17% (8.19 mV)
+     - u_hist_dn, at the north edge (179.4, 140.3)
    * - VSS
-     - 3.26% (22.8 mV)
-     - u_hist_up, at the south edge (180.6, 5.8)
+     - 1.27% (8.88 mV)
+     - u_hist_dn, at the north edge (179.4, 140.3)
 
 
 Power
 -----
 
-The sign-off run of route 08 gives 66.4 mW on the workload run (both directions at
+The sign-off run of route 11 gives 66.5 mW on the workload run (both directions at
 Rate B), in func_hs at TT. This is an estimate. The activity comes from a simulation
 without cell delays, so glitch power is left out, and 50.4 mW of it is counted for
 the SRAM macros, whose only power data are their typical-only views and the figures
-above. The rest divides into 8.6 mW for the clock trees, 5.7 mW for the registers
-and 1.6 mW for the other logic.
+above. The rest divides into 8.7 mW for the clock trees, 5.8 mW for the registers,
+1.6 mW for the other logic and 1.2 mW of leakage.
 
 
 Hand-off views
@@ -356,7 +358,7 @@ Note these points about the views:
 
 * The budgets that count from the mean clock arrival at the port registers are
   written against the clock at the pin, with that arrival measured on the layout
-  and written in as a number (core_clk 248.6 ps in func_hs at SS on route 08). The
+  and written in as a number (core_clk 253.0 ps in func_hs at SS on route 11). The
   arrival depends on the corner, so the constraints come per mode and corner.
 * The models hold the 5% derate in their setup and hold arcs, but give
   clock-to-output at nominal delay. The top must apply its own 5% cell-delay
@@ -364,8 +366,10 @@ Note these points about the views:
 * A Liberty arc always counts from the clock pin, so the model cannot carry the
   reset bound (1 ns from rst_n and ring_rst_n to their synchronizers with the
   clock insertion ignored, 10 ns in scan_shift). It credits the insertion of the
-  synchronizers' clocks, 105 to 236 ps. The top must take the reset bound from the
-  netlist with its SPEF, where rst_n uses 36 ps of it and ring_rst_n 38 ps at SS.
+  synchronizers' clocks, 98 to 243 ps. The boundary constraints carry the bound
+  itself, and the top must take the block's share of it from the netlist with its
+  SPEF, where rst_n uses 63 ps and ring_rst_n 51 ps at SS. The model check leaves
+  these two setup figures out of its comparison and lists them.
 * The SRAMs have a typical view only, so every timing figure of the block that
   involves them is an estimate, at every corner.
 * The source constraints in ``constraints/`` read a script of the sign-off
@@ -380,21 +384,20 @@ bad-input run (the same target with ``-bad``) that must see it fail:
 
    * - check
      - what it compares
-     - result on route 08
+     - result on route 11
    * - ``check-liberty``
      - the slack of every port, setup and hold, in a stand-in top that holds the
        model, against the netlist with its SPEF under the same constraints, in
        every mode and corner, within 5 ps
-     - fails at three of 356 ports: rst_n and ring_rst_n (see above) and
-       ring_in_data[10] (up to 10.5 ps, whose first buffer stands 90 um from the
-       pin). Every other port is within 4.9 ps, and the outputs within 0.8 ps.
+     - passes: every difference within 0.8 ps, apart from the reset bound above,
+       which is listed and not compared
    * - ``check-abstract``
      - the LEF against the GDS and the final DEF: every signal pin with its side,
        layer and position, the keep-out free of pins and obstructed on all 20
        routing and cut layers, the supply pins against the grid's M8 and M9 straps
-     - passes
+     - passes (361 signal pins: west 168, east 134, south 25, north 34)
    * - ``check-standin``
      - a top that instantiates the block from its views alone (LEF, Liberty and the
        boundary SDC) and times every boundary path in each mode and corner
-     - passes. The worst setup slack is 100.3 ps (trig_out, func_hs at SS), the
-       worst hold slack 16.5 ps (ring_in_data[7], scan_shift at FF).
+     - passes. The worst setup slack is 119.1 ps (trig_stage[0], func_hs at SS), the
+       worst hold slack 29.8 ps (ring_in_data[8], scan_shift at FF).

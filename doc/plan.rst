@@ -5,7 +5,7 @@ unipro_lce design plan
 watches both directions of a two-lane HS-G4B link through the analyzer PHY,
 decodes the data-link layer, rebuilds command packets per CPort, runs a staged
 trigger and streams timestamped 128-bit trace records to the trace memory
-controller. It is one flat ASAP7 block of 71,110 placed cells (58,329 after
+controller. It is one flat ASAP7 block of 64,947 placed cells (59,316 after
 synthesis) and nine SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C) in three
 modes on one layout.
 
@@ -138,8 +138,8 @@ Size
 
 The estimates above added up to about 46,000 cells with four trigger stages, and
 placement, the clock trees and repair were to bring the block near 50,000 placed
-instances. The block as built has 58,329 cells after synthesis and 71,110 placed
-instances in the final layout (route 08), with ``TRIGGER_STAGES`` at 2, the lowest
+instances. The block as built has 59,316 cells after synthesis and 64,947 placed
+instances in the final layout (route 11), with ``TRIGGER_STAGES`` at 2, the lowest
 count the plan allows. The registers of stages 2 and up are unmapped. Synthesis with
 four stages gives about 59,400 cells, so the trigger is not where the estimate fell
 short.
@@ -147,11 +147,11 @@ short.
 The table counts both netlists by class. The synthesized netlist is flat, but its
 registers keep the hierarchy prefix in their names. Every other logic cell is given
 the unit that most of its loads belong to, or failing that, most of its drivers.
-Fill and the 4,518 tap cells are not counted, as in sign-off. The counts come from
+Fill and the 4,499 tap cells are not counted, as in sign-off. The counts come from
 ``scripts/cell_classes.py``, which reruns on any netlist or DEF of the flow and fails
 when a cell matches no class or the classes do not add up to the cells read::
 
-   python3 scripts/cell_classes.py build/flow/final.def --expect 71110
+   python3 scripts/cell_classes.py build/flow/final.def --expect 64947
 
 .. list-table::
    :header-rows: 1
@@ -164,77 +164,72 @@ when a cell matches no class or the classes do not add up to the cells read::
      - registers
    * - lane front ends (4)
      - 6,000
-     - 6,029
-     - 6,024
+     - 6,139
+     - 6,123
      - 552
    * - deskew (2)
      - 2,000
-     - 1,663
-     - 1,662
+     - 1,690
+     - 1,689
      - 510
    * - elastic buffers (2)
      - 2,800
-     - 2,617
-     - 2,615
+     - 2,683
+     - 2,675
      - 1,424
    * - clock switches, test muxes, reset synchronizers
      - 60
-     - 222
-     - 218
+     - 225
+     - 220
      - 66
    * - line state
      - 1,500
-     - 1,151
-     - 1,156
+     - 1,149
+     - 1,154
      - 486
    * - data-link decoders (2)
      - 10,000
-     - 11,118
-     - 11,002
+     - 11,285
+     - 11,175
      - 2,874
    * - reassembly (2)
      - 7,000
-     - 8,514
-     - 8,435
+     - 8,635
+     - 8,530
      - 2,724
    * - trigger, two stages
      - 6,000
-     - 1,696
+     - 1,704
      - 1,693
      - 36
    * - formatter without the descriptor queues
      - 4,000
-     - 11,958
-     - 11,901
+     - 12,314
+     - 12,214
      - 3,958
    * - formatter descriptor queues (2)
      -
-     - 5,376
-     - 5,359
+     - 5,377
+     - 5,375
      - 5,120
    * - ring node and registers
      - 2,500
-     - 4,527
-     - 4,512
+     - 4,654
+     - 4,619
      - 1,448
    * - SRAM read registers (9 wrappers)
      -
-     - 621
-     - 648
+     - 624
+     - 644
      - 571
    * - logic, subtotal
      - 41,860
-     - 55,492
-     - 55,225
+     - 56,479
+     - 56,111
      - 19,769
    * - inferred clock gates
      -
      - 2,835
-     - 2,835
-     -
-   * - scan ORs of the clock gates
-     -
-     -
      - 2,835
      -
    * - scan lockup latches
@@ -242,35 +237,40 @@ when a cell matches no class or the classes do not add up to the cells read::
      -
      - 26
      - 26
+   * - scan output gates and buffers
+     -
+     -
+     - 16
+     -
    * - hold buffers
      -
      -
-     - 3,029
+     - 1,683
      -
    * - clock tree buffers
      -
      -
-     - 552
+     - 668
      -
    * - repair buffers and inverters
      -
      -
-     - 3,390
+     - 3,207
      -
    * - port buffers
      -
      -
-     - 180
+     - 198
      -
    * - tie cells
      -
      - 2
-     - 3,038
+     - 203
      -
    * - total
      -
-     - 58,329
-     - 71,110
+     - 59,316
+     - 64,947
      - 19,795
 
 * The formatter is the largest miss. Its two descriptor queues of 32 entries of 80
@@ -280,17 +280,18 @@ when a cell matches no class or the classes do not add up to the cells read::
   the 17 counters of 32 bits sit in the register block, which is why the trigger
   comes in under its estimate and the ring node and registers over theirs.
 * Synthesis turns every register enable of 4 bits or more into a clock gate, 2,835
-  in all, which the estimate left out. The scan swap puts an OR with scan_en in
-  front of the SE pin of each. Synthesis ties every one of these SE pins low, so each
-  OR passes scan_en alone, and repair gives each OR its own tie cell (2,834 of the
-  3,038 tie cells).
-* Placement, the clock trees and routing add 3,029 hold buffers, 552 clock tree
-  buffers, 3,390 repair buffers and inverters and 180 port buffers, 7,151 cells in
-  all, against the 4,000 that the plan allowed for them.
+  in all, which the estimate left out. Synthesis ties their SE pins low, and the scan
+  swap puts scan_en on them, so they need no further cells for test.
+* Placement, the clock trees and routing add 1,683 hold buffers, 668 clock tree
+  buffers, 3,207 repair buffers and inverters, 198 port buffers and 201 tie cells,
+  5,957 cells in all, against the 4,000 that the plan allowed for them. There are
+  44% fewer hold buffers than the 3,029 of route 08, since the scan chains are
+  ordered by clock leaf once the trees exist (see `Power and test`_).
 
 The block is planned at this size. The first synthesis gave no setting of
 ``TRIGGER_STAGES`` within 2 to 6 that comes near 50,000 placed instances, so the
-plan's figure no longer holds.
+plan's figure no longer holds. Route 08 had 71,110 placed instances, of which 2,835
+were ORs that passed scan_en alone to the clock gates and about 2,830 their tie cells.
 
 
 Throughput
@@ -799,13 +800,14 @@ for the PLL keep-out. The macros add up to 5,072 um2:
      - 1,404
 
 The plan assumed about 7,600 um2 of cells, which gave 24,400 um2. The first
-synthesis of the final RTL gave 10,210 um2 of standard cells. The scan swap first
-added 1,688 um2, which set the outline at 220.32 x 146.88 um (32,361 um2), now the
-locked limit. Since the swap moves tied clock-gate enables to scan_en instead of
-adding an OR gate, it adds 1,440 um2, so (10,210 + 1,440 + 5,072) / 0.54 + 900 =
-31,867 um2, or 218.70 x 145.80 um (31,886 um2) on the placement grid at 1.5:1. The
-floorplan script computes the outline from the netlist in this way, and the
-project's own check measures utilization the same way.
+synthesis of the RTL that was frozen at route 08 gave 10,210 um2 of standard cells,
+and the scan swap then added 1,688 um2, which set the outline at 220.32 x 146.88 um
+(32,361 um2), now the locked limit. The swap now moves tied clock-gate enables to
+scan_en instead of adding an OR gate, and adds 1,440 um2. The final RTL synthesizes
+to 10,279 um2, so (10,279 + 1,440 + 5,072) / 0.54 + 900 = 31,994 um2, or
+219.13 x 146.07 um (32,009 um2) on the placement grid at 1.5:1, within the locked
+limit. The floorplan script computes the outline from the netlist in this way, and
+the project's own check measures utilization the same way.
 
 ::
 
@@ -998,15 +1000,19 @@ Power and test
   needs it. Synthesis and repair are given no SLVT cells at all.
 * Synthesis turns every register enable of 4 bits or more into an ICGx1 clock
   gate. This gates the configuration banks, the decoder and reassembly registers
-  and the record staging, as planned. Synthesis uses the gates' SE pins for part
-  of the enable, so the scan swap puts an OR with scan_en in front of every SE
-  pin, and every gated register shifts. The clock switches' own gates bring their
-  test enable with them.
+  and the record staging, as planned. Synthesis ties the gates' SE pins low, and
+  the scan swap puts scan_en on them, so every gated register shifts. A gate whose
+  SE carried part of an enable would get an OR with scan_en instead. The clock
+  switches' own gates bring their test enable with them.
 * Scan uses muxed-D flops (SDFH, so chains invert), 8 chains balanced within 10%,
   lockup latches where a chain changes tree, and no chain ends on a synchronizer's
   first stage. Flops are swapped after the floorplan and stitched by location after
-  global placement. The flops of the reset synchronizers have an asynchronous
-  reset and no scan twin, so they stay out of the chains.
+  global placement. Once the clock trees are built, the flops inside each run of a
+  chain on one tree are gathered by the leaf that clocks them, which keeps most
+  shift paths inside one leaf and saves hold buffers. Each scan output is the end
+  of its chain ANDed with test_mode, so it is 0 in the functional modes. The flops
+  of the reset synchronizers have an asynchronous reset and no scan twin, so they
+  stay out of the chains.
 
 
 Protocol models

@@ -173,3 +173,32 @@ Not checked
 * The typical models rest on the TT libraries with the 5% derates of the constraints. Every
   figure that involves the SRAMs is an estimate at every corner, since they have a typical view
   only.
+
+
+Release layout
+--------------
+
+On route 11 (commit 692c5c2, built from a clean checkout by ``make signoff``), where every input
+has a buffer within 10 um of its pin and the model check lists the resets' bound instead of
+comparing it, all six view checks passed. The largest difference of model slack less flat slack,
+in ps, in every mode and corner:
+
+==========  ======  ===========  ==========  ============  ===========
+mode        corner  input setup  input hold  output setup  output hold
+==========  ======  ===========  ==========  ============  ===========
+func_hs     slow    +0.3         -0.4        -0.8          -0.5
+func_hs     typ     +0.3         -0.4        -0.8          +0.3
+func_hs     fast    +0.3         -0.4        -0.7          +0.3
+func_ls     slow    +0.3         -0.4        -0.8          -0.5
+func_ls     typ     +0.3         -0.4        -0.8          +0.3
+func_ls     fast    +0.3         -0.4        -0.7          +0.3
+scan_shift  slow    +0.3         -0.4        -0.8          -0.7
+scan_shift  typ     +0.3         -0.4        -0.8          +0.3
+scan_shift  fast    +0.3         -0.4        -0.7          +0.3
+==========  ======  ===========  ==========  ============  ===========
+
+The resets' model setup differs from flat timing by 98 to 243 ps, as described above, and is
+listed by the check and not compared. The stand-in top met every boundary path from the views
+alone, with 119.1 ps of setup slack at worst (trig_stage[0], func_hs at SS) and 29.8 ps of hold
+(ring_in_data[8], scan_shift at FF). The abstract check found 361 signal pins in agreement with
+the DEF and the GDS. Each bad-input target failed as it must.

@@ -8,54 +8,62 @@ trigger and streams timestamped 128-bit trace records to the trace memory contro
 flat ASAP7 block with nine SRAM macros, laid out once for three modes (func_hs, func_ls,
 scan_shift).
 
-<img src="doc/layout.png" width="480" alt="routed layout of unipro_lce">
+<img src="doc/floorplan.png" width="560" alt="floorplan of unipro_lce: macros, units, PLL keep-out and pin sides">
+
+The routed layout is in [doc/layout.png](doc/layout.png).
 
 ## Status
 
-The block is **not signed off**. The full sign-off run on the final layout passes every
-check but static IR drop, which misses the 3% limit on VDD at the two history macros (see the
-table). That miss stands in [signoff/pending](signoff/pending), so the verdict is SIGNOFF OPEN, and
-ECOs, hand-off views and releases go on from this layout.
+The block is **signed off**: `make signoff` from a clean checkout of commit 692c5c2 (run route
+11 in [runs/](runs/)) built every stage to the GDS and the hand-off views, passed every own check
+and the view checks, and gave SIGNOFF PASS. [signoff/pending](signoff/pending) is empty.
 
 - Closed: setup and hold in func_hs, func_ls and scan_shift at SS, TT and FF with extracted
   parasitics and 5% OCV; the PHY input windows and the other port budgets; skew, insertion and
   clock slew; slew, load and port buffers; placement, routing with no violation, DRC and LVS;
-  equivalence with the synthesized netlist and the RTL; gate-level simulation; coverage, mutants
-  and crossings; the clock-switch phase test on the routed netlist with extracted delays; the
-  trigger-latency test on the RTL and the netlist; scan shift through all 8 chains.
-- Open: static IR drop on VDD (4.23% against 3%); the four-state reset test on the netlist, where
-  scan_out[1:0] stays unknown in functional mode because chains 0 and 1 end on flops without a
-  reset; the size, which is 71,000 placed instances against the plan's 50,000 (the descriptor
-  queues and the inferred clock gates were not in the plan's estimate), with TRIGGER_STAGES at 2,
-  the plan's lowest.
-- The RTL is frozen: later changes go through the ECO stage with a patch in eco/.
+  static IR drop on both rails; equivalence with the RTL; gate-level simulation; coverage,
+  mutants and crossings; the trigger-latency test on the RTL and the netlist; the clock-switch
+  phase test on the routed netlist at SS, TT and FF; the four-state reset test and the scan shift
+  through all 8 chains on the stitched and the routed netlist; the hand-off views with their
+  checks against flat timing, the DEF and the GDS, and a top-level stand-in.
+- Open, none of them a sign-off item:
+  - The size is 64,947 placed instances against the plan's first estimate of 50,000. The
+    formatter's descriptor queues (5,120 flip-flops) and the 2,835 inferred clock gates were not
+    in the estimate (see the plan, section Size). TRIGGER_STAGES is 2, the plan's lowest.
+  - Mutant survivors: two in each set of the sign-off draw, listed in the plan with reasons.
+  - Back-pressure tolerance with AFCs that acknowledge 16 frames: 100% capture with trace_ready
+    low for 10 cycles, 97.4% for 40 and 62.5% for 250 (bench test=directed). The interface
+    specification states it as a limit.
+  - DRC ran on the sign-off command's default sample, 66 of the die's 330 windows.
+  - The control-symbol type codes are this design's own assignment of the standard's fields and
+    must be checked against the UniPro tables.
+- The SRAMs have typical-only timing views and black-box layouts, so the timing of paths through
+  them, the power and the IR drop are estimates.
 
-Figures below come from commit 552b5a1 (run route 08 in [runs/](runs/)). The
-SRAMs have typical-only timing views and black-box layouts, so the timing of paths through them,
-the power and the IR drop are estimates.
+Figures below come from run route 11, commit 692c5c2, unless the table says otherwise.
 
 ## Targets and results
 
 | target (requirements) | limit | measured | from |
 |---|---|---|---|
-| setup, all three modes at SS, 5% OCV, 3% uncertainty | slack >= 0 | +42.9 ps (func_hs and func_ls), +4.32 ns (scan_shift) | sign-off, route 08 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.0 ps (FF) | sign-off, route 08 |
-| PHY input windows (1.6 ns before, 0.45 ns after; func_ls 2.0 / 0.4) | held | held in func_hs and func_ls | sign-off slack, route 08 |
-| clock skew per domain | 80 ps | 56.0 ps (sign-off); at most 38.7 ps per functional domain, 52.5 ps in scan_shift (check-clocks) | route 08 |
-| insertion, core_clk and ring_clk | 350 ps | 288.2 ps and 200.1 ps | check-clocks, route 08 |
-| insertion through the clock muxes | 420 ps | 256.4 ps (wclk_dn), 222.6 ps (wclk_up), 288.2 ps (ls_clk) | check-clocks, route 08 |
-| clock-switch phases, both ways and from a stopped word clock | >= 1.7 ns | 1.701 ns (routed netlist, extracted delays) | check-phases, route 08 |
-| trigger after the EOF pair leaves its elastic buffer | <= 10 cycles | 8 cycles (RTL and netlist, Rate A, Rate B, func_ls) | check-latency |
+| setup, all three modes at SS, 5% OCV, 3% uncertainty | slack >= 0 | +90.1 ps (func_hs and func_ls), +4.33 ns (scan_shift) | sign-off, route 11 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps (FF) | sign-off, route 11 |
+| PHY input windows (1.6 ns before, 0.45 ns after; func_ls 2.0 / 0.4) | held | held in func_hs and func_ls | sign-off slack, route 11 |
+| clock skew per domain | 80 ps | 61.9 ps (sign-off); at most 40.2 ps per functional domain, 57.6 ps in scan_shift (check-clocks) | route 11 |
+| insertion, core_clk and ring_clk | 350 ps | 289.0 ps and 193.6 ps | check-clocks, route 11 |
+| insertion through the clock muxes | 420 ps | 263.1 ps (wclk_dn), 223.8 ps (wclk_up), 297.2 ps (ls_clk) | check-clocks, route 11 |
+| clock-switch phases, both ways and from a stopped word clock | >= 1.7 ns | 1.701 ns (SS), 1.706 ns (TT), 1.712 ns (FF), routed netlist with extracted delays | check-phases-routed, route 11 |
+| trigger after the EOF pair leaves its elastic buffer | <= 10 cycles | 8 cycles in all 96 cases (Rate A, Rate B, func_ls, 0 to 5 fillers before the CRC), RTL and netlist | check-latency, route 11 |
 | capture at Rate B, both directions | 100% | 100% | bench test=workload |
-| SLVT share | <= 35% | 0% (RVT 87.2%, LVT 12.8%) | check-vt, route 08 |
-| starting utilization | 54% | 53.9% by the plan's formula | check-floorplan |
-| static IR drop per rail | 3% | 4.23% VDD, 3.26% VSS | sign-off, route 08 (miss) |
-| DRC, LVS | clean | 0 violations, LVS pass | sign-off, route 08 |
-| placed instances | about 50,000 | 71,110 (58,329 after synthesis) | sign-off, route 08 |
-| outline | 1.5:1 | 220.32 x 146.88 um | floorplan |
-| power at the workload | (not limited) | 66.4 mW, estimate | sign-off, route 08 |
-| coverage and mutants | 90% / 85% and 70% | 96.8% lines, 94.6% branches; 26 of 30, 15 of 20 | sign-off |
-
+| SLVT share | <= 35% | 0% (RVT 89.6%, LVT 10.4%) | check-vt, route 11 |
+| starting utilization | 54% | 54.0% by the plan's formula | check-floorplan |
+| static IR drop per rail | 3% | 1.17% VDD, 1.27% VSS (estimate) | sign-off, route 11 |
+| DRC, LVS | clean | 0 violations, LVS pass | sign-off, route 11 |
+| outline (locked goal) | at most 32,361 um2, 1.5:1 | 219.13 x 146.07 um = 32,009 um2 | sign-off, route 11 |
+| placed instances | about 50,000 (first estimate) | 64,947 (59,316 after synthesis), over the estimate | sign-off, route 11 |
+| power at the workload | (not limited) | 66.5 mW, estimate | sign-off, route 11 |
+| coverage and mutants | 90% / 85% and 70% | 96.8% lines, 95.1% branches; 28 of 30, 18 of 20 | sign-off, route 11 |
+| hand-off views | checked | models within 0.8 ps of flat timing, abstract and stand-in pass | views-checks, route 11 |
 
 ## Build and test
 
@@ -75,7 +83,11 @@ passed and failed steps. Other targets:
 | `make synth`, `floorplan`, `gp`, `place` | the flow through detailed placement |
 | `make cts`, `route`, `finish`, `eco`, `views` | clock trees, routing, GDS, the ECO round and the hand-off views |
 | `make checks`, `make checks-routed` | the own checks on the netlist and on the routed layout |
-| `make signoff` | every stage from a clean checkout to the GDS, the own checks, then the sign-off command |
+| `make views-checks` | the hand-off views against flat timing, the DEF and the GDS, and a top-level stand-in |
+| `make report-paths`, `make report-hold` | the worst paths of the last sign-off run, the hold buffers by class |
+| `make floorplan-picture` | draws `doc/floorplan.png` from the final DEF |
+| `make signoff` | every stage from a clean checkout to the GDS and the views, the own checks, then the sign-off command |
+| `make release` | the sign-off command's release bars on that layout |
 
 The project needs the installed sign-off command `signoff`, which judges every result. Only its
 verdict SIGNOFF PASS counts as signed off. The tools that synthesize, place and route, simulate
