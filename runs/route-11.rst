@@ -98,6 +98,15 @@ the limit. Hold binds between 9.8 and 10.5 ps, at the repair margin, on paths in
 formatter's descriptor queues, the reassembly and an elastic buffer. The next step on setup would
 be a placement region for each decoder's sequence and CRC logic; nothing is needed for sign-off.
 
+RTL freeze
+----------
+
+Route 08 froze the RTL at commit d7487e3. The latency test with fillers before the CRC then
+found a design fault, which commit fe3ef7b fixed in the RTL, and the layout was rebuilt from
+synthesis rather than patched by ECO. The RTL of this layout, that of commit fe3ef7b, is the new
+freeze point: later changes to the design go through the ECO stage, with any RTL or test change
+as a patch in eco/.
+
 Not checked
 -----------
 

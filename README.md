@@ -39,6 +39,8 @@ and the view checks, and gave SIGNOFF PASS. [signoff/pending](signoff/pending) i
     must be checked against the UniPro tables.
 - The SRAMs have typical-only timing views and black-box layouts, so the timing of paths through
   them, the power and the IR drop are estimates.
+- The RTL is frozen at commit fe3ef7b: later changes go through the ECO stage with a patch in
+  eco/.
 
 Figures below come from run route 11, commit 692c5c2, unless the table says otherwise.
 
