@@ -130,8 +130,8 @@ and not by running anything.
        branch gates, phases measured on the routed netlist at the switch output.
      - ``make check-phases-routed``, on the routed netlist with its extracted
        parasitics at SS, TT and FF. The shortest phase of the final layout is
-       listed in the README for each corner; route 08 gave 1.701, 1.706 and
-       1.711 ns.
+       listed in the README for each corner; route 11 gave 1.701, 1.706 and
+       1.712 ns.
    * - R12
      - A separate macro clock tree needed five hold buffers on each of 686 macro
        input pins (3,400 cells), and a 280 um reach to the north-east corner on
@@ -204,7 +204,7 @@ and not by running anything.
      - ``bench test=modes`` (restart right after the exit),
        ``make check-phases-routed`` (the word clock restarts from 8 ns to
        39.5 ns after the stop, on the routed netlist at SS, TT and FF; no
-       phase under 1.7 ns at route 08).
+       phase under 1.7 ns at route 11).
    * - L6
      - After back-pressure, short frames at Rate B overload the single-port trace
        queue (0.71 records per cycle against 0.5).
@@ -299,8 +299,8 @@ low for 250 cycles unless stated.
        specification still said four.
      - medium
      - Specification updated. Two is the lowest count the plan allows, and the
-       measured size (about 58,300 cells after synthesis) is recorded against
-       the figure.
+       measured size (59,316 cells after synthesis, 64,947 placed at route 11)
+       is recorded against the figure.
      - ``bench test=trigger`` (a two-stage sequence)
    * - S8
      - A TC0 frame preempted by two TC1 frames, with the registered room signal,
