@@ -47,7 +47,10 @@ and not by running anything.
        written. The bound counts from the EOF pair and is planned at 8 cycles.
      - ``make check-latency`` (all four EOF positions at Rate A, Rate B and in
        func_ls, on the RTL and the stitched netlist), ``bench test=trigger``
-       (latency at the pins)
+       (latency at the pins), ``bench test=directed`` (at one pair a cycle, an
+       EOF followed by a clean filler and by a filler with a code violation as
+       the last pair of a word. Only the clean filler holds the entry, so the
+       trigger of the other comes exactly one cycle earlier.)
    * - R3
      - 64-bit payload records made 0.59 records per cycle at Rate B in both
        directions, over the 0.5 a single-port trace buffer carries once anything

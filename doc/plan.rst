@@ -1221,8 +1221,11 @@ The bench runs were judged by the sign-off command's mutant and coverage checks
      - 94.6%
      - 90%
 
-The runs of that commit left the mutants below alive. Each now has a case in the
-``directed`` run, and one survives for the reason given.
+The runs of that commit left the first eight mutants below alive, and the runs
+on the RTL with the hold of an EOF pair followed by a filler (commit fe3ef7b) left
+the last one and again two of the first eight. Each has a case in the ``directed``
+run, and two survive for the reasons given. On the RTL of commit fe3ef7b the same
+draw now catches 29 of 30 mutants over all modules and 19 of 20 in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -1253,11 +1256,20 @@ The runs of that commit left the mutants below alive. Each now has a case in the
        frames around the 288-byte limit
    * - read-data register enable of u_hist_up, stuck at 1
      - control
-     - killed by replays with a filler between the EOF and the CRC, whose
-       history data is taken cycles after the read
+     - survives since commit fe3ef7b. The register differs only when a verdict
+       takes the history data two or more cycles after the read, which needs a
+       good frame whose CRC pair leaves two or more cycles after its EOF pair.
+       Only fillers may stand between an EOF and its CRC, and a filler with a
+       code error fails the frame. In a good frame the entry that ends in the
+       EOF, or in the EOF and a filler, is therefore held, and the CRC pair
+       leaves in the cycle after the EOF pair. Before that commit it was killed
+       by replays with a filler between the EOF and the CRC.
    * - CRC select s1_crc_now of u_dec_dn, inverted
      - control
-     - killed by a filler between the EOF and the CRC
+     - killed by a filler between an EOF that ends a word and its CRC, with the
+       next frame right behind the CRC. The held EOF pair, the CRC pair and the
+       next pair leave on three consecutive cycles, and the CRC must be taken
+       from the middle one.
    * - word-activity detector (edge_seen) of u_switch_up, stuck at 1
      - control
      - killed by a single word-clock edge inside a PWM burst
@@ -1266,3 +1278,10 @@ The runs of that commit left the mutants below alive. Each now has a case in the
      - control
      - killed by relocks on a lead-in with a single comma, at every bit
        position of the search window
+   * - code error test of the filler check in the hold rule of u_eb_dn, stuck
+       at 1
+     - all
+     - killed at one pair a cycle by an EOF and a filler with a code violation
+       as the last pair of a word, with the CRC in the next word. That filler
+       does not hold the entry, so the trigger must come exactly one cycle
+       earlier than for the same frame end with a clean filler.

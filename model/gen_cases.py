@@ -958,6 +958,18 @@ def case_directed():
             sender.next[0] = (fsn + 1) % 32
     sc.sync(100)
 
+    # With the EOF last in a word and one filler before the CRC, the held EOF pair, the CRC pair and
+    # the next frame's first pair leave on three consecutive cycles. The CRC must be taken from the
+    # middle pair, while the pair behind it already holds other data.
+    sc.note("a filler between the EOF and the CRC, and the next frame right behind the CRC")
+    for sender, direction in ((dn, sc.dn), (up, sc.up)):
+        for lead in range(4):
+            _, first = sender.frame(0, raw(6, 170 + lead))
+            _, second = sender.frame(0, raw(4, 175 + lead))
+            direction.send([sy.filler() for _ in range(lead)] + first[:-1] + [sy.filler()] + first[-1:] + second)
+            direction.idle(40)
+    sc.sync(100)
+
     # ADMISSION AT 27 AND 28 QUEUED DESCRIPTORS
     # trace_ready stays low while 15 full-size up frames fill the trace queue and its four output
     # registers. The dn frames that follow, far apart, then only queue descriptors: the frame that
@@ -1050,6 +1062,38 @@ def case_directed():
     # F5's new entry, so its next copy is flagged NAKed. Both words run at one pair a cycle.
     sc.dn.set_period(OVERDRIVE)
     sc.up.set_period(OVERDRIVE)
+
+    # DAMAGED FILLER BEHIND AN EOF
+    # The EOF and a filler make the last pair of a word, and the CRC opens the next word. A clean
+    # filler holds the EOF pair until the CRC's word is visible. A filler with a code violation is no
+    # filler, so the EOF pair leaves at once and the CRC pair one cycle earlier than when held, and
+    # the trigger comes one cycle earlier. The words run at one pair a cycle, which keeps every word
+    # at the same phase of core_clk, and the trigger fires on every dn TC0 frame.
+    sc.note("EOF with a clean and with a damaged filler behind it as the last pair of a word")
+    sc.fire_lines = True
+    sc.wait(100)
+    sc.write_stage(0, 1, 0xF | 1 << 4 | 1 << 5, 1, 1)
+    sc.dn.burst()
+    damaged = sy.Symbol(True, sy.K28_5 << 8 | sy.FILLER_CODE, violation=1)
+    for number, behind in enumerate((sy.filler(), damaged, sy.filler(), damaged)):
+        sc.sync(600)
+        pass_until(sc, sc.dn.queue_end - 400)
+        sc.ring_write(0x03, 0x100)
+        sc.sync(200)
+        fsn, symbols = dn.frame(0, raw(2 + number, 180 + number))
+        lead = (2 - (len(symbols) - 2)) % 4
+        sc.dn.send([sy.filler() for _ in range(lead)] + symbols[:-1] + [behind] + symbols[-1:])
+        sc.sync(200)
+        if behind is damaged:
+            # CRC failed: the next frame is its replay
+            dn.next[0] = fsn
+    # No trigger fires earlier in this case, so these are rises 1 to 4.
+    sc.emit("TRIGSTEP 1 2 -1")
+    sc.emit("TRIGSTEP 1 3 0")
+    sc.emit("TRIGSTEP 3 4 -1")
+    sc.dn.end_burst()
+    sc.wait(100)
+
     for step in range(48):
         sc.reset("core", 50)
         sc.wait(50)

@@ -78,6 +78,10 @@ class Delineator:
             return out
         target = self._target()
         if target is not None and target.expect_crc:
+            # A damaged filler is no data-link symbol: it marks the frame, and the CRC is still due.
+            if target.kind == "data" and symbol.ctrl and symbol.code_err and symbol.dl_type() is None:
+                target.code_err = True
+                return out
             if symbol.ctrl:
                 raise ValueError("%s: control symbol where a CRC is due" % self.direction)
             out.append(self._finish(target, time, symbol))
