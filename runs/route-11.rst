@@ -25,17 +25,17 @@ and 2,745 hold buffers. Its reorder had left five of eight chains as they were, 
 had buffered a few flop outputs with pairs of inverters; commit 692c5c2 fixed the walk, and this
 layout was built again from a clean checkout.
 
-==========================  ==============  ==============
-Figure                      Route 08        Route 11
-==========================  ==============  ==============
-setup (sign-off, SS)        +42.9 ps        +90.1 ps
-hold (sign-off, FF)         +7.0 ps         +9.8 ps
-IR drop VDD / VSS           4.23 / 3.26%    1.17 / 1.27%
-placed instances            71,110          64,947
-hold buffers                3,029           1,683
-die                         220.32 x 146.88 219.13 x 146.07
-power at the workload       66.4 mW         66.5 mW
-==========================  ==============  ==============
+==========================  ================  ================
+Figure                      Route 08          Route 11
+==========================  ================  ================
+setup (sign-off, SS)        +42.9 ps          +90.1 ps
+hold (sign-off, FF)         +7.0 ps           +9.8 ps
+IR drop VDD / VSS           4.23 / 3.26%      1.17 / 1.27%
+placed instances            71,110            64,947
+hold buffers                3,029             1,683
+die (um)                    220.32 x 146.88   219.13 x 146.07
+power at the workload       66.4 mW           66.5 mW
+==========================  ================  ================
 
 Hold buffers by class (``make report-hold``)::
 
@@ -110,10 +110,12 @@ as a patch in eco/.
 Not checked
 -----------
 
-* DRC ran on 66 of the die's 330 windows, the sign-off command's default sample.
+* DRC ran on 66 of the die's 330 windows, the sign-off command's default sample. Four more
+  draws (seeds 1 to 4) passed on this layout; draws may overlap.
 * The memories are black boxes with typical-only timing and power views, so the timing of paths
   through them, the power and the IR drop are estimates.
 * Two mutants of the draw survive in the all-signals set (the u_eb_up read-pointer synchronizer,
   which no input within the specification reaches, and the code-error term of the new filler
   hold in u_eb_dn) and two in the control set (the u_hist_up read-data enable and s1_crc_now of
-  u_dec_dn); see the plan's mutant table.
+  u_dec_dn); see the plan's mutant table. The bench of release 1.0 kills the code-error term
+  and s1_crc_now; the other two stay, unreachable within the specification.

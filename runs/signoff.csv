@@ -1,5 +1,5 @@
 name,figure,value
-unipro_lce,bench_afc16_capture_pct_10,100
+unipro_lce,bench_afc16_capture_pct_10,98.44
 unipro_lce,bench_afc16_capture_pct_250,62.5
 unipro_lce,bench_afc16_capture_pct_40,97.4
 unipro_lce,bench_capture_pct,100

@@ -14,9 +14,13 @@ The routed layout is in [doc/layout.png](doc/layout.png).
 
 ## Status
 
-The block is **signed off**: `make signoff` from a clean checkout of commit 692c5c2 (run route
-11 in [runs/](runs/)) built every stage to the GDS and the hand-off views, passed every own check
-and the view checks, and gave SIGNOFF PASS. [signoff/pending](signoff/pending) is empty.
+The block is **signed off** and released as 1.0. `make signoff` from a clean checkout of commit
+692c5c2 (run route 11 in [runs/](runs/)) built every stage to the GDS and the hand-off views,
+passed every own check and the view checks, and gave SIGNOFF PASS. Release 1.0 is commit
+fdc7dbb, which differs from it only in the testbench and its cases, the reference model and
+documents. Its clean `make signoff` built the same layout (an identical final DEF), again gave
+SIGNOFF PASS, and `make release` passed the release bars
+([runs/release-1.0.rst](runs/release-1.0.rst)). [signoff/pending](signoff/pending) is empty.
 
 - Closed: setup and hold in func_hs, func_ls and scan_shift at SS, TT and FF with extracted
   parasitics and 5% OCV; the PHY input windows and the other port budgets; skew, insertion and
@@ -30,11 +34,14 @@ and the view checks, and gave SIGNOFF PASS. [signoff/pending](signoff/pending) i
   - The size is 64,947 placed instances against the plan's first estimate of 50,000. The
     formatter's descriptor queues (5,120 flip-flops) and the 2,835 inferred clock gates were not
     in the estimate (see the plan, section Size). TRIGGER_STAGES is 2, the plan's lowest.
-  - Mutant survivors: two in each set of the sign-off draw, listed in the plan with reasons.
-  - Back-pressure tolerance with AFCs that acknowledge 16 frames: 100% capture with trace_ready
+  - Mutant survivors: one in each set of the sign-off draw (29 of 30 and 19 of 20 caught), each
+    unreachable by any input within the specification, listed in the plan with reasons.
+  - Back-pressure tolerance with AFCs that acknowledge 16 frames: 98.4% capture with trace_ready
     low for 10 cycles, 97.4% for 40 and 62.5% for 250 (bench test=directed). The interface
     specification states it as a limit.
-  - DRC ran on the sign-off command's default sample, 66 of the die's 330 windows.
+  - DRC runs on a sample of 66 of the die's 330 windows. The default draw and four more
+    (seeds 1 to 4) passed on the release layout; draws may overlap, so not every window is
+    known to have been checked.
   - The control-symbol type codes are this design's own assignment of the standard's fields and
     must be checked against the UniPro tables.
 - The SRAMs have typical-only timing views and black-box layouts, so the timing of paths through
@@ -42,7 +49,8 @@ and the view checks, and gave SIGNOFF PASS. [signoff/pending](signoff/pending) i
 - The RTL is frozen at commit fe3ef7b: later changes go through the ECO stage with a patch in
   eco/.
 
-Figures below come from run route 11, commit 692c5c2, unless the table says otherwise.
+Figures below come from run route 11 (commit 692c5c2), whose layout release 1.0 rebuilt
+unchanged, unless the table says otherwise.
 
 ## Targets and results
 
@@ -64,7 +72,7 @@ Figures below come from run route 11, commit 692c5c2, unless the table says othe
 | outline (locked goal) | at most 32,361 um2, 1.5:1 | 219.13 x 146.07 um = 32,009 um2 | sign-off, route 11 |
 | placed instances | about 50,000 (first estimate) | 64,947 (59,316 after synthesis), over the estimate | sign-off, route 11 |
 | power at the workload | (not limited) | 66.5 mW, estimate | sign-off, route 11 |
-| coverage and mutants | 90% / 85% and 70% | 96.8% lines, 95.1% branches; 28 of 30, 18 of 20 | sign-off, route 11 |
+| coverage and mutants | 90% / 85% and 70% | 96.8% lines, 95.1% branches; 29 of 30, 19 of 20 | sign-off, release 1.0 (fdc7dbb) |
 | hand-off views | checked | models within 0.8 ps of flat timing, abstract and stand-in pass | views-checks, route 11 |
 
 ## Build and test
