@@ -557,9 +557,12 @@ The depth assumes one AFC per data frame. An AFC may acknowledge up to 16 frames
 and with such AFCs the short-UPIU traffic makes 0.81 records per cycle, with
 r = 0.35. The same episode then queues about 202 records, the drain takes about
 660 cycles, and about 38 frames of each direction wait against the 27 that are
-admitted. The later frames lose their payload and are counted. The interface
-specification (section Order and back-pressure) states this as a limit of the
-back-pressure tolerance.
+admitted. The later frames lose their payload and are counted. The estimate is
+optimistic: with one AFC for every 16 frames the descriptor queue of the down
+direction already holds about 15 frames with trace_ready high, so the bench
+(test=directed) measures 98.4% of frames whole with trace_ready low for 10 cycles,
+97.4% for 40 and 62.5% for 250. The interface specification (section Order and
+back-pressure) states this as a limit of the back-pressure tolerance.
 
 When the queue is full the formatter stops reading frame buffers, and frames that
 find no room at SOF lose their payload. A loss record with the counts follows once

@@ -86,4 +86,7 @@ None stands in signoff/pending. These are listed as weaknesses, none of them a s
   10 cycles, 97.4% for 40 and 62.5% for 250. The interface specification states the limit.
 * DRC is sampled, as described above.
 * The SRAM timing, power and IR figures rest on typical-only views and black-box layouts.
+* Two data frames without payload that end on consecutive cycles on one direction: the decoder
+  can skip the history read of the second (when its write buffer is full with a verdict due),
+  so its replay gets no mismatch check. No run builds the case.
 * The control-symbol type codes are this design's own assignment of the standard's fields.

@@ -42,6 +42,10 @@ SIGNOFF PASS, and `make release` passed the release bars
   - DRC runs on a sample of 66 of the die's 330 windows. The default draw and four more
     (seeds 1 to 4) passed on the release layout; draws may overlap, so not every window is
     known to have been checked.
+  - Two data frames without payload that end on consecutive cycles on one direction: the
+    decoder can then skip the history read of the second (when its write buffer is full with a
+    verdict due), so a replay of that frame gets no mismatch check (interface specification,
+    where requests meet). No run builds the case.
   - The control-symbol type codes are this design's own assignment of the standard's fields and
     must be checked against the UniPro tables.
 - The SRAMs have typical-only timing views and black-box layouts, so the timing of paths through
