@@ -1,3 +1,4 @@
+import argparse
 import os
 import sys
 
@@ -796,20 +797,21 @@ def case_replays():
             sc.dn.send(frame(fsn, seed))
         sc.sync(70)
 
-    def phase(note, body, period=RATE_B):
+    def phase(note, body, period=RATE_B, up_period=RATE_B, reads=(0x11, 0x13)):
         sc.note(note)
         sc.reset("core", 50)
         sc.wait(50)
-        if sc.dn.period != period / 1000.0:
-            sc.dn.set_period(period)
+        for direction, wanted in ((sc.dn, period), (sc.up, up_period)):
+            if direction.period != wanted / 1000.0:
+                direction.set_period(wanted)
         sc.dn.burst()
         sc.up.burst()
         body()
         sc.dn.end_burst()
         sc.up.end_burst()
         sc.wait(100)
-        sc.ring_read(0x11)
-        sc.ring_read(0x13)
+        for address in reads:
+            sc.ring_read(address)
 
     # FSN OF A CRC-FAILED FRAME
     phase("failed copy of F31 after a NAC, then F0 is new",
@@ -841,6 +843,120 @@ def case_replays():
           lambda: back_to_back((5, 55), (5, 55)), period=OVERDRIVE)
     phase("F5, F6 and the replay of F5, EOF pairs four cycles apart",
           lambda: back_to_back((5, 56), (6, 6), (5, 56)), period=OVERDRIVE)
+
+    # FRAMES WITHOUT PAYLOAD AT ONE PAIR A CYCLE
+    # SOF, EOF and CRC fill 1.5 pairs, so such frames back to back end one and two cycles apart in
+    # turn. Every replay here has two payload bytes more or fewer than its first copy, so each must be
+    # flagged replay_mismatch. Only a frame without payload can end one cycle after another frame, so
+    # the replays that land there replay frames that had payload.
+    def bare(direction, tc, fsn, **options):
+        direction.send(sy.data_frame(tc, fsn % 32, b"", **options))
+
+    def filled(direction, tc, fsn):
+        direction.send(sy.data_frame(tc, fsn % 32, raw(2, 40 + 32 * tc + fsn % 32)))
+
+    def among_new(direction, new_frames, tc, replays):
+        """Groups of six frames without payload in nine pairs: five new frames, and a replay of TC tc
+        as the third, which ends one cycle after the second."""
+        for fsn in replays:
+            for position in range(6):
+                if position == 2:
+                    bare(direction, tc, fsn)
+                else:
+                    new_tc, new_fsn, options = next(new_frames)
+                    bare(direction, new_tc, new_fsn, **options)
+
+    def in_turn(body):
+        def run():
+            body(sc.dn)
+            body(sc.up)
+        return run
+
+    # LONG RUN
+    # The other TC sends eight frames with payload. Then 56 frames without payload back to back:
+    # 8 new ones, then 40 new ones with the other TC's replays among them. Replays of the last 16 new
+    # frames, with payload, follow without a gap.
+    def long_run(direction):
+        fresh = [0, 0]
+        for tc in (0, 1):
+            other = 1 - tc
+            originals = range(fresh[other], fresh[other] + 8)
+            for fsn in originals:
+                filled(direction, other, fsn)
+            fresh[other] += 8
+            sc.sync(100)
+            for fsn in range(fresh[tc], fresh[tc] + 8):
+                bare(direction, tc, fsn)
+            new_frames = ((tc, fsn, {}) for fsn in range(fresh[tc] + 8, fresh[tc] + 48))
+            among_new(direction, new_frames, other, originals)
+            fresh[tc] += 48
+            for fsn in range(fresh[tc] - 16, fresh[tc]):
+                filled(direction, tc, fsn)
+            sc.sync(150)
+
+    # TWO FRAME ENDS ON CONSECUTIVE CYCLES
+    # F0 and F1 end one cycle apart, and F1 is replayed later with payload. F2 with payload and its
+    # replay without payload end one cycle apart, so the replay reads before F2's verdict writes the
+    # entry. Then a new frame and a replay of TC1 end one cycle apart after 0 to 7 new frames.
+    def two_ends(direction):
+        for fsn in range(8):
+            filled(direction, 1, fsn)
+        sc.sync(60)
+        direction.send([sy.filler()])
+        bare(direction, 0, 0)
+        bare(direction, 0, 1)
+        sc.sync(60)
+        filled(direction, 0, 1)
+        sc.sync(60)
+        filled(direction, 0, 2)
+        bare(direction, 0, 2)
+        sc.sync(60)
+        fresh = 3
+        for count in range(8):
+            direction.send([sy.filler() for _ in range((count + 1) % 2)])
+            for _ in range(count + 1):
+                bare(direction, 0, fresh)
+                fresh += 1
+            bare(direction, 1, count)
+            sc.sync(60)
+
+    # FAILED COPIES IN BETWEEN
+    # Each new TC0 frame comes with a bad CRC and then good, so its entry is written without a
+    # reference and then from the good copy. TC1 replays stand among them as in the long run, and
+    # replays of the last eight good frames, with payload, follow.
+    def failed_between(direction):
+        for fsn in range(8):
+            filled(direction, 1, fsn)
+        sc.sync(100)
+        new_frames = ((0, fsn, {"bad_crc": bad}) for fsn in range(20) for bad in (True, False))
+        among_new(direction, new_frames, 1, range(8))
+        for fsn in range(12, 20):
+            filled(direction, 0, fsn)
+        sc.sync(150)
+
+    # NEW FRAMES, THEN REPLAYS WITHOUT PAYLOAD
+    # Eight frames with payload and eight new ones without, then at once the replays of the first
+    # eight without payload, as a transmitter goes back after an error. The replays' reads meet the
+    # verdict writes of the new frames on the history port.
+    def new_then_replays(direction):
+        for tc in (0, 1):
+            for fsn in range(8):
+                filled(direction, tc, fsn)
+            for fsn in range(8, 16):
+                bare(direction, tc, fsn)
+            for fsn in range(8):
+                bare(direction, tc, fsn)
+            sc.sync(150)
+
+    counters = (0x11, 0x13, 0x19, 0x1B)
+    phase("long runs of frames without payload in each TC, dn and then up", in_turn(long_run),
+          period=OVERDRIVE, up_period=OVERDRIVE, reads=counters)
+    phase("frame ends on consecutive cycles, dn and then up", in_turn(two_ends),
+          period=OVERDRIVE, up_period=OVERDRIVE, reads=counters)
+    phase("frames without payload and their failed copies, dn and then up", in_turn(failed_between),
+          period=OVERDRIVE, up_period=OVERDRIVE, reads=counters)
+    phase("new frames, then replays without payload of frames with payload, dn and then up",
+          in_turn(new_then_replays), period=OVERDRIVE, up_period=OVERDRIVE, reads=counters)
     return sc
 
 
@@ -1156,15 +1272,19 @@ CASES = [case_smoke, case_workload, case_overdrive, case_errors, case_modes, cas
 
 
 def main():
-    os.makedirs(CASES_DIR, exist_ok=True)
-    names = sys.argv[1:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=CASES_DIR)
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    names = arguments.names
     for build in CASES:
         name = build.__name__[len("case_"):]
         if names and name not in names:
             continue
         scenario = build()
         lines = scenario.finish()
-        with open(os.path.join(CASES_DIR, name + ".txt"), "w") as handle:
+        with open(os.path.join(arguments.out, name + ".txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
         words = sum(1 for line in lines if line.startswith("W "))
         summary = ", ".join("%s %d+%d" % (key, *value) for key, value in sorted(scenario.summary().items()))

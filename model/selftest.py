@@ -314,7 +314,15 @@ def test_replays_case():
         (5, accepted), (5, replay),
         (5, accepted), (6, accepted), (5, replay),
     ]
-    assert flags == expected, flags
+    assert flags[:len(expected)] == expected, flags
+
+    # frames without payload at one pair a cycle: every replay differs from its entry
+    later = [value for _, value in flags[len(expected):]]
+    replays = [value for value in later if value & replay]
+    assert len(replays) == 2 * (2 * (8 + 16) + 10 + 16 + 2 * 8), len(replays)
+    assert all(value == replay | rec.REPLAY_MISMATCH for value in replays)
+    assert sorted(set(value for value in later if not value & replay)) == [crc_err, accepted]
+    assert later.count(crc_err) == 2 * 20
     assert not any(item.optional for item in scenario.items if item.kind == "frame")
 
 
