@@ -40,11 +40,36 @@ model-selftest:
 model:
 	$(MAKE) -C murphi model
 
+# PATCHED RTL
+# rtl/ stays as the 1.0 layout was built from it. The release's RTL is a copy with the patches of
+# eco/ applied, and its design description is that of 1.0 with the files taken from the copy.
+ECO_RTL_DIR := $(BUILD)/eco_rtl
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_RTL_DIR)/design.json
+ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(RTL_LIST))
+RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+eco-rtl:
+	@rm -rf $(ECO_RTL_DIR)
+	@mkdir -p $(ECO_RTL_DIR)/rtl
+	cp rtl/*.sv $(ECO_RTL_DIR)/rtl/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-rtl: $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_RTL_DIR) < $$patch || exit 1; \
+	done
+	@test -z "$$(find $(ECO_RTL_DIR) -name '*.rej')" || { echo "eco-rtl: a patch left rejects"; exit 1; }
+
+eco-design: eco-rtl
+	python3 scripts/eco_design.py --design design.json --rtl-dir $(ECO_RTL_DIR) --out $(ECO_DESIGN)
+
+.PHONY: eco-rtl eco-design
+
 # SIGN-OFF GROUPS
-bench:
+# The sign-off configuration reads the patched RTL.
+bench: eco-design
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants:
+mutants: eco-design
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
 -include tools/tools.mk
@@ -91,12 +116,15 @@ ci:
 ci-model:
 	python3 -m model.selftest
 
-ci-lint: lint
+ci-lint: eco-rtl
+	$(MAKE) --no-print-directory lint RTL_FILES="$(ECO_RTL_FILES)"
 
-ci-signoff:
+ci-signoff: eco-design
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-ci-flow: flow-ci
+# The flow through placement runs on the patched RTL, the design of the release.
+ci-flow: eco-rtl
+	$(MAKE) --no-print-directory flow-ci FLOW_RTL="$(ECO_RTL_FILES)"
 
 ci-floorplan-bad: check-floorplan-bad
 

@@ -835,10 +835,14 @@ Where requests meet
    * - Two frame ends on one history macro
      - Cannot meet in one cycle. Each direction has its own history, and a pair
        holds at most one EOF, because an EOF is followed by its CRC symbol. Frames
-       without data symbols back to back can end in consecutive cycles. A read that
-       would then find the write buffer full with a verdict due is not issued, and
-       that frame, if it is a replay, is not checked against the history (replay
-       flag, no replay_mismatch).
+       without data symbols back to back end one and two cycles apart in turn. Each
+       frame takes one port cycle (a read at EOF if it is then 1 to 16 behind the
+       expected FSN, else a write at its verdict), and a replay of a frame still in
+       flight takes that frame's verdict write, so every replay of a valid entry
+       with a reference is checked, however closely frames follow. The exception is
+       a peer AFC applied between a frame's EOF and its verdict that moves the
+       expected FSN past the frame: that replay is flagged but not checked (no
+       replay_mismatch).
    * - AFC or NAC of the opposite direction and a verdict, same cycle
      - The verdict is ordered first. A NAC therefore marks the frame just judged,
        and an AFC covering its FSN acknowledges it.

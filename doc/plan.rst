@@ -416,10 +416,17 @@ sends 0, 1, 2 and 5 fillers between every EOF and its CRC.
 History port
 ~~~~~~~~~~~~
 
-A data frame takes at least two pairs, so frame ends are at least two cycles
-apart. Each needs one read at EOF and, four cycles later, one write at the verdict,
-on a single-port macro:
+A data frame without payload (SOF, EOF and CRC) takes 1.5 pairs, so in one
+direction frame ends can come one and two cycles apart in turn, two in every three
+cycles. A single-port macro can then give each frame one access, not a read and a
+write, so each frame takes only the one it needs:
 
+* A frame reads its entry at EOF only if its FSN is 1 to 16 behind the expected FSN
+  of its TC as the registers hold it then, that is, if it is a replay of a frame
+  whose verdict is done. A replay of a frame still in flight reads nothing and
+  takes the entry from that frame's verdict write (the forwarding below).
+* The verdict writes accepted and discarded frames, and the no-reference mark of a
+  CRC-failed frame. A replay writes nothing.
 * Reads go first. Verdict writes wait in a two-entry write buffer that retires in
   a cycle with no read and answers a read of an entry it holds.
 * A read can be issued before the write of an older frame that is still in
@@ -431,7 +438,22 @@ on a single-port macro:
   clear, with the AFC range taken from the FSN being written. The verdict is thus
   ordered before an AFC or NAC of its own cycle.
 
-With frame ends two cycles apart the write buffer never holds more than one entry.
+* A read waits only in the cycle in which a verdict write enters a full buffer.
+
+A frame takes both a read and a write only when it reads as 16 behind and an older
+frame's verdict then moves the expected FSN one further, so that it is discarded, or
+when a peer AFC moves the expected FSN past it. The port therefore serves one access
+per frame in any sequence that the link's rules allow.
+
+A peer AFC that is applied after a frame's EOF and before its verdict, and that
+moves the expected FSN past that frame, makes it a replay that did not read, so the
+replay is flagged but not checked. The link's own AFC for a frame follows that
+frame's CRC by far more than the four cycles to the verdict, so only an AFC that
+acknowledges an earlier copy of the FSN can do this.
+
+Release 1.0 read at every EOF and kept a read waiting whenever a verdict was due
+with two writes queued. Frames without payload back to back asked for up to four
+accesses in three cycles, and reads were then skipped (run record ECO 01).
 
 Timestamps are 48 bits at 1 ns, taken from the core cycle counter of the
 formatter. A frame's timestamp is that of its SOF pair.
@@ -459,7 +481,8 @@ Memories
    * - u_hist_dn, u_hist_up
      - fakeram_32x46
      - frame history, index {TC, FSN[3:0]}
-     - one read and one write per data frame, at most one of each per two cycles
+     - one access per data frame, a read for a replay or a write at the verdict, at
+       most two per three cycles
    * - u_trace
      - fakeram_256x128
      - trace queue

@@ -1,5 +1,8 @@
 include = "signoff/unipro_lce.limits.toml"
-design = "design.json"
+
+# The release's RTL is the 1.0 RTL with the patches of eco/ applied, which make eco-design copies
+# into the build folder with this description.
+design = "build/eco_rtl/design.json"
 
 # core_clk and ls_clk come from one PLL with aligned rising edges, 4:1.
 related_clocks = [["core_clk", "ls_clk"]]
