@@ -441,9 +441,10 @@ write, so each frame takes only the one it needs:
 * A read waits only in the cycle in which a verdict write enters a full buffer.
 
 A frame takes both a read and a write only when it reads as 16 behind and an older
-frame's verdict then moves the expected FSN one further, so that it is discarded, or
-when a peer AFC moves the expected FSN past it. The port therefore serves one access
-per frame in any sequence that the link's rules allow.
+frame's verdict then moves the expected FSN one further, so that it is discarded
+(or given the no-reference mark if its CRC failed), or when a peer AFC moves the
+expected FSN past it. A sender within its window sends neither, so the port then
+serves one access per frame and no read is held back (see `Protocol models`_).
 
 A peer AFC that is applied after a frame's EOF and before its verdict, and that
 moves the expected FSN past that frame, makes it a replay that did not read, so the
@@ -1064,21 +1065,35 @@ the models' findings. The models are in ``murphi/`` and run with ``make model``
    all frames can still be delivered and the engine's expected number can return
    to the receiver's (deadlock).
 ``history_pipeline.m``
-   The decoder's history port cycle by cycle: the read at EOF, the verdict four
-   cycles later, the two-entry write buffer that retires in cycles with no read and
+   The decoder's history port of release 1.0 cycle by cycle: the read at EOF, the
+   verdict four cycles later, the two-entry write buffer that retires in cycles with no read and
    forwards to reads of its entries, and AFC/NAC updates of the acknowledge
    flip-flops in any cycle. Frame ends come two cycles apart at the closest, with no
    stall of the input. The checks: every verdict sees the latest write of its entry
    (data), the buffer never overflows, the flip-flops equal a model that orders
    the verdict before an AFC or NAC of the same cycle, and the buffer always drains
    (deadlock).
+``history_port.m``
+   The history port of release 1.1 cycle by cycle, with frames without payload
+   whose ends come one or two cycles apart, but never one cycle apart twice in a
+   row. A frame reads at EOF only if it is a replay against the expected FSN that
+   the register holds then. Every EOF starts a track, every verdict write forwards
+   to each track of its entry, and the write buffer holds a read back only when a
+   verdict write enters it full. A CRC-failed frame with a clean EOF symbol writes
+   the no-reference mark. Peer AFCs come in any cycle. The sender keeps to its
+   window: an AFC never acknowledges beyond the frames in flight, and no frame
+   comes 16 FSNs from a frame in flight. The checks: no read is refused, the buffer
+   never overflows, every replay whose entry holds a good copy has the entry's
+   latest write at its verdict, and the buffer always drains. The one exception to
+   the data check is a replay that a peer AFC moved behind ``E`` after its EOF, and
+   a cover property shows that it occurs.
 
 Findings
 ~~~~~~~~
 
-Both models pass with the rules of this document. Earlier wordings of the rules
-failed, and each counterexample is a testbench case in the ``replays`` run, with a
-core reset before each. The two bypass cases run with the dn word clock at 2.0 ns,
+All three models pass with the rules of this document. Earlier wordings of the
+rules failed, and each counterexample of the first two models is a testbench case
+in the ``replays`` run, with a core reset before each. The two bypass cases run with the dn word clock at 2.0 ns,
 so that the EOF pairs of the two frames leave the elastic buffer two and four
 cycles apart. In the table, F is a data frame of TC0 with minimum payload and the
 FSN given, and AFC and NAC are frames of the opposite direction with a good CRC.
@@ -1117,9 +1132,40 @@ FSN given, and AFC and NAC are frames of the opposite direction with a good CRC.
        and well after the verdict only, so the cycles around it are checked by
        the pipeline model alone.
 
-A two-entry write buffer never holds more than one entry when frame ends are two
-cycles apart. With frame ends one cycle apart it overflows, so the decoder relies on
-a data frame taking at least two pairs.
+The history port model's rows count FSNs modulo 8 and use frames without payload,
+and the cycles are those of the frame ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - rule that failed
+     - counterexample
+     - rule now
+   * - Read at every EOF, and a read waits whenever a verdict is due with two
+       writes queued (release 1.0).
+     - F3, F4, F4, F4, F4, F3 at cycles 1, 2, 4, 5, 7 and 8, each F4 with a bad
+       CRC. The second F3's read is refused after its good copy left the buffer,
+       so the replay is unchecked.
+     - Only a replay against the registered ``E`` reads, and a read waits only
+       when a verdict write enters a full buffer.
+   * - The 1.1 read rule with the 1.0 guard.
+     - F1, F2, F3, F0, F0, F0 at cycles 1, 2, 4, 5, 7 and 8. The third F0 is
+       refused beside the verdict of the first F0, which writes nothing.
+     - The guard looks at the verdict's write.
+   * - Forwarding only to frames that read.
+     - F1, F1 after reset, at cycles 1 and 2. The second is a replay of a frame
+       in flight and has no data.
+     - Every EOF starts a track, and each verdict write forwards to every track
+       of its entry.
+
+A frame read as 16 behind is 17 behind once an older frame in flight is accepted,
+so it is discarded, or given the no-reference mark if its CRC failed, and it takes
+a read and a write. With frames without payload back to back this refuses a later
+read. It needs a frame 16 FSNs from an accepted frame in flight, which a sender
+within its window never sends. Within the window no frame takes more than one
+access, and ``make model`` keeps variants without each window assumption to show
+the refused read.
 
 The run figures, with the two-TC runs that were cut at the five-minute limit, are
 in the notes of the protocol models, section Runs.
@@ -1141,6 +1187,11 @@ What the models leave out
 * In the message model the AFC and NAC are atomic events in link order. Their
   timing against the verdict is covered by the cycle model, which has two entries
   and records only whether the data is the latest write.
+* The history port model has one TC, FSNs modulo 8 with 4 entries, no wait of s2
+  for the CRC pair, no restarted frames, no NAC and no core reset in mid-traffic.
+  It records only whether data is the latest write of an entry.
+* AFCs and frames that break the sender window are checked only in the two
+  variants that show the refused read.
 
 
 Verification
