@@ -5,7 +5,7 @@ IMAGE_WIDTH ?= 800
 ECO_SPEF ?= $(FLOW_BUILD)/final.spef
 ROUTE_TCL := flow/settings.tcl flow/corners.tcl $(SDC_ALL)
 
-.PHONY: cts route final-db finish gds image floorplan-picture eco views
+.PHONY: cts route final-db finish gds image floorplan-picture eco-repair views
 
 # CLOCK TREES
 cts: place
@@ -55,7 +55,7 @@ floorplan-picture: final-db
 # ECO ROUND
 # Repairs the final database against the parasitics in ECO_SPEF (by default the flow's own; the
 # sign-off run's parasitics/CORNER.spef serve as well) and writes it again, with its GDS, under eco/.
-eco:
+eco-repair:
 	@$(STAGE) $(STAMPS)/eco.stamp $(FLOW_BUILD)/eco.log \
 	  $(FLOW_BUILD)/final.odb $(ECO_SPEF) $(ROUTE_TCL) flow/eco.tcl -- \
 	  env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(ROUTE_THREADS) \

@@ -1,18 +1,19 @@
-include = "signoff/unipro_lce.limits.toml"
+include = ["signoff/unipro_lce.limits.toml", "eco/frozen.toml"]
 
 # The release's RTL is the 1.0 RTL with the patches of eco/ applied, which make eco-design copies
-# into the build folder with this description.
+# into the build folder with this description. The layout is the 1.0 layout with the functional
+# ECO, and eco/frozen.toml holds what the ECO may change.
 design = "build/eco_rtl/design.json"
 
 # core_clk and ls_clk come from one PLL with aligned rising edges, 4:1.
 related_clocks = [["core_clk", "ls_clk"]]
 
-# The flow's build folder; a trial layout elsewhere is judged with -D flow=FOLDER.
+# The ECO's build folder; a trial layout elsewhere is judged with -D flow=FOLDER.
 [vars]
-flow = "build/flow"
+flow = "build/eco"
 
 [files]
-synth = "$flow/synth/unipro_lce.v"
+synth = "build/resynth/synth/unipro_lce.v"
 def = "$flow/final.def"
 gds = "$flow/unipro_lce.gds"
 
