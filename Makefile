@@ -6,6 +6,13 @@ SIGNOFF_CONFIG := signoff/unipro_lce.toml
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
+# The layout that ships, the make target that builds it and its floorplan. Release 1.1 is the
+# ECO of the 1.0 layout, whose floorplan it keeps. SHIP_BUILD=build/flow SHIP_STAGE=finish
+# SHIP_FLOORPLAN=build/flow/floorplan.def judges the flow's own layout instead.
+SHIP_BUILD ?= $(BUILD)/eco
+SHIP_STAGE ?= eco
+SHIP_FLOORPLAN ?= $(BUILD)/start/floorplan.def
+
 RTL_FILES = rtl/lce_pkg.sv $(filter-out rtl/lce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 help:
@@ -15,8 +22,11 @@ help:
 	@echo "make mutants       the bench against mutants"
 	@echo "make model         Murphi protocol models (outside CI)"
 	@echo "make place         the flow through detailed placement"
+	@echo "make start         the 1.0 layout, the start of the ECO, checked against its DEF hash"
+	@echo "make eco           the release 1.1 ECO on the 1.0 layout"
 	@echo "make ci            what CI runs"
 	@echo "make signoff       every level from a clean checkout, then the sign-off command"
+	@echo "make record        the sign-off command with its figures written to runs/signoff.csv"
 	@echo "make release       the sign-off command's release bars on that layout"
 
 # RTL
@@ -49,18 +59,23 @@ ECO_DESIGN := $(ECO_RTL_DIR)/design.json
 ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(RTL_LIST))
 RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# The copy is made beside the folder and synchronized into it by content, so that a run that
+# reads the folder meanwhile sees whole files and unchanged files keep their dates.
 eco-rtl:
-	@rm -rf $(ECO_RTL_DIR)
-	@mkdir -p $(ECO_RTL_DIR)/rtl
-	cp rtl/*.sv $(ECO_RTL_DIR)/rtl/
+	@rm -rf $(ECO_RTL_DIR).new
+	@mkdir -p $(ECO_RTL_DIR).new/rtl $(ECO_RTL_DIR)
+	@cp rtl/*.sv $(ECO_RTL_DIR).new/rtl/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco-rtl: $$patch"; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_RTL_DIR) < $$patch || exit 1; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_RTL_DIR).new < $$patch || exit 1; \
 	done
-	@test -z "$$(find $(ECO_RTL_DIR) -name '*.rej')" || { echo "eco-rtl: a patch left rejects"; exit 1; }
+	@test -z "$$(find $(ECO_RTL_DIR).new -name '*.rej')" || { echo "eco-rtl: a patch left rejects"; exit 1; }
+	@python3 scripts/eco_design.py --design design.json --rtl-dir $(ECO_RTL_DIR) --copy $(ECO_RTL_DIR).new \
+	  --out $(ECO_RTL_DIR).new/design.json
+	@rsync -rc --delete $(ECO_RTL_DIR).new/ $(ECO_RTL_DIR)/
+	@rm -rf $(ECO_RTL_DIR).new
 
 eco-design: eco-rtl
-	python3 scripts/eco_design.py --design design.json --rtl-dir $(ECO_RTL_DIR) --out $(ECO_DESIGN)
 
 .PHONY: eco-rtl eco-design
 
@@ -74,34 +89,49 @@ mutants: eco-design
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include tests/checks.mk
 -include tests/views.mk
 
 .PHONY: help lint cases model-selftest model bench mutants
 
 # SIGN-OFF
-# Every stage from synthesis to the GDS and the hand-off views, then the own checks and the sign-off
-# command, whose figures are written to runs/signoff.csv. Each check runs even after an earlier one
-# failed, and the last line counts them.
-SIGNOFF_CHECKS := checks checks-routed check-floorplan views-checks
+# Every stage to the layout that ships and its hand-off views, then the own checks on that layout
+# and the sign-off command, whose figures are compared with runs/signoff.csv. Each check runs even
+# after an earlier one failed, and the last line counts them. The sign-off command counts as passed
+# only on a SIGNOFF PASS verdict line, since SIGNOFF OPEN and PARTIAL also end with exit 0.
+SIGNOFF_CHECKS := check-latency-routed checks-routed check-floorplan-routed views-checks
+SIGNOFF_LOG := $(BUILD)/signoff/unipro_lce.log
 
-signoff: finish views
+signoff: eco-design $(SHIP_STAGE) views
 	@passed=0; failed=0; for step in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
-	if signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/unipro_lce; then \
-	  passed=$$((passed + 1)); echo "signoff: sign-off command ended"; \
-	else failed=$$((failed + 1)); echo "signoff: sign-off command FAILED"; fi; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/unipro_lce 2>&1 | tee $(SIGNOFF_LOG); \
+	if tail -n 1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'; then \
+	  passed=$$((passed + 1)); echo "signoff: sign-off command passed"; \
+	else failed=$$((failed + 1)); echo "signoff: sign-off command FAILED (no SIGNOFF PASS verdict)"; fi; \
 	$(MAKE) --no-print-directory report-paths report-hold || failed=$$((failed + 1)); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# RECORD
+# Only for a change that is meant to move the figures: the sign-off command on the layout that
+# make signoff built, with its figures written to runs/signoff.csv for a commit of their own.
+record: eco-design
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/record 2>&1 | tee $(BUILD)/signoff/record.log
+	@tail -n 1 $(BUILD)/signoff/record.log | grep -q '^SIGNOFF PASS' || { echo "record: no SIGNOFF PASS verdict"; exit 1; }
+
 # RELEASE
 # The release bars on the layout that make signoff built: nothing may be open.
-release:
-	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release
+release: eco-design
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release 2>&1 | tee $(BUILD)/signoff/release.log
+	@tail -n 1 $(BUILD)/signoff/release.log | grep -q '^SIGNOFF PASS' || { echo "release: no SIGNOFF PASS verdict"; exit 1; }
 
-.PHONY: signoff release
+.PHONY: signoff record release
 
 # CONTINUOUS INTEGRATION
 # Each step runs even after an earlier one failed, and the last line counts them.

@@ -68,14 +68,15 @@ eco-repair:
 
 # HAND-OFF VIEWS
 # The abstract, netlists and parasitics come from one session. Each timing model is written in a
-# session of its own, one mode and one corner, with its stand-alone constraints beside it. Every
-# view is written under VIEWS_BUILD, so the flow's own folder is only read.
-VIEWS_BUILD ?= $(FLOW_BUILD)/views
+# session of its own, one mode and one corner, with its stand-alone constraints beside it. They
+# come from the layout that ships (SHIP_BUILD, made by SHIP_STAGE), which is only read, and are
+# written under VIEWS_BUILD.
+VIEWS_BUILD ?= $(SHIP_BUILD)/views
 VIEW_CORNERS := slow typ fast
-VIEWS_ENV = env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(THREADS) FLOW_VIEWS=$(VIEWS_BUILD)
-VIEWS_INPUTS = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(ROUTE_TCL) flow/views.tcl
+VIEWS_ENV = env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(SHIP_BUILD) FLOW_THREADS=$(THREADS) FLOW_VIEWS=$(VIEWS_BUILD)
+VIEWS_INPUTS = $(SHIP_BUILD)/final.odb $(SHIP_BUILD)/final.spef $(ROUTE_TCL) flow/views.tcl
 
-views: finish
+views: $(SHIP_STAGE)
 	@$(STAGE) $(VIEWS_BUILD)/stamps/abstract.stamp $(VIEWS_BUILD)/logs/abstract.log $(VIEWS_INPUTS) -- \
 	  $(VIEWS_ENV) FLOW_VIEW=abstract $(PNR) flow/views.tcl
 	@$(PNR_LOG_CHECK) $(VIEWS_BUILD)/logs/abstract.log
@@ -84,4 +85,4 @@ views: finish
 	    $(VIEWS_ENV) FLOW_VIEW=timing FLOW_MODE=$$mode FLOW_CORNER=$$corner $(PNR) flow/views.tcl || exit 1; \
 	  $(PNR_LOG_CHECK) $(VIEWS_BUILD)/logs/$${mode}_$$corner.log || exit 1; \
 	done; done
-	@cp $(FLOW_BUILD)/$(TOP).gds $(VIEWS_BUILD)/$(TOP).gds
+	@cp $(SHIP_BUILD)/$(TOP).gds $(VIEWS_BUILD)/$(TOP).gds

@@ -4,8 +4,10 @@ CHECKS_FLOW ?= $(or $(FLOW_BUILD),build/flow)
 CHECKS_ENV = env THREADS=$(THREADS) SIM_HOOK="$(SIM_HOOK)"
 
 # The stitched netlist of the flow, and the layout whose delays the phase test takes. Until the
-# routed database and its extracted parasitics exist, the placed layout gives an estimate.
+# routed database and its extracted parasitics exist, the placed layout gives an estimate. make
+# signoff points the netlist checks at the layout that ships instead (CHECK_NETLIST_STAGE makes it).
 CHECK_NETLIST ?= $(CHECKS_FLOW)/gp.v
+CHECK_NETLIST_STAGE ?= gp
 LATENCY_SDF ?=
 PHASES_DEF ?= $(CHECKS_FLOW)/placed.def
 PHASES_SPEF ?=
@@ -14,17 +16,18 @@ PHASES_CLOCK_PATH = $(if $(PHASES_SPEF),,--clock-path)
 LAYOUT_CHECKS = $(CHECKS_BUILD)/layout
 
 .PHONY: checks check-latency check-xprop check-scan check-phases checks-layout checks-routed check-clocks check-vt \
-  check-phases-routed check-scan-routed check-xprop-routed report-hold report-paths
+  check-phases-routed check-scan-routed check-xprop-routed check-latency-routed check-floorplan-routed report-hold \
+  report-paths
 
 checks: check-latency check-xprop check-scan check-phases
 
 # TRIGGER LATENCY
-check-latency: gp
+check-latency: $(CHECK_NETLIST_STAGE)
 	$(CHECKS_ENV) python3 scripts/check_latency.py --netlist $(CHECK_NETLIST) $(if $(LATENCY_SDF),--sdf $(LATENCY_SDF)) \
 	  --out $(CHECKS_BUILD)/latency
 
 # FOUR-STATE RESET
-check-xprop: gp
+check-xprop: $(CHECK_NETLIST_STAGE)
 	$(CHECKS_ENV) python3 scripts/check_xprop.py --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/xprop
 
 # SCAN SHIFT
@@ -47,14 +50,22 @@ checks-layout: place
 	  $(PNR) tests/phases/write_sdf.tcl
 
 # ROUTED LAYOUT
-# The layout that sign-off judges: the flow's final DEF, or the ECO's when the configuration names
-# it, with the parasitics extracted beside it.
-ROUTED_DEF ?= $(or $(shell python3 -c 'import tomllib; c = tomllib.load(open("signoff/unipro_lce.toml", "rb")); print(c["files"]["def"].replace("$$flow", "$(CHECKS_FLOW)"))' 2>/dev/null),$(CHECKS_FLOW)/final.def)
+# The layout that ships and that sign-off judges (SHIP_BUILD, made by SHIP_STAGE), with the
+# parasitics extracted beside it.
+ROUTED_DEF ?= $(SHIP_BUILD)/final.def
 ROUTED_SPEF ?= $(ROUTED_DEF:.def=.spef)
-ROUTED_STAGE = $(if $(findstring /eco/,$(ROUTED_DEF)),eco,final-db)
+ROUTED_STAGE ?= $(SHIP_STAGE)
 ROUTED_CHECKS = $(CHECKS_BUILD)/routed
 
 checks-routed: check-clocks check-vt check-phases-routed check-scan-routed check-xprop-routed
+
+# TRIGGER LATENCY AND FLOOR PLAN OF THE LAYOUT THAT SHIPS
+check-latency-routed: $(ROUTED_STAGE)
+	$(MAKE) --no-print-directory check-latency CHECK_NETLIST=$(ROUTED_DEF:.def=.v) CHECK_NETLIST_STAGE=$(ROUTED_STAGE)
+
+check-floorplan-routed: $(ROUTED_STAGE)
+	python3 scripts/check_floorplan.py --def $(ROUTED_DEF) --floorplan-def $(SHIP_FLOORPLAN) \
+	  --settings flow/settings.tcl --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 # SCAN SHIFT AND FOUR-STATE RESET ON THE ROUTED NETLIST
 # The chains are reordered once the clock trees exist, so the routed netlist is shifted as well.

@@ -14,20 +14,20 @@ views-checks: views
 
 # ABSTRACT AGAINST THE DEF AND THE GDS
 check-abstract: views
-	python3 scripts/check_abstract.py --lef $(VIEWS_BUILD)/$(TOP).lef --def $(FLOW_BUILD)/final.def \
+	python3 scripts/check_abstract.py --lef $(VIEWS_BUILD)/$(TOP).lef --def $(SHIP_BUILD)/final.def \
 	  --gds $(VIEWS_BUILD)/$(TOP).gds --platform $(FLOW_HOME)/platforms/asap7
 
 check-abstract-bad: views
-	tests/views/abstract_bad.sh $(VIEWS_BUILD)/$(TOP).lef $(FLOW_BUILD)/final.def $(VIEWS_BUILD)/$(TOP).gds \
+	tests/views/abstract_bad.sh $(VIEWS_BUILD)/$(TOP).lef $(SHIP_BUILD)/final.def $(VIEWS_BUILD)/$(TOP).gds \
 	  $(FLOW_HOME)/platforms/asap7 $(VIEWS_CHECKS)/abstract_bad
 
 # TIMING MODELS AGAINST FLAT TIMING
 check-liberty: views
-	python3 scripts/check_liberty.py --views $(VIEWS_BUILD) --flow-build $(FLOW_BUILD) $(VIEWS_TOOLS) \
+	python3 scripts/check_liberty.py --views $(VIEWS_BUILD) --flow-build $(SHIP_BUILD) $(VIEWS_TOOLS) \
 	  --out $(VIEWS_CHECKS)/liberty
 
 check-liberty-bad: views
-	tests/views/liberty_bad.sh $(VIEWS_BUILD) $(FLOW_BUILD) $(FLOW_HOME) "$(PNR)" $(PNR_LOG_CHECK) \
+	tests/views/liberty_bad.sh $(VIEWS_BUILD) $(SHIP_BUILD) $(FLOW_HOME) "$(PNR)" $(PNR_LOG_CHECK) \
 	  $(VIEWS_CHECKS)/liberty_bad
 
 # TOP-LEVEL STAND-IN
