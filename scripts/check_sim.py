@@ -35,13 +35,15 @@ def closing(check, passed, failed):
 
 # SOURCES
 def rtl_files(replace=None):
-    """RTL in the order of design.json, the package first."""
-    with open(path("design.json")) as handle:
+    """RTL in the order of the design description, the package first. CHECK_DESIGN names the
+    description of the RTL that the netlist under test was built from (the patched copy's for the
+    ECO); a replacement is keyed by the file's name under rtl/."""
+    with open(path(os.environ.get("CHECK_DESIGN") or "design.json")) as handle:
         files = json.load(handle)["files"]
     replace = replace or {}
     result = []
     for name in files:
-        name = replace.get(name, name)
+        name = replace.get("rtl/" + os.path.basename(name), name)
         if not os.path.exists(path(name)):
             raise CannotRun("missing RTL file %s" % name)
         result.append(path(name))

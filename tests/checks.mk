@@ -1,7 +1,9 @@
 # OWN CHECKS
 CHECKS_BUILD ?= $(BUILD)/checks
 CHECKS_FLOW ?= $(or $(FLOW_BUILD),build/flow)
-CHECKS_ENV = env THREADS=$(THREADS) SIM_HOOK="$(SIM_HOOK)"
+# The RTL runs of the checks take the release's RTL, the patched copy that eco-design writes.
+CHECK_DESIGN ?= $(ECO_DESIGN)
+CHECKS_ENV = env THREADS=$(THREADS) SIM_HOOK="$(SIM_HOOK)" CHECK_DESIGN=$(CHECK_DESIGN)
 
 # The stitched netlist of the flow, and the layout whose delays the phase test takes. Until the
 # routed database and its extracted parasitics exist, the placed layout gives an estimate. make
@@ -22,12 +24,12 @@ LAYOUT_CHECKS = $(CHECKS_BUILD)/layout
 checks: check-latency check-xprop check-scan check-phases
 
 # TRIGGER LATENCY
-check-latency: $(CHECK_NETLIST_STAGE)
+check-latency: eco-design $(CHECK_NETLIST_STAGE)
 	$(CHECKS_ENV) python3 scripts/check_latency.py --netlist $(CHECK_NETLIST) $(if $(LATENCY_SDF),--sdf $(LATENCY_SDF)) \
 	  --out $(CHECKS_BUILD)/latency
 
 # FOUR-STATE RESET
-check-xprop: $(CHECK_NETLIST_STAGE)
+check-xprop: eco-design $(CHECK_NETLIST_STAGE)
 	$(CHECKS_ENV) python3 scripts/check_xprop.py --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/xprop
 
 # SCAN SHIFT
@@ -37,7 +39,7 @@ check-scan: gp checks-layout
 	  --out $(CHECKS_BUILD)/scan
 
 # CLOCK-SWITCH PHASES
-check-phases: checks-layout
+check-phases: eco-design checks-layout
 	$(CHECKS_ENV) python3 scripts/check_phases.py --netlist $(LAYOUT_CHECKS)/unipro_lce.v \
 	  --sdf $(LAYOUT_CHECKS)/unipro_lce.sdf $(PHASES_CLOCK_PATH) --label $(PHASES_LABEL) --out $(CHECKS_BUILD)/phases
 
@@ -69,17 +71,17 @@ check-floorplan-routed: $(ROUTED_STAGE)
 
 # SCAN SHIFT AND FOUR-STATE RESET ON THE ROUTED NETLIST
 # The chains are reordered once the clock trees exist, so the routed netlist is shifted as well.
-check-scan-routed: $(ROUTED_STAGE)
+check-scan-routed: eco-design $(ROUTED_STAGE)
 	$(CHECKS_ENV) python3 scripts/check_scan.py --netlist $(ROUTED_DEF:.def=.v) --out $(ROUTED_CHECKS)/scan
 
-check-xprop-routed: $(ROUTED_STAGE)
+check-xprop-routed: eco-design $(ROUTED_STAGE)
 	$(CHECKS_ENV) python3 scripts/check_xprop.py --netlist $(ROUTED_DEF:.def=.v) --out $(ROUTED_CHECKS)/xprop
 
 # CLOCK-SWITCH PHASES ON THE ROUTED LAYOUT
 # The same test with the extracted parasitics, at the slow, typical and fast corners in turn.
 PHASE_CORNERS := SS TT FF
 
-check-phases-routed: $(ROUTED_STAGE)
+check-phases-routed: eco-design $(ROUTED_STAGE)
 	@failed=0; for corner in $(PHASE_CORNERS); do \
 	  dir=$(ROUTED_CHECKS)/phases_layout_$$corner; \
 	  $(STAGE) $$dir/layout.stamp $$dir/layout.log \
