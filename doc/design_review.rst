@@ -332,3 +332,103 @@ low for 250 cycles unless stated.
        with trace_ready low for 35,000 cycles. The loss record whose
        frames-dropped count passed 0x8000 must come while the losses go on,
        and the counts must match the frames missing or without payload.)
+
+
+Review of the release 1.1 ECO
+-----------------------------
+
+The plan of the functional ECO that fixes the skipped history reads was reviewed
+against the repository at release 1.0. E1 to E5 are its findings, N1 to N4 the
+smaller ones, and F1 a case that the first form of the fix failed, found by the
+bench and the history port model while the fix was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - E1
+     - Back-to-back data frames without payload (SOF, EOF, CRC: 1.5 pairs) ask
+       the single-port history for two reads and two writes every three cycles.
+       The two-entry write buffer fills and reads are then skipped, so replays go
+       unchecked. The history port budget assumed at least two pairs a frame.
+     - high
+     - Only a frame that is 1 to 16 behind the expected FSN at its EOF reads. A
+       replay of a frame still in flight takes that frame's verdict write by
+       forwarding. One access per frame (plan, section History port).
+     - ``bench test=replays`` (frames without payload at one pair a cycle; 60
+       replays missed replay_mismatch on the 1.0 RTL), the history port model
+       with 1.5-pair spacing (the 1.0 rule fails it)
+   * - F1
+     - With the read rule of E1 but the 1.0 guard, which held a read back
+       whenever a verdict was due with two writes queued, new frames turning at
+       once into replays still lost reads: the guard also stopped for a replay's
+       verdict, which writes nothing.
+     - high
+     - A read waits only when a verdict write enters a full buffer.
+     - ``bench test=replays`` (new frames, then replays without payload), the
+       history port model's variant with the 1.0 guard (fails)
+   * - E2
+     - The fix drives the history macro's ce, we and addr through no register.
+       Copying only the changed registers' cones leaves the old gates on the
+       macro pins, so the layout keeps the 1.0 rule and equivalence fails on the
+       macro inputs.
+     - high
+     - The changed endpoints come from comparing the two synthesized netlists:
+       register inputs, macro input pins and output ports. New logic drives the
+       head of each endpoint's buffer chain, so the SRAM-input hold buffers stay.
+     - sign-off equiv and rtl on the ECO netlist; gate-level runs of the bench
+       on it
+   * - E3
+     - With the fix in rtl/, the flow would lay out the fixed RTL and the 1.0
+       start could not be rebuilt. 1.0 was built at 8 threads (the default is 4)
+       and only a prefix of its DEF hash was on record.
+     - high
+     - rtl/ and the flow stay at 1.0 and the fix is a patch in eco/. make start
+       builds at 8 threads and compares the full SHA-256 of the DEF.
+     - ``make start`` in the clean ``make signoff`` (hash equal; a changed hash
+       stops it)
+   * - E4
+     - One build folder for start, resynthesis and ECO would let the own checks
+       and views read the 1.0 layout while frozen reads the ECO's.
+     - high
+     - Folders build/start, build/resynth and build/eco. The configuration, the
+       own checks, the views and their checks read build/eco.
+     - the clean ``make signoff`` of release 1.1 with frozen judged
+   * - E5
+     - Resynthesized cones bring flops without scan and clock gates with a tied
+       test enable, which would not shift, change a tree or break clock slew.
+     - high
+     - The patch adds no register and no clock gate. The 36 start gates of the
+       changed registers keep their place and test enable and take the new enable
+       logic.
+     - frozen clock_tree, check-scan-routed and check-clocks on the ECO layout
+   * - N1
+     - An ECO that removes every filler counts as removing start cells.
+     - low
+     - Only the fillers under new cells are removed, and those left free are put
+       back under their own names.
+     - frozen placement
+   * - N2
+     - make signoff counted the sign-off command as passed on exit 0, which
+       SIGNOFF OPEN and PARTIAL also give.
+     - low
+     - Only a SIGNOFF PASS verdict line counts.
+     - an OPEN verdict counted as failed (run record ECO 01)
+   * - N3
+     - make signoff wrote the figures on every run, so the record check was
+       never judged.
+     - low
+     - make signoff judges the record. make record writes it, only for a change
+       meant to move the figures.
+     - the record check in the clean ``make signoff`` of release 1.1
+   * - N4
+     - The bench already has the twelve runs that the sign-off command allows, so
+       a new run for the cases of E1 would be refused.
+     - low
+     - The cases are four more phases of the replays run.
+     - ``bench test=replays``

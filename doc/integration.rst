@@ -10,8 +10,10 @@ south-west corner, and every clock enters on the south edge next to it. The
 behaviour at the ports is given in the interface specification, and the reasons
 behind the numbers in the design plan.
 
-The block is not signed off. Static IR drop misses its limit (see `Supply`_), and
-every figure below comes from the layout of route 11.
+Release 1.1 is the layout of release 1.0 with a functional ECO in the decoders'
+history port (run record ECO 01). Pins, outline, supply grid and clock trees are
+those of 1.0, so a top built for 1.0 takes 1.1 unchanged. Every figure below comes
+from the layout of ECO 01.
 
 .. image:: floorplan.png
    :width: 640
@@ -275,7 +277,7 @@ the cells, at the workload's power with the macros at 3 mW (256x64, 128x64), 5 m
 M9 straps, on top of that. The block's analysis feeds each net at all of its M9
 straps, so the top must connect every one of them.
 
-The block uses well under half of its share at route 11 (an estimate, since the
+The block uses well under half of its share in ECO 01 (an estimate, since the
 memory powers rest on their views and the figures above):
 
 .. list-table::
@@ -286,8 +288,8 @@ memory powers rest on their views and the figures above):
      - drop
      - worst point
    * - VDD
-     - 1.17% (8.19 mV)
-     - u_hist_dn, at the north edge (179.4, 140.3)
+     - 1.18% (8.24 mV)
+     - a core_clk leaf buffer, clkbuf_leaf_58_core_clk (115.6, 131.8)
    * - VSS
      - 1.27% (8.88 mV)
      - u_hist_dn, at the north edge (179.4, 140.3)
@@ -296,23 +298,24 @@ memory powers rest on their views and the figures above):
 Power
 -----
 
-The sign-off run of route 11 gives 66.5 mW on the workload run (both directions at
+The sign-off run of ECO 01 gives 66.6 mW on the workload run (both directions at
 Rate B), in func_hs at TT. This is an estimate. The activity comes from a simulation
 without cell delays, so glitch power is left out, and 50.4 mW of it is counted for
 the SRAM macros, whose only power data are their typical-only views and the figures
 above. The rest divides into 8.7 mW for the clock trees, 5.8 mW for the registers,
-1.6 mW for the other logic and 1.2 mW of leakage.
+1.7 mW for the other logic and 1.2 mW of leakage.
 
 
 Hand-off views
 --------------
 
 ``make views`` builds every view from the final database of a clean checkout. It
-runs the flow through routing, fill and the GDS merge first. The abstract, the
-netlists and the parasitics come from one session, and each timing model from a
-session of its own with one mode and one corner loaded. The views are written to
-``VIEWS_BUILD``, by default ``views/`` in the flow's build folder, and the rest of
-that folder is only read.
+builds the 1.0 layout, the resynthesis of the patched RTL and the ECO first, and
+reads the ECO's database, parasitics and GDS. The abstract, the netlists and the
+parasitics come from one session, and each timing model from a session of its own
+with one mode and one corner loaded. The views are written to ``VIEWS_BUILD``, by
+default ``views/`` in the ECO's build folder (build/eco), and the rest of that
+folder is only read.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +361,7 @@ Note these points about the views:
 
 * The budgets that count from the mean clock arrival at the port registers are
   written against the clock at the pin, with that arrival measured on the layout
-  and written in as a number (core_clk 253.0 ps in func_hs at SS on route 11). The
+  and written in as a number (core_clk 253.4 ps in func_hs at SS in ECO 01). The
   arrival depends on the corner, so the constraints come per mode and corner.
 * The models hold the 5% derate in their setup and hold arcs, but give
   clock-to-output at nominal delay. The top must apply its own 5% cell-delay
@@ -384,7 +387,7 @@ bad-input run (the same target with ``-bad``) that must see it fail:
 
    * - check
      - what it compares
-     - result on route 11
+     - result in ECO 01
    * - ``check-liberty``
      - the slack of every port, setup and hold, in a stand-in top that holds the
        model, against the netlist with its SPEF under the same constraints, in
@@ -399,5 +402,5 @@ bad-input run (the same target with ``-bad``) that must see it fail:
    * - ``check-standin``
      - a top that instantiates the block from its views alone (LEF, Liberty and the
        boundary SDC) and times every boundary path in each mode and corner
-     - passes. The worst setup slack is 119.1 ps (trig_stage[0], func_hs at SS), the
-       worst hold slack 29.8 ps (ring_in_data[8], scan_shift at FF).
+     - passes. The worst setup slack is 118.2 ps (trig_stage[0], func_hs at SS), the
+       worst hold slack 30.3 ps (ring_in_data[9], scan_shift at FF).

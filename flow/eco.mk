@@ -9,7 +9,7 @@ ECO_TCL := flow/settings.tcl flow/corners.tcl flow/eco_common.tcl $(SDC_ALL)
 ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FROZEN_CONFIG := eco/frozen.toml
 
-.PHONY: start resynth eco eco-frozen
+.PHONY: start resynth eco eco-frozen eco-image
 
 # START
 # The 1.0 layout, rebuilt from the unchanged RTL and scripts at the thread count it was built
@@ -64,3 +64,12 @@ eco: start resynth
 eco-frozen: eco
 	python3 scripts/eco_patch.py --frozen $(ECO_BUILD)/eco_report.txt --start-def $(START_BUILD)/final.def \
 	  --out $(FROZEN_CONFIG)
+
+# PICTURE
+# The README's routed picture, of the ECO layout.
+eco-image: eco
+	@$(STAGE) $(ECO_STAMPS)/image.stamp $(ECO_BUILD)/image.log \
+	  $(ECO_BUILD)/final.def flow/final_image.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_IMAGE_DEF=$(ECO_BUILD)/final.def \
+	  FLOW_IMAGE=$(ECO_BUILD)/final_image.png FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE) flow/final_image.tcl
+	convert $(ECO_BUILD)/final_image.png -colors 64 PNG8:$(IMAGE_OUT)

@@ -10,28 +10,49 @@ scan_shift).
 
 <img src="doc/floorplan.png" width="560" alt="floorplan of unipro_lce: macros, units, PLL keep-out and pin sides">
 
-The routed layout is in [doc/layout.png](doc/layout.png).
+The routed layout of release 1.1 (run ECO 01, drawn by `make eco-image`) is in [doc/layout.png](doc/layout.png).
 
 ## Status
 
-The block is **signed off** and released as 1.0. `make signoff` from a clean checkout of commit
-692c5c2 (run route 11 in [runs/](runs/)) built every stage to the GDS and the hand-off views,
-passed every own check and the view checks, and gave SIGNOFF PASS. Release 1.0 is commit
-fdc7dbb, which differs from it only in the testbench and its cases, the reference model and
-documents. Its clean `make signoff` built the same layout (an identical final DEF), again gave
-SIGNOFF PASS, and `make release` passed the release bars
-([runs/release-1.0.rst](runs/release-1.0.rst)). [signoff/pending](signoff/pending) is empty.
+Release 1.1 (tag v1.1) is release 1.0's layout with a functional ECO that fixes skipped history
+reads: data frames without payload that follow each other closely made the decoder skip the
+history reads of later frames, so their replays went unchecked. The fix is a patch of the RTL in
+[eco/](eco/), laid onto the routed 1.0 database by `make eco` (run record
+[runs/eco-01.rst](runs/eco-01.rst)). `rtl/` and the flow stay at 1.0, so that `make start`
+rebuilds the 1.0 layout exactly (its DEF's SHA-256 is in `eco/start.sha256`).
+
+- Release 1.1: `make signoff` builds the 1.0 layout in build/start, resynthesizes the patched RTL
+  in build/resynth, runs the ECO in build/eco, writes the views from it, runs the own checks on
+  it and then the sign-off command, which judges the ECO layout against the patched RTL with a
+  [frozen] table (`eco/frozen.toml`). `make release` adds the release bars.
+- Release 1.0: `git checkout v1.0` (commit fdc7dbb) and `make signoff` there; `make start` at
+  this commit builds the same layout without judging it.
+
+The ECO layout gives SIGNOFF PASS with frozen judged (29 passed, `make record`, commit 8d9cc1d),
+and every own check passes on it ([runs/eco-01.rst](runs/eco-01.rst)).
+[signoff/pending](signoff/pending) is empty.
 
 - Closed: setup and hold in func_hs, func_ls and scan_shift at SS, TT and FF with extracted
   parasitics and 5% OCV; the PHY input windows and the other port budgets; skew, insertion and
   clock slew; slew, load and port buffers; placement, routing with no violation, DRC and LVS;
-  static IR drop on both rails; equivalence with the RTL; gate-level simulation; coverage,
-  mutants and crossings; the trigger-latency test on the RTL and the netlist; the clock-switch
-  phase test on the routed netlist at SS, TT and FF; the four-state reset test and the scan shift
-  through all 8 chains on the stitched and the routed netlist; the hand-off views with their
-  checks against flat timing, the DEF and the GDS, and a top-level stand-in.
+  static IR drop on both rails; the frozen start (ports, pins, pin order, outline, placement,
+  clock tree); equivalence with the resynthesized netlist and with the patched RTL; gate-level
+  simulation; coverage, mutants and crossings; the trigger-latency test on the RTL and the ECO
+  netlist; the clock-switch phase test on the routed netlist at SS, TT and FF; the four-state
+  reset test and the scan shift through all 8 chains; the hand-off views with their checks
+  against flat timing, the DEF and the GDS, and a top-level stand-in; the protocol models,
+  including the history port with frames without payload.
 - Open, none of them a sign-off item:
-  - The size is 64,947 placed instances against the plan's first estimate of 50,000. The
+  - A peer AFC applied between a frame's EOF and its verdict that moves the expected FSN past
+    the frame leaves that replay unchecked (interface specification, where requests meet). The
+    link's own AFC for a frame comes far later; only an AFC for an earlier copy of the FSN can do
+    this. The history port model reaches the case; no bench run builds it.
+  - A frame read as 16 behind that an older frame's acceptance makes 17 behind takes a read and
+    a write. A sender within its 16-frame window never sends such a frame; outside it, a later
+    read can be refused (history port model, a variant).
+  - The worst setup paths now run through the ECO's logic into the history macros' address pins
+    (+46.7 ps, against +90.1 ps at 1.0). Setup is met with the specification's margins.
+  - The size is 65,521 placed instances against the plan's first estimate of 50,000. The
     formatter's descriptor queues (5,120 flip-flops) and the 2,835 inferred clock gates were not
     in the estimate (see the plan, section Size). TRIGGER_STAGES is 2, the plan's lowest.
   - Mutant survivors: one in each set of the sign-off draw (29 of 30 and 19 of 20 caught), each
@@ -39,45 +60,40 @@ SIGNOFF PASS, and `make release` passed the release bars
   - Back-pressure tolerance with AFCs that acknowledge 16 frames: 98.4% capture with trace_ready
     low for 10 cycles, 97.4% for 40 and 62.5% for 250 (bench test=directed). The interface
     specification states it as a limit.
-  - DRC runs on a sample of 66 of the die's 330 windows. The default draw and four more
-    (seeds 1 to 4) passed on the release layout; draws may overlap, so not every window is
-    known to have been checked.
-  - Two data frames without payload that end on consecutive cycles on one direction: the
-    decoder can then skip the history read of the second (when its write buffer is full with a
-    verdict due), so a replay of that frame gets no mismatch check (interface specification,
-    where requests meet). No run builds the case.
+  - DRC runs on a sample of 66 of the die's 330 windows.
   - The control-symbol type codes are this design's own assignment of the standard's fields and
     must be checked against the UniPro tables.
 - The SRAMs have typical-only timing views and black-box layouts, so the timing of paths through
   them, the power and the IR drop are estimates.
-- The RTL is frozen at commit fe3ef7b: later changes go through the ECO stage with a patch in
-  eco/.
+- The RTL of the layout flow is frozen at commit fe3ef7b: changes go through the ECO stage with a
+  patch in eco/.
 
-Figures below come from run route 11 (commit 692c5c2), whose layout release 1.0 rebuilt
-unchanged, unless the table says otherwise.
+Figures below come from run ECO 01 (the files of commit 3fd974a), whose layout release 1.1
+rebuilds unchanged, unless the table says otherwise.
 
 ## Targets and results
 
 | target (requirements) | limit | measured | from |
 |---|---|---|---|
-| setup, all three modes at SS, 5% OCV, 3% uncertainty | slack >= 0 | +90.1 ps (func_hs and func_ls), +4.33 ns (scan_shift) | sign-off, route 11 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +9.8 ps (FF) | sign-off, route 11 |
-| PHY input windows (1.6 ns before, 0.45 ns after; func_ls 2.0 / 0.4) | held | held in func_hs and func_ls | sign-off slack, route 11 |
-| clock skew per domain | 80 ps | 61.9 ps (sign-off); at most 40.2 ps per functional domain, 57.6 ps in scan_shift (check-clocks) | route 11 |
-| insertion, core_clk and ring_clk | 350 ps | 289.0 ps and 193.6 ps | check-clocks, route 11 |
-| insertion through the clock muxes | 420 ps | 263.1 ps (wclk_dn), 223.8 ps (wclk_up), 297.2 ps (ls_clk) | check-clocks, route 11 |
-| clock-switch phases, both ways and from a stopped word clock | >= 1.7 ns | 1.701 ns (SS), 1.706 ns (TT), 1.712 ns (FF), routed netlist with extracted delays | check-phases-routed, route 11 |
-| trigger after the EOF pair leaves its elastic buffer | <= 10 cycles | 8 cycles in all 96 cases (Rate A, Rate B, func_ls, 0 to 5 fillers before the CRC), RTL and netlist | check-latency, route 11 |
+| setup, all three modes at SS, 5% OCV, 3% uncertainty | slack >= 0 | +46.7 ps (func_hs and func_ls), +4.33 ns (scan_shift) | sign-off, ECO 01 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (FF) | sign-off, ECO 01 |
+| PHY input windows (1.6 ns before, 0.45 ns after; func_ls 2.0 / 0.4) | held | held in func_hs and func_ls | sign-off slack, ECO 01 |
+| clock skew per domain | 80 ps | 61.8 ps (sign-off); at most 40.2 ps per functional domain, 57.2 ps in scan_shift (check-clocks) | ECO 01 |
+| insertion, core_clk and ring_clk | 350 ps | 292.7 ps and 193.6 ps | check-clocks, ECO 01 |
+| insertion through the clock muxes | 420 ps | 263.1 ps (wclk_dn), 223.8 ps (wclk_up), 297.2 ps (ls_clk) | check-clocks, ECO 01 |
+| clock-switch phases, both ways and from a stopped word clock | >= 1.7 ns | 1.701 ns (SS), 1.706 ns (TT), 1.712 ns (FF), routed netlist with extracted delays | check-phases-routed, ECO 01 |
+| trigger after the EOF pair leaves its elastic buffer | <= 10 cycles | 8 cycles in all 96 cases (Rate A, Rate B, func_ls, 0 to 5 fillers before the CRC), patched RTL and ECO netlist | check-latency, ECO 01 |
 | capture at Rate B, both directions | 100% | 100% | bench test=workload |
-| SLVT share | <= 35% | 0% (RVT 89.6%, LVT 10.4%) | check-vt, route 11 |
-| starting utilization | 54% | 54.0% by the plan's formula | check-floorplan |
-| static IR drop per rail | 3% | 1.17% VDD, 1.27% VSS (estimate) | sign-off, route 11 |
-| DRC, LVS | clean | 0 violations, LVS pass | sign-off, route 11 |
-| outline (locked goal) | at most 32,361 um2, 1.5:1 | 219.13 x 146.07 um = 32,009 um2 | sign-off, route 11 |
-| placed instances | about 50,000 (first estimate) | 64,947 (59,316 after synthesis), over the estimate | sign-off, route 11 |
-| power at the workload | (not limited) | 66.5 mW, estimate | sign-off, route 11 |
-| coverage and mutants | 90% / 85% and 70% | 96.8% lines, 95.1% branches; 29 of 30, 19 of 20 | sign-off, release 1.0 (fdc7dbb) |
-| hand-off views | checked | models within 0.8 ps of flat timing, abstract and stand-in pass | views-checks, route 11 |
+| replays checked, frames without payload at one pair a cycle | every one | every one (60 missed on the 1.0 RTL) | bench test=replays, RTL and ECO netlist |
+| SLVT share | <= 35% | 0% | check-vt, ECO 01 |
+| starting utilization | 54% | 54.0% by the plan's formula | check-floorplan, ECO 01 (the start's floorplan) |
+| static IR drop per rail | 3% | 1.18% VDD, 1.27% VSS (estimate) | sign-off, ECO 01 |
+| DRC, LVS | clean | 0 violations, LVS pass | sign-off, ECO 01 |
+| outline (locked goal) | at most 32,361 um2, 1.5:1 | 219.13 x 146.07 um = 32,009 um2 | sign-off, ECO 01 |
+| placed instances | about 50,000 (first estimate) | 65,521 (58,377 after synthesis), over the estimate | sign-off, ECO 01 |
+| power at the workload | (not limited) | 66.6 mW, estimate | sign-off, ECO 01 |
+| coverage and mutants | 90% / 85% and 70% | 97.2% lines, 96.0% branches; 29 of 30, 19 of 20 | sign-off, ECO 01 |
+| hand-off views | checked | models within 0.8 ps of flat timing, abstract and stand-in pass | views-checks, ECO 01 |
 
 ## Build and test
 
@@ -85,22 +101,26 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-tests, lint, the sign-off groups lock, design, bench, coverage
-and mutants, the flow through global placement with its equivalence proof, early sign-off and
-floorplan check, and the floorplan check against its planted faults. It ends with a line of
+It runs the reference model's self-tests, and on the patched RTL lint, the sign-off groups lock,
+design, bench, coverage and mutants, the flow through global placement with its equivalence
+proof, early sign-off and floorplan check; then the floorplan check against its planted faults. It ends with a line of
 passed and failed steps. Other targets:
 
 | target | what it does |
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make model` | model-checks the link protocol (outside CI, about 6 minutes) |
+| `make model` | model-checks the link protocol and the history port (outside CI, about 10 minutes) |
 | `make synth`, `floorplan`, `gp`, `place` | the flow through detailed placement |
-| `make cts`, `route`, `finish`, `eco`, `views` | clock trees, routing, GDS, the ECO round and the hand-off views |
+| `make cts`, `route`, `finish` | clock trees, routing and the GDS of the flow's own layout |
+| `make start` | the 1.0 layout in build/start, checked against the SHA-256 of its DEF |
+| `make eco-rtl`, `resynth`, `eco` | the patched RTL, its synthesis and the functional ECO on the start, in build/eco |
+| `make views`, `eco-repair` | the hand-off views of the ECO layout; a repair-only round on the flow's own layout |
 | `make checks`, `make checks-routed` | the own checks on the netlist and on the routed layout |
 | `make views-checks` | the hand-off views against flat timing, the DEF and the GDS, and a top-level stand-in |
 | `make report-paths`, `make report-hold` | the worst paths of the last sign-off run, the hold buffers by class |
-| `make floorplan-picture` | draws `doc/floorplan.png` from the final DEF |
-| `make signoff` | every stage from a clean checkout to the GDS and the views, the own checks, then the sign-off command |
+| `make floorplan-picture`, `eco-image` | draw `doc/floorplan.png` from the flow's final DEF and `doc/layout.png` from the ECO's |
+| `make signoff` | every stage from a clean checkout to the ECO layout and its views, the own checks, then the sign-off command; only SIGNOFF PASS counts |
+| `make record` | the sign-off command with its figures written to runs/signoff.csv, for a change meant to move them |
 | `make release` | the sign-off command's release bars on that layout |
 
 The project needs the installed sign-off command `signoff`, which judges every result. Only its
