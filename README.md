@@ -28,9 +28,11 @@ rebuilds the 1.0 layout exactly (its DEF's SHA-256 is in `eco/start.sha256`).
 - Release 1.0: `git checkout v1.0` (commit fdc7dbb) and `make signoff` there; `make start` at
   this commit builds the same layout without judging it.
 
-The ECO layout gives SIGNOFF PASS with frozen judged (29 passed, `make record`, commit 8d9cc1d),
-and every own check passes on it ([runs/eco-01.rst](runs/eco-01.rst)).
-[signoff/pending](signoff/pending) is empty.
+Release 1.1 is commit 0c9e9cd. Its clean `make signoff` (build/ empty) rebuilt the 1.0 start
+with the recorded DEF hash and the ECO layout of run ECO 01 unchanged, passed every own check and
+the view checks on it, and gave SIGNOFF PASS (30 passed, frozen and record judged). `make
+release` passed the release bars, and CI passed at that commit
+([runs/release-1.1.rst](runs/release-1.1.rst)). [signoff/pending](signoff/pending) is empty.
 
 - Closed: setup and hold in func_hs, func_ls and scan_shift at SS, TT and FF with extracted
   parasitics and 5% OCV; the PHY input windows and the other port budgets; skew, insertion and
@@ -69,7 +71,7 @@ and every own check passes on it ([runs/eco-01.rst](runs/eco-01.rst)).
   patch in eco/.
 
 Figures below come from run ECO 01 (the files of commit 3fd974a), whose layout release 1.1
-rebuilds unchanged, unless the table says otherwise.
+(commit 0c9e9cd) rebuilt unchanged, unless the table says otherwise.
 
 ## Targets and results
 
