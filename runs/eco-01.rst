@@ -20,7 +20,7 @@ TCs.
 Fix
 ---
 
-The fix is ``eco/history_port.patch`` on ``rtl/lce_dl_decoder.sv`` (commit b8ea240). A frame reads
+The fix is ``eco/history_port.patch`` on ``rtl/lce_dl_decoder.sv`` (commit 67ecab6). A frame reads
 at EOF only if it is 1 to 16 behind the registered expected FSN, so only a replay reads and every
 other frame takes at most its verdict write. A replay of a frame still in flight reads nothing and
 takes that frame's verdict write through the forwarding to reads in flight, which tracks every
