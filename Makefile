@@ -92,6 +92,7 @@ mutants: eco-design
 -include flow/eco.mk
 -include tests/checks.mk
 -include tests/views.mk
+-include flow/reports.mk
 
 .PHONY: help lint cases model-selftest model bench mutants
 

@@ -6,6 +6,10 @@ FLOW_BUILD ?= build/flow
 TOP := unipro_lce
 MACROS := fakeram_256x64 fakeram7_128x64 fakeram_32x46 fakeram_256x128
 MODES := func_hs func_ls scan_shift
+# The flow repairs in MODES, the list that flow/settings.tcl holds too. The capture mode is timed
+# in the mode reports, the hand-off views and sign-off only, so that the 1.0 layout and ECO 01
+# rebuild as they were.
+SIGNOFF_MODES := $(MODES) scan_capture
 
 # SOURCES
 # The RTL list is the one that the testbench and sign-off read.
@@ -56,14 +60,14 @@ place: gp
 	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/place.log
 
 timing: place
-	@for mode in $(MODES); do \
+	@for mode in $(SIGNOFF_MODES); do \
 	  $(STAGE) $(STAMPS)/timing_$$mode.stamp $(FLOW_BUILD)/timing_$$mode.log \
 	    $(FLOW_BUILD)/placed.odb flow/report_modes.tcl constraints/$$mode.sdc $(SDC_SCAN) -- \
 	    $(FLOW_ENV) FLOW_MODE=$$mode FLOW_MODE_SDC="constraints/$$mode.sdc $(SDC_SCAN)" \
 	    FLOW_MODE_REPORT=$(FLOW_BUILD)/timing_$$mode.tsv $(PNR) flow/report_modes.tcl || exit 1; \
 	  $(PNR_LOG_CHECK) $(FLOW_BUILD)/timing_$$mode.log || exit 1; \
 	done
-	@cat $(foreach mode,$(MODES),$(FLOW_BUILD)/timing_$(mode).tsv) | awk 'NR == 1 || $$1 != "mode"'
+	@cat $(foreach mode,$(SIGNOFF_MODES),$(FLOW_BUILD)/timing_$(mode).tsv) | awk 'NR == 1 || $$1 != "mode"'
 
 layout-image: place
 	@$(STAGE) $(STAMPS)/image.stamp $(FLOW_BUILD)/image.log $(FLOW_BUILD)/placed.def flow/image.tcl -- \

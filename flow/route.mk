@@ -80,8 +80,9 @@ views: $(SHIP_STAGE)
 	@$(STAGE) $(VIEWS_BUILD)/stamps/abstract.stamp $(VIEWS_BUILD)/logs/abstract.log $(VIEWS_INPUTS) -- \
 	  $(VIEWS_ENV) FLOW_VIEW=abstract $(PNR) flow/views.tcl
 	@$(PNR_LOG_CHECK) $(VIEWS_BUILD)/logs/abstract.log
-	@for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
-	  $(STAGE) $(VIEWS_BUILD)/stamps/$${mode}_$$corner.stamp $(VIEWS_BUILD)/logs/$${mode}_$$corner.log $(VIEWS_INPUTS) -- \
+	@for mode in $(SIGNOFF_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(STAGE) $(VIEWS_BUILD)/stamps/$${mode}_$$corner.stamp $(VIEWS_BUILD)/logs/$${mode}_$$corner.log $(VIEWS_INPUTS) \
+	    constraints/$$mode.sdc -- \
 	    $(VIEWS_ENV) FLOW_VIEW=timing FLOW_MODE=$$mode FLOW_CORNER=$$corner $(PNR) flow/views.tcl || exit 1; \
 	  $(PNR_LOG_CHECK) $(VIEWS_BUILD)/logs/$${mode}_$$corner.log || exit 1; \
 	done; done

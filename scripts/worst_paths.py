@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-MODES = ("func_hs", "func_ls", "scan_shift")
+MODES = ("func_hs", "func_ls", "scan_shift", "scan_capture")
 CHECKS = (("setup", "SS"), ("hold", "FF"))
 
 START = re.compile(r"^Startpoint: (\S+)")

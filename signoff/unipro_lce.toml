@@ -30,6 +30,18 @@ sdc = ["constraints/func_ls.sdc", "constraints/scan_ports.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc", "constraints/scan_ports.sdc"]
 
+# The capture cycle of a stuck-at pattern. The specification's limits name only the three modes
+# above, so this mode's clock and port budgets stand here, equal to the shift's.
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/scan_capture.sdc", "constraints/scan_ports.sdc"]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["scan_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
 # PORT BUDGETS SET BY THE FLOW
 [[timing.port]]
 name = "scan_*"
@@ -38,7 +50,7 @@ output_pct = [0, 20]
 
 [[timing.port]]
 name = "*"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
