@@ -6,11 +6,13 @@ SIGNOFF_CONFIG := signoff/unipro_lce.toml
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
-# The layout that ships, the make target that builds it and its floorplan. Release 1.1 is the
-# ECO of the 1.0 layout, whose floorplan it keeps. SHIP_BUILD=build/flow SHIP_STAGE=finish
-# SHIP_FLOORPLAN=build/flow/floorplan.def judges the flow's own layout instead.
-SHIP_BUILD ?= $(BUILD)/eco
-SHIP_STAGE ?= eco
+# The layout that ships, the make target that builds it and its floorplan. Release 1.2 is the
+# scan enable ECO (ECO 02) of the release 1.1 layout, itself the functional ECO (ECO 01) of the
+# 1.0 layout, whose floorplan both keep. SHIP_BUILD=build/eco SHIP_STAGE=eco judges the 1.1
+# layout, and SHIP_BUILD=build/flow SHIP_STAGE=finish SHIP_FLOORPLAN=build/flow/floorplan.def the
+# flow's own layout.
+SHIP_BUILD ?= $(BUILD)/eco2
+SHIP_STAGE ?= eco2
 SHIP_FLOORPLAN ?= $(BUILD)/start/floorplan.def
 
 RTL_FILES = rtl/lce_pkg.sv $(filter-out rtl/lce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -24,6 +26,7 @@ help:
 	@echo "make place         the flow through detailed placement"
 	@echo "make start         the 1.0 layout, the start of the ECO, checked against its DEF hash"
 	@echo "make eco           the release 1.1 ECO on the 1.0 layout"
+	@echo "make eco2          the release 1.2 ECO (scan enable tree) on the 1.1 layout"
 	@echo "make ci            what CI runs"
 	@echo "make signoff       every level from a clean checkout, then the sign-off command"
 	@echo "make record        the sign-off command with its figures written to runs/signoff.csv"

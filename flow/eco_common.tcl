@@ -1,4 +1,13 @@
+# PREFIX AND MODES
+# A later ECO names its cells with its own prefix and repairs in the modes that its stages list.
+# Without them the stages name and repair as ECO 01 did.
 set eco_prefix eco_
+if {[info exists ::env(FLOW_ECO_PREFIX)]} {
+  set eco_prefix $::env(FLOW_ECO_PREFIX)
+}
+if {[info exists ::env(FLOW_ECO_MODES)]} {
+  set modes $::env(FLOW_ECO_MODES)
+}
 
 proc driver_of {net} {
   if {$net eq "NULL"} {
@@ -415,10 +424,10 @@ proc write_eco_report {block start_cells build file_name rerouted} {
       lappend removed "$name [lindex $entry 0]"
     }
   }
-  set fillers [llength [lsearch -all -glob $removed FILLER*]]
+  set fillers [llength [lsearch -all -glob [lmap item $removed {lindex $item 1}] FILLER*]]
   set handle [open $file_name w]
   puts $handle "cells added [llength $added]"
-  puts $handle "cells removed [llength $removed] ([expr {[llength $removed] - $fillers}] swept gates, $fillers fillers)"
+  puts $handle "cells removed [llength $removed] ([expr {[llength $removed] - $fillers}] gates, $fillers fillers)"
   puts $handle "cells resized [llength $resized]"
   puts $handle "cells moved [llength $moved]"
   puts $handle "nets rerouted $rerouted"

@@ -8,18 +8,20 @@ set start_cells [read_start_cells $build/start_cells.txt]
 
 # TARGETS
 # Each new cell starts at the mean place of the placed cells on its nets, start cells first, in
-# a few rounds so that cells deep in a new cone follow their neighbours. Isolation buffers keep
-# their place at the driver.
+# a few rounds so that cells deep in a new cone follow their neighbours. A cell that the patch
+# placed keeps its place: an isolation buffer at its driver, a buffer of a tree at its sinks.
 proc place_targets {cells start_cells} {
   set placed {}
+  set fixed {}
   foreach inst $cells {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       dict set placed [$inst getName] 1
+      dict set fixed [$inst getName] 1
     }
   }
   for {set round 0} {$round < 4} {incr round} {
     foreach inst $cells {
-      if {[dict exists $placed [$inst getName]] && [string match *isolation* [$inst getName]]} continue
+      if {[dict exists $fixed [$inst getName]]} continue
       set sum_x 0
       set sum_y 0
       set count 0

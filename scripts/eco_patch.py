@@ -843,7 +843,12 @@ class Patch:
 CLOCK_TREE_CELLS = re.compile(r"^(SDFH|DFF|DLL|DHL|ICG)")
 
 
-def write_frozen(report, start_def, prefix, out):
+FROZEN_REASON = ("the functional ECO removes the gates that its new logic left without a load; its own cells "
+                 "(prefix %s), the fillers that it moved and its threshold swaps on start paths stand on no start "
+                 "cell and in no clock tree")
+
+
+def write_frozen(report, start_def, prefix, out, reason=FROZEN_REASON):
     sections = {}
     current = None
     with open(report) as handle:
@@ -858,10 +863,11 @@ def write_frozen(report, start_def, prefix, out):
     if unexpected:
         raise SystemExit("eco_patch: added cells without the prefix %s: %s" % (prefix, " ".join(unexpected[:10])))
     names = set()
-    for title in ("REMOVED", "MOVED"):
-        for fields in sections.get(title, []):
-            if not fields[0].startswith("FILLER"):
-                names.add(fields[0])
+    for fields in sections.get("REMOVED", []):
+        if not fields[1].startswith("FILLER"):
+            names.add(fields[0])
+    for fields in sections.get("MOVED", []):
+        names.add(fields[0])
     names = sorted(names)
     if any(CLOCK_TREE_CELLS.match(fields[1]) for fields in sections.get("ADDED", []) if len(fields) > 1):
         names.insert(0, "%s*" % prefix)
@@ -874,9 +880,7 @@ def write_frozen(report, start_def, prefix, out):
         for name in names:
             handle.write("  %s,\n" % json.dumps(name))
         handle.write("]\n")
-        handle.write('reason = "the functional ECO removes the gates that its new logic left without a load; its '
-                     'own cells (prefix %s), the fillers that it moved and its threshold swaps on start paths '
-                     'stand on no start cell and in no clock tree"\n' % prefix)
+        handle.write("reason = %s\n" % json.dumps(reason % prefix))
 
 
 def main():
@@ -885,9 +889,10 @@ def main():
         parser.add_argument("--frozen", required=True, help="report of the ECO run")
         parser.add_argument("--start-def", required=True)
         parser.add_argument("--prefix", default="eco_")
+        parser.add_argument("--reason", default=FROZEN_REASON, help="the table's reason; %s stands for the prefix")
         parser.add_argument("--out", required=True)
         args = parser.parse_args()
-        write_frozen(args.frozen, args.start_def, args.prefix, args.out)
+        write_frozen(args.frozen, args.start_def, args.prefix, args.out, args.reason)
         return
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True, help="synthesis netlist of the start")

@@ -2,15 +2,16 @@ include = ["signoff/unipro_lce.limits.toml", "eco/frozen.toml"]
 
 # The release's RTL is the 1.0 RTL with the patches of eco/ applied, which make eco-design copies
 # into the build folder with this description. The layout is the 1.0 layout with the functional
-# ECO, and eco/frozen.toml holds what the ECO may change.
+# ECO (ECO 01, release 1.1) and the scan enable ECO (ECO 02). eco/frozen.toml holds what ECO 02
+# may change in the layout of release 1.1.
 design = "build/eco_rtl/design.json"
 
 # core_clk and ls_clk come from one PLL with aligned rising edges, 4:1.
 related_clocks = [["core_clk", "ls_clk"]]
 
-# The ECO's build folder; a trial layout elsewhere is judged with -D flow=FOLDER.
+# The last ECO's build folder; another layout is judged with -D flow=FOLDER.
 [vars]
-flow = "build/eco"
+flow = "build/eco2"
 
 [files]
 synth = "build/resynth/synth/unipro_lce.v"
