@@ -104,7 +104,8 @@ mutants: eco-design
 # and the sign-off command, whose figures are compared with runs/signoff.csv. Each check runs even
 # after an earlier one failed, and the last line counts them. The sign-off command counts as passed
 # only on a SIGNOFF PASS verdict line, since SIGNOFF OPEN and PARTIAL also end with exit 0.
-SIGNOFF_CHECKS := check-latency-routed checks-routed check-floorplan-routed views-checks
+SIGNOFF_CHECKS := check-latency-routed checks-routed check-capture check-capture-bad check-floorplan-routed \
+  views-checks
 SIGNOFF_LOG := $(BUILD)/signoff/unipro_lce.log
 
 signoff: eco-design $(SHIP_STAGE) views
@@ -117,7 +118,7 @@ signoff: eco-design $(SHIP_STAGE) views
 	if tail -n 1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'; then \
 	  passed=$$((passed + 1)); echo "signoff: sign-off command passed"; \
 	else failed=$$((failed + 1)); echo "signoff: sign-off command FAILED (no SIGNOFF PASS verdict)"; fi; \
-	$(MAKE) --no-print-directory report-paths report-hold || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory report-paths report-hold report-capture || failed=$$((failed + 1)); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # RECORD

@@ -19,7 +19,7 @@ LAYOUT_CHECKS = $(CHECKS_BUILD)/layout
 
 .PHONY: checks check-latency check-xprop check-scan check-phases checks-layout checks-routed check-clocks check-vt \
   check-phases-routed check-scan-routed check-xprop-routed check-latency-routed check-floorplan-routed report-hold \
-  report-paths
+  report-paths capture-layout check-capture check-capture-bad
 
 checks: check-latency check-xprop check-scan check-phases
 
@@ -92,6 +92,36 @@ check-phases-routed: eco-design $(ROUTED_STAGE)
 	  $(CHECKS_ENV) python3 scripts/check_phases.py --netlist $$dir/unipro_lce.v --sdf $$dir/unipro_lce.sdf \
 	    --label routed_$$corner --out $(ROUTED_CHECKS)/phases || failed=1; \
 	done; test $$failed -eq 0
+
+# SCAN CAPTURE ON THE ROUTED LAYOUT
+# Written as for the phase test, but timed in test mode with scan_en free and the clocks propagated,
+# so the delays differ from the phase test's and get stages of their own. The slow corner gives
+# the late delays and the fast corner the early ones.
+CAPTURE_SDC := constraints/scan_capture.sdc constraints/scan_ports.sdc tests/capture/propagated.sdc
+CAPTURE_PATTERNS ?= 4
+CAPTURE_LAYOUT = $(ROUTED_CHECKS)/capture_layout
+
+capture-layout: $(ROUTED_STAGE)
+	@for corner in SS FF; do \
+	  dir=$(CAPTURE_LAYOUT)_$$corner; \
+	  $(STAGE) $$dir/layout.stamp $$dir/layout.log \
+	    $(ROUTED_DEF) $(ROUTED_SPEF) tests/phases/write_sdf.tcl flow/read_design.tcl $(CAPTURE_SDC) -- \
+	    env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=$(THREADS) FLOW_LIB_CORNER=$$corner \
+	    PHASES_DEF=$(ROUTED_DEF) PHASES_SPEF=$(ROUTED_SPEF) PHASES_NETLIST=$$dir/unipro_lce.v \
+	    PHASES_SDF=$$dir/unipro_lce.sdf PHASES_SDC="$(CAPTURE_SDC)" $(PNR) tests/phases/write_sdf.tcl || exit 1; \
+	done
+
+check-capture: eco-design $(ROUTED_STAGE) capture-layout
+	$(CHECKS_ENV) python3 scripts/check_capture.py --netlist $(ROUTED_DEF:.def=.v) \
+	  --run SS=max:$(CAPTURE_LAYOUT)_SS/unipro_lce.sdf --run FF=min:$(CAPTURE_LAYOUT)_FF/unipro_lce.sdf \
+	  --patterns $(CAPTURE_PATTERNS) --out $(ROUTED_CHECKS)/capture
+
+# The capture check must fail on fast-corner delays with one capture flop's clock made later than
+# its hold slack, and name that flop.
+check-capture-bad: eco-design $(ROUTED_STAGE) capture-layout
+	$(CHECKS_ENV) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CHECKS_FLOW) PNR="$(PNR)" tests/capture/run_bad.sh \
+	  $(ROUTED_DEF:.def=.odb) $(ROUTED_SPEF) $(ROUTED_DEF:.def=.v) $(CAPTURE_LAYOUT)_FF/unipro_lce.sdf \
+	  $(CAPTURE_PATTERNS) $(ROUTED_CHECKS)/capture_bad
 
 # CLOCK SKEW AND INSERTION
 check-clocks: $(ROUTED_STAGE)

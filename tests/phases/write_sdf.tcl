@@ -1,7 +1,14 @@
 source flow/read_design.tcl
 
 read_def $::env(PHASES_DEF)
-read_sdc constraints/func_hs.sdc
+# A test-mode run names its own constraints (PHASES_SDC, a list read in order).
+set sdc_files constraints/func_hs.sdc
+if {[info exists ::env(PHASES_SDC)] && $::env(PHASES_SDC) ne ""} {
+  set sdc_files $::env(PHASES_SDC)
+}
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
 source $platform/setRC.tcl
 
 if {$::env(PHASES_SPEF) ne ""} {
