@@ -12,6 +12,7 @@ while [ $# -gt 0 ]; do
     --files) files=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --sdf) options+=(-sdf "max:$2"); shift 2 ;;
+    --sdf-min) options+=(-sdf "min:$2"); shift 2 ;;
     --no-specify) options+=(-nospecify); shift ;;
     --random-start) options+=(-initreg "random:$2"); shift 2 ;;
     --) shift; break ;;
