@@ -29,11 +29,11 @@ resynth: eco-rtl
 # ECO STAGES
 # The stages of an ECO on a routed start: $(1) its build folder, $(2) the environment of its
 # stages, $(3) the scripts and constraints that every stage reads, $(4) the start's build folder
-# and $(5) the patch, a Tcl file of netlist edits.
+# and $(5) the patches, Tcl files of netlist edits.
 define eco_stages
 	@$(STAGE) $(1)/stamps/netlist.stamp $(1)/netlist.log \
 	  $(4)/final.odb $(4)/final.spef $(5) $(3) flow/eco_netlist.tcl -- \
-	  $(2) FLOW_ECO_PATCH=$(5) $(PNR) flow/eco_netlist.tcl
+	  $(2) FLOW_ECO_PATCH="$(5)" $(PNR) flow/eco_netlist.tcl
 	@$(PNR_LOG_CHECK) $(1)/netlist.log
 	@$(STAGE) $(1)/stamps/place.stamp $(1)/place.log \
 	  $(1)/netlist.odb $(1)/start_cells.txt $(1)/isolated.txt $(3) flow/eco_place.tcl -- \
@@ -76,7 +76,7 @@ ECO2_PREFIX := eco2_
 ECO2_ENV := env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(ECO2_BUILD) FLOW_THREADS=$(ECO_THREADS) \
   FLOW_ECO_START=$(ECO_BUILD) FLOW_ECO_PREFIX=$(ECO2_PREFIX) "FLOW_ECO_MODES=$(SIGNOFF_MODES)"
 ECO2_TCL := $(ECO_TCL) constraints/scan_capture.sdc
-ECO2_PATCH := eco/scan_enable.tcl
+ECO2_PATCH := eco/scan_enable.tcl eco/clock_switch.tcl
 
 eco2: eco
 	@expected=$$(cut -d' ' -f1 eco/eco01.sha256); actual=$$(sha256sum < $(ECO_BUILD)/final.def | cut -d' ' -f1); \

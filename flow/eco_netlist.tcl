@@ -12,16 +12,18 @@ set block [ord::get_db_block]
 write_start_state $block $build/start_cells.txt $build/start_nets.txt
 
 # START SLACK OF THE REUSED NETS
-# Setup slack at the driver of each start net that the patch will load, timed as the start was,
-# with its own parasitics. The patch's list of those nets is read ahead of its edits.
+# Setup slack at the driver of each start net that the patches will load, timed as the start was,
+# with its own parasitics. The patches' lists of those nets are read ahead of their edits.
 set eco_reused {}
-set handle [open $::env(FLOW_ECO_PATCH)]
-foreach line [split [read $handle] "\n"] {
-  if {[string match "lappend eco_reused *" $line]} {
-    eval $line
+foreach patch $::env(FLOW_ECO_PATCH) {
+  set handle [open $patch]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "lappend eco_reused *" $line]} {
+      eval $line
+    }
   }
+  close $handle
 }
-close $handle
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_modes
@@ -60,7 +62,9 @@ write_list $build/start_paths.txt [lmap {pin slack} $start_paths {list $pin $sla
 # PATCH
 set eco_redrives {}
 set eco_gates {}
-source $::env(FLOW_ECO_PATCH)
+foreach patch $::env(FLOW_ECO_PATCH) {
+  source $patch
+}
 set patch_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] $eco_prefix*]]
 puts "ECO patch: $patch_cells cells, [llength $eco_redrives] endpoints, [llength $eco_gates] clock gates"
 
