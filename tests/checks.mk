@@ -78,17 +78,21 @@ check-xprop-routed: eco-design $(ROUTED_STAGE)
 	$(CHECKS_ENV) python3 scripts/check_xprop.py --netlist $(ROUTED_DEF:.def=.v) --out $(ROUTED_CHECKS)/xprop
 
 # CLOCK-SWITCH PHASES ON THE ROUTED LAYOUT
-# The same test with the extracted parasitics, at the slow, typical and fast corners in turn.
+# The same test with the extracted parasitics, at the slow, typical and fast corners in turn. The
+# delays are computed on the built clock trees: with ideal clocks every cell of the clock path
+# would be timed from an ideal edge, which hid a 1 ps shortfall of the up switch at SS.
 PHASE_CORNERS := SS TT FF
+PHASES_ROUTED_SDC := constraints/func_hs.sdc tests/phases/propagated.sdc
 
 check-phases-routed: eco-design $(ROUTED_STAGE)
 	@failed=0; for corner in $(PHASE_CORNERS); do \
 	  dir=$(ROUTED_CHECKS)/phases_layout_$$corner; \
 	  $(STAGE) $$dir/layout.stamp $$dir/layout.log \
-	    $(ROUTED_DEF) $(ROUTED_SPEF) tests/phases/write_sdf.tcl flow/read_design.tcl constraints/func_hs.sdc -- \
+	    $(ROUTED_DEF) $(ROUTED_SPEF) tests/phases/write_sdf.tcl flow/read_design.tcl $(PHASES_ROUTED_SDC) -- \
 	    env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=$(THREADS) FLOW_LIB_CORNER=$$corner \
 	    PHASES_DEF=$(ROUTED_DEF) PHASES_SPEF=$(ROUTED_SPEF) PHASES_NETLIST=$$dir/unipro_lce.v \
-	    PHASES_SDF=$$dir/unipro_lce.sdf $(PNR) tests/phases/write_sdf.tcl || { failed=1; continue; }; \
+	    PHASES_SDF=$$dir/unipro_lce.sdf PHASES_SDC="$(PHASES_ROUTED_SDC)" \
+	    $(PNR) tests/phases/write_sdf.tcl || { failed=1; continue; }; \
 	  $(CHECKS_ENV) python3 scripts/check_phases.py --netlist $$dir/unipro_lce.v --sdf $$dir/unipro_lce.sdf \
 	    --label routed_$$corner --out $(ROUTED_CHECKS)/phases || failed=1; \
 	done; test $$failed -eq 0
@@ -97,7 +101,7 @@ check-phases-routed: eco-design $(ROUTED_STAGE)
 # Written as for the phase test, but timed in test mode with scan_en free and the clocks propagated,
 # so the delays differ from the phase test's and get stages of their own. The slow corner gives
 # the late delays and the fast corner the early ones.
-CAPTURE_SDC := constraints/scan_capture.sdc constraints/scan_ports.sdc tests/capture/propagated.sdc
+CAPTURE_SDC := constraints/scan_capture.sdc constraints/scan_ports.sdc tests/phases/propagated.sdc
 CAPTURE_PATTERNS ?= 4
 CAPTURE_LAYOUT = $(ROUTED_CHECKS)/capture_layout
 
