@@ -1017,5 +1017,7 @@ except = [
   "rebuffer97",
   "rebuffer98",
   "rebuffer99",
+  "u_switch_dn.u_or",
+  "u_switch_up.u_or",
 ]
-reason = "the scan enable ECO removes the buffers of the old scan_en tree; its own buffers (prefix eco2_) and the fillers that it moved stand on no start cell and in no clock tree"
+reason = "the scan enable ECO removes the buffers of the old scan_en tree; its own buffers (prefix eco2_) and the fillers that it moved stand on no start cell and in no clock tree. The clock-switch ORs of both directions keep their cell, place and nets and only swap their two input pins, which put the word clock on the faster pin (eco/clock_switch.tcl)"

@@ -89,11 +89,13 @@ eco2: eco
 # FROZEN EXCEPTIONS
 # The sign-off configuration's [frozen] table, generated from the report of the last ECO run
 # against that ECO's start: release 1.2 judges ECO 02 against the layout of release 1.1.
-FROZEN_REASON := the scan enable ECO removes the buffers of the old scan_en tree; its own buffers (prefix %s) and the fillers that it moved stand on no start cell and in no clock tree
+FROZEN_REASON := the scan enable ECO removes the buffers of the old scan_en tree; its own buffers (prefix %s) and the fillers that it moved stand on no start cell and in no clock tree. The clock-switch ORs of both directions keep their cell, place and nets and only swap their two input pins, which put the word clock on the faster pin (eco/clock_switch.tcl)
+# Start cells of a clock tree that ECO 02 rewires in place.
+ECO2_FROZEN_EXCEPT := u_switch_dn.u_or u_switch_up.u_or
 
 eco2-frozen: eco2
 	python3 scripts/eco_patch.py --frozen $(ECO2_BUILD)/eco_report.txt --start-def $(ECO_BUILD)/final.def \
-	  --prefix $(ECO2_PREFIX) --reason "$(FROZEN_REASON)" --out $(FROZEN_CONFIG)
+	  --prefix $(ECO2_PREFIX) --reason "$(FROZEN_REASON)" $(addprefix --except ,$(ECO2_FROZEN_EXCEPT)) --out $(FROZEN_CONFIG)
 
 # PICTURE
 # The README's routed picture, of the layout that ships.

@@ -848,7 +848,7 @@ FROZEN_REASON = ("the functional ECO removes the gates that its new logic left w
                  "cell and in no clock tree")
 
 
-def write_frozen(report, start_def, prefix, out, reason=FROZEN_REASON):
+def write_frozen(report, start_def, prefix, out, reason=FROZEN_REASON, extra=()):
     sections = {}
     current = None
     with open(report) as handle:
@@ -868,6 +868,9 @@ def write_frozen(report, start_def, prefix, out, reason=FROZEN_REASON):
             names.add(fields[0])
     for fields in sections.get("MOVED", []):
         names.add(fields[0])
+    # Start cells that the patch rewired in place, such as clock cells whose like pins it swapped,
+    # are named by the caller, since the report counts no change of theirs.
+    names.update(extra)
     names = sorted(names)
     if any(CLOCK_TREE_CELLS.match(fields[1]) for fields in sections.get("ADDED", []) if len(fields) > 1):
         names.insert(0, "%s*" % prefix)
@@ -890,9 +893,11 @@ def main():
         parser.add_argument("--start-def", required=True)
         parser.add_argument("--prefix", default="eco_")
         parser.add_argument("--reason", default=FROZEN_REASON, help="the table's reason; %s stands for the prefix")
+        parser.add_argument("--except", dest="extra", action="append", default=[],
+                            help="a start cell that the patch rewired in place (repeatable)")
         parser.add_argument("--out", required=True)
         args = parser.parse_args()
-        write_frozen(args.frozen, args.start_def, args.prefix, args.out, args.reason)
+        write_frozen(args.frozen, args.start_def, args.prefix, args.out, args.reason, args.extra)
         return
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True, help="synthesis netlist of the start")
