@@ -4,16 +4,16 @@ unipro_lce,bench_afc16_capture_pct_250,62.5
 unipro_lce,bench_afc16_capture_pct_40,97.4
 unipro_lce,bench_capture_pct,100
 unipro_lce,bench_trig_latency_max_cycles,18
-unipro_lce,cell_area_um2,12380.5
+unipro_lce,cell_area_um2,12360.4
 unipro_lce,core_area_um2,31890.3
 unipro_lce,die_area_um2,32008.6
-unipro_lce,excepted_endpoints,736
-unipro_lce,exceptions,32
-unipro_lce,hold_slack_ns,0.009747
+unipro_lce,excepted_endpoints,756
+unipro_lce,exceptions,35
+unipro_lce,hold_slack_ns,0.009765
 unipro_lce,max_delays_ns,11
 unipro_lce,period_ns,1
-unipro_lce,power_mw,66.5831
-unipro_lce,setup_slack_ns,0.046671
+unipro_lce,power_mw,66.5862
+unipro_lce,setup_slack_ns,0.048169
 unipro_lce,synth_cells,58377
-unipro_lce,timed_endpoints,129119
-unipro_lce,wire_length_um,475603
+unipro_lce,timed_endpoints,194750
+unipro_lce,wire_length_um,477643
