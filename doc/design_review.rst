@@ -432,3 +432,85 @@ bench and the history port model while the fix was made.
      - low
      - The cases are four more phases of the replays run.
      - ``bench test=replays``
+
+
+Review of the release 1.2 test mode
+-----------------------------------
+
+The first plan of release 1.2, a scan capture mode closed by a hold ECO, was
+reviewed against the repository at release 1.1, and each finding was checked
+against the kit's Liberty, the constraints, the Makefile and the flow. C1 to C5
+below are its findings and are not the checked cases C1 to C3 of the first review.
+Beside them, rst_n and ring_rst_n are now held high during the capture, as in the
+shift, since their hold check is cut in every mode (integration notes, section
+Test mode and scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - C1
+     - The plan held that the capture paths between the former clock domains
+       were never timed, and planned a hold ECO for them. SDFHx1 has
+       unconditional setup and hold arcs on D beside the two conditioned on SE
+       low, so scan_shift, with scan_en held at 1, already times every D path on
+       the test-mode trees. The ECO would have found nothing, and the
+       integration notes would have kept an untrue statement. What no mode timed
+       was scan_en itself, which case analysis held in all three.
+     - high
+     - A mode scan_capture with test_mode held and scan_en free, its D-path
+       slacks compared with those of scan_shift, and the scan_en net read
+       before any ECO. Nine SE pins on the port buffer's own net missed hold, so
+       ECO 02 rebuilds the tree. The integration notes (section Test mode and
+       scan) now say what is timed.
+     - the path report of the 1.1 layout in scan_shift and scan_capture at SS
+       and FF (run record Capture 01), scan_capture in sign-off at SS, TT and FF
+   * - C2
+     - Both bad inputs proposed for the capture test needed hold misses or ECO
+       cells that would not exist, so the test could not fail without an ECO.
+       The simulator hook annotated max delays only, so an early-data hold miss
+       would not show.
+     - high
+     - A bad input that needs no ECO: one named capture flop's clock-pin delay
+       raised above its hold slack in the FF delay file. The simulator hook
+       takes min delays, and the check runs with max delays at SS and min
+       delays at FF.
+     - ``make check-capture`` (SS max, FF min), ``make check-capture-bad`` (must
+       fail and name the flop)
+   * - C3
+     - The SRAM models give X after an edge with ce low and fill with X on a
+       write to an unknown address. From an X start the capture compare is then
+       X against X at every register that a macro feeds, so it is either
+       vacuous or always failing.
+     - high
+     - The run with delays and the zero-delay run start from the same random
+       state. Bits unknown in the zero-delay run are not compared and are
+       counted per pattern. Timing at the macro pins rests on sign-off timing.
+     - ``make check-capture`` (its output gives the uncompared bits of each
+       pattern)
+   * - C4
+     - The plan let a class that could not be closed stay pending while the
+       release went on, but any pending row gives SIGNOFF OPEN, on which make
+       signoff, make record and make release all fail.
+     - medium
+     - A pending class means that release 1.2 is not signed off. It is released
+       only after three different, well-founded attempts, with the release
+       record written from that run.
+     - the release run's verdict line (run record Release 1.2)
+   * - C5
+     - Repairing in four modes with ECO 01's mechanics puts scan_capture into the
+       mode list of ``flow/settings.tcl``, which the 1.0 flow and every ECO 01
+       stage read. make start then repairs in four modes, its DEF no longer
+       matches its recorded hash, and the rebuild stops.
+     - high
+     - The list in ``flow/settings.tcl`` stays at three modes. scan_capture
+       enters the sign-off configuration, the mode reports, the hand-off views
+       and the stages of ECO 02, which take their own list. make eco2 checks
+       ECO 01's DEF against its recorded hash.
+     - the start and ECO 01 hashes matched in the clean ``make signoff`` of
+       release 1.2

@@ -2,18 +2,24 @@ unipro_lce integration notes
 ============================
 
 ``unipro_lce`` is one flat ASAP7 block of the analyzer, 219.13 x 146.07 um with nine
-SRAM macros, closed at 1.0 GHz at SS in three modes (func_hs, func_ls, scan_shift) on
-one layout. It takes both directions of the link from the analyzer PHY on its west
-edge, sends trace records and the trigger outputs east, and sits on the register ring
-along its north edge. The chip PLL stands in a 30 x 30 um keep-out at the block's
-south-west corner, and every clock enters on the south edge next to it. The
-behaviour at the ports is given in the interface specification, and the reasons
-behind the numbers in the design plan.
+SRAM macros, closed at 1.0 GHz at SS in four modes (func_hs, func_ls, scan_shift,
+scan_capture) on one layout. It takes both directions of the link from the analyzer
+PHY on its west edge, sends trace records and the trigger outputs east, and sits on
+the register ring along its north edge. The chip PLL stands in a 30 x 30 um
+keep-out at the block's south-west corner, and every clock enters on the south edge
+next to it. The behaviour at the ports is given in the interface specification, and
+the reasons behind the numbers in the design plan.
 
 Release 1.1 is the layout of release 1.0 with a functional ECO in the decoders'
-history port (run record ECO 01). Pins, outline, supply grid and clock trees are
-those of 1.0, so a top built for 1.0 takes 1.1 unchanged. Every figure below comes
-from the layout of ECO 01.
+history port (run record ECO 01). Release 1.2 adds the capture mode of the scan
+test (scan_capture) to sign-off and a second ECO (ECO 02), which rebuilds the
+buffer tree of scan_en. Pins, outline, supply grid and clock trees are those of
+1.0, so a top built for 1.0 takes 1.2 unchanged, apart from the scan_en budget in
+`Test mode and scan`_. The figures of the scan_en tree, of the scan_capture mode
+and of the views' checks come from the layout of ECO 02 (release 1.2 record run,
+commit c7662fc), and every other figure below from the layout of ECO 01. ECO 02
+moves the clock insertion by 2.0 ps at most (wclk_dn, check-clocks), and the
+sign-off figures by the amounts in run record ECO 02.
 
 .. image:: floorplan.png
    :width: 640
@@ -136,9 +142,11 @@ Port budgets
 ------------
 
 The functional budgets are those of the specification's limits, and the scan budgets
-are set by the constraints. The PHY windows are given against the clock at the pin.
-The other budgets count from the mean clock arrival of the port's registers, so the
-block's own clock insertion is not part of them.
+are set by the constraints. The specification's limits name no budget for
+scan_capture, so the sign-off configuration gives it those of scan_shift. The PHY
+windows are given against the clock at the pin. The other budgets count from the
+mean clock arrival of the port's registers, so the block's own clock insertion is
+not part of them.
 
 .. list-table::
    :header-rows: 1
@@ -169,11 +177,15 @@ block's own clock insertion is not part of them.
      - func_hs, func_ls
      - output delay 4.5 ns, 10 fF
    * - scan_in, scan_out
-     - all three
-     - a fifth of the core_clk period (2.0 ns in scan_shift)
+     - all four
+     - a fifth of the core_clk period (2.0 ns in scan_shift and scan_capture)
+   * - scan_en
+     - scan_capture
+     - input delay 0 ns min, 2.0 ns max (held by case analysis in the other modes)
    * - other ports
-     - scan_shift
-     - 2.0 ns, held steady by the tester
+     - scan_shift, scan_capture
+     - 2.0 ns, held steady by the tester in the shift, applied and strobed by it in
+       the capture
 
 The sign-off constraints and the boundary constraints of the hand-off views drive
 every input with a BUFx4_ASAP7_75t_R. The timing models are written without it (see
@@ -239,24 +251,151 @@ another. Their lengths, read from the stitched netlist's log, are:
      - 2,469
      - scan_in[n], scan_out[n]
 
-The shift runs at 10 ns from the core_clk pin:
-
-* test_mode is held at 1 for the whole test. The test muxes then put ls_clk,
-  wclk_dn, wclk_up and ring_clk on core_clk.
-* scan_en at 1 selects the scan input of every flop and opens every clock gate that
-  synthesis inferred, so gated registers shift. In the clock switches test_mode opens
-  the ls branch, which then carries core_clk from its test mux.
-* rst_n and ring_rst_n are held high during the shift.
-
 The scan flops (SDFH) have an inverting output, so a chain may invert its data. The
 polarity of each chain comes from the stitched netlist. The 18 flops of the reset
-synchronizers have an asynchronous reset and are on no chain. Only the shift is
-timed (scan_shift). A capture cycle with scan_en low is not constrained.
+synchronizers have an asynchronous reset and are on no chain.
+
+The test runs from the core_clk pin at 10 ns:
+
+* test_mode is static. It is held at 1 for the whole test, through every shift and
+  capture. The test muxes then put ls_clk, wclk_dn, wclk_up and ring_clk on
+  core_clk. In each clock switch test_mode closes the word branch and opens the ls
+  branch, so the front ends run from core_clk through their ls branch.
+* scan_en at 1 shifts the chains. It selects the scan input of every flop and opens
+  every clock gate that synthesis inferred, so gated registers shift.
+* scan_en at 0 for one core_clk cycle captures. The rising edge in that cycle loads
+  the response of the functional logic, with each inferred clock gate following its
+  functional enable, and the next shift unloads it.
+* rst_n and ring_rst_n are held high through the shift and the capture, because
+  their paths have no hold check in any mode. In the test modes they are only
+  bounded to 10 ns with the clock insertion ignored.
+
+Only stuck-at capture is supported. Every domain captures on the same core_clk edge
+at 10 ns, so no path is tested at its functional period. At-speed capture would
+need a controller that gives each domain its own test clock, and is not supported.
+
+What is timed
+~~~~~~~~~~~~~
+
+Two sign-off modes cover the test. Both clock every register from core_clk at
+10 ns, with 300 ps setup and 8 ps hold uncertainty, and give the functional ports
+the tester's 2.0 ns budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - mode
+     - scan_en
+     - paths timed
+   * - scan_shift
+     - held at 1
+     - every shift path, and every D path of the capture, including those
+       between the functional clock domains
+   * - scan_capture
+     - free, 2.0 ns budget
+     - the same D paths, and scan_en to the SE pin of every scan flop and clock
+       gate, for the change from shift to capture and back
+
+scan_shift times the capture's D paths although scan_en is held at 1, because the
+scan flops (SDFHx1 to x4) have unconditional setup and hold arcs on D beside the
+two arcs conditioned on SE low. On the layout of ECO 01 the two modes give the same
+slack at every D pin within 0.01 ps, apart from three setup checks at lockup
+latches, 0.7 to 2.5 ps smaller in scan_capture through the clock gate's falling
+arc, and one hold check 0.009 ps smaller (run record Capture 01). What scan_capture
+adds is the scan_en net.
+
+The scan_en net
+~~~~~~~~~~~~~~~
+
+scan_en drives 22,586 SE pins, those of the 19,751 scan flops and the test enables
+of the 2,835 clock gates. The top must change it between the rising core_clk edge
+and 2.0 ns after it, counted from the mean clock arrival of the block's registers,
+which is the budget of the scan ports.
+
+In release 1.2 the net is a tree that ECO 02 built from the places of its sinks.
+The SE pins were halved by place nine times, each group along its longer side, and
+every group of levels 0, 3, 6 and 9 got a buffer at the centre of its sinks. Below
+the port buffer beside the pin there are 1 BUFx12f, 8 BUFx8, 64 BUFx6f and 512
+BUFx4f leaves with at most 45 SE pins each, so every SE pin is four buffers below
+the port buffer. ECO 02 changes no port pin and adds or removes no clock-tree cell.
+In each direction it swaps the two inputs of the clock-switch OR and of the word
+clock's test mux, so that the word clock takes the pin whose falling delay lies
+nearer its rising one: with propagated clocks the phase test had found the up
+switch's low phase at 1.699 ns at SS on the layout of ECO 01, and finds 1.702 ns on
+that of ECO 02. Beside the old tree's buffers it removes only the fillers under its
+new buffers. The router reroutes the touched nets and some of their neighbours,
+among them two gated core_clk leaf nets, whose sinks move by 0.22 ps at most (run
+record ECO 02).
+
+In release 1.1 case analysis held scan_en in every mode, and repair had built the
+net as a fanout tree with SE pins on every level. In scan_capture nine SE pins on
+the port buffer's own net, entries of the up elastic buffer on the late fe_up tree,
+missed hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - scan_en in scan_capture
+     - release 1.1
+     - release 1.2 (ECO 02)
+   * - buffers, port buffer included
+     - 1,015 in 22 levels
+     - 586 in 5 levels
+   * - largest fanout of a buffer
+     - 50
+     - 45
+   * - delay from the pin to the SE pins, SS (early)
+     - 58 ps to 1.77 ns
+     - 351 to 395 ps
+   * - worst setup slack at an SE pin, SS
+     - 5,117.0 ps
+     - 7,034.7 ps
+   * - worst hold slack at an SE pin, SS
+     - -18.8 ps
+     - 265.9 ps
+   * - worst hold slack at an SE pin, FF
+     - -8.2 ps
+     - 153.0 ps
+
+The hold slacks of release 1.1 are the sign-off command's, and its setup slack and
+delays come from the own report of run record Capture 01, which reads the flow's
+parasitics. The column of release 1.2 comes from the same report (``make
+report-capture``) on the layout of ECO 02 (commit c7662fc), and the sign-off
+command's record run of that layout passes hold in scan_capture at every end
+point. At the SE pins the slew is 162 to 243 ps at SS and 78 to 133 ps at FF.
+
+Patterns
+~~~~~~~~
 
 Each scan output leaves its chain through an AND with test_mode and a buffer, so
-every scan_out is 0 whenever test_mode is low. The chain order inside each clock tree
-is set after the tree is built, by leaf, so the order in the routed netlist differs
-from the stitched one, and test patterns must come from the routed netlist.
+every scan_out is 0 whenever test_mode is low. The chain order inside each clock
+tree is set after the tree is built, by leaf, so the order in the routed netlist
+differs from the stitched one. Test patterns must be generated from the released
+netlist (``unipro_lce.v`` of the hand-off views).
+
+``make check-capture`` simulates the capture on the routed netlist of the release.
+It loads all 8 chains, applies random functional inputs, gives one capture pulse
+with scan_en low and unloads the chains, with the routed delays of SS (max) and of
+FF (min). Every captured bit is compared with a zero-delay simulation of the same
+netlist from the same random start state. A bit that is unknown in the zero-delay
+run, such as one loaded from an SRAM model's unknown output, is not compared, and
+these bits are counted for each pattern. Timing at the macro pins rests on sign-off
+timing alone. ``make check-capture-bad`` raises one capture flop's clock-pin delay
+in the FF delay file above its hold slack, and the check must then fail and name
+that flop.
+
+On the layout of ECO 02 (commit c7662fc) check-capture ran 4 patterns at SS and
+at FF. Of the 19,751 captured bits per pattern, 19,534, 19,687, 19,623 and 19,662
+were compared and matched, and 217, 64, 128 and 89 were unknown in the zero-delay
+run and not compared; the flush of every chain was intact. check-capture-bad
+delayed the clock pin of u_rsm_up.g_delay.data_line[0][20] by 127.5 ps at FF, over
+its D hold slack of 27.5 ps, and the check failed in patterns 0 and 2 and named
+that flop. The test has these limits: the patterns are random, not generated by
+ATPG; the primary outputs are not compared; the simulator reports timing checks
+without turning them into unknowns, so a violation shows only as a wrong captured
+bit; and 158 interconnect entries of the delay file are not applied.
 
 
 Supply
@@ -310,12 +449,12 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the final database of a clean checkout. It
-builds the 1.0 layout, the resynthesis of the patched RTL and the ECO first, and
-reads the ECO's database, parasitics and GDS. The abstract, the netlists and the
-parasitics come from one session, and each timing model from a session of its own
-with one mode and one corner loaded. The views are written to ``VIEWS_BUILD``, by
-default ``views/`` in the ECO's build folder (build/eco), and the rest of that
-folder is only read.
+builds the 1.0 layout, the resynthesis of the patched RTL, ECO 01 and ECO 02 first,
+and reads the database, parasitics and GDS of ECO 02. The abstract, the netlists and
+the parasitics come from one session, and each timing model from a session of its
+own with one mode and one corner loaded. The views are written to ``VIEWS_BUILD``,
+by default ``views/`` in the build folder of ECO 02 (build/eco2), and the rest of
+that folder is only read.
 
 .. list-table::
    :header-rows: 1
@@ -346,10 +485,10 @@ folder is only read.
        and FF.
    * - timing models (Liberty)
      - ``unipro_lce_MODE_CORNER.lib``
-     - nine, one for each mode (func_hs, func_ls, scan_shift) and corner (slow,
-       typ, fast: SS, TT, FF), written from copies of the mode's constraints
-       without ``set_driving_cell``, with the corner's nominal voltage and
-       temperature.
+     - twelve, one for each mode (func_hs, func_ls, scan_shift, scan_capture)
+       and corner (slow, typ, fast: SS, TT, FF), written from copies of the mode's
+       constraints without ``set_driving_cell``, with the corner's nominal voltage
+       and temperature.
    * - constraints (SDC)
      - ``unipro_lce_MODE_CORNER.sdc``, ``unipro_lce_MODE_CORNER_netlist.sdc``
      - the boundary file stands alone and serves the timing model. The second file
@@ -368,11 +507,11 @@ Note these points about the views:
   derate to the model, as the boundary constraints do, and no check derate.
 * A Liberty arc always counts from the clock pin, so the model cannot carry the
   reset bound (1 ns from rst_n and ring_rst_n to their synchronizers with the
-  clock insertion ignored, 10 ns in scan_shift). It credits the insertion of the
-  synchronizers' clocks, 98 to 243 ps. The boundary constraints carry the bound
-  itself, and the top must take the block's share of it from the netlist with its
-  SPEF, where rst_n uses 63 ps and ring_rst_n 51 ps at SS. The model check leaves
-  these two setup figures out of its comparison and lists them.
+  clock insertion ignored, 10 ns in scan_shift and scan_capture). It credits the
+  insertion of the synchronizers' clocks, 98 to 243 ps. The boundary constraints
+  carry the bound itself, and the top must take the block's share of it from the
+  netlist with its SPEF, where rst_n uses 63 ps and ring_rst_n 51 ps at SS. The
+  model check leaves these two setup figures out of its comparison and lists them.
 * The SRAMs have a typical view only, so every timing figure of the block that
   involves them is an estimate, at every corner.
 * The source constraints in ``constraints/`` read a script of the sign-off
@@ -404,3 +543,9 @@ bad-input run (the same target with ``-bad``) that must see it fail:
        boundary SDC) and times every boundary path in each mode and corner
      - passes. The worst setup slack is 118.2 ps (trig_stage[0], func_hs at SS), the
        worst hold slack 30.3 ps (ring_in_data[9], scan_shift at FF).
+
+The results above are those of ECO 01's nine models. On the twelve models of
+ECO 02 (commit c7662fc), check-liberty finds every difference within 0.9 ps, apart
+from the reset bound, and check-standin passes with a worst setup slack of 118.0 ps
+(trig_stage[0], func_hs at SS) and a worst hold slack of 30.2 ps (ring_in_data[9],
+scan_shift and scan_capture at FF). check-abstract passes.

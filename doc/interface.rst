@@ -151,14 +151,15 @@ Ports
      -
      - core_clk
      - south
-     - scan shift enable
+     - 1 shifts the chains, 0 for one cycle captures
    * - test_mode
      - in
      - 1
      -
      - static
      - south
-     - selects core_clk for every clock of the block
+     - selects core_clk for every clock of the block, held at 1 for the whole
+       test
    * - scan_in, scan_out
      - in, out
      - 8, 8
@@ -200,8 +201,27 @@ mean clock arrival of the port's registers otherwise:
    * - ring_*
      - func_hs, func_ls
      - input and output delay 4.5 ns, 10 fF
+   * - scan_in, scan_out
+     - every mode
+     - input and output delay a fifth of the core_clk period (2.0 ns in
+       scan_shift and scan_capture)
+   * - scan_en
+     - scan_capture
+     - input delay 0 min, 2.0 ns max
+   * - other inputs and outputs
+     - scan_shift, scan_capture
+     - input and output delay 0 min, 2.0 ns max
 
 Inputs are assumed driven by a BUFx4_ASAP7_75t_R.
+
+The scan test runs from the core_clk pin at 10 ns, with test_mode held at 1 from
+before the first shift to after the last unload and at 0 otherwise. The test muxes
+then clock every register from core_clk. A shift cycle has scan_en at 1. A capture
+is one core_clk cycle with scan_en at 0 between two shifts, and its rising edge
+loads the functional response into the scan flops. scan_en is timed for both
+changes in scan_capture, and held by case analysis in every other mode. rst_n and
+ring_rst_n must stay high through the shifts and the capture. The capture is for
+stuck-at patterns only, since every domain captures on the same 10 ns edge.
 
 
 PHY interface

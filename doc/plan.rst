@@ -6,8 +6,8 @@ watches both directions of a two-lane HS-G4B link through the analyzer PHY,
 decodes the data-link layer, rebuilds command packets per CPort, runs a staged
 trigger and streams timestamped 128-bit trace records to the trace memory
 controller. It is one flat ASAP7 block of 64,947 placed cells (59,316 after
-synthesis) and nine SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C) in three
-modes on one layout.
+synthesis) and nine SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C) on one
+layout in four modes: func_hs, func_ls, scan_shift and scan_capture.
 
 This plan is the specification of the block, with its floorplan and clocking.
 What is seen at the ports and registers is specified in the interface
@@ -636,8 +636,8 @@ Clocks and modes
      - ring node
 
 No clock is generated inside the block. Test muxes on ls_clk, wclk_dn, wclk_up and
-ring_clk select core_clk when ``test_mode`` is high, so every register shifts from
-the core_clk pin in scan.
+ring_clk select core_clk when ``test_mode`` is high, so every register shifts and
+captures from the core_clk pin in scan.
 
 .. list-table::
    :header-rows: 1
@@ -659,6 +659,30 @@ the core_clk pin in scan.
      - core_clk at 10 ns only
      - test_mode 1, scan_en 1
      - none
+   * - scan_capture
+     - core_clk at 10 ns only
+     - test_mode 1, scan_en free
+     - none
+
+scan_shift and scan_capture are the two halves of a stuck-at pattern. The capture
+is one core_clk cycle with scan_en low, and its D paths are already timed in
+scan_shift, because the scan flop's unconditional setup and hold arcs on D stay
+live with scan_en at 1. scan_capture leaves scan_en free, with the scan ports'
+budget of a fifth of the period, so that its net to every SE pin is timed for the
+change from shift to capture and back. test_mode is held at 1 in both, and the
+tester holds rst_n and ring_rst_n high. Every domain captures on the same 10 ns
+edge, so the capture is for stuck-at patterns only.
+
+The specification's locked limits name only func_hs, func_ls and scan_shift, so the
+sign-off configuration gives scan_capture a clock entry of its own (core_clk at
+10 ns, 8 ps hold and 300 ps setup uncertainty) and extends the port entry of
+scan_shift to it. The capture's clock, uncertainty and budgets equal the shift's
+because the tester applies both at 10 ns. The flow's own mode list in
+``flow/settings.tcl`` stays at the three modes. The 1.0 layout and ECO 01 are
+rebuilt from it and checked against the SHA-256 of their DEFs, and a fourth mode
+there would change their repair. scan_capture enters the sign-off configuration,
+the mode reports, the hand-off views and the stages of ECO 02, which take their own
+list.
 
 Clock switch
 ~~~~~~~~~~~~
@@ -1040,6 +1064,14 @@ Power and test
   of its chain ANDed with test_mode, so it is 0 in the functional modes. The flops
   of the reset synchronizers have an asynchronous reset and no scan twin, so they
   stay out of the chains.
+* scan_en drives 22,586 SE pins (19,751 scan flops and 2,835 clock gates) and is
+  timed only in scan_capture, since every other mode holds it by case analysis.
+  Repair builds its net as a fanout tree with SE pins on every level, which missed
+  hold in scan_capture at the pins next to the port buffer. ECO 02 replaces that
+  tree with one built from the sinks' positions. The pins are halved by place nine
+  times, and the groups of levels 0, 3, 6 and 9 each get a buffer at the centre of
+  their sinks (1 BUFx12f, 8 BUFx8, 64 BUFx6f and 512 BUFx4f leaves of at most 45
+  pins), so every SE pin is four buffers below the port buffer.
 
 
 Protocol models
