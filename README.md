@@ -5,14 +5,36 @@ two-lane HS-G4B UniPro link through the analyzer PHY, aligns and decodes the 8b/
 crosses them into a 1.0 GHz core, checks the data-link layer (CRC, sequence numbers, AFC and NAC
 frames, replays against a 32-entry history), rebuilds command packets per CPort, runs a staged
 trigger and streams timestamped 128-bit trace records to the trace memory controller. It is one
-flat ASAP7 block with nine SRAM macros, laid out once for three modes (func_hs, func_ls,
-scan_shift).
+flat ASAP7 block with nine SRAM macros, laid out once for four modes (func_hs, func_ls,
+scan_shift, scan_capture).
 
 <img src="doc/floorplan.png" width="560" alt="floorplan of unipro_lce: macros, units, PLL keep-out and pin sides">
 
-The routed layout of release 1.1 (run ECO 01, drawn by `make eco-image`) is in [doc/layout.png](doc/layout.png).
+The routed layout of release 1.1 (run ECO 01, drawn by `make eco-image`) is in [doc/layout.png](doc/layout.png);
+ECO 02 adds 585 buffers and changes nothing else that the picture shows at this scale, and the picture was not redrawn.
 
 ## Status
+
+Release 1.2 (commit 9be35da and the README commit after it) completes the test mode: a fourth
+mode, scan_capture, in sign-off and in the hand-off views, with scan_en free and timed to every SE
+pin; ECO 02 on the release 1.1 layout, which replaces the scan_en net's repair tree with a
+balanced tree of 586 buffers in 5 levels and moves the word clock onto the faster input pin of
+each clock-switch cell; an own capture test (`make check-capture`, with `check-capture-bad`); and
+the integration notes' test section rewritten (run records [runs/capture-01.rst](runs/capture-01.rst)
+and [runs/eco-02.rst](runs/eco-02.rst)). `make signoff` builds 1.0, ECO 01 (checked against
+`eco/eco01.sha256`) and ECO 02 in build/eco2. The clean `make signoff` of commit c7662fc passed
+every own check (7 of 7) and gave SIGNOFF PASS (29 passed); `make record` on the same layout gave
+SIGNOFF PASS. `make release` and CI at the release commit are recorded in
+[runs/release-1.2.rst](runs/release-1.2.rst) if they ended before this session stopped; otherwise
+they are open. The locked limits name three modes, so scan_capture's clock and port entries
+stand in the sign-off configuration (see the plan).
+
+Release 1.2 figures that differ from the table below (ECO 02, record run): setup +48.2 ps,
+hold +9.765 ps, shortest clock-switch phase 1.702 / 1.709 / 1.712 ns at SS / TT / FF on propagated
+clocks (the 1.1 layout gives 1.699 ns at SS on propagated clocks, under the 1.7 ns limit; the
+table's 1.701 came from ideal-clock delay files), scan_en hold at the SE pins +265.9 ps (SS) and
++153.0 ps (FF), wire length 477.6 mm, power 66.59 mW, models within 0.9 ps of flat timing,
+stand-in worst setup 118.0 ps and hold 30.2 ps.
 
 Release 1.1 (tag v1.1) is release 1.0's layout with a functional ECO that fixes skipped history
 reads: data frames without payload that follow each other closely made the decoder skip the
@@ -63,6 +85,11 @@ release` passed the release bars, and CI passed at that commit
     low for 10 cycles, 97.4% for 40 and 62.5% for 250 (bench test=directed). The interface
     specification states it as a limit.
   - DRC runs on a sample of 66 of the die's 330 windows.
+  - The capture test (release 1.2) uses random patterns, not ATPG; it compares the captured
+    bits, not the primary outputs, and its simulator reports timing checks without making outputs
+    unknown. At-speed capture is not supported (integration notes, Test mode and scan).
+  - scan_capture is not among the locked limits' modes; its entries stand in the sign-off
+    configuration only.
   - The control-symbol type codes are this design's own assignment of the standard's fields and
     must be checked against the UniPro tables.
 - The SRAMs have typical-only timing views and black-box layouts, so the timing of paths through
