@@ -24,9 +24,8 @@ the integration notes' test section rewritten (run records [runs/capture-01.rst]
 and [runs/eco-02.rst](runs/eco-02.rst)). `make signoff` builds 1.0, ECO 01 (checked against
 `eco/eco01.sha256`) and ECO 02 in build/eco2. The clean `make signoff` of commit c7662fc passed
 every own check (7 of 7) and gave SIGNOFF PASS (29 passed); `make record` on the same layout gave
-SIGNOFF PASS. `make release` and CI at the release commit are recorded in
-[runs/release-1.2.rst](runs/release-1.2.rst) if they ended before this session stopped; otherwise
-they are open. The locked limits name three modes, so scan_capture's clock and port entries
+SIGNOFF PASS. `make release` passed the release bars (SIGNOFF PASS, record 20 of 20) and CI
+passed (5 of 5) at commit 14a53dd ([runs/release-1.2.rst](runs/release-1.2.rst)); tag v1.2. The locked limits name three modes, so scan_capture's clock and port entries
 stand in the sign-off configuration (see the plan).
 
 Release 1.2 figures that differ from the table below (ECO 02, record run): setup +48.2 ps,
