@@ -48,3 +48,31 @@ report-capture: $(SHIP_STAGE)
 	    $(CAPTURE_REPORT)/scan_shift_$$corner.d_slack.tsv $(CAPTURE_REPORT)/scan_capture_$$corner.d_slack.tsv \
 	    || exit 1; \
 	done
+
+# CLOCK NETS BETWEEN TWO LAYOUTS
+# A report, not a check: the clock nets whose wiring or connections differ between an earlier
+# layout and the one that ships, and the arrival change at their sinks in func_hs. The DEFs are
+# compared first, then each layout is timed at the slow and fast corners, one session each, with
+# the SPEF beside its DEF. A net or sink missing in any session output stops the report.
+CLOCK_NETS_REPORT ?= $(BUILD)/clock_nets_report
+CLOCK_NETS_BEFORE ?= $(BUILD)/eco/final.def
+CLOCK_NETS_AFTER ?= $(SHIP_BUILD)/final.def
+CLOCK_NETS_CORNERS := SS FF
+CLOCK_NETS_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: report-clock-nets
+
+report-clock-nets: $(SHIP_STAGE)
+	@mkdir -p $(CLOCK_NETS_REPORT)
+	@python3 scripts/clock_nets.py nets --before $(CLOCK_NETS_BEFORE) --after $(CLOCK_NETS_AFTER) \
+	  --sdc constraints/func_hs.sdc --liberty "$(CLOCK_NETS_LIBERTY)/asap7sc7p5t_*VT_SS_nldm_2*.lib*" \
+	  "$(CLOCK_NETS_LIBERTY)/fakeram*.lib" --out $(CLOCK_NETS_REPORT)/nets.tsv
+	@for layout in before after; do for corner in $(CLOCK_NETS_CORNERS); do \
+	  def=$$([ $$layout = before ] && echo $(CLOCK_NETS_BEFORE) || echo $(CLOCK_NETS_AFTER)); \
+	  name=$(CLOCK_NETS_REPORT)/$${layout}_$$corner; \
+	  env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CLOCK_NETS_REPORT) FLOW_THREADS=$(THREADS) FLOW_LIB_CORNER=$$corner \
+	    REPORT_LAYOUT=$$layout REPORT_DEF=$$def REPORT_SPEF=$${def%.def}.spef REPORT_NETS=$(CLOCK_NETS_REPORT)/nets.tsv \
+	    $(PNR) flow/clock_nets_report.tcl > $$name.log 2>&1 || { tail -n 20 $$name.log; exit 1; }; \
+	  $(PNR_LOG_CHECK) $$name.log || exit 1; \
+	done; done
+	@python3 scripts/clock_nets.py join --nets $(CLOCK_NETS_REPORT)/nets.tsv --report $(CLOCK_NETS_REPORT)
