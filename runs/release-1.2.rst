@@ -27,4 +27,22 @@ Runs
 - CI: ``.ci/run`` in a fresh clone of commit 14a53dd with an empty HOME: ci-model, ci-lint,
   ci-signoff, ci-flow and ci-floorplan-bad passed (5 passed, 0 failed).
 
-The figures are those of run record ECO 02 and runs/signoff.csv (commit c7662fc).
+A second clean ``make signoff THREADS=8`` ran in a new checkout of commit ec768ea in the project's
+home, with build/ a new empty folder. The 1.0 start and ECO 01 matched their hashes, ECO 02 rebuilt,
+the own checks passed (7 passed, 0 failed), and the sign-off command compared the lock and judged
+the record::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 282 s
+    PASS  slack        93 of 93 items passed, 641 s
+    PASS  rtl          7 of 7 items passed, 1024 s
+        note: not a full proof: 115 of 60473 compare points rest on 20000 random cycles
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS unipro_lce: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The antenna check has no rules for the kit, no committed view is listed for a rebuild comparison,
+the block has no hardened sub-block, and no planted fault is listed for the sign-off command; the
+own checks' bad inputs (check-capture-bad and the views' bad runs) stand for the last. The figures
+of that run are the ECO 02 column of run record ECO 02 and equal runs/signoff.csv (commit
+c7662fc). check-capture compared 19,534, 19,687, 19,623 and 19,662 bits in its four patterns at
+SS and FF, and check-capture-bad named u_rsm_up.g_delay.data_line[0][20].
