@@ -46,3 +46,14 @@ own checks' bad inputs (check-capture-bad and the views' bad runs) stand for the
 of that run are the ECO 02 column of run record ECO 02 and equal runs/signoff.csv (commit
 c7662fc). check-capture compared 19,534, 19,687, 19,623 and 19,662 bits in its four patterns at
 SS and FF, and check-capture-bad named u_rsm_up.g_delay.data_line[0][20].
+
+On the same build, ``make release`` at commit aff1597 (documents, the layout picture and a report
+target after ec768ea) passed the release bars::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS unipro_lce: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` in a fresh clone of commit aff1597, with an empty HOME and no environment but
+PATH) passed ci-model, ci-lint, ci-signoff, ci-flow and ci-floorplan-bad (5 passed, 0 failed) in
+513 s. The clone lay outside the project's home, so the early sign-off run there found no lock to
+compare.
