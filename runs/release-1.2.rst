@@ -57,3 +57,8 @@ CI (``.ci/run`` in a fresh clone of commit aff1597, with an empty HOME and no en
 PATH) passed ci-model, ci-lint, ci-signoff, ci-flow and ci-floorplan-bad (5 passed, 0 failed) in
 513 s. The clone lay outside the project's home, so the early sign-off run there found no lock to
 compare.
+
+Release 1.1 stays buildable from its commit. ``make signoff THREADS=8`` in a checkout of commit
+0c9e9cd (tag v1.1), with an empty build folder of its own, rebuilt the 1.0 start with its recorded
+hash and ECO 01, passed its four own check steps and the sign-off command (5 passed, 0 failed) with ``SIGNOFF PASS unipro_lce:
+30 passed`` in its three modes, record judged against that commit's runs/signoff.csv.
