@@ -60,5 +60,6 @@ compare.
 
 Release 1.1 stays buildable from its commit. ``make signoff THREADS=8`` in a checkout of commit
 0c9e9cd (tag v1.1), with an empty build folder of its own, rebuilt the 1.0 start with its recorded
-hash and ECO 01, passed its four own check steps and the sign-off command (5 passed, 0 failed) with ``SIGNOFF PASS unipro_lce:
-30 passed`` in its three modes, record judged against that commit's runs/signoff.csv.
+hash and ECO 01, passed its four own check steps and the sign-off command (5 passed, 0 failed) with
+``SIGNOFF PASS unipro_lce: 30 passed`` in its three modes, record judged against that commit's
+runs/signoff.csv.
