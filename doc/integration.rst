@@ -518,6 +518,11 @@ Note these points about the views:
   involves them is an estimate, at every corner.
 * The source constraints in ``constraints/`` read a script of the sign-off
   installation for the mean clock arrival and are not meant for the top.
+* The models carry the boundary paths only. The paths inside the block were signed
+  off with every clock port driven by BUFx4_ASAP7_75t_R, and their worst hold slack
+  is 9.8 ps at FF. A top that drives a clock port with a slower edge or puts other
+  cells on its clock should time the block flat, from the netlist with its SPEF, to
+  confirm hold inside it.
 
 Three checks compare the views with the layout they come from, and each has a
 bad-input run (the same target with ``-bad``) that must see it fail:
