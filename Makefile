@@ -62,21 +62,23 @@ ECO_DESIGN := $(ECO_RTL_DIR)/design.json
 ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(RTL_LIST))
 RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# The copy is made beside the folder and synchronized into it by content, so that a run that
-# reads the folder meanwhile sees whole files and unchanged files keep their dates.
+# The copy is made in a folder of its own beside the target and synchronized into it by content, so
+# that a run that reads the target meanwhile sees whole files, unchanged files keep their dates, and
+# two make runs started together don't write into one copy.
 eco-rtl:
-	@rm -rf $(ECO_RTL_DIR).new
-	@mkdir -p $(ECO_RTL_DIR).new/rtl $(ECO_RTL_DIR)
-	@cp rtl/*.sv $(ECO_RTL_DIR).new/rtl/
-	@for patch in $(ECO_PATCHES); do \
+	@mkdir -p $(ECO_RTL_DIR); \
+	copy=$$(mktemp -d $(ECO_RTL_DIR).new.XXXXXX); \
+	trap 'rm -rf "$$copy"' EXIT; \
+	mkdir -p $$copy/rtl; \
+	cp rtl/*.sv $$copy/rtl/; \
+	for patch in $(ECO_PATCHES); do \
 	  echo "eco-rtl: $$patch"; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_RTL_DIR).new < $$patch || exit 1; \
-	done
-	@test -z "$$(find $(ECO_RTL_DIR).new -name '*.rej')" || { echo "eco-rtl: a patch left rejects"; exit 1; }
-	@python3 scripts/eco_design.py --design design.json --rtl-dir $(ECO_RTL_DIR) --copy $(ECO_RTL_DIR).new \
-	  --out $(ECO_RTL_DIR).new/design.json
-	@rsync -rc --delete $(ECO_RTL_DIR).new/ $(ECO_RTL_DIR)/
-	@rm -rf $(ECO_RTL_DIR).new
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $$copy < $$patch || exit 1; \
+	done; \
+	test -z "$$(find $$copy -name '*.rej')" || { echo "eco-rtl: a patch left rejects"; exit 1; }; \
+	python3 scripts/eco_design.py --design design.json --rtl-dir $(ECO_RTL_DIR) --copy $$copy \
+	  --out $$copy/design.json || exit 1; \
+	rsync -rc --delete $$copy/ $(ECO_RTL_DIR)/
 
 eco-design: eco-rtl
 
