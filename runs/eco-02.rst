@@ -183,5 +183,5 @@ What failed or went unchecked
   (the simulator's summary line, ``INTERCONNECT/PORT 227929 (227771 applied, 0 unresolved)``), and
   no captured bit lies behind them.
 - The ``eco-rtl`` copy was not safe against two make runs started at the same moment. Each run
-  now writes a copy of its own before the synchronization (a later commit than the release).
+  now writes a copy of its own before the synchronization (commit 82dba36, after the release).
 - DRC ran on the sign-off deck's sample of 66 of 330 windows.

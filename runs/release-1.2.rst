@@ -63,3 +63,9 @@ Release 1.1 stays buildable from its commit. ``make signoff THREADS=8`` in a che
 hash and ECO 01, passed its four own check steps and the sign-off command (5 passed, 0 failed) with
 ``SIGNOFF PASS unipro_lce: 30 passed`` in its three modes, record judged against that commit's
 runs/signoff.csv.
+
+After the release, commit 82dba36 gave each make run its own copy of the patched RTL. A third
+clean ``make signoff THREADS=8``, of commit a1b6464 in the project's home with build/ a new empty
+folder, matched both hashes, passed the own checks (7 passed, 0 failed) and gave ``SIGNOFF PASS
+unipro_lce: 30 passed`` with all 147 figures of its report equal to those of the run of ec768ea.
+CI passed at the same commit (5 passed, 0 failed, 488 s, empty HOME).

@@ -20,14 +20,16 @@ ECO 02 on the release 1.1 layout, which replaces the scan_en net's repair tree w
 tree of 586 buffers in 5 levels and moves the word clock onto the faster input pin of each
 clock-switch cell; an own capture test (`make check-capture`, with `check-capture-bad`); and the
 integration notes' test section rewritten (run records [runs/capture-01.rst](runs/capture-01.rst)
-and [runs/eco-02.rst](runs/eco-02.rst)). Later commits add run records, the layout picture and a
-report target (`make report-clock-nets`), and change no input of the layout or of sign-off.
+and [runs/eco-02.rst](runs/eco-02.rst)). Later commits add run records, notes, the layout
+picture and a report target (`make report-clock-nets`), and give each make run its own copy of
+the patched RTL. None of them changes an input of the layout or of sign-off: the clean `make
+signoff` of commit a1b6464 gave every sign-off figure of the release run unchanged.
 
 `make signoff` builds 1.0, ECO 01 (checked against `eco/eco01.sha256`) and ECO 02 in build/eco2.
 The clean `make signoff THREADS=8` of commit ec768ea, build/ empty, passed every own check (7 of
 7) and gave SIGNOFF PASS in four modes (30 passed, lock, frozen and record judged); an earlier
-clean run of commit c7662fc gave the same figures. `make release` passed the release bars and CI
-passed ([runs/release-1.2.rst](runs/release-1.2.rst)). [signoff/pending](signoff/pending) is
+clean run of commit c7662fc gave the same figures. `make release` passed the release bars (commit
+aff1597) and CI passed (commits aff1597 and a1b6464) ([runs/release-1.2.rst](runs/release-1.2.rst)). [signoff/pending](signoff/pending) is
 empty. The locked limits name three modes, so scan_capture's clock and port entries stand in the
 sign-off configuration (see the plan).
 
