@@ -524,8 +524,8 @@ Note these points about the views:
   cells on its clock should time the block flat, from the netlist with its SPEF, to
   confirm hold inside it.
 
-Three checks compare the views with the layout they come from, and each has a
-bad-input run (the same target with ``-bad``) that must see it fail:
+Four checks compare the views with the layout they come from or with each other, and
+each has a bad-input run (the same target with ``-bad``) that must see it fail:
 
 .. list-table::
    :header-rows: 1
@@ -540,6 +540,13 @@ bad-input run (the same target with ``-bad``) that must see it fail:
        every mode and corner, within 5 ps
      - passes: every difference within 0.8 ps, apart from the reset bound above,
        which is listed and not compared
+   * - ``check-corner-order``
+     - the fast, typical and slow models of each mode, table by table: every
+       clock-to-output delay, clock insertion and minimum period in the order
+       fast < typical < slow at every common index point. A model written with
+       several corners loaded takes the slow corner's minimum periods while its
+       arcs stay right, which check-liberty does not see.
+     - not run on ECO 01's models (added after release 1.2)
    * - ``check-abstract``
      - the LEF against the GDS and the final DEF: every signal pin with its side,
        layer and position, the keep-out free of pins and obstructed on all 20
@@ -555,4 +562,8 @@ The results above are those of ECO 01's nine models. On the twelve models of
 ECO 02 (commit c7662fc), check-liberty finds every difference within 0.9 ps, apart
 from the reset bound, and check-standin passes with a worst setup slack of 118.0 ps
 (trig_stage[0], func_hs at SS) and a worst hold slack of 30.2 ps (ring_in_data[9],
-scan_shift and scan_capture at FF). check-abstract passes.
+scan_shift and scan_capture at FF). check-abstract passes. check-corner-order,
+added after release 1.2, passes on the twelve models of ECO 02 (630 tables in each
+functional mode, 638 in each test mode) and fails on a fast model written with the
+slow corner loaded, whose minimum periods are the slow corner's (core_clk 962.4 ps in
+place of 551.3 ps); see run record Views 02.

@@ -1,7 +1,8 @@
 # HAND-OFF VIEW CHECKS
 VIEWS_CHECKS ?= $(VIEWS_BUILD)/checks
 VIEWS_TOOLS = --flow-home $(FLOW_HOME) --pnr "$(PNR)" --log-check $(PNR_LOG_CHECK) --threads $(THREADS)
-VIEWS_CHECK_STEPS := check-abstract check-liberty check-standin check-abstract-bad check-liberty-bad check-standin-bad
+VIEWS_CHECK_STEPS := check-abstract check-liberty check-corner-order check-standin check-abstract-bad check-liberty-bad \
+  check-corner-order-bad check-standin-bad
 
 .PHONY: views-checks $(VIEWS_CHECK_STEPS)
 
@@ -29,6 +30,15 @@ check-liberty: views
 check-liberty-bad: views
 	tests/views/liberty_bad.sh $(VIEWS_BUILD) $(SHIP_BUILD) $(FLOW_HOME) "$(PNR)" $(PNR_LOG_CHECK) \
 	  $(VIEWS_CHECKS)/liberty_bad
+
+# CORNER ORDER OF THE TIMING MODELS
+# Every delay, insertion and minimum period of each mode's models in the order fast < typ < slow,
+# which a model written with several corners loaded breaks.
+check-corner-order: views
+	python3 scripts/check_corner_order.py --views $(VIEWS_BUILD)
+
+check-corner-order-bad: views
+	tests/views/corner_order_bad.sh $(VIEWS_BUILD) $(SHIP_BUILD) $(FLOW_HOME) "$(PNR)" $(VIEWS_CHECKS)/corner_order_bad
 
 # TOP-LEVEL STAND-IN
 check-standin: views

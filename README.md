@@ -114,7 +114,7 @@ unless the table says otherwise.
 | placed instances | about 50,000 (first estimate) | 65,092 (58,377 after synthesis), over the estimate | sign-off |
 | power at the workload | (not limited) | 66.6 mW, estimate | sign-off |
 | coverage and mutants | 90% / 85% and 70% | 97.2% lines, 96.0% branches; 29 of 30, 19 of 20 | sign-off |
-| hand-off views, four modes | checked | models within 0.9 ps of flat timing, abstract and stand-in pass | views-checks |
+| hand-off views, four modes | checked | models within 0.9 ps of flat timing, fast < typical < slow in every delay and period, abstract and stand-in pass | views-checks |
 
 ## Build and test
 
@@ -139,7 +139,7 @@ passed and failed steps. Other targets:
 | `make views`, `eco-repair` | the hand-off views of the released layout in four modes at three corners; a repair-only round on the flow's own layout |
 | `make checks`, `make checks-routed` | the own checks on the netlist and on the routed layout |
 | `make check-capture`, `check-capture-bad` | load, capture and unload on the routed netlist with SS and FF delays; the same with one flop's clock made late, which must fail |
-| `make views-checks` | the hand-off views against flat timing, the DEF and the GDS, and a top-level stand-in |
+| `make views-checks` | the hand-off views against flat timing, the DEF and the GDS, and a top-level stand-in; the corner order of the timing models ([runs/views-02.rst](runs/views-02.rst)) |
 | `make report-paths`, `make report-hold` | the worst paths of the last sign-off run, the hold buffers by class |
 | `make report-capture`, `report-clock-nets` | scan_capture against scan_shift and the scan_en net; the clock nets that ECO 02 rewired, with the arrival change at their sinks |
 | `make floorplan-picture`, `eco-image` | draw `doc/floorplan.png` from the flow's final DEF and `doc/layout.png` from the released layout's |
