@@ -69,3 +69,21 @@ clean ``make signoff THREADS=8``, of commit a1b6464 in the project's home with b
 folder, matched both hashes, passed the own checks (7 passed, 0 failed) and gave ``SIGNOFF PASS
 unipro_lce: 30 passed`` with all 147 figures of its report equal to those of the run of ec768ea.
 CI passed at the same commit (5 passed, 0 failed, 488 s, empty HOME).
+
+Commit c8d8f02 added a view check, check-corner-order (run record Views 02), which changes no
+input of the layout or of sign-off. ``make signoff THREADS=8`` of that commit ran first in a fresh
+clone outside the project's home with build/ a new empty folder: both hashes matched, ECO 02 and
+the views were rebuilt, the own checks passed (7 passed, 0 failed; views-checks 8 of 8) and the
+sign-off command gave ``SIGNOFF PASS unipro_lce: 29 passed`` with lock not applicable there. The
+same target then ran in the project's home on that build, where no stage had to be redone: the
+own checks passed again (7 passed, 0 failed; views-checks 8 of 8) and the sign-off command
+compared the lock and judged frozen (7 of 7) and record (20 of 20)::
+
+    SIGNOFF PASS unipro_lce: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+146 of the report's 147 figures equal those of the run of ec768ea; the other is the bench's
+simulation time (2.73 s against 2.08 s). On that build, four more DRC draws (``signoff run
+--only drc --seed N`` for N = 1 to 4, each with its own --out) passed, each on 66 of the die's 330
+windows with 0 violations (479 to 513 s each); draws may overlap, so not every window is known to
+have been checked. CI passed at c8d8f02 (5 passed, 0 failed, about 9 minutes, empty HOME, no
+environment but PATH).

@@ -17,3 +17,4 @@ eco-01,functional ECO on the 1.0 layout; full sign-off (OPEN: record moved),46.7
 release-1.1,full sign-off and release bars (ECO 01's layout rebuilt; SIGNOFF PASS),46.7,0.0,9.7,0,0,17452
 eco-02,scan_en tree and clock-switch pins on the 1.1 layout; make record SIGNOFF PASS,48.2,0.0,9.8,0,0,17432
 release-1.2,full sign-off of four modes and release bars (ECO 02's layout rebuilt; SIGNOFF PASS),48.2,0.0,9.8,0,0,17432
+views-02,corner order of the timing models on the 1.2 layout rebuilt clean (SIGNOFF PASS),48.2,0.0,9.8,0,0,17432

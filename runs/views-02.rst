@@ -83,3 +83,6 @@ What this does not cover
   timing at its own corner and sees that: with the slow func_ls model put in place of the fast
   one it failed on 36 port groups (trig_out hold +201.4 ps, flat 97.7 against model 299.1).
 * Release 1.2's clean run (commit ec768ea) ran six view checks; the check was added after it.
+  The clean ``make signoff THREADS=8`` of commit c8d8f02, which rebuilt the layout and the views
+  from an empty build folder, ran all eight (8 passed, 0 failed) with the results above and gave
+  SIGNOFF PASS (run record Release 1.2).

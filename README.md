@@ -23,13 +23,17 @@ integration notes' test section rewritten (run records [runs/capture-01.rst](run
 and [runs/eco-02.rst](runs/eco-02.rst)). Later commits add run records, notes, the layout
 picture and a report target (`make report-clock-nets`), and give each make run its own copy of
 the patched RTL. None of them changes an input of the layout or of sign-off: the clean `make
-signoff` of commit a1b6464 gave every sign-off figure of the release run unchanged.
+signoff` of commit a1b6464 gave every sign-off figure of the release run unchanged. Commit c8d8f02
+adds a view check, the corner order of the timing models ([runs/views-02.rst](runs/views-02.rst)).
+`make signoff THREADS=8` of that commit, from an empty build folder, passed every own check
+(views-checks 8 of 8) and gave SIGNOFF PASS in four modes (30 passed in the project's home, lock,
+frozen and record judged), with the release run's figures.
 
 `make signoff` builds 1.0, ECO 01 (checked against `eco/eco01.sha256`) and ECO 02 in build/eco2.
 The clean `make signoff THREADS=8` of commit ec768ea, build/ empty, passed every own check (7 of
 7) and gave SIGNOFF PASS in four modes (30 passed, lock, frozen and record judged); an earlier
 clean run of commit c7662fc gave the same figures. `make release` passed the release bars (commit
-aff1597) and CI passed (commits aff1597 and a1b6464) ([runs/release-1.2.rst](runs/release-1.2.rst)). [signoff/pending](signoff/pending) is
+aff1597) and CI passed (commits aff1597, a1b6464 and c8d8f02) ([runs/release-1.2.rst](runs/release-1.2.rst)). [signoff/pending](signoff/pending) is
 empty. The locked limits name three modes, so scan_capture's clock and port entries stand in the
 sign-off configuration (see the plan).
 
@@ -81,7 +85,9 @@ Open, none of them a sign-off item:
 - Back-pressure tolerance with AFCs that acknowledge 16 frames: 98.4% capture with trace_ready low
   for 10 cycles, 97.4% for 40 and 62.5% for 250 (bench test=directed). The interface
   specification states it as a limit.
-- DRC runs on a sample of 66 of the die's 330 windows.
+- DRC runs on a sample of 66 of the die's 330 windows. On the 1.2 layout (run of commit c8d8f02)
+  four more draws (seeds 1 to 4) passed as well; draws may overlap, so not every window is known
+  to have been checked.
 - The control-symbol type codes are this design's own assignment of the standard's fields and must
   be checked against the UniPro tables.
 - The SRAMs have typical-only timing views and black-box layouts, so the timing of paths through
