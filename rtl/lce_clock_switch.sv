@@ -201,9 +201,11 @@ module lce_clock_switch (
     .gated_clk   (gclk_ls)
   );
 
+  // The word clock has the narrower phases, so it takes pin B, whose
+  // falling delay lies nearer its rising one.
   OR2x2_ASAP7_75t_R u_or (
-    .A (gclk_word),
-    .B (gclk_ls),
+    .A (gclk_ls),
+    .B (gclk_word),
     .Y (fe_clk)
   );
 
