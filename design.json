@@ -31,13 +31,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.8695,
+      "target_ns": 0.8695
     },
     {
       "port": "ls_clk",
-      "period_ns": 4.0,
-      "target_ns": 4.0
+      "period_ns": 3.478,
+      "target_ns": 3.478
     },
     {
       "port": "wclk_dn",

@@ -1,6 +1,10 @@
 # CLOCKS
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name ls_clk -period 4000 -waveform {0 2000} [get_ports ls_clk]
+# core_clk runs at 1.15 GHz, and ls_clk at a quarter of it with rising edges aligned. The crossing
+# and reset bounds below follow the core period.
+set core_period 869.5
+set ls_period [expr {4 * $core_period}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ls_clk -period $ls_period -waveform [list 0 [expr {$ls_period / 2}]] [get_ports ls_clk]
 create_clock -name wclk_dn -period 3430.3 [get_ports wclk_dn]
 create_clock -name wclk_up -period 3430.3 [get_ports wclk_up]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -60,7 +64,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_s
 
 # RESETS
 # Both resets assert asynchronously and are released through a synchronizer in every domain.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CROSSINGS
@@ -68,8 +72,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # switch enable into a synchronizer, an activity toggle, a reset release, or held data behind a
 # synchronized pointer, so one core period bounds the skew between the bits and hold is not checked.
 foreach word {wclk_dn wclk_up} {
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks $word] -to [get_clocks core_clk]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $word]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $word] -to [get_clocks core_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $word]
   set_false_path -hold -from [get_clocks $word] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $word]
 }
@@ -77,7 +81,7 @@ foreach word {wclk_dn wclk_up} {
 # The ring clock is asynchronous too. The request and answer toggles pass through synchronizers.
 # The request words are held until the core has seen its toggle, and the ring node copies the held
 # answer as the request header leaves, using the copy only if the answer toggle had arrived by then.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,6 +1,10 @@
 # CLOCKS
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name ls_clk -period 4000 -waveform {0 2000} [get_ports ls_clk]
+# core_clk runs at 1.15 GHz, and ls_clk at a quarter of it with rising edges aligned. The crossing
+# and reset bounds below follow the core period.
+set core_period 869.5
+set ls_period [expr {4 * $core_period}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ls_clk -period $ls_period -waveform [list 0 [expr {$ls_period / 2}]] [get_ports ls_clk]
 create_clock -name wclk_dn -period 3430.3 [get_ports wclk_dn]
 create_clock -name wclk_up -period 3430.3 [get_ports wclk_up]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -36,7 +40,8 @@ set_load 20 [get_ports trig_*]
 
 # PHY WINDOWS
 # Both directions are captured on ls_clk. Data is stable from 2000 ps before to 400 ps after its
-# edge at the pin.
+# edge at the pin. The -max stays at 2000 ps, as the specification asks, although it is stricter
+# than the PHY's window at the 3478 ps ls_clk period.
 set_input_delay -clock ls_clk -max 2000 [get_ports {phy_*}]
 set_input_delay -clock ls_clk -min 400 [get_ports {phy_*}]
 
@@ -59,7 +64,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_s
 
 # RESETS
 # Both resets assert asynchronously and are released through a synchronizer in every domain.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CROSSINGS
@@ -67,8 +72,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # ordinary 4:1 paths here. The word clocks still reach the word branch enable synchronizers and
 # the activity toggles, which cross to and from the core through synchronizers.
 foreach word {wclk_dn wclk_up} {
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks $word] -to [get_clocks core_clk]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $word]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $word] -to [get_clocks core_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $word]
   set_false_path -hold -from [get_clocks $word] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $word]
 }
@@ -76,7 +81,7 @@ foreach word {wclk_dn wclk_up} {
 # The ring clock is asynchronous too. The request and answer toggles pass through synchronizers.
 # The request words are held until the core has seen its toggle, and the ring node copies the held
 # answer as the request header leaves, using the copy only if the answer toggle had arrived by then.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,20 +1,24 @@
 import argparse
+import json
 import os
 import sys
 
 if __package__:
     from .lce_model import symbols as sy
+    from .lce_model.receiver import Ambiguous
     from .lce_model.scenario import Scenario
 else:
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     from lce_model import symbols as sy
+    from lce_model.receiver import Ambiguous
     from lce_model.scenario import Scenario
 
-CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+DESIGN = os.path.join(ROOT, "design.json")
 
 RATE_B = 3430
 RATE_A = 4006
-OVERDRIVE = 2000
 
 
 class Sender:
@@ -49,6 +53,12 @@ class Sender:
         self.next[tc] = (fsn + 1) % 32
 
 
+def overdrive(sc):
+    """Word period in ps of one symbol pair a core cycle, a whole number of core cycles as the bench
+    plays them, so that every word meets core_clk at the same phase."""
+    return 2 * round(1000 * sc.core_period)
+
+
 def message(cport, body, eom=1, dest=0x01):
     return sy.headers(cport, eom, dest) + body
 
@@ -73,8 +83,8 @@ def pass_time(sc, ns):
 
 
 # SMOKE
-def case_smoke():
-    sc = Scenario("smoke")
+def case_smoke(core_period):
+    sc = Scenario("smoke", core_period_ns=core_period)
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_B)
     sc.dn.lane_shape(offsets=(0, 1))
@@ -110,15 +120,15 @@ def case_smoke():
 
 
 # WORKLOAD
-def case_workload():
-    sc = Scenario("workload")
+def case_workload(core_period):
+    sc = Scenario("workload", core_period_ns=core_period)
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_B)
     sc.dn.lane_shape(offsets=(0, 13))
     sc.up.lane_shape(offsets=(27, 0), skews=(0, 1))
     dn = Sender(sc.dn)
     up = Sender(sc.up)
-    sc.ready_low(1100, 1350)
+    sc.ready_low(1070.0, cycles=250)
     sc.figure("capture_pct", 100)
 
     sc.dn.burst()
@@ -167,10 +177,10 @@ def case_workload():
 
 
 # OVERDRIVE
-def case_overdrive():
-    sc = Scenario("overdrive")
-    sc.dn.set_period(OVERDRIVE)
-    sc.up.set_period(OVERDRIVE)
+def case_overdrive(core_period):
+    sc = Scenario("overdrive", core_period_ns=core_period)
+    sc.dn.set_period(overdrive(sc))
+    sc.up.set_period(overdrive(sc))
     sc.fire_lines = True
     sc.dropcheck = True
     sc.losses = (1, None)
@@ -203,8 +213,8 @@ def case_overdrive():
 
 
 # ERRORS
-def case_errors():
-    sc = Scenario("errors")
+def case_errors(core_period):
+    sc = Scenario("errors", core_period_ns=core_period)
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_A)
     sc.dn.lane_shape(offsets=(9, 36))
@@ -300,8 +310,8 @@ def case_errors():
 
 
 # MODES
-def case_modes():
-    sc = Scenario("modes")
+def case_modes(core_period):
+    sc = Scenario("modes", core_period_ns=core_period)
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_B)
     sc.up.lane_shape(skews=(0, 1))
@@ -380,8 +390,8 @@ def case_modes():
 
 
 # RESETS
-def case_resets():
-    sc = Scenario("resets")
+def case_resets(core_period):
+    sc = Scenario("resets", core_period_ns=core_period)
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_B)
     dn = Sender(sc.dn)
@@ -513,8 +523,8 @@ def case_resets():
 
 
 # RING
-def case_ring():
-    sc = Scenario("ring")
+def case_ring(core_period):
+    sc = Scenario("ring", core_period_ns=core_period)
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_B)
     dn = Sender(sc.dn)
@@ -600,11 +610,11 @@ def case_ring():
 
 
 # BACKPRESSURE
-def case_backpressure():
-    sc = Scenario("backpressure")
+def case_backpressure(core_period):
+    sc = Scenario("backpressure", core_period_ns=core_period)
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_B)
-    sc.ready_low(1000, 2800)
+    sc.ready_low(970.0, 2770.0)
     sc.ready_may_drop = True
     sc.recovery_ns = 1500.0
     sc.dropcheck = True
@@ -639,8 +649,8 @@ def case_backpressure():
 
 
 # SLOTS
-def case_slots():
-    sc = Scenario("slots")
+def case_slots(core_period):
+    sc = Scenario("slots", core_period_ns=core_period)
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_B)
     dn = Sender(sc.dn)
@@ -695,8 +705,8 @@ def case_slots():
 
 
 # TRIGGER
-def case_trigger():
-    sc = Scenario("trigger")
+def case_trigger(core_period):
+    sc = Scenario("trigger", core_period_ns=core_period)
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_A)
     sc.fire_lines = True
@@ -766,8 +776,9 @@ def case_trigger():
 
 
 # REPLAYS
-def case_replays():
-    sc = Scenario("replays")
+def case_replays(core_period):
+    sc = Scenario("replays", core_period_ns=core_period)
+    fast = overdrive(sc)
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_B)
 
@@ -840,9 +851,9 @@ def case_replays():
     # HISTORY BYPASS AT ONE PAIR A CYCLE
     # Entry 5 holds another copy of F5 from before each reset, so a stale read reports a mismatch.
     phase("F5 and its replay, EOF pairs two cycles apart",
-          lambda: back_to_back((5, 55), (5, 55)), period=OVERDRIVE)
+          lambda: back_to_back((5, 55), (5, 55)), period=fast)
     phase("F5, F6 and the replay of F5, EOF pairs four cycles apart",
-          lambda: back_to_back((5, 56), (6, 6), (5, 56)), period=OVERDRIVE)
+          lambda: back_to_back((5, 56), (6, 6), (5, 56)), period=fast)
 
     # FRAMES WITHOUT PAYLOAD AT ONE PAIR A CYCLE
     # SOF, EOF and CRC fill 1.5 pairs, so such frames back to back end one and two cycles apart in
@@ -950,24 +961,25 @@ def case_replays():
 
     counters = (0x11, 0x13, 0x19, 0x1B)
     phase("long runs of frames without payload in each TC, dn and then up", in_turn(long_run),
-          period=OVERDRIVE, up_period=OVERDRIVE, reads=counters)
+          period=fast, up_period=fast, reads=counters)
     phase("frame ends on consecutive cycles, dn and then up", in_turn(two_ends),
-          period=OVERDRIVE, up_period=OVERDRIVE, reads=counters)
+          period=fast, up_period=fast, reads=counters)
     phase("frames without payload and their failed copies, dn and then up", in_turn(failed_between),
-          period=OVERDRIVE, up_period=OVERDRIVE, reads=counters)
+          period=fast, up_period=fast, reads=counters)
     phase("new frames, then replays without payload of frames with payload, dn and then up",
-          in_turn(new_then_replays), period=OVERDRIVE, up_period=OVERDRIVE, reads=counters)
+          in_turn(new_then_replays), period=fast, up_period=fast, reads=counters)
     return sc
 
 
 # DIRECTED
-# trace_ready low episodes with one AFC for 16 frames, in core cycles, with the capture they must keep
+# trace_ready low episodes with one AFC for 16 frames: core cycles low, ns from the start of the
+# episode's bursts, and the capture they must keep
 EPISODES = ((10, 600, None), (40, 800, None), (250, 400, 60))
 FULL_COUNT_LOW = 35000
 
 
-def case_directed():
-    sc = Scenario("directed")
+def case_directed(core_period):
+    sc = Scenario("directed", core_period_ns=core_period)
     sc.dropcheck = True
     sc.losses = (1, None)
     sc.dn.set_period(RATE_B)
@@ -1101,7 +1113,7 @@ def case_directed():
         dn.send(0, raw(8, 160 + index))
         sc.dn.idle(60)
     sc.sync(100)
-    sc.ready_low(int(start) + 30, int(sc.dn.queue_end) + 130)
+    sc.ready_low(start, sc.dn.queue_end + 100)
     sc.admission(sc.dn, first, sc.dn.queue_end + 100, admitted=28)
     sc.dn.idle(2500)
     sc.sync(0)
@@ -1140,7 +1152,7 @@ def case_directed():
         sc.dn.end_burst()
         sc.up.end_burst()
         episode = start + offset
-        sc.ready_low(int(episode) + 30, int(episode) + 30 + low)
+        sc.ready_low(episode, cycles=low)
         sc.optional_windows.append((episode - 300, sc.dn.queue_end + 100, ("frame",)))
         sc.optional_windows.append((episode - 300, sc.dn.queue_end + 1500, ("cmd",)))
         sc.slots_unknown.append((start, sc.dn.queue_end + 100))
@@ -1176,8 +1188,8 @@ def case_directed():
     # swept across its verdict in steps of one symbol. A NAC before the verdict opens the replay
     # window first, so F5 is flagged a NAKed replay. A NAC in the verdict's cycle or later marks
     # F5's new entry, so its next copy is flagged NAKed. Both words run at one pair a cycle.
-    sc.dn.set_period(OVERDRIVE)
-    sc.up.set_period(OVERDRIVE)
+    sc.dn.set_period(overdrive(sc))
+    sc.up.set_period(overdrive(sc))
 
     # DAMAGED FILLER BEHIND AN EOF
     # The EOF and a filler make the last pair of a word, and the CRC opens the next word. A clean
@@ -1259,7 +1271,7 @@ def case_directed():
     sc.sync(40)
     sc.dn.end_burst()
     sc.up.end_burst()
-    sc.ready_low(int(start) + 30, int(start) + 30 + FULL_COUNT_LOW)
+    sc.ready_low(start, cycles=FULL_COUNT_LOW)
     sc.wait(0)
     sc.unlisted("QUIET")
     sc.wait(3000)
@@ -1271,19 +1283,33 @@ CASES = [case_smoke, case_workload, case_overdrive, case_errors, case_modes, cas
          case_backpressure, case_slots, case_trigger, case_replays, case_directed]
 
 
+def design_core_period():
+    with open(DESIGN) as handle:
+        clocks = json.load(handle)["clocks"]
+    return next(clock["period_ns"] for clock in clocks if clock["port"] == "core_clk")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=CASES_DIR)
+    parser.add_argument("--core-period-ns", type=float, default=None,
+                        help="core_clk period of the bench runs (default: core_clk's period_ns in design.json)")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
+    period = arguments.core_period_ns or design_core_period()
     os.makedirs(arguments.out, exist_ok=True)
     names = arguments.names
+    print("core_clk %.4f ns" % period)
     for build in CASES:
         name = build.__name__[len("case_"):]
         if names and name not in names:
             continue
-        scenario = build()
-        lines = scenario.finish()
+        try:
+            scenario = build(period)
+            lines = scenario.finish()
+        except (ValueError, Ambiguous) as error:
+            sys.exit("gen_cases: case %s: %s" % (name, error))
+        lines.insert(2, "# For core_clk at %g ns, which the bench plays as %.3f ns." % (period, scenario.core_period))
         with open(os.path.join(arguments.out, name + ".txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
         words = sum(1 for line in lines if line.startswith("W "))

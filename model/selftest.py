@@ -5,6 +5,7 @@ from .lce_model import records as rec
 from .lce_model import symbols as sy
 from .lce_model.phy import Lane
 from .lce_model.receiver import NO_REFERENCE, Ambiguous, Delineator, Reassembly, Receiver
+from .lce_model.scenario import Scenario
 
 COMMAS = ("0011111", "1100000")
 
@@ -297,7 +298,7 @@ def test_reassembly_rules():
 def test_replays_case():
     """The protocol counterexamples as the replays case plays them, frame by frame."""
     from . import gen_cases
-    scenario = gen_cases.case_replays()
+    scenario = gen_cases.case_replays(gen_cases.design_core_period())
     scenario.finish()
     flags = [(item.header >> 117 & 31, item.header >> 100 & 0xFF)
              for item in sorted(scenario.items, key=lambda item: item.time) if item.kind == "frame"]
@@ -348,7 +349,7 @@ def test_case_words():
     compare the symbols after deskew with the model's own stream."""
     from . import gen_cases
     for build in gen_cases.CASES:
-        scenario = build()
+        scenario = build(gen_cases.design_core_period())
         lines = scenario.finish()
         # Loss of lock moves a lane's bit phase, and a repeated block stands once in the file, so the
         # lanes of such a case are not one stream from the first word.
@@ -384,6 +385,59 @@ def test_case_words():
                 if not symbol.code_err:
                     assert got == (symbol.ctrl, symbol.data), (scenario.name, direction.name, got, symbol)
             assert lanes[0][1] + lanes[1][1] == violations, (scenario.name, direction.name)
+
+
+def test_bench_cycles():
+    """READY cycles against case time, as the bench plays core_clk at 1 ns and at 869.5 ps."""
+    for period, played, release in ((1.0, 1.0, 40), (0.8695, 0.870, 46)):
+        scenario = Scenario("cycles", core_period_ns=period)
+        assert scenario.core_period == played and scenario.release_edge == release
+        for cycle in (1, 250, 36552, 116359):
+            assert scenario.cycle_at(scenario.cycle_time(cycle)) == cycle
+            assert scenario.cycle_at(scenario.cycle_time(cycle) - 0.01) == cycle
+        assert abs(scenario.cycle_time(1) - ((release + 0.5) * played - 79.7)) < 1e-9
+        scenario.ready_low(1000.0, cycles=250)
+        first, last = scenario.cycle_at(1000.0), scenario.cycle_at(1000.0) + 250
+        assert scenario.lines[-1] == "READY %d %d" % (first, last)
+        assert abs(scenario.ready[-1][1] - scenario.ready[-1][0] - 250 * played) < 1e-9
+        scenario.dn.set_ls_mode(1)
+        scenario.dn.burst(lead_in=1)
+        assert all(abs(word.period - 4 * played) < 1e-9 for word in scenario.dn.words)
+
+
+def _episode_scenario(offset):
+    scenario = Scenario("episode", core_period_ns=0.8695)
+    scenario.measure("window")
+    scenario.dn.burst()
+    start = scenario.dn.queue_end
+    scenario.dn.idle(1000)
+    scenario.dn.end_burst()
+    scenario.ready_low(start + offset, cycles=250)
+    scenario.wait(1500)
+    scenario.measure("END")
+    return scenario
+
+
+def test_episode_windows():
+    _episode_scenario(400.0)._check_episodes()
+    for offset in (-3000.0, 900.0, 4000.0):
+        scenario = _episode_scenario(offset)
+        try:
+            scenario.finish()
+            raise AssertionError("episode at %.0f ns not refused" % offset)
+        except ValueError as error:
+            assert str(error).startswith("episode READY"), error
+            assert "outside its measurement window window" in str(error), error
+    scenario = Scenario("episode", core_period_ns=0.8695)
+    scenario.ready_low(100.0, cycles=10)
+    scenario.measure("window")
+    scenario.wait(200)
+    scenario.measure("END")
+    try:
+        scenario._check_episodes()
+        raise AssertionError("episode in another window not refused")
+    except ValueError as error:
+        assert "falls into the measurement window window" in str(error)
 
 
 def main():

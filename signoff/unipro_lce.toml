@@ -1,22 +1,24 @@
-include = ["signoff/unipro_lce.limits.toml", "eco/frozen.toml"]
+include = ["signoff/unipro_lce.limits.toml"]
 
-# The release's RTL is the 1.0 RTL with the patches of eco/ applied, which make eco-design copies
-# into the build folder with this description. The layout is the 1.0 layout with the functional
-# ECO (ECO 01, release 1.1) and the scan enable ECO (ECO 02). eco/frozen.toml holds what ECO 02
-# may change in the layout of release 1.1.
-design = "build/eco_rtl/design.json"
+design = "design.json"
 
 # core_clk and ls_clk come from one PLL with aligned rising edges, 4:1.
 related_clocks = [["core_clk", "ls_clk"]]
 
-# The last ECO's build folder; another layout is judged with -D flow=FOLDER.
+# The layout is the flow's, after its ECO stage; another layout is judged with -D flow=FOLDER.
 [vars]
-flow = "build/eco2"
+flow = "build/flow/eco"
 
 [files]
-synth = "build/resynth/synth/unipro_lce.v"
+synth = "build/flow/synth/unipro_lce.v"
 def = "$flow/final.def"
 gds = "$flow/unipro_lce.gds"
+
+# SPEED GRADE
+# Release 2.0 runs core_clk at 1.15 GHz, within the specification's longest period of 1.0 ns.
+[[goal]]
+figure = "period_core_clk_ns"
+max = 0.8695
 
 # MODES
 [[mode]]

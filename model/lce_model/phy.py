@@ -6,7 +6,7 @@ from .symbols import data, filler, sob
 WORD_SYMBOLS = 4
 TRAILING_EDGES = 4
 SHORTEST_GAP_NS = 64.0
-LS_PERIOD_NS = 4.0
+LS_CORE_CYCLES = 4
 
 # Lane 0 drops valid one word before lane 1 at the end of every burst, and the PHY then drives code
 # groups that are not in the code, which the front end must not take.
@@ -74,6 +74,10 @@ class Direction:
         self.lanes = [Lane(offsets[0], skews[0]), Lane(offsets[1], skews[1])]
 
     # QUEUE TIMING
+    def word_period(self):
+        """In PWM the words follow ls_clk, which runs at a quarter of core_clk."""
+        return LS_CORE_CYCLES * self.scenario.core_period if self.ls_mode else self.period
+
     def running_at(self, time):
         return self.queue_end is not None and self.queue_end > time + 1e-6
 
@@ -102,7 +106,7 @@ class Direction:
         if self.stop_pending or not self.running_at(self.scenario.time):
             self.gap = SHORTEST_GAP_NS
             self.stop_pending = False
-        period = LS_PERIOD_NS if self.ls_mode else self.period
+        period = self.word_period()
         lanes = self.lanes
         lanes[0].push(symbols[0])
         lanes[1].push(symbols[1])
@@ -132,7 +136,7 @@ class Direction:
 
     def idle(self, ns):
         self.pad()
-        period = LS_PERIOD_NS if self.ls_mode else self.period
+        period = self.word_period()
         count = max(1, int(round(ns / period)))
         for _ in range(count):
             self.send([filler() for _ in range(WORD_SYMBOLS)])

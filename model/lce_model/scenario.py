@@ -24,13 +24,13 @@ RESTART_LATENCY = 20.0
 RESTART_MARGIN = 30.0
 
 # IN FLIGHT AT A CORE RESET
-# Without back-pressure an item can leave the port up to 2 x 8 x 19 ns after its verdict: eight
-# descriptors of each direction queued ahead of it, each a 288-byte frame of 19 records, at one record
-# a cycle. The bench issues a ring request 5 ns sooner than RING_NS, and up to 15 ns sooner after a
-# WAIT or RESET, so a reset that follows ring requests comes that much earlier than modelled.
+# Without back-pressure an item can leave the port up to 2 x 8 x 19 core cycles after its verdict:
+# eight descriptors of each direction queued ahead of it, each a 288-byte frame of 19 records, at one
+# record a cycle. The bench issues a ring request 5 ns sooner than RING_NS, and up to 15 ns sooner
+# after a WAIT or RESET, so a reset that follows ring requests comes that much earlier than modelled.
 DESCRIPTOR_DEPTH = 8
 RECORDS_PER_FRAME = 19
-RESET_WINDOW_BEFORE = 2 * DESCRIPTOR_DEPTH * RECORDS_PER_FRAME * 1.0
+RESET_WINDOW_BEFORE_CYCLES = 2 * DESCRIPTOR_DEPTH * RECORDS_PER_FRAME
 RING_LEAD = 5.0
 RING_FIRST_LEAD = 15.0
 
@@ -38,10 +38,19 @@ RING_FIRST_LEAD = 15.0
 # frame buffers (256 words each, two words a payload record) then follow at one record a cycle.
 TRACE_QUEUE = 256
 QUEUE_DRAIN = 0.19
-BACKLOG_NS = TRACE_QUEUE / QUEUE_DRAIN + 4 * 128 * 1.0
+BACKLOG_CYCLES = TRACE_QUEUE / QUEUE_DRAIN + 4 * 128
 
 # A loss record needs a loss since the previous one and 64 quiet cycles after it.
-LOSS_QUIET_NS = 64.0
+LOSS_QUIET_CYCLES = 64
+
+# BENCH CLOCK
+# The bench rounds each half period of core_clk to its 1 ps precision, so 0.8695 ns plays as 0.870 ns.
+# It releases rst_n at the first falling edge from 40 ns on and counts the cycles of a READY line from
+# there, while a case's first line plays at 79.7 ns, after the ring reset at a falling ring_clk edge
+# and 30 ns of settling.
+BENCH_PRECISION_NS = 0.001
+RESET_RELEASE_NS = 40.0
+CASE_START_NS = 79.7
 
 ID_VALUE = 0x4C434501
 CTRL_RESET = 0x13
@@ -80,10 +89,18 @@ class RingOp:
         return "RING %s %02X %08X" % (self.kind, self.address, self.value)
 
 
+def bench_period(core_period_ns):
+    """The core period as the bench plays it."""
+    half = math.floor(core_period_ns / 2.0 / BENCH_PRECISION_NS + 0.5) * BENCH_PRECISION_NS
+    return round(2.0 * half, 6)
+
+
 class Scenario:
-    def __init__(self, name, stages=2):
+    def __init__(self, name, stages=2, core_period_ns=1.0):
         self.name = name
         self.stages = stages
+        self.core_period = bench_period(core_period_ns)
+        self.release_edge = math.ceil(RESET_RELEASE_NS / self.core_period - 1e-6)
         self.time = 0.0
         self.lines = []
         self.dn = Direction(self, "dn", 0)
@@ -92,6 +109,9 @@ class Scenario:
         self.resets = []
         self.ring = []
         self.ready = []
+        self.episodes = []
+        self.windows = []
+        self.open_window = None
         self.ready_may_drop = False
         self.recovery_ns = 0.0
         self.optional_windows = []
@@ -182,9 +202,28 @@ class Scenario:
         self.time += ns + settle
         self.ring_lead = 0.0
 
-    def ready_low(self, first_cycle, last_cycle):
-        self.ready.append((first_cycle - 30.0, last_cycle - 30.0))
-        self.emit("READY %d %d" % (first_cycle, last_cycle))
+    # CORE CYCLES
+    def cycle_time(self, cycle):
+        """Case time of the rising core_clk edge that the bench counts as this cycle."""
+        return (self.release_edge + cycle - 0.5) * self.core_period - CASE_START_NS
+
+    def cycle_at(self, time):
+        """The first cycle whose rising edge comes at or after this case time."""
+        cycle = math.ceil((time + CASE_START_NS) / self.core_period - self.release_edge + 0.5 - 1e-6)
+        return max(1, cycle)
+
+    def cycles(self, count):
+        return count * self.core_period
+
+    def ready_low(self, start, end=None, cycles=None):
+        """trace_ready low from the cycle at case time start, to the cycle at end or for the given
+        number of cycles after the first."""
+        first = self.cycle_at(start)
+        last = first + cycles if end is None else self.cycle_at(end)
+        low = (self.cycle_time(first), self.cycle_time(last))
+        self.ready.append(low)
+        self.episodes.append((first, last) + low + (self.open_window,))
+        self.emit("READY %d %d" % (first, last))
 
     def sync(self, margin=0.0):
         """Queue idle words in open bursts so that both reach the same time."""
@@ -255,7 +294,18 @@ class Scenario:
         """Opens a capture window at a quiet point, or closes the open one with name END."""
         if any(direction.in_burst for direction in self.directions):
             raise ValueError("MEASURE inside an open burst")
+        self._close_window()
+        if name != "END":
+            self.open_window = (name, self.time)
         self.emit("MEASURE %s" % name if minimum is None else "MEASURE %s %s" % (name, minimum))
+
+    def _close_window(self):
+        if self.open_window is None:
+            return
+        name, start = self.open_window
+        ends = [direction.queue_end for direction in self.directions if direction.queue_end is not None]
+        self.windows.append((name, start, self.time, max(ends + [start])))
+        self.open_window = None
 
     def figure(self, name, value):
         self.figures.append((name, value))
@@ -744,10 +794,11 @@ class Scenario:
         for start, end, what, lead in self.resets:
             if what != "core":
                 continue
-            first = start - lead - RESET_WINDOW_BEFORE
+            before = self.cycles(RESET_WINDOW_BEFORE_CYCLES)
+            first = start - lead - before
             for low, high in self.ready:
-                if low - RESET_WINDOW_BEFORE <= start - lead and start <= high + BACKLOG_NS:
-                    first = min(first, low - RESET_WINDOW_BEFORE)
+                if low - before <= start - lead and start <= high + self.cycles(BACKLOG_CYCLES):
+                    first = min(first, low - before)
             windows.append((first, end + RESET_WINDOW_AFTER, None))
         return windows
 
@@ -779,11 +830,31 @@ class Scenario:
                         raise Ambiguous("%s TC%d: %d frame buffer words during trace_ready low"
                                         % (stream, tc, words))
 
+    def _check_episodes(self):
+        """An episode of trace_ready low declared inside a capture window must fall on that window's
+        traffic, and any other episode must keep out of every window."""
+        for first, last, low, high, window in self.episodes:
+            episode = "READY %d %d (%.1f to %.1f ns)" % (first, last, low, high)
+            if window is not None:
+                name, start = window
+                _, _, end, traffic_end = next(item for item in self.windows if item[:2] == window)
+                if not start <= low <= high <= traffic_end:
+                    raise ValueError("episode %s lies outside its measurement window %s, "
+                                     "open from %.1f to %.1f ns with traffic to %.1f ns"
+                                     % (episode, name, start, end, traffic_end))
+                continue
+            for name, start, end, _ in self.windows:
+                if low <= end and start <= high:
+                    raise ValueError("episode %s falls into the measurement window %s (%.1f to %.1f ns)"
+                                     % (episode, name, start, end))
+
     # OUTPUT
     def finish(self):
         for direction in self.directions:
             if direction.in_burst:
                 raise ValueError("%s: burst still open at the end" % direction.name)
+        self._close_window()
+        self._check_episodes()
         if self.races:
             self._run_alternatives()
         else:
@@ -866,7 +937,8 @@ class Scenario:
         times = [item.time for item in self.items if item.kind == "frame" and item.admit]
         if not times:
             return 1
-        return 1 + int((max(times) - min(times) + LOSS_QUIET_NS) // LOSS_QUIET_NS)
+        quiet = self.cycles(LOSS_QUIET_CYCLES)
+        return 1 + int((max(times) - min(times) + quiet) // quiet)
 
     def summary(self):
         streams = {}
