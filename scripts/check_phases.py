@@ -9,9 +9,17 @@ import check_sim as sim  # noqa: E402
 
 CHECK = "check-phases"
 
-# Each switch ends in the kit OR cell u_or, whose name the netlist keeps.
+# Each switch ends in the kit OR cell u_or after two kit clock gates, whose names the netlist keeps.
 NETLIST_PROBES = """`define FE_CLK_DN dut.\\u_switch_dn.u_or .Y
 `define FE_CLK_UP dut.\\u_switch_up.u_or .Y
+`define WORD_ENABLE_DN dut.\\u_switch_dn.u_gate_word.u_icg .ENA
+`define WORD_ENABLE_UP dut.\\u_switch_up.u_gate_word.u_icg .ENA
+`define LS_ENABLE_DN dut.\\u_switch_dn.u_gate_ls.u_icg .ENA
+`define LS_ENABLE_UP dut.\\u_switch_up.u_gate_ls.u_icg .ENA
+`define WORD_GATED_DN dut.\\u_switch_dn.u_gate_word.u_icg .GCLK
+`define WORD_GATED_UP dut.\\u_switch_up.u_gate_word.u_icg .GCLK
+`define LS_GATED_DN dut.\\u_switch_dn.u_gate_ls.u_icg .GCLK
+`define LS_GATED_UP dut.\\u_switch_up.u_gate_ls.u_icg .GCLK
 """
 
 
@@ -75,6 +83,11 @@ def write_cell(block, writer):
     return 1
 
 
+def plusargs(clock_periods):
+    return sim.period_plusargs(clock_periods) + ["+word_period_dn_ns=%.6f" % clock_periods["wclk_dn"],
+                                                 "+word_period_up_ns=%.6f" % clock_periods["wclk_up"]]
+
+
 def replacements(items):
     result = {}
     for item in items:
@@ -83,7 +96,7 @@ def replacements(items):
     return result
 
 
-def run_variant(args, netlist, out):
+def run_variant(args, clock_periods, netlist, out):
     os.makedirs(out, exist_ok=True)
     defines = []
     sdf = None
@@ -113,10 +126,10 @@ def run_variant(args, netlist, out):
     # Gate netlists start from a random power-up state, because a register of the word domain has
     # no reset until its clock runs, and four-state gates would carry its unknown into the switch.
     log = os.path.join(out, "sim.log")
-    code, text = sim.four_state(out, "tb_phases", listing, [], log, args.timeout, sdf=sdf,
+    code, text = sim.four_state(out, "tb_phases", listing, plusargs(clock_periods), log, args.timeout, sdf=sdf,
                                 random_start=1 if netlist else None)
     for line in text.splitlines():
-        if line.startswith(("FAIL", "dn:", "up:")):
+        if re.match(r"(FAIL|(dn|up)\b)", line):
             print(line)
     counts = sim.summary(text, "PHASES")
     if counts is None:
@@ -132,10 +145,17 @@ def main():
                         help="take only the clock path cells from the delay file, without timing checks")
     parser.add_argument("--label", default="netlist", help="name of the netlist run, such as 'estimate'")
     parser.add_argument("--replace", action="append", default=[], help="RTL=COPY, an RTL file taken from elsewhere")
+    sim.add_period_arguments(parser)
     parser.add_argument("--out", default="build/checks/phases")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     out = sim.path(args.out)
+
+    try:
+        clock_periods = sim.clock_periods(args, ("core_clk", "ls_clk", "wclk_dn", "wclk_up"))
+    except (sim.CannotRun, OSError, ValueError, KeyError, TypeError) as error:
+        sim.fail_now(CHECK, str(error))
+    print("periods: %s" % ", ".join("%s %g ns" % item for item in clock_periods.items()))
 
     variants = [("rtl", None)]
     if args.netlist:
@@ -144,7 +164,7 @@ def main():
     failed = 0
     for label, netlist in variants:
         try:
-            counts = run_variant(args, netlist, os.path.join(out, label))
+            counts = run_variant(args, clock_periods, netlist, os.path.join(out, label))
         except sim.CannotRun as error:
             print("FAIL %s: cannot run: %s" % (label, error))
             counts = (0, 1)

@@ -33,6 +33,37 @@ def closing(check, passed, failed):
     return 0 if failed == 0 and passed > 0 else 1
 
 
+# CLOCK PERIODS
+# Without arguments the periods are the design description's. A core period given alone brings
+# ls_clk at four times it.
+def add_period_arguments(parser):
+    parser.add_argument("--core-period", type=float, help="core_clk period in ns, ls_clk at four times it")
+    parser.add_argument("--ls-period", type=float, help="ls_clk period in ns")
+
+
+def clock_periods(args, ports=("core_clk", "ls_clk")):
+    with open(path(os.environ.get("CHECK_DESIGN") or "design.json")) as handle:
+        clocks = {clock["port"]: clock.get("period_ns") for clock in json.load(handle)["clocks"]}
+    result = {}
+    for port in ports:
+        if not clocks.get(port):
+            raise CannotRun("the design description gives no period for %s" % port)
+        result[port] = float(clocks[port])
+    if args.core_period is not None:
+        result["core_clk"] = args.core_period
+        result["ls_clk"] = 4.0 * args.core_period
+    if args.ls_period is not None:
+        result["ls_clk"] = args.ls_period
+    for port, period in result.items():
+        if period <= 0.0:
+            raise CannotRun("the period of %s is %g ns" % (port, period))
+    return result
+
+
+def period_plusargs(periods):
+    return ["+core_period_ns=%.6f" % periods["core_clk"], "+ls_period_ns=%.6f" % periods["ls_clk"]]
+
+
 # SOURCES
 def rtl_files(replace=None):
     """RTL in the order of the design description, the package first. CHECK_DESIGN names the

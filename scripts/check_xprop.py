@@ -10,7 +10,11 @@ CHECK = "check-xprop"
 BENCH = ["tests/latency/lce_case_player.sv", "tests/xprop/tb_xprop.sv"]
 
 
-def run_variant(args, netlist, replace, out):
+
+
+
+
+def run_variant(args, clock_periods, netlist, replace, out):
     os.makedirs(out, exist_ok=True)
     if netlist:
         if not os.path.exists(netlist):
@@ -21,10 +25,10 @@ def run_variant(args, netlist, replace, out):
     listing = sim.file_list(out, "files.f", sources + sim.sram_files() + BENCH, include_dirs=["rtl"],
                             libraries=sim.cell_model_files())
     log = os.path.join(out, "sim.log")
-    code, text = sim.four_state(out, "tb_xprop", listing, ["+case=%s" % sim.path(args.case)], log, args.timeout,
-                                no_specify=bool(netlist))
+    code, text = sim.four_state(out, "tb_xprop", listing, ["+case=%s" % sim.path(args.case)] + sim.period_plusargs(clock_periods),
+                                log, args.timeout, no_specify=bool(netlist))
     for line in text.splitlines():
-        if line.startswith(("FAIL", "UNKNOWN", "samples")):
+        if line.startswith(("FAIL", "UNKNOWN", "samples", "periods")):
             print(line)
     counts = sim.summary(text, "XPROP")
     if counts is None:
@@ -37,10 +41,17 @@ def main():
     parser.add_argument("--netlist", help="gate netlist to simulate from X after the RTL")
     parser.add_argument("--replace", action="append", default=[], help="RTL=COPY, an RTL file taken from elsewhere")
     parser.add_argument("--case", default="tests/xprop/traffic.txt")
+    sim.add_period_arguments(parser)
     parser.add_argument("--out", default="build/checks/xprop")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     out = sim.path(args.out)
+
+    try:
+        clock_periods = sim.clock_periods(args)
+    except (sim.CannotRun, OSError, ValueError, KeyError, TypeError) as error:
+        sim.fail_now(CHECK, str(error))
+    print("periods: %s" % ", ".join("%s %g ns" % item for item in clock_periods.items()))
 
     replace = {}
     for item in args.replace:
@@ -53,7 +64,7 @@ def main():
     failed = 0
     for label, netlist in variants:
         try:
-            counts = run_variant(args, netlist, replace, os.path.join(out, label))
+            counts = run_variant(args, clock_periods, netlist, replace, os.path.join(out, label))
         except sim.CannotRun as error:
             print("FAIL %s: cannot run: %s" % (label, error))
             counts = (0, 1)

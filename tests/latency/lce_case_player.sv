@@ -4,6 +4,7 @@
 module lce_case_player (
   input  logic        core_clk,
   input  logic        ls_clk,
+  input  var real     ls_period_ns,
   input  logic        ring_clk,
   output logic        rst_n,
   output logic        ring_rst_n,
@@ -28,7 +29,6 @@ module lce_case_player (
   localparam real HS_HOLD_NS = 0.45;
   localparam real LS_SETUP_NS = 2.0;
   localparam real LS_HOLD_NS = 0.4;
-  localparam real LS_PERIOD_NS = 4.0;
   localparam int RUNOUT_EDGES = 4;
   localparam real MIN_GAP_NS = 64.0;
   localparam int RING_LATENCY = 8;
@@ -136,12 +136,12 @@ module lce_case_player (
   task automatic ls_word(input int dir, input item_t item);
     drive(dir, item.lane0, item.lane1, item.valid, item.lock);
     @(posedge ls_clk);
-    #(change_after(LS_PERIOD_NS, 1'b1));
+    #(change_after(ls_period_ns, 1'b1));
   endtask
 
   task automatic ls_align();
     @(posedge ls_clk);
-    #(change_after(LS_PERIOD_NS, 1'b1));
+    #(change_after(ls_period_ns, 1'b1));
   endtask
 
   // The clock stops after the specification's minimum of 4 edges past the last word.

@@ -13,13 +13,17 @@
 module tb_latency;
 
   localparam int LIMIT_CYCLES = 10;
-  localparam real CORE_PERIOD_NS = 1.0;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS = 3.7;
 
-  // Pairs are sampled late in the cycle, so that clock insertion and clock-to-output delay of a
-  // netlist with delays still count the pair in the cycle of the edge that loaded it.
-  localparam real SAMPLE_NS = 0.9;
+  // Pairs are sampled late in the cycle, at this share of the core period, so that clock insertion
+  // and clock-to-output delay of a netlist with delays still count the pair in the cycle of the
+  // edge that loaded it.
+  localparam real SAMPLE_SHARE = 0.9;
+
+  // Periods in ns, from +core_period_ns and +ls_period_ns
+  real core_period_ns;
+  real ls_period_ns;
 
   logic         core_clk = 1'b0;
   logic         ls_clk = 1'b0;
@@ -80,6 +84,7 @@ module tb_latency;
   lce_case_player player (
     .core_clk        (core_clk),
     .ls_clk          (ls_clk),
+    .ls_period_ns    (ls_period_ns),
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
     .ring_rst_n      (ring_rst_n),
@@ -99,20 +104,44 @@ module tb_latency;
     .ring_out_strobe (ring_out_strobe)
   );
 
+  // PERIODS
+  bit periods_given;
+
+  initial begin : periods
+    periods_given = $value$plusargs("core_period_ns=%f", core_period_ns)
+                    && $value$plusargs("ls_period_ns=%f", ls_period_ns);
+    if (!periods_given || core_period_ns <= 0.0 || ls_period_ns <= 0.0) begin
+      periods_given = 1'b0;
+      $display("FAIL: the periods were not given (+core_period_ns, +ls_period_ns)");
+      $display("LATENCY: 0 passed, 1 failed");
+      $finish;
+    end else begin
+      $display("periods: core_clk %0.4f ns, ls_clk %0.4f ns", core_period_ns, ls_period_ns);
+    end
+  end
+
   // CLOCKS
-  // ls_clk rises with every fourth rising edge of core_clk.
-  initial begin : core_and_ls
-    int rises;
-    rises = 0;
-    forever begin
-      core_clk = 1'b1;
-      if (rises % 2 == 0) begin
-        ls_clk = ~ls_clk;
-      end
-      rises++;
-      #(CORE_PERIOD_NS / 2.0);
-      core_clk = 1'b0;
-      #(CORE_PERIOD_NS / 2.0);
+  // Each edge is placed at its own multiple of the half period, so rounding to the time precision
+  // does not add up over the run, and ls_clk rises with core_clk when its period is four of core's.
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime) begin
+      #(time_ns - $realtime);
+    end
+  endtask
+
+  initial begin : core
+    wait (periods_given);
+    for (int edge_index = 0; ; edge_index++) begin
+      wait_until(real'(edge_index) * core_period_ns / 2.0);
+      core_clk = (edge_index % 2 == 0);
+    end
+  end
+
+  initial begin : ls
+    wait (periods_given);
+    for (int edge_index = 0; ; edge_index++) begin
+      wait_until(real'(edge_index) * ls_period_ns / 2.0);
+      ls_clk = (edge_index % 2 == 0);
     end
   end
 
@@ -160,7 +189,7 @@ module tb_latency;
   end
 
   always @(posedge core_clk) begin
-    #(SAMPLE_NS);
+    #(SAMPLE_SHARE * core_period_ns);
     take_pair(0, `EB_VALID_DN, `EB_PAIR_DN);
     take_pair(1, `EB_VALID_UP, `EB_PAIR_UP);
   end
@@ -169,6 +198,7 @@ module tb_latency;
   int rises = 0;
   int passed = 0;
   int failed = 0;
+  longint worst = 0;
   logic trig_last = 1'b0;
 
   always @(trig_out) begin
@@ -204,6 +234,7 @@ module tb_latency;
     cycles = core_edges - eof_edge[dir][fsn];
     where = eof_symbol[dir][fsn] == 0 ? "sym0" : "sym1";
     eof_seen[dir][fsn] = 1'b0;
+    worst = cycles > worst ? cycles : worst;
     if (cycles <= LIMIT_CYCLES) begin
       $display("PASS %-18s fsn %2d  EOF in %s at the buffer output  %0d cycles", label, fsn, where, cycles);
       passed++;
@@ -236,6 +267,7 @@ module tb_latency;
       $display("FAIL trig_out rose %0d times, expected %0d", rises, player.trig_expected);
       failed++;
     end
+    $display("worst %0d cycles over %0d rises, limit %0d", worst, rises, LIMIT_CYCLES);
     $display("LATENCY %s: %0d passed, %0d failed", path, passed, failed);
     $finish;
   end

@@ -3,12 +3,15 @@
 
 module tb_xprop;
 
-  localparam real CORE_PERIOD_NS = 1.0;
   localparam real RATE_B_NS = 3.4303;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS = 3.7;
   localparam real IDLE_NS = 400.0;
   localparam int MAX_PRINTED = 10;
+
+  // Periods in ns, from +core_period_ns and +ls_period_ns
+  real core_period_ns;
+  real ls_period_ns;
 
   logic         core_clk = 1'b0;
   logic         ls_clk = 1'b0;
@@ -77,6 +80,7 @@ module tb_xprop;
   lce_case_player player (
     .core_clk        (core_clk),
     .ls_clk          (ls_clk),
+    .ls_period_ns    (ls_period_ns),
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
     .ring_rst_n      (ring_rst_n),
@@ -96,19 +100,44 @@ module tb_xprop;
     .ring_out_strobe (ring_out_strobe)
   );
 
+  // PERIODS
+  bit periods_given;
+
+  initial begin : periods
+    periods_given = $value$plusargs("core_period_ns=%f", core_period_ns)
+                    && $value$plusargs("ls_period_ns=%f", ls_period_ns);
+    if (!periods_given || core_period_ns <= 0.0 || ls_period_ns <= 0.0) begin
+      periods_given = 1'b0;
+      $display("FAIL: the periods were not given (+core_period_ns, +ls_period_ns)");
+      $display("XPROP: 0 passed, 1 failed");
+      $finish;
+    end else begin
+      $display("periods: core_clk %0.4f ns, ls_clk %0.4f ns", core_period_ns, ls_period_ns);
+    end
+  end
+
   // CLOCKS
-  initial begin : core_and_ls
-    int rises;
-    rises = 0;
-    forever begin
-      core_clk = 1'b1;
-      if (rises % 2 == 0) begin
-        ls_clk = ~ls_clk;
-      end
-      rises++;
-      #(CORE_PERIOD_NS / 2.0);
-      core_clk = 1'b0;
-      #(CORE_PERIOD_NS / 2.0);
+  // Each edge is placed at its own multiple of the half period, so rounding to the time precision
+  // does not add up over the run, and ls_clk rises with core_clk when its period is four of core's.
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime) begin
+      #(time_ns - $realtime);
+    end
+  endtask
+
+  initial begin : core
+    wait (periods_given);
+    for (int edge_index = 0; ; edge_index++) begin
+      wait_until(real'(edge_index) * core_period_ns / 2.0);
+      core_clk = (edge_index % 2 == 0);
+    end
+  end
+
+  initial begin : ls
+    wait (periods_given);
+    for (int edge_index = 0; ; edge_index++) begin
+      wait_until(real'(edge_index) * ls_period_ns / 2.0);
+      ls_clk = (edge_index % 2 == 0);
     end
   end
 
