@@ -6,7 +6,7 @@ set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macro_masters {
@@ -23,7 +23,7 @@ if {[info exists ::env(FLOW_CORNER)]} {
 }
 foreach {corner tag} $corner_tags {
   set corner_libs($corner) {}
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
       # The kit ships a second, newer FF view of the RVT simple cells, which would link twice.
       if {[string match *_250407.* $lib]} continue
@@ -40,13 +40,12 @@ foreach macro $macro_masters {
   }
 }
 
-# Barred as in placement.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+source flow/vt.tcl
 
 # HOLD REPAIR
 # The hold buffers (HB*xp67) are freed for hold repair alone. Left free for the other repairs, they
 # were taken as weak repeaters on long nets, whose edges then broke the slew limit after routing.
-set hold_cells {HB*xp67_ASAP7*}
+set hold_cells {HB*xp67_ASAP7_75t_R}
 proc repair_hold {margin buffer_percent} {
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent

@@ -1,6 +1,6 @@
 source flow/read_design.tcl
 
-read_db $build/placed.odb
+read_db $build/scan_enable.odb
 read_sdc $sdc_main
 read_sdc $sdc_scan_ports
 source $platform/setRC.tcl
@@ -197,3 +197,18 @@ write_db $build/cts/tree.odb
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+
+# SINKS
+# The spare flops have their clock pins tied, so no tree may reach one.
+source flow/spares.tcl
+set spare_sinks {}
+foreach clock [all_clocks] {
+  set pins [lmap pin [all_registers -clock [get_name $clock] -clock_pins] {get_full_name $pin}]
+  set spares [lsearch -all -inline -glob $pins ${spare_prefix}*]
+  lappend spare_sinks {*}$spares
+  puts "CLOCK SINKS [get_name $clock] | register clock pins [llength $pins] | spare [llength $spares]"
+}
+if {[llength $spare_sinks]} {
+  puts "CLOCK spare flops on a clock tree: [lrange $spare_sinks 0 9]"
+  exit 1
+}

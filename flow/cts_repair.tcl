@@ -21,7 +21,7 @@ report_scenes tree
 # picoseconds that extraction and the router move early paths. Slew and load keep a margin,
 # because the routed wires come out longer than the estimate.
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 10
+repair_setup -setup_margin 10
 repair_hold 8 20
 buffer_bare_inputs
 report_scenes repaired

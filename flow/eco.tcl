@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 3
+repair_setup -setup_margin 3
 repair_hold 3 10
 buffer_bare_inputs
 

@@ -28,8 +28,24 @@ set scan_delta [scan_area_delta $block]
 set die_area [expr {($cell_area + $scan_delta + $macro_area) / $utilization + $keepout_area}]
 set die_height [expr {$row_height * round(sqrt($die_area / $aspect) / $row_height)}]
 set die_width [expr {$site_width * round($aspect * $die_height / $site_width)}]
-puts [format "FLOORPLAN cells %.1f scan %.1f macros %.1f die %.3f x %.3f = %.1f um2" \
-  $cell_area $scan_delta $macro_area $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "FLOORPLAN cells %.1f scan %.1f macros %.1f die %.3f x %.3f = %.1f um2 (formula %.1f um2)" \
+  $cell_area $scan_delta $macro_area $die_width $die_height [expr {$die_width * $die_height}] $die_area]
+
+# FIXED OUTLINE
+# The earlier outline is taken only where it lies close enough to the utilization's die. The pins
+# keep their sides and order either way.
+lassign $fixed_outline fixed_width fixed_height
+set fixed_offset [expr {$fixed_width * $fixed_height / $die_area - 1}]
+set outline_kept [expr {abs($fixed_offset) <= $outline_tolerance}]
+if {$outline_kept} {
+  set die_width $fixed_width
+  set die_height $fixed_height
+  puts [format "FLOORPLAN fixed outline %.3f x %.3f kept, %+.2f%% from the formula" $die_width $die_height \
+    [expr {100 * $fixed_offset}]]
+} else {
+  puts [format "FLOORPLAN fixed outline %.3f x %.3f is %+.2f%% from the formula, outline derived again" \
+    $fixed_width $fixed_height [expr {100 * $fixed_offset}]]
+}
 
 # The rows stop one row short of the north and south edges, so that the rails on their outer
 # boundaries stay inside the die. The macros still sit flush with the die edges.

@@ -5,11 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 TOP := unipro_lce
 MACROS := fakeram_256x64 fakeram7_128x64 fakeram_32x46 fakeram_256x128
-MODES := func_hs func_ls scan_shift
-# The flow repairs in MODES, the list that flow/settings.tcl holds too. The capture mode is timed
-# in the mode reports, the hand-off views and sign-off only, so that the 1.0 layout and ECO 01
-# rebuild as they were.
-SIGNOFF_MODES := $(MODES) scan_capture
+MODES := func_hs func_ls scan_shift scan_capture
+SIGNOFF_MODES := $(MODES)
 
 # SOURCES
 # The RTL list is the one that the testbench and sign-off read.
@@ -22,9 +19,9 @@ FLOW_ENV := env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(T
 STAGE := flow/stage.sh
 STAMPS := $(FLOW_BUILD)/stamps
 NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
-LAYOUT_TCL := flow/settings.tcl flow/read_design.tcl flow/checks.tcl
+LAYOUT_TCL := flow/settings.tcl flow/read_design.tcl flow/vt.tcl flow/checks.tcl
 
-.PHONY: synth floorplan gp place timing layout-image check-floorplan check-floorplan-bad early equiv \
+.PHONY: synth floorplan gp place scan-enable timing layout-image check-floorplan check-floorplan-bad early equiv \
   flow-ci flow-clean
 
 # SYNTHESIS
@@ -41,7 +38,7 @@ synth:
 floorplan: synth
 	@$(STAGE) $(STAMPS)/floorplan.stamp $(FLOW_BUILD)/floorplan.log \
 	  $(NETLIST) $(LAYOUT_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-	  flow/scan_swap.tcl $(SDC_MAIN) $(SDC_SCAN) -- \
+	  flow/scan_swap.tcl flow/pins_1.2.tsv $(SDC_MAIN) $(SDC_SCAN) -- \
 	  $(FLOW_ENV) FLOW_NETLIST=$(NETLIST) $(PNR) flow/floorplan.tcl
 	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/floorplan.log
 
@@ -55,9 +52,16 @@ gp: floorplan
 # PLACEMENT
 place: gp
 	@$(STAGE) $(STAMPS)/place.stamp $(FLOW_BUILD)/place.log \
-	  $(FLOW_BUILD)/gp.odb $(LAYOUT_TCL) flow/place.tcl $(SDC_MAIN) $(SDC_SCAN) -- \
+	  $(FLOW_BUILD)/gp.odb $(LAYOUT_TCL) flow/place.tcl flow/spares.tcl $(SDC_MAIN) $(SDC_SCAN) -- \
 	  $(FLOW_ENV) $(PNR) flow/place.tcl
 	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/place.log
+
+# SCAN ENABLE TREE
+scan-enable: place
+	@$(STAGE) $(STAMPS)/scan_enable.stamp $(FLOW_BUILD)/scan_enable.log \
+	  $(FLOW_BUILD)/placed.odb $(LAYOUT_TCL) flow/scan_enable.tcl constraints/scan_capture.sdc $(SDC_SCAN) -- \
+	  $(FLOW_ENV) $(PNR) flow/scan_enable.tcl
+	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/scan_enable.log
 
 timing: place
 	@for mode in $(SIGNOFF_MODES); do \

@@ -2,7 +2,7 @@ set platform [file join $::env(FLOW_HOME) platforms asap7]
 source flow/settings.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macro_masters {

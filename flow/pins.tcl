@@ -30,4 +30,34 @@ set_io_pin_constraint -pin_names [port_names {ring_in_* ring_out_*}] \
 set_io_pin_constraint -pin_names [port_names {core_clk ls_clk wclk_* ring_clk rst_n ring_rst_n scan_* test_mode}] \
   -region bottom:$west_low-$south_high
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# PIN PLACES
+# On release 1.2's outline every pin takes its 1.2 place from the table, so that the block drops into
+# the same top level. Otherwise the pins are placed within their sides.
+if {$outline_kept} {
+  set table [open $pin_table]
+  set placed 0
+  while {[gets $table line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign [split $line \t] name layer x y width height
+    if {[get_ports $name] eq ""} {
+      puts "PINS $name of the table is no port"
+      exit 1
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $table
+  set signal_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$placed != $signal_pins} {
+    puts "PINS the table places $placed pins of $signal_pins"
+    exit 1
+  }
+  puts "PINS $placed pins placed from $pin_table"
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}

@@ -6,7 +6,7 @@ set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macro_masters {
@@ -17,7 +17,7 @@ set lib_corner SS
 if {[info exists ::env(FLOW_LIB_CORNER)]} {
   set lib_corner $::env(FLOW_LIB_CORNER)
 }
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${lib_corner}_nldm_2*.lib*] {
     # The kit ships a second, newer FF view of the RVT simple cells, which would link twice.
     if {[string match *_250407.* $lib]} continue
@@ -28,5 +28,4 @@ foreach macro $macro_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-# The small and fractional drives crowd the pins, and DFFHQx4 has no scan twin.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+source flow/vt.tcl

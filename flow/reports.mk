@@ -55,7 +55,7 @@ report-capture: $(SHIP_STAGE)
 # compared first, then each layout is timed at the slow and fast corners, one session each, with
 # the SPEF beside its DEF. A net or sink missing in any session output stops the report.
 CLOCK_NETS_REPORT ?= $(BUILD)/clock_nets_report
-CLOCK_NETS_BEFORE ?= $(BUILD)/eco/final.def
+CLOCK_NETS_BEFORE ?= $(BUILD)/flow/final.def
 CLOCK_NETS_AFTER ?= $(SHIP_BUILD)/final.def
 CLOCK_NETS_CORNERS := SS FF
 CLOCK_NETS_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -76,3 +76,23 @@ report-clock-nets: $(SHIP_STAGE)
 	  $(PNR_LOG_CHECK) $$name.log || exit 1; \
 	done; done
 	@python3 scripts/clock_nets.py join --nets $(CLOCK_NETS_REPORT)/nets.tsv --report $(CLOCK_NETS_REPORT)
+
+# SETUP BY PATH CLASS
+# A report, not a check: the failing and near setup ends of the functional modes at the slow corner,
+# by class of logic, and the worst path of each trace and trigger port. By default the placed
+# layout with ideal clocks. CLASS_ODB, CLASS_SPEF and CLASS_PROPAGATED=1 take a routed one.
+CLASS_ODB ?= $(FLOW_BUILD)/placed.odb
+CLASS_SPEF ?=
+CLASS_PROPAGATED ?= 0
+CLASS_NEAR_PS ?= 30
+CLASS_REPORT ?= $(FLOW_BUILD)/path_classes.log
+
+.PHONY: report-classes
+
+report-classes:
+	env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(THREADS) FLOW_CORNER=slow \
+	  FLOW_CLASS_ODB=$(CLASS_ODB) FLOW_CLASS_SPEF="$(CLASS_SPEF)" FLOW_CLASS_PROPAGATED=$(CLASS_PROPAGATED) \
+	  FLOW_CLASS_NEAR_PS=$(CLASS_NEAR_PS) $(PNR) flow/path_classes.tcl > $(CLASS_REPORT) 2>&1 \
+	  || { tail -n 20 $(CLASS_REPORT); exit 1; }
+	@$(PNR_LOG_CHECK) $(CLASS_REPORT)
+	@grep -E '^(CLASS|PORT) ' $(CLASS_REPORT)

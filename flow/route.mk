@@ -3,14 +3,15 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 IMAGE_OUT ?= doc/layout.png
 IMAGE_WIDTH ?= 800
 ECO_SPEF ?= $(FLOW_BUILD)/final.spef
-ROUTE_TCL := flow/settings.tcl flow/corners.tcl $(SDC_ALL)
+ROUTE_TCL := flow/settings.tcl flow/corners.tcl flow/vt.tcl $(SDC_ALL)
 
 .PHONY: cts route final-db finish gds image floorplan-picture eco-repair views
 
 # CLOCK TREES
-cts: place
+cts: scan-enable
 	@$(STAGE) $(STAMPS)/cts_tree.stamp $(FLOW_BUILD)/cts_tree.log \
-	  $(FLOW_BUILD)/placed.odb flow/settings.tcl flow/read_design.tcl flow/cts.tcl $(SDC_MAIN) $(SDC_SCAN) -- \
+	  $(FLOW_BUILD)/scan_enable.odb flow/settings.tcl flow/read_design.tcl flow/vt.tcl flow/cts.tcl flow/spares.tcl \
+	  $(SDC_MAIN) $(SDC_SCAN) -- \
 	  $(FLOW_ENV) $(PNR) flow/cts.tcl
 	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/cts_tree.log
 	@$(STAGE) $(STAMPS)/cts.stamp $(FLOW_BUILD)/cts.log \
@@ -55,7 +56,7 @@ floorplan-picture: final-db
 # ECO ROUND
 # Repairs the final database against the parasitics in ECO_SPEF (by default the flow's own; the
 # sign-off run's parasitics/CORNER.spef serve as well) and writes it again, with its GDS, under eco/.
-eco-repair:
+eco-repair: final-db
 	@$(STAGE) $(STAMPS)/eco.stamp $(FLOW_BUILD)/eco.log \
 	  $(FLOW_BUILD)/final.odb $(ECO_SPEF) $(ROUTE_TCL) flow/eco.tcl -- \
 	  env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(ROUTE_THREADS) \

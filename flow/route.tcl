@@ -28,7 +28,7 @@ report_scenes global_route
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 5
+repair_setup -setup_margin 5
 repair_hold 5 20
 buffer_bare_inputs
 detailed_placement

@@ -3,12 +3,16 @@ set top unipro_lce
 set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram_32x46 fakeram_256x128}
 set sdc_main constraints/func_hs.sdc
 set sdc_scan_ports constraints/scan_ports.sdc
-set modes {func_hs func_ls scan_shift}
+set modes {func_hs func_ls scan_shift scan_capture}
 
 # FLOORPLAN
 set utilization 0.54
 set keepout_area 900.0
 set aspect 1.5
+# Release 1.2's die, kept so that the block drops into the same place at the top level, as long as
+# it lies within 1% of the die that the utilization gives.
+set fixed_outline {219.132 146.070}
+set outline_tolerance 0.01
 set keepout_size 30.0
 set macro_channel 10.0
 set site asap7sc7p5t
@@ -21,6 +25,7 @@ set port_buffer_reach 10.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_margin 1.0
+set pin_table flow/pins_1.2.tsv
 
 # POWER GRID
 set rail_width 0.018

@@ -19,6 +19,8 @@ FLOW_CLASSES = [
     (re.compile(r"^scan_gate_or_\d+$"), "scan ORs of the clock gates"),
     (re.compile(r"^scan_lockup_"), "scan lockup latches"),
     (re.compile(r"^scan_out_(gate|buffer)_\d+$"), "scan output gates and buffers"),
+    (re.compile(r"^scan_enable_\d+_\d+$"), "scan_en tree buffers"),
+    (re.compile(r"^spare_\d+_"), "spare cells"),
     (re.compile(r"^hold\d+$"), "hold buffers"),
     (re.compile(r"^clkbuf_"), "clock tree"),
     (re.compile(r"^(rebuffer|load_slew)\d+$"), "repair buffers"),

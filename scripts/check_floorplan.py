@@ -9,6 +9,8 @@ import sys
 
 DEF_UNITS = 1000
 SIDE_TOLERANCE = 0.05   # um, for macros held flush with an edge and pins on an edge
+SPARE_PREFIX = "spare_"  # spare cells of the layout, whose flops are plain flops with a tied clock
+NAMED = 20  # flops named in failures, at most
 
 
 # SETTINGS AND LEF
@@ -212,6 +214,7 @@ def trace_chains(design, count):
         for inst, pin in connections:
             output_net[(inst, pin)] = net
     lengths = []
+    chained = set()
     for chain in range(count):
         net = None
         for name, connections in design["nets"].items():
@@ -235,7 +238,7 @@ def trace_chains(design, count):
                     for inst, pin in connections:
                         master = design["components"].get(inst, ("", None))[0]
                         if master.startswith("SDFH") and pin == "SI":
-                            found = ("flop", output_net.get((inst, "QN")))
+                            found = ("flop", output_net.get((inst, "QN")), inst)
                         elif master.startswith("DLL") and pin == "D":
                             found = ("lockup", output_net.get((inst, "Q")))
                         elif pin == "A" and (re.match(r"(BUF|HB|INV)", master) or
@@ -256,9 +259,18 @@ def trace_chains(design, count):
                 break
             if found[0] == "flop":
                 flops += 1
+                chained.add(found[2])
             net = found[1]
         lengths.append((flops, ended))
-    return lengths
+    return lengths, chained
+
+
+def tied(design, net):
+    """True for a net that only a tie cell drives."""
+    components = design["components"]
+    ties = [inst for inst, pin in design["nets"].get(net, [])
+            if components.get(inst, ("", None))[0].startswith(("TIELO", "TIEHI"))]
+    return len(ties) == 1
 
 
 # CHECKS
@@ -423,17 +435,45 @@ def check(design, settings, sizes, pin_edges, supply_pins, floorplan, failures, 
 
     # SCAN CHAINS
     count = int(settings["scan_chains"])
-    chains = trace_chains(design, count)
+    chains, chained = trace_chains(design, count)
     lengths = [flops for flops, ended in chains]
     for index, (flops, ended) in enumerate(chains):
         if not ended:
             failures.append("chain %d does not reach scan_out[%d]" % (index, index))
-    scan_flops = sum(1 for master, location in components.values() if master.startswith("SDFH"))
-    notes.append("scan chains %s, %d of %d scan flops" % (" ".join(str(length) for length in lengths), sum(lengths), scan_flops))
+    scan_flops = sorted(name for name, (master, location) in components.items() if master.startswith("SDFH"))
+    notes.append("scan chains %s, %d of %d scan flops" % (" ".join(str(length) for length in lengths), sum(lengths), len(scan_flops)))
     if lengths and max(lengths) and (max(lengths) - min(lengths)) > settings["scan_balance"] * max(lengths):
         failures.append("chains %s differ by more than %.0f%%" % (lengths, 100 * settings["scan_balance"]))
-    if sum(lengths) != scan_flops:
-        failures.append("%d scan flops, but the chains hold %d" % (scan_flops, sum(lengths)))
+    if sum(lengths) != len(scan_flops):
+        failures.append("%d scan flops, but the chains hold %d" % (len(scan_flops), sum(lengths)))
+
+    # FLOPS OFF THE CHAINS
+    # A flop off the chains passes only as a spare: a plain flop with the spare prefix and its clock
+    # pin tied, which neither the stitching nor the clock trees see.
+    clock_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if pin == "CLK":
+                clock_net[inst] = net
+    faults = ["scan flop %s is on no chain" % name for name in scan_flops if name not in chained]
+    spares = 0
+    spare_cells = 0
+    for name, (master, location) in sorted(components.items()):
+        spare = name.startswith(SPARE_PREFIX)
+        spare_cells += spare
+        if master.startswith("DFFHQN"):
+            if not spare:
+                faults.append("flop %s (%s) is no scan flop and no spare" % (name, master))
+            elif not tied(design, clock_net.get(name)):
+                faults.append("spare flop %s has a clock" % name)
+            else:
+                spares += 1
+        elif spare and master.startswith(("SDFH", "DLL")):
+            faults.append("spare %s is a %s, not a plain flop" % (name, master))
+    notes.append("spare cells %d, of which plain flops with a tied clock %d" % (spare_cells, spares))
+    failures.extend(faults[:NAMED])
+    if len(faults) > NAMED:
+        failures.append("and %d more flops of the kinds above" % (len(faults) - NAMED))
 
 
 def main():

@@ -9,6 +9,9 @@ import check_sim as sim  # noqa: E402
 
 CHECK = "check-scan"
 CHAINS = 8
+# Spare cells of the layout carry this prefix. Their flops are plain flops with a tied clock.
+SPARE_PREFIX = "spare_"
+NAMED = 20  # flops named in failures, at most
 
 # NETLIST READING
 ESCAPED = re.compile(r"\\(\S+)")
@@ -65,11 +68,21 @@ class Nets:
         for left, right in aliases.items():
             self.join(left, right)
         self.loads = {}
+        self.drivers = {}
         self.instances = instances
         for name, (cell, pins) in instances.items():
             for pin, net in pins.items():
-                if not is_output(cell, pin):
+                if is_output(cell, pin):
+                    self.drivers.setdefault(self.find(net), []).append((name, pin))
+                else:
                     self.loads.setdefault(self.find(net), []).append((name, pin))
+
+    def tied(self, net):
+        """True for a constant or a net that only a tie cell drives."""
+        if re.match(r"^\d*'[bh][01]$", net):
+            return True
+        drivers = self.drivers.get(self.find(net), [])
+        return len(drivers) == 1 and is_tie(self.instances[drivers[0][0]][0])
 
     def find(self, net):
         while net in self.root:
@@ -89,6 +102,16 @@ def is_output(cell, pin):
 
 def is_scan_flop(cell):
     return cell.startswith("SDFH")
+
+
+# Plain flops that the scan swap turns into scan flops. Flops with an asynchronous reset have no
+# scan twin.
+def is_plain_flop(cell):
+    return cell.startswith("DFFHQN")
+
+
+def is_tie(cell):
+    return cell.startswith(("TIELO", "TIEHI"))
 
 
 def is_lockup(cell):
@@ -141,7 +164,7 @@ def leads_on(nets, net, end, depth=0):
 def trace(nets, chain):
     start = nets.find("scan_in[%d]" % chain)
     end = nets.find("scan_out[%d]" % chain)
-    flops = 0
+    flops = []
     inversions = 0
     lockups = 0
     buffers = 0
@@ -154,13 +177,13 @@ def trace(nets, chain):
             raise sim.CannotRun("chain %d forks at net %s" % (chain, net))
         step = scan[0] if scan else (steps[0] if len(steps) == 1 else None)
         if step is None:
-            raise sim.CannotRun("chain %d stops at net %s after %d flops" % (chain, net, flops))
+            raise sim.CannotRun("chain %d stops at net %s after %d flops" % (chain, net, len(flops)))
         name, cell, output = step
         if name in seen:
             raise sim.CannotRun("chain %d loops at %s" % (chain, name))
         seen.add(name)
         if is_scan_flop(cell):
-            flops += 1
+            flops.append(name)
             inversions += 1
         elif is_lockup(cell):
             lockups += 1
@@ -179,15 +202,17 @@ def run_netlist(args, netlist, out):
         raise sim.CannotRun("no netlist at %s" % netlist)
     instances, aliases = read_netlist(netlist)
     nets = Nets(instances, aliases)
-    scan_flops = sum(1 for cell, _ in instances.values() if is_scan_flop(cell))
+    scan_flops = sorted(name for name, (cell, _) in instances.items() if is_scan_flop(cell))
     shapes = []
+    chained = set()
     print("chain  flops  inverting  lockups  buffers")
     for chain in range(CHAINS):
         flops, invert, lockups, buffers = trace(nets, chain)
-        shapes.append((flops, invert))
-        print("%5d  %5d  %9d  %7d  %7d" % (chain, flops, invert, lockups, buffers))
-    chained = sum(flops for flops, _ in shapes)
-    print("scan flops in the netlist %d, on chains %d" % (scan_flops, chained))
+        shapes.append((len(flops), invert))
+        chained.update(flops)
+        print("%5d  %5d  %9d  %7d  %7d" % (chain, len(flops), invert, lockups, buffers))
+    print("scan flops in the netlist %d, on chains %d" % (len(scan_flops), len(chained)))
+    faults = flop_faults(nets, scan_flops, chained)
 
     listing = sim.file_list(out, "files.f", [netlist] + sim.threshold_copies(netlist, out) + sim.sram_files()
                             + ["tests/scan/tb_scan.sv"], libraries=sim.cell_model_files())
@@ -203,10 +228,33 @@ def run_netlist(args, netlist, out):
     if counts is None:
         raise sim.CannotRun("the simulation ended without a verdict (exit %d), see %s" % (code, log))
     passed, failed = counts
-    if chained != scan_flops:
-        print("FAIL %d scan flops are on no chain" % (scan_flops - chained))
-        failed += 1
+    for fault in faults[:NAMED]:
+        print("FAIL %s" % fault)
+    if len(faults) > NAMED:
+        print("FAIL and %d more flops of the kinds above" % (len(faults) - NAMED))
+    failed += len(faults)
     return passed, failed + (1 if code != 0 else 0)
+
+
+# FLOPS OFF THE CHAINS
+# Every scan flop must be on a chain. A flop off the chains passes only as a spare: a plain flop
+# with the spare prefix and its clock pin tied, which neither the stitching nor the clock trees see.
+def flop_faults(nets, scan_flops, chained):
+    faults = ["scan flop %s is on no chain" % name for name in scan_flops if name not in chained]
+    spares = 0
+    for name, (cell, pins) in sorted(nets.instances.items()):
+        spare = name.startswith(SPARE_PREFIX)
+        if is_plain_flop(cell):
+            if not spare:
+                faults.append("flop %s (%s) is no scan flop and no spare" % (name, cell))
+            elif not nets.tied(pins.get("CLK", "")):
+                faults.append("spare flop %s has a clock" % name)
+            else:
+                spares += 1
+        elif spare and (is_scan_flop(cell) or is_lockup(cell)):
+            faults.append("spare %s is a %s, not a plain flop" % (name, cell))
+    print("spare flops with a tied clock %d" % spares)
+    return faults
 
 
 def main():
