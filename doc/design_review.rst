@@ -514,3 +514,82 @@ Test mode and scan).
        ECO 01's DEF against its recorded hash.
      - the start and ECO 01 hashes matched in the clean ``make signoff`` of
        release 1.2
+
+
+Review of the release 2.0 speed-grade plan
+------------------------------------------
+
+Rows S1 to S6 are the findings of the review of the plan for the 1.15 GHz grade
+on a new base layout, read against the release 1.2 repository. Nothing was run
+for the review itself; each row names the run or test that covers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - S1
+     - Spare groups with a scan flop and a clock gate, fixed and don't-touch,
+       before the clock trees: a don't-touch flop stops the tree builder, spare
+       scan flops on no chain fail the scan and floorplan checks, and spares
+       created before stitching would be chained.
+     - high
+     - Spare flops are plain DFFHQN cells with tied clock pins and no
+       don't-touch, created after stitching (``flow/spares.tcl``), with no
+       spare clock gate. Both checks accept only plain ``spare_`` flops with a
+       tied clock.
+     - the clock tree stage lists the sinks of every clock and stops on a spare
+       flop; ``make check-scan-bad`` and ``make check-floorplan-bad`` take a
+       real flop off its chain and must fail naming it
+   * - S2
+     - The bench counts back-pressure windows in core cycles, but the model and
+       the case generator placed them at 1 ns a cycle. At 869.5 ps the
+       250-cycle episode would fall between two measurement windows and read
+       100% without testing anything.
+     - high
+     - The model and the generator take the core period, tests/cases is
+       regenerated at 869.5 ps, and the generator refuses an episode that lies
+       outside its measurement window.
+     - ``make cases-bad`` (must refuse a moved episode); the back-pressure
+       figures of 2.0 beside 1.2's in run record Release 2.0
+   * - S3
+     - The phase test fixed the core period at 1.0 ns and told the branch by a
+       high phase over 1.86 ns. At 3,478 ps every ls_clk phase is about
+       1.74 ns, so ls phases would count as word-clock entries.
+     - medium
+     - The periods come from the test's arguments (by default the design
+       description), the branch from the enables of the switch's two clock
+       gates, and the 1.7 ns bar applies to every phase width.
+     - ``make check-phases-routed`` at SS, TT and FF, and ``make
+       check-phases-bad`` (ls_clk phases of 1.68 ns, must fail on them alone)
+   * - S4
+     - With only target_ns set and +period_ns among the plusargs, no bench run
+       would apply each clock's period and the bench and power workload would
+       run at 1.0 GHz.
+     - medium
+     - period_ns and target_ns are both 0.8695 (core_clk) and 3.478 (ls_clk)
+       in design.json, with no +period_ns in the plusargs.
+     - the bench check of the clean sign-off, with every clock's period applied
+   * - S5
+     - Keeping the 1.2 outline holds the start's cells within about 11,556 to
+       11,901 um2, and synthesis at 869.5 ps adds area.
+     - medium
+     - The floorplan keeps the 1.2 outline only while it lies within 1% of the
+       utilization's die, and derives it again otherwise, pins on the same
+       sides in the same order. The locked cap comes first.
+     - the start's utilization and die in run record Speed 01 and in the
+       sign-off figures (die_area_um2, goals)
+   * - S6
+     - trig_out had +100.3 ps at 1.0 GHz and trace_ready to the skid counter
+       +94.2 ps; at 869.5 ps both would miss by about 30 ps with little logic
+       in them.
+     - medium
+     - Read first where their time goes; the repair with LVT and then SLVT
+       closes both without an RTL change, and the trace port's protocol is
+       unchanged.
+     - their slacks at SS in run record Speed 01 and at sign-off (run record
+       Release 2.0)

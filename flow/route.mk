@@ -88,3 +88,13 @@ views: $(SHIP_STAGE)
 	  $(PNR_LOG_CHECK) $(VIEWS_BUILD)/logs/$${mode}_$$corner.log || exit 1; \
 	done; done
 	@cp $(SHIP_BUILD)/$(TOP).gds $(VIEWS_BUILD)/$(TOP).gds
+
+# PICTURE OF THE LAYOUT THAT SHIPS
+ship-image: $(SHIP_STAGE)
+	@$(STAGE) $(SHIP_BUILD)/stamps/image.stamp $(SHIP_BUILD)/image.log \
+	  $(SHIP_BUILD)/final.def flow/final_image.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_IMAGE_DEF=$(SHIP_BUILD)/final.def \
+	  FLOW_IMAGE=$(SHIP_BUILD)/final_image.png FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE) flow/final_image.tcl
+	convert $(SHIP_BUILD)/final_image.png -colors 64 PNG8:$(IMAGE_OUT)
+
+.PHONY: ship-image
