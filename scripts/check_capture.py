@@ -49,9 +49,9 @@ def chains_of(netlist):
     for chain in range(scan.CHAINS):
         flops, invert, _, _ = scan.trace(nets, chain)
         order = chain_order(nets, chain)
-        if len(order) != flops:
+        if len(order) != len(flops):
             raise sim.CannotRun("chain %d: %d flops in order, %d in the shift check's trace"
-                                % (chain, len(order), flops))
+                                % (chain, len(order), len(flops)))
         orders.append(order)
         inverting.append(invert)
     return instances, orders, inverting
