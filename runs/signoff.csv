@@ -1,19 +1,19 @@
 name,figure,value
-unipro_lce,bench_afc16_capture_pct_10,98.44
-unipro_lce,bench_afc16_capture_pct_250,62.5
-unipro_lce,bench_afc16_capture_pct_40,97.4
+unipro_lce,bench_afc16_capture_pct_10,100
+unipro_lce,bench_afc16_capture_pct_250,100
+unipro_lce,bench_afc16_capture_pct_40,100
 unipro_lce,bench_capture_pct,100
 unipro_lce,bench_trig_latency_max_cycles,18
-unipro_lce,cell_area_um2,12360.4
+unipro_lce,cell_area_um2,12392.4
 unipro_lce,core_area_um2,31890.3
 unipro_lce,die_area_um2,32008.6
 unipro_lce,excepted_endpoints,756
 unipro_lce,exceptions,35
-unipro_lce,hold_slack_ns,0.009765
-unipro_lce,max_delays_ns,11
-unipro_lce,period_ns,1
-unipro_lce,power_mw,66.5862
-unipro_lce,setup_slack_ns,0.048169
-unipro_lce,synth_cells,58377
+unipro_lce,hold_slack_ns,0.010537
+unipro_lce,max_delays_ns,10.8695
+unipro_lce,period_ns,0.8695
+unipro_lce,power_mw,72.6266
+unipro_lce,setup_slack_ns,0.026701
+unipro_lce,synth_cells,58506
 unipro_lce,timed_endpoints,194750
-unipro_lce,wire_length_um,477643
+unipro_lce,wire_length_um,463703
