@@ -2,24 +2,42 @@ unipro_lce integration notes
 ============================
 
 ``unipro_lce`` is one flat ASAP7 block of the analyzer, 219.13 x 146.07 um with nine
-SRAM macros, closed at 1.0 GHz at SS in four modes (func_hs, func_ls, scan_shift,
-scan_capture) on one layout. It takes both directions of the link from the analyzer
-PHY on its west edge, sends trace records and the trigger outputs east, and sits on
-the register ring along its north edge. The chip PLL stands in a 30 x 30 um
-keep-out at the block's south-west corner, and every clock enters on the south edge
-next to it. The behaviour at the ports is given in the interface specification, and
-the reasons behind the numbers in the design plan.
+SRAM macros, timed with core_clk at 1.15 GHz at SS in four modes (func_hs,
+func_ls, scan_shift, scan_capture) on one layout. It takes both directions of the
+link from the analyzer PHY on its west edge, sends trace records and the trigger
+outputs east, and sits on the register ring along its north edge. The chip PLL
+stands in a 30 x 30 um keep-out at the block's south-west corner, and every clock
+enters on the south edge next to it. The behaviour at the ports is given in the
+interface specification, and the reasons behind the numbers in the design plan.
 
-Release 1.1 is the layout of release 1.0 with a functional ECO in the decoders'
-history port (run record ECO 01). Release 1.2 adds the capture mode of the scan
-test (scan_capture) to sign-off and a second ECO (ECO 02), which rebuilds the
-buffer tree of scan_en. Pins, outline, supply grid and clock trees are those of
-1.0, so a top built for 1.0 takes 1.2 unchanged, apart from the scan_en budget in
-`Test mode and scan`_. The figures of the scan_en tree, of the scan_capture mode
-and of the views' checks come from the layout of ECO 02 (release 1.2 record run,
-commit c7662fc), and every other figure below from the layout of ECO 01. ECO 02
-moves the clock insertion by 2.0 ps at most (wclk_dn, check-clocks), and the
-sign-off figures by the amounts in run record ECO 02.
+Release 2.0 is the 1.15 GHz grade of the block. Its function is that of release 1.2,
+and it keeps 1.2's outline and every pin. The block therefore drops into the top's
+floorplan and pin plan as before. Its layout is new, and the top must take the
+timing models, netlist, parasitics and constraints of release 2.0 and time the block
+again. What differs from release 1.2:
+
+* core_clk runs at 869.5 ps and ls_clk at 3,478 ps (1.0 ns and 4.0 ns in 1.2). The
+  crossing and reset bounds and the timestamp unit follow the core period.
+* Placement, clock trees, cells and parasitics are those of a new layout, built from
+  the RTL by the flow. Every timing figure differs from 1.2's.
+* Setup repair may use LVT and, on paths that still miss, SLVT. The layout has
+  57,899 RVT cells (88.9%), 7,199 LVT cells (11.1%) and no SLVT cell.
+* 66 spare groups for metal-only changes are placed over the core (see `Spare
+  cells`_).
+* The scan_en tree is built by a flow stage after placement. In release 1.2 the same
+  tree came from ECO 02.
+* The RTL carries the history port rule of ECO 01 and the clock-switch pin order of
+  ECO 02.
+
+Release 1.2 is commit ec768ea (tag v1.2). It is the 1.0 layout with ECO 01 and
+ECO 02 applied, signed off at 1.0 GHz, and is built from its own commit.
+
+The figures below come from the record run of the sign-off command (``make record``)
+on the layout of commit 33849b0, and from the project's own checks (``make
+signoff``) on the same layout, unless another source is named. The record run ends
+in SIGNOFF PASS, with a worst setup slack of 26.7 ps (SS, func_hs and func_ls) and a
+worst hold slack of 10.5 ps (FF, every mode). Every own check passed; check-capture
+and its bad-input run passed once the script was mended (see `Patterns`_).
 
 .. image:: floorplan.png
    :width: 640
@@ -30,8 +48,8 @@ Pins and outline
 ----------------
 
 The block has 28 ports with 361 signal pins. Pins on the west and east edges are on
-M4 and those on the north and south edges on M5. The spans below are measured on the
-final layout, from the south-west corner.
+M4 and those on the north and south edges on M5. The spans below are measured at the
+pin centres on the final layout, from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -44,11 +62,11 @@ final layout, from the south-west corner.
    * - phy_dn_data0, phy_dn_data1, phy_dn_valid, phy_dn_lock
      - west
      - 84
-     - y 100.6 to 125.7
+     - y 100.9 to 126.6
    * - phy_up_data0, phy_up_data1, phy_up_valid, phy_up_lock
      - west
      - 84
-     - y 35.2 to 57.9, above the keep-out
+     - y 36.5 to 62.0, above the keep-out
    * - trace_data, trace_valid, trace_ready, trig_out, trig_stage
      - east
      - 134
@@ -56,11 +74,18 @@ final layout, from the south-west corner.
    * - ring_in_data, ring_in_strobe, ring_out_data, ring_out_strobe
      - north
      - 34
-     - x 184.7 to 187.9, east of the dn memories
+     - x 183.5 to 186.6, east of the dn memories
    * - clocks, resets, scan_en, test_mode, scan_in, scan_out
      - south
      - 25
-     - x 31.0 to 86.3, between the keep-out and the up memories
+     - x 31.1 to 85.2, between the keep-out and the up memories
+
+The floorplan takes the outline (219.132 x 146.070 um) and the place of every pin
+from the release 1.2 layout. It keeps that outline only while it lies within 1% of
+the die that the starting utilization of 54% gives, and release 2.0 lies 0.24% above
+that die. The abstract of release 2.0 has 363 pins, the two
+supplies included. They were compared with the abstract of release 1.2, rebuilt from
+its commit, and are identical in name, direction, use, layer and rectangle.
 
 The block's signals use M1 to M7, so the top can cross the block only on M8 and M9,
 between the supply straps. The PLL keep-out (0,0)-(30,30) holds no rows and no
@@ -84,39 +109,48 @@ No clock is generated inside the block.
      - note
    * - core_clk
      - chip PLL
-     - 1.0 ns
-     - 86.3
+     - 869.5 ps (1.15 GHz)
+     - 85.2
      - also the scan clock, at 10 ns
    * - ls_clk
      - chip PLL, core_clk divided by 4
-     - 4.0 ns
-     - 49.1
+     - 3,478 ps, high for the first 1,739 ps
+     - 47.3
      - rising edges aligned with core_clk at the pins
    * - wclk_dn, wclk_up
      - PHY word clocks, asynchronous
-     - 3.4303 ns (Rate B), 4.006 ns (Rate A)
-     - 47.5, 47.9
+     - 3,430.3 ps (Rate B), 4,006 ps (Rate A)
+     - 46.4, 45.5
      - stopped low between bursts
    * - ring_clk
      - register ring, asynchronous
-     - 10.0 ns
-     - 50.2
+     - 10 ns
+     - 48.1
      -
 
-The word clocks, ls_clk, ring_clk and the resets enter on the south edge 17 to
-28 um east of the keep-out, and core_clk 56 um east of it, so the PLL outputs reach
-them without crossing the block. The test muxes stand at these pins, and the gates
-and ORs of the two clock switches against the keep-out's east side, where the
-front-end trees start.
+The word clocks, ls_clk, ring_clk and the resets enter on the south edge 15 to 23 um
+east of the keep-out, and core_clk 55 um east of it, so the PLL outputs reach them
+without crossing the block. The test muxes stand at these pins, and the gates and
+ORs of the two clock switches against the keep-out's east side, where the front-end
+trees start.
 
 The block is timed with core_clk and ls_clk rising together at its pins. In func_ls
 the elastic buffers cross from ls_clk to core_clk as ordinary 4:1 paths, so any
 offset between the two clocks at the pins comes off those paths and must be checked
-at the top.
+at the top. ls_clk must arrive with its high and low phases equal. A phase of
+1,739 ps leaves 39 ps over the 1.7 ns bar of the clock switches, and the block's own
+test mux and switch use part of it.
+
+The paths between the asynchronous clocks and core_clk are bounded to one core
+period (869.5 ps) with the clock insertion ignored and have no hold check.
 
 The PHY windows hold at the block's pins, while the word clocks enter on the south
 edge and the PHY data on the west edge. The top must route each word clock and its
 data so that the window is kept at the pins.
+
+Trace timestamps count core_clk cycles from the end of rst_n. One count is 0.8696 ns
+in release 2.0 and was 1 ns in release 1.2, and software that turns timestamps into
+time must take the unit from the release.
 
 
 PHY obligations
@@ -131,8 +165,8 @@ interface) states in full:
 * At least 4 word-clock edges after the last valid word of a burst before the word
   clock stops, so that the burst's last frame leaves the front end.
 * At least 64 ns with the word clock stopped low between bursts. The block lets go
-  of a stopped word clock within 20 ns, and the gap keeps a restart from meeting
-  that exit.
+  of a stopped word clock within 20 core cycles (17.4 ns), and the gap keeps a
+  restart from meeting that exit.
 * At least 16 word-clock edges with lock high before the first start-of-burst
   marker, which covers the switch-over to the word clock.
 * At most two words of skew between the start-of-burst markers of the two lanes.
@@ -142,11 +176,12 @@ Port budgets
 ------------
 
 The functional budgets are those of the specification's limits, and the scan budgets
-are set by the constraints. The specification's limits name no budget for
-scan_capture, so the sign-off configuration gives it those of scan_shift. The PHY
-windows are given against the clock at the pin. The other budgets count from the
-mean clock arrival of the port's registers, so the block's own clock insertion is
-not part of them.
+are set by the constraints. The budgets keep their figures from release 1.2, so the
+trace and trigger ports keep 130.5 ps less of the core cycle inside the block. The
+specification's limits name no budget for scan_capture, so the sign-off
+configuration gives it those of scan_shift. The PHY windows are given against the
+clock at the pin. The other budgets count from the mean clock arrival of the port's
+registers, so the block's own clock insertion is not part of them.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +213,8 @@ not part of them.
      - output delay 4.5 ns, 10 fF
    * - scan_in, scan_out
      - all four
-     - a fifth of the core_clk period (2.0 ns in scan_shift and scan_capture)
+     - a fifth of the core_clk period (173.9 ps in func_hs and func_ls, 2.0 ns in
+       scan_shift and scan_capture)
    * - scan_en
      - scan_capture
      - input delay 0 ns min, 2.0 ns max (held by case analysis in the other modes)
@@ -196,7 +232,10 @@ Resets
 ------
 
 Both resets are active low and asserted asynchronously, and either may be asserted
-alone at any time. The top needs no order between them.
+alone at any time. The top needs no order between them. The paths from rst_n and
+ring_rst_n to their synchronizers are bounded to one core period (869.5 ps) in the
+functional modes and to 10 ns in the test modes, with the clock insertion ignored,
+and have no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +274,7 @@ Test mode and scan
 
 The block has 8 scan chains, from scan_in[n] to scan_out[n], with 19,751 flops in
 all and 26 lockup latches where a chain passes from one of the 7 clock trees to
-another. Their lengths, read from the stitched netlist's log, are:
+another. Their lengths, read from the log of the stitched netlist, are:
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +292,8 @@ another. Their lengths, read from the stitched netlist's log, are:
 
 The scan flops (SDFH) have an inverting output, so a chain may invert its data. The
 polarity of each chain comes from the stitched netlist. The 18 flops of the reset
-synchronizers have an asynchronous reset and are on no chain.
+synchronizers have an asynchronous reset and are on no chain, and neither are the
+66 spare flops, whose clock and data are tied low.
 
 The test runs from the core_clk pin at 10 ns:
 
@@ -299,11 +339,7 @@ the tester's 2.0 ns budget.
 
 scan_shift times the capture's D paths although scan_en is held at 1, because the
 scan flops (SDFHx1 to x4) have unconditional setup and hold arcs on D beside the
-two arcs conditioned on SE low. On the layout of ECO 01 the two modes give the same
-slack at every D pin within 0.01 ps, apart from three setup checks at lockup
-latches, 0.7 to 2.5 ps smaller in scan_capture through the clock gate's falling
-arc, and one hold check 0.009 ps smaller (run record Capture 01). What scan_capture
-adds is the scan_en net.
+two arcs conditioned on SE low. What scan_capture adds is the scan_en net.
 
 The scan_en net
 ~~~~~~~~~~~~~~~
@@ -313,58 +349,36 @@ of the 2,835 clock gates. The top must change it between the rising core_clk edg
 and 2.0 ns after it, counted from the mean clock arrival of the block's registers,
 which is the budget of the scan ports.
 
-In release 1.2 the net is a tree that ECO 02 built from the places of its sinks.
-The SE pins were halved by place nine times, each group along its longer side, and
-every group of levels 0, 3, 6 and 9 got a buffer at the centre of its sinks. Below
-the port buffer beside the pin there are 1 BUFx12f, 8 BUFx8, 64 BUFx6f and 512
-BUFx4f leaves with at most 45 SE pins each, so every SE pin is four buffers below
-the port buffer. ECO 02 changes no port pin and adds or removes no clock-tree cell.
-In each direction it swaps the two inputs of the clock-switch OR and of the word
-clock's test mux, so that the word clock takes the pin whose falling delay lies
-nearer its rising one: with propagated clocks the phase test had found the up
-switch's low phase at 1.699 ns at SS on the layout of ECO 01, and finds 1.702 ns on
-that of ECO 02. Beside the old tree's buffers it removes only the fillers under its
-new buffers. The router reroutes the touched nets and some of their neighbours,
-among them two gated core_clk leaf nets, whose sinks move by 0.22 ps at most (run
-record ECO 02).
+The net is a tree that a flow stage builds after placement from the places of its
+sinks. It removes the 877 buffers that placement repair had put on the net, halves
+the SE pins by place nine times, each group along its longer side, and gives every
+group of levels 0, 3, 6 and 9 a buffer at the centre of its sinks. Below the port
+buffer beside the pin there are 1 BUFx12f, 8 BUFx8, 64 BUFx6f and 512 BUFx4f
+leaves, 585 buffers in four levels, with 44 or 45 SE pins on each leaf. Every SE pin
+is four buffers below the port buffer. Later repair leaves the tree alone. ECO 02
+built a tree in the same way for release 1.2.
 
-In release 1.1 case analysis held scan_en in every mode, and repair had built the
-net as a fanout tree with SE pins on every level. In scan_capture nine SE pins on
-the port buffer's own net, entries of the up elastic buffer on the late fe_up tree,
-missed hold.
+The record run times scan_en to all 22,586 SE pins in scan_capture:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 60 40
 
    * - scan_en in scan_capture
-     - release 1.1
-     - release 1.2 (ECO 02)
+     - release 2.0
    * - buffers, port buffer included
-     - 1,015 in 22 levels
      - 586 in 5 levels
    * - largest fanout of a buffer
-     - 50
      - 45
-   * - delay from the pin to the SE pins, SS (early)
-     - 58 ps to 1.77 ns
-     - 351 to 395 ps
    * - worst setup slack at an SE pin, SS
-     - 5,117.0 ps
-     - 7,034.7 ps
+     - 7,021.6 ps (clockgate$_2293)
    * - worst hold slack at an SE pin, SS
-     - -18.8 ps
-     - 265.9 ps
+     - 271.2 ps (u_eb_up.mem[323])
    * - worst hold slack at an SE pin, FF
-     - -8.2 ps
-     - 153.0 ps
+     - 149.7 ps (u_dec_dn.desc[67])
 
-The hold slacks of release 1.1 are the sign-off command's, and its setup slack and
-delays come from the own report of run record Capture 01, which reads the flow's
-parasitics. The column of release 1.2 comes from the same report (``make
-report-capture``) on the layout of ECO 02 (commit c7662fc), and the sign-off
-command's record run of that layout passes hold in scan_capture at every end
-point. At the SE pins the slew is 162 to 243 ps at SS and 78 to 133 ps at FF.
+The delay from the pin to the SE pins and their slew were not measured on this
+layout.
 
 Patterns
 ~~~~~~~~
@@ -386,18 +400,33 @@ timing alone. ``make check-capture-bad`` raises one capture flop's clock-pin del
 in the FF delay file above its hold slack, and the check must then fail and name
 that flop.
 
-On the layout of ECO 02 (commits c7662fc and ec768ea) check-capture ran 4 patterns at SS and
-at FF. Of the 19,751 captured bits per pattern, 19,534, 19,687, 19,623 and 19,662
-were compared and matched, and 217, 64, 128 and 89 were unknown in the zero-delay
-run and not compared; the flush of every chain was intact. check-capture-bad
-delayed the clock pin of u_rsm_up.g_delay.data_line[0][20] by 127.5 ps at FF, over
-its D hold slack of 27.5 ps, and the check failed in patterns 0 and 2 and named
-that flop. The test has these limits: the patterns are random, not generated by
-ATPG; the primary outputs are not compared; the simulator reports timing checks
-without turning them into unknowns, so a violation shows only as a wrong captured
-bit; and the 158 interconnect entries of the delay file that end on the block's
-output ports are not applied, because the simulated netlist ends at those ports.
-No captured bit lies behind them.
+On the layout of release 2.0 the check ran 4 patterns at SS and at FF, with 19,598 to
+19,751 bits compared in each and 0 mismatches (64, 0, 153 and 64 bits unknown in the
+zero-delay run and not compared). The bad input, with the clock of
+u_deskew_up.prev2_sym[28] made late, failed as it must and named that flop. A first
+run of the check had stopped on an error of the script (the chain trace's result
+changed with the spare cells); commit 535334f mends it.
+
+The test has these limits. The patterns are random, not generated by ATPG. The
+primary outputs are not compared. The simulator reports timing checks without
+turning them into unknowns, so a violation shows only as a wrong captured bit. The
+interconnect entries of the delay file that end on the block's output ports are not
+applied, because the simulated netlist ends at those ports, and no captured bit lies
+behind them.
+
+
+Spare cells
+-----------
+
+The layout holds 66 spare groups for metal-only changes, on points of a 16 x 11 grid
+at a pitch of 13.18 um that lie clear of the keep-out, the macros and their
+channels, the band of the lane front ends along the west edge, and the die edges.
+Each group holds two NAND2x1, two NOR2x1, two INVx1, a BUFx2, an AOI22x1, an
+OAI22x1 and a DFFHQNx1, all RVT, with two TIELOx1 cells, 792 cells in all. Every
+spare instance is named ``spare_*``. Every input is tied low and every output left
+open. The flop's clock pin is tied as well, which keeps it off the chains and the
+clock trees. The gates and ties are don't-touch and the flop is not. The flow lists
+every spare cell with its place in ``build/flow/spares.txt``.
 
 
 Supply
@@ -410,16 +439,18 @@ straps (0.12 um at 5.4 um) and M6 straps (0.288 um at 5.4 um), M1 and M2 rails
 along the rows. Each memory has a grid of its own: M5 straps of 0.216 um every
 1.08 um per net over the memory, with a via on every M4 supply pin strap they cross
 and via stacks up to the M8 straps above. M7 carries signals apart from via stacks.
+The grid is that of release 1.2.
 
-The requirements limit static IR drop to 3% per rail. In a hierarchy the drops of
+The specification limits static IR drop to 3% per rail. In a hierarchy the drops of
 the levels add, so the block claims its 3% for its own grid, from its M9 straps to
 the cells, at the workload's power with the macros at 3 mW (256x64, 128x64), 5 mW
 (256x128) and 1 mW (32x46). The top must budget the drop of its own grid, up to the
 M9 straps, on top of that. The block's analysis feeds each net at all of its M9
 straps, so the top must connect every one of them.
 
-The block uses well under half of its share in ECO 01 (an estimate, since the
-memory powers rest on their views and the figures above):
+The block uses under half of its share (an estimate, since the memory powers rest on
+their views and the figures above). The worst point of both rails is the dn history
+memory at the north edge:
 
 .. list-table::
    :header-rows: 1
@@ -429,34 +460,35 @@ memory powers rest on their views and the figures above):
      - drop
      - worst point
    * - VDD
-     - 1.18% (8.24 mV)
-     - a core_clk leaf buffer, clkbuf_leaf_58_core_clk (115.6, 131.8)
+     - 1.29% (9.05 mV)
+     - u_hist_dn (179.4, 140.3)
    * - VSS
-     - 1.27% (8.88 mV)
-     - u_hist_dn, at the north edge (179.4, 140.3)
+     - 1.40% (9.81 mV)
+     - u_hist_dn (179.4, 140.3)
 
 
 Power
 -----
 
-The sign-off run of ECO 01 gives 66.6 mW on the workload run (both directions at
-Rate B), in func_hs at TT. This is an estimate. The activity comes from a simulation
-without cell delays, so glitch power is left out, and 50.4 mW of it is counted for
-the SRAM macros, whose only power data are their typical-only views and the figures
-above. The rest divides into 8.7 mW for the clock trees, 5.8 mW for the registers,
-1.7 mW for the other logic and 1.2 mW of leakage.
+The record run gives 72.6 mW on the workload run (both directions at Rate B), in
+func_hs at TT with core_clk at 869.5 ps. This is an estimate. The activity comes
+from a simulation without cell delays, so glitch power is left out, and 54.0 mW of
+the total is counted for the SRAM macros, whose only power data are their
+typical-only views and the figures above. The rest divides into 10.4 mW for the
+clock trees, 6.5 mW for the registers and 1.7 mW for the other logic. Leakage is
+1.2 mW of the total.
 
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database of a clean checkout. It
-builds the 1.0 layout, the resynthesis of the patched RTL, ECO 01 and ECO 02 first,
-and reads the database, parasitics and GDS of ECO 02. The abstract, the netlists and
-the parasitics come from one session, and each timing model from a session of its
-own with one mode and one corner loaded. The views are written to ``VIEWS_BUILD``,
-by default ``views/`` in the build folder of ECO 02 (build/eco2), and the rest of
-that folder is only read.
+``make views`` runs every stage of the flow from the RTL, the ECO stage on the
+routed database included, and builds every view from the layout that ships, in
+``build/flow/eco``. It reads that layout's final database, parasitics and GDS and
+changes none of them. The abstract, the netlists and the
+parasitics come from one session, and each timing model from a session of its own
+with one mode and one corner loaded. The views are written to ``VIEWS_BUILD``, by
+default ``build/flow/eco/views``.
 
 .. list-table::
    :header-rows: 1
@@ -502,30 +534,34 @@ Note these points about the views:
 
 * The budgets that count from the mean clock arrival at the port registers are
   written against the clock at the pin, with that arrival measured on the layout
-  and written in as a number (core_clk 253.4 ps in func_hs at SS in ECO 01). The
-  arrival depends on the corner, so the constraints come per mode and corner.
+  and written in as a number (core_clk 253.3 ps and ring_clk 180.9 ps in func_hs at
+  SS). The arrival depends on the corner, so the constraints come per mode and
+  corner.
 * The models hold the 5% derate in their setup and hold arcs, but give
   clock-to-output at nominal delay. The top must apply its own 5% cell-delay
   derate to the model, as the boundary constraints do, and no check derate.
 * A Liberty arc always counts from the clock pin, so the model cannot carry the
-  reset bound (1 ns from rst_n and ring_rst_n to their synchronizers with the
+  reset bound (869.5 ps from rst_n and ring_rst_n to their synchronizers with the
   clock insertion ignored, 10 ns in scan_shift and scan_capture). It credits the
-  insertion of the synchronizers' clocks, 98 to 243 ps. The boundary constraints
-  carry the bound itself, and the top must take the block's share of it from the
-  netlist with its SPEF, where rst_n uses 63 ps and ring_rst_n 51 ps at SS. The
-  model check leaves these two setup figures out of its comparison and lists them.
+  insertion of the synchronizers' clocks instead. The boundary constraints carry
+  the bound itself, and the top must take the block's share of it from the netlist
+  with its SPEF. In func_hs at SS the flat timing of check-liberty leaves 782.7 ps
+  of the bound on rst_n and 794.9 ps on ring_rst_n, and the model credits 108.5 to
+  240.4 ps of insertion over the modes and corners. The model check leaves these two
+  setup figures out of its comparison and lists them.
 * The SRAMs have a typical view only, so every timing figure of the block that
   involves them is an estimate, at every corner.
 * The source constraints in ``constraints/`` read a script of the sign-off
   installation for the mean clock arrival and are not meant for the top.
 * The models carry the boundary paths only. The paths inside the block were signed
   off with every clock port driven by BUFx4_ASAP7_75t_R, and their worst hold slack
-  is 9.8 ps at FF. A top that drives a clock port with a slower edge or puts other
-  cells on its clock should time the block flat, from the netlist with its SPEF, to
-  confirm hold inside it.
+  is 10.5 ps at FF. A top that drives a
+  clock port with a slower edge or puts other cells on its clock should time the
+  block flat, from the netlist with its SPEF, to confirm hold inside it.
 
 Four checks compare the views with the layout they come from or with each other, and
-each has a bad-input run (the same target with ``-bad``) that must see it fail:
+each has a bad-input run (the same target with ``-bad``) that must see it fail.
+``make views-checks`` runs all eight:
 
 .. list-table::
    :header-rows: 1
@@ -533,20 +569,21 @@ each has a bad-input run (the same target with ``-bad``) that must see it fail:
 
    * - check
      - what it compares
-     - result in ECO 01
+     - result
    * - ``check-liberty``
      - the slack of every port, setup and hold, in a stand-in top that holds the
        model, against the netlist with its SPEF under the same constraints, in
        every mode and corner, within 5 ps
-     - passes: every difference within 0.8 ps, apart from the reset bound above,
-       which is listed and not compared
+     - passes. Every difference is within 1.2 ps in the functional modes and
+       1.6 ps in the test modes, apart from the reset bound above, which is listed
+       and not compared.
    * - ``check-corner-order``
      - the fast, typical and slow models of each mode, table by table: every
        clock-to-output delay, clock insertion and minimum period in the order
        fast < typical < slow at every common index point. A model written with
        several corners loaded takes the slow corner's minimum periods while its
        arcs stay right, which check-liberty does not see.
-     - not run on ECO 01's models (added after release 1.2)
+     - passes (630 tables in each functional mode, 638 in each test mode)
    * - ``check-abstract``
      - the LEF against the GDS and the final DEF: every signal pin with its side,
        layer and position, the keep-out free of pins and obstructed on all 20
@@ -555,15 +592,9 @@ each has a bad-input run (the same target with ``-bad``) that must see it fail:
    * - ``check-standin``
      - a top that instantiates the block from its views alone (LEF, Liberty and the
        boundary SDC) and times every boundary path in each mode and corner
-     - passes. The worst setup slack is 118.2 ps (trig_stage[0], func_hs at SS), the
-       worst hold slack 30.3 ps (ring_in_data[9], scan_shift at FF).
+     - passes. The worst setup slack is 39.5 ps (trig_out, func_hs and func_ls at
+       SS), the worst hold slack 29.1 ps (ring_in_data[2], scan_shift and
+       scan_capture at FF).
 
-The results above are those of ECO 01's nine models. On the twelve models of
-ECO 02 (commit c7662fc), check-liberty finds every difference within 0.9 ps, apart
-from the reset bound, and check-standin passes with a worst setup slack of 118.0 ps
-(trig_stage[0], func_hs at SS) and a worst hold slack of 30.2 ps (ring_in_data[9],
-scan_shift and scan_capture at FF). check-abstract passes. check-corner-order,
-added after release 1.2, passes on the twelve models of ECO 02 (630 tables in each
-functional mode, 638 in each test mode) and fails on a fast model written with the
-slow corner loaded, whose minimum periods are the slow corner's (core_clk 962.4 ps in
-place of 551.3 ps); see run record Views 02.
+Each bad-input run saw its check fail. The checks ran on the twelve models of
+release 2.0 in ``make signoff``.

@@ -7,8 +7,9 @@ trigger outputs to chip pins, and is configured over the register ring. This
 document specifies what is seen at the ports and registers. The reasons behind the
 numbers are given in the design plan.
 
-All core-domain behaviour is on core_clk (1.0 ns). Bit 0 is the least significant
-bit of every field.
+All core-domain behaviour is on core_clk, which runs at 1.15 GHz (869.5 ps) in
+release 2.0 and ran at 1.0 GHz in release 1.x. Bit 0 is the least significant bit of
+every field.
 
 
 Ports
@@ -31,14 +32,15 @@ Ports
      -
      -
      - south
-     - core clock at 1.0 ns, and the scan clock at 10 ns
+     - core clock at 869.5 ps, and the scan clock at 10 ns
    * - ls_clk
      - in
      - 1
      -
      -
      - south
-     - 4.0 ns, from the same PLL as core_clk, rising edges aligned
+     - 3.478 ns, a quarter of core_clk's rate, from the same PLL, rising edges
+       aligned, high for the first 1.739 ns
    * - wclk_dn, wclk_up
      - in
      - 1
@@ -203,8 +205,8 @@ mean clock arrival of the port's registers otherwise:
      - input and output delay 4.5 ns, 10 fF
    * - scan_in, scan_out
      - every mode
-     - input and output delay a fifth of the core_clk period (2.0 ns in
-       scan_shift and scan_capture)
+     - input and output delay a fifth of the core_clk period (173.9 ps in func_hs
+       and func_ls, 2.0 ns in scan_shift and scan_capture)
    * - scan_en
      - scan_capture
      - input delay 0 min, 2.0 ns max
@@ -248,7 +250,8 @@ The PHY must meet these obligations:
 * At least 4 word-clock edges after the last valid word of a burst before the word
   clock stops, so the burst's last frame leaves the front end.
 * A gap of at least 64 ns between bursts (word clock stopped low), which is longer
-  than the 20 ns in which the block lets go of a stopped word clock.
+  than the 20 core cycles (17.4 ns) in which the block lets go of a stopped word
+  clock.
 * At least 16 word-clock edges with lock high before the first start-of-burst
   marker, to cover the switch-over to the word clock.
 * A start-of-burst marker on both lanes with at most two words of skew between
@@ -446,8 +449,9 @@ Record types
 ~~~~~~~~~~~~
 
 Bits [127:124] give the type of every record except payload records, which follow
-their header and carry 16 raw bytes. Timestamps are 48 bits at 1 ns. Bits not listed
-are 0.
+their header and carry 16 raw bytes. Bits not listed are 0. Timestamps are 48-bit
+counts of core_clk cycles from the end of rst_n, so one count is 0.8696 ns at
+1.15 GHz (1 ns in release 1.x). They wrap after 2^48 cycles, about 68 hours.
 
 .. list-table::
    :header-rows: 1
@@ -527,15 +531,44 @@ Order and back-pressure
   and line-state records). Decoding, the counters and the trigger run regardless,
   and back-pressure does not affect them either.
 
-The descriptor queues limit the tolerance of back-pressure. They are sized for
-one AFC per data frame, and with 32-byte command UPIUs in both directions at
-Rate B a trace_ready low episode of 250 cycles then loses nothing. When one AFC
-covers up to 16 frames, more frames wait than are admitted, and the same episode
-refuses some of them at SOF (counted as under Losses). The design plan, section
-Trace buffer, gives the figures. Measured in simulation with one AFC for every 16
-frames, this traffic already loses the payload of some frames when trace_ready is
-low for 10 cycles at an unfavourable point, and of 96 frames per direction around
-a 250-cycle episode only 62.5% keep their payload.
+The descriptor queues limit the tolerance of back-pressure, which is counted in
+core cycles. They are sized for one AFC per data frame, and with 32-byte command
+UPIUs in both directions at Rate B a trace_ready low episode of 250 cycles then
+loses nothing. When one AFC covers up to 16 frames, more frames wait for the trace
+queue to drain, and a long enough episode refuses some of them at SOF (counted as
+under Losses). The design plan, section Trace buffer, gives the figures. Measured
+in simulation with one AFC for every 16 frames and 96 frames per direction around
+each episode, at 869.5 ps for release 2.0 and at 1.0 ns for release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - trace_ready low
+     - frames whole, 2.0 (1.15 GHz)
+     - frames whole, 1.2 (1.0 GHz)
+   * - 10 cycles
+     - 100%
+     - 98.4%
+   * - 40 cycles
+     - 100%
+     - 97.4%
+   * - 250 cycles
+     - 100%
+     - 62.5%
+   * - 400 cycles
+     - 100%
+     -
+   * - 600 cycles
+     - 72.92%
+     -
+   * - 800 and 1,400 cycles
+     - 72.40%
+     -
+
+The Rate B traffic is fixed in nanoseconds, so at 1.15 GHz its records arrive about
+13% more slowly per core cycle, and a 250-cycle episode no longer leaves more frames
+waiting than the descriptor queues admit.
 
 Losses
 ~~~~~~

@@ -5,9 +5,13 @@ unipro_lce design plan
 watches both directions of a two-lane HS-G4B link through the analyzer PHY,
 decodes the data-link layer, rebuilds command packets per CPort, runs a staged
 trigger and streams timestamped 128-bit trace records to the trace memory
-controller. It is one flat ASAP7 block of 64,947 placed cells (59,316 after
-synthesis) and nine SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C) on one
-layout in four modes: func_hs, func_ls, scan_shift and scan_capture.
+controller. It is one flat ASAP7 block of 65,098 placed cells (58,506 after
+synthesis) and nine SRAM macros, timed with core_clk at 1.15 GHz at SS (0.63 V,
+100 C) on one layout in four modes: func_hs, func_ls, scan_shift and scan_capture.
+
+Release 2.0 is this 1.15 GHz grade, on a new base layout. Its function is that of
+release 1.2, and it keeps 1.2's outline and pin places. The releases 1.0 to 1.2
+ran at 1.0 GHz, and each is built from its own commit.
 
 This plan is the specification of the block, with its floorplan and clocking.
 What is seen at the ports and registers is specified in the interface
@@ -138,20 +142,23 @@ Size
 
 The estimates above added up to about 46,000 cells with four trigger stages, and
 placement, the clock trees and repair were to bring the block near 50,000 placed
-instances. The block as built has 59,316 cells after synthesis and 64,947 placed
-instances in the final layout (route 11), with ``TRIGGER_STAGES`` at 2, the lowest
-count the plan allows. The registers of stages 2 and up are unmapped. Synthesis with
-four stages gives about 59,400 cells, so the trigger is not where the estimate fell
-short.
+instances. Release 2.0 has 58,506 cells after synthesis and 65,098 placed instances
+in its final layout, with ``TRIGGER_STAGES`` at 2, the lowest count the plan allows.
+The registers of stages 2 and up are unmapped. The synthesis log counts 58,515
+cells, because it includes the nine macros. In release 1.x, synthesis with four
+stages gave about 59,400 cells against 59,316 with two, so the trigger is not where
+the estimate fell short.
 
 The table counts both netlists by class. The synthesized netlist is flat, but its
 registers keep the hierarchy prefix in their names. Every other logic cell is given
 the unit that most of its loads belong to, or failing that, most of its drivers.
 Fill and the 4,499 tap cells are not counted, as in sign-off. The counts come from
 ``scripts/cell_classes.py``, which reruns on any netlist or DEF of the flow and fails
-when a cell matches no class or the classes do not add up to the cells read::
+when a cell matches no class or the classes do not add up to the cells read. The
+script counts the 132 tie cells of the spare groups with the other tie cells, and the
+table moves them to the spare groups::
 
-   python3 scripts/cell_classes.py build/flow/final.def --expect 64947
+   python3 scripts/cell_classes.py build/flow/eco/final.def --expect 65098
 
 .. list-table::
    :header-rows: 1
@@ -164,68 +171,68 @@ when a cell matches no class or the classes do not add up to the cells read::
      - registers
    * - lane front ends (4)
      - 6,000
-     - 6,139
-     - 6,123
+     - 6,032
+     - 6,028
      - 552
    * - deskew (2)
      - 2,000
-     - 1,690
-     - 1,689
+     - 1,662
+     - 1,661
      - 510
    * - elastic buffers (2)
      - 2,800
-     - 2,683
-     - 2,675
+     - 2,674
+     - 2,667
      - 1,424
    * - clock switches, test muxes, reset synchronizers
      - 60
-     - 225
-     - 220
+     - 224
+     - 218
      - 66
    * - line state
      - 1,500
-     - 1,149
-     - 1,154
+     - 1,144
+     - 1,150
      - 486
    * - data-link decoders (2)
      - 10,000
-     - 11,285
-     - 11,175
+     - 11,286
+     - 11,226
      - 2,874
    * - reassembly (2)
      - 7,000
-     - 8,635
-     - 8,530
+     - 8,446
+     - 8,392
      - 2,724
    * - trigger, two stages
      - 6,000
-     - 1,704
-     - 1,693
+     - 1,697
+     - 1,694
      - 36
    * - formatter without the descriptor queues
      - 4,000
-     - 12,314
-     - 12,214
+     - 12,015
+     - 11,994
      - 3,958
    * - formatter descriptor queues (2)
      -
-     - 5,377
      - 5,375
+     - 5,371
      - 5,120
    * - ring node and registers
      - 2,500
-     - 4,654
-     - 4,619
+     - 4,468
+     - 4,516
      - 1,448
    * - SRAM read registers (9 wrappers)
      -
-     - 624
-     - 644
+     - 646
+     - 638
      - 571
    * - logic, subtotal
      - 41,860
-     - 56,479
-     - 56,111
+     - 55,669
+     - 55,555
      - 19,769
    * - inferred clock gates
      -
@@ -242,20 +249,25 @@ when a cell matches no class or the classes do not add up to the cells read::
      -
      - 16
      -
+   * - scan_en tree buffers
+     -
+     -
+     - 585
+     -
    * - hold buffers
      -
      -
-     - 1,683
+     - 1,927
      -
    * - clock tree buffers
      -
      -
-     - 668
+     - 721
      -
    * - repair buffers and inverters
      -
      -
-     - 3,207
+     - 2,240
      -
    * - port buffers
      -
@@ -267,11 +279,16 @@ when a cell matches no class or the classes do not add up to the cells read::
      - 2
      - 203
      -
+   * - spare cells with their ties
+     -
+     -
+     - 792
+     - 66
    * - total
      -
-     - 59,316
-     - 64,947
-     - 19,795
+     - 58,506
+     - 65,098
+     - 19,861
 
 * The formatter is the largest miss. Its two descriptor queues of 32 entries of 80
   bits are 5,120 flip-flops (see `Trace buffer`_), and the rest of it holds 3,958
@@ -279,19 +296,18 @@ when a cell matches no class or the classes do not add up to the cells read::
 * The trigger's stage registers (VALUE, MASK, COUNT and CTRL, 275 bits a stage) and
   the 17 counters of 32 bits sit in the register block, which is why the trigger
   comes in under its estimate and the ring node and registers over theirs.
-* Synthesis turns every register enable of 4 bits or more into a clock gate, 2,835
-  in all, which the estimate left out. Synthesis ties their SE pins low, and the scan
-  swap puts scan_en on them, so they need no further cells for test.
-* Placement, the clock trees and routing add 1,683 hold buffers, 668 clock tree
-  buffers, 3,207 repair buffers and inverters, 198 port buffers and 201 tie cells,
-  5,957 cells in all, against the 4,000 that the plan allowed for them. There are
-  44% fewer hold buffers than the 3,029 of route 08, since the scan chains are
-  ordered by clock leaf once the trees exist (see `Power and test`_).
+* Synthesis turns every register enable of 4 bits or more into a clock gate, which
+  the estimate left out. Synthesis ties their SE pins low, and the scan swap puts
+  scan_en on them, so they need no further cells for test.
+* Placement, the clock trees and routing add the hold, clock tree, repair and port
+  buffers of the table and 201 tie cells, 5,287 cells in all, against the 4,000 that
+  the plan allowed for them. The scan chains are ordered by clock leaf once the trees
+  exist, which keeps the hold buffers down (see `Power and test`_).
+* The spare groups are about 1% of the instances (see `Spare cells`_).
 
 The block is planned at this size. The first synthesis gave no setting of
 ``TRIGGER_STAGES`` within 2 to 6 that comes near 50,000 placed instances, so the
-plan's figure no longer holds. Route 08 had 71,110 placed instances, of which 2,835
-were ORs that passed scan_en alone to the clock gates and about 2,830 their tie cells.
+plan's figure no longer holds.
 
 
 Throughput
@@ -299,11 +315,17 @@ Throughput
 
 HS-G4B runs each lane at 11.6608 Gbit/s (Rate B), so the PHY's 40-bit word
 clock is 291.52 MHz (249.6 MHz at Rate A). A lane word holds two symbols, so each
-direction delivers 2 x 291.52 = 583 M pairs/s, which is 0.583 of the core's one
-pair per cycle. The core therefore has 1/0.583 = 1.7 times the link's rate, and
-every unit from the elastic buffer to the trigger accepts one pair per direction
-per cycle with no stall. The overdrive run plays the word clocks at 2.0 ns, which
-gives exactly one pair per core cycle per direction.
+direction delivers 2 x 291.52 = 583 M pairs/s. At 1.15 GHz that is
+583 / 1150 = 0.507 of the core's one pair per cycle (0.583 at 1.0 GHz), so the core
+has 1/0.507 = 1.97 times the link's rate, above the 1.7 times asked for. Every unit
+from the elastic buffer to the trigger accepts one pair per direction per cycle with
+no stall. The overdrive run plays the word clocks at two core periods (1.739 ns),
+which gives exactly one pair per core cycle per direction.
+
+The link's rate is fixed in nanoseconds, so every per-cycle rate below scales with
+the core period. At 1.15 GHz the records of Rate B traffic arrive at 1/1.15 of
+their rate per cycle at 1.0 GHz, about 13% fewer per cycle, while the trace port,
+which takes one record per core cycle, moves 15% more records per nanosecond.
 
 The trace side keeps up with the link rate. Beyond it, the block loses the payload
 of whole frames, which it counts and reports in loss records.
@@ -454,10 +476,13 @@ acknowledges an earlier copy of the FSN can do this.
 
 Release 1.0 read at every EOF and kept a read waiting whenever a verdict was due
 with two writes queued. Frames without payload back to back asked for up to four
-accesses in three cycles, and reads were then skipped (run record ECO 01).
+accesses in three cycles, and reads were then skipped (run record ECO 01). Release
+1.1 mended this by ECO, and release 2.0 has the rule above in its RTL.
 
-Timestamps are 48 bits at 1 ns, taken from the core cycle counter of the
-formatter. A frame's timestamp is that of its SOF pair.
+Timestamps are 48 bits, taken from the formatter's core cycle counter, which
+starts from 0 when the core reset ends. One count is one core_clk period, 0.8696 ns
+at 1.15 GHz (1 ns in release 1.x), and the count wraps after 2^48 cycles, about
+68 hours. A frame's timestamp is that of its SOF pair.
 
 
 Memories
@@ -470,11 +495,11 @@ Memories
    * - instances
      - macro
      - use
-     - port share at Rate B
+     - port share at Rate B, 1.15 GHz
    * - u_fb_dn_tc0, u_fb_dn_tc1, u_fb_up_tc0, u_fb_up_tc1
      - fakeram_256x64
      - frame payload until its records are out
-     - decoder writes 0.29 words per cycle, formatter reads as many
+     - decoder writes 0.25 words per cycle, formatter reads as many
    * - u_cmd_dn, u_cmd_up
      - fakeram7_128x64
      - 8 slots of 16 words from a free list
@@ -499,37 +524,37 @@ Frame buffers
 ~~~~~~~~~~~~~
 
 A pair carries 4 payload bytes, and a 64-bit word holds 8, so the decoder writes a
-word every second pair. At 0.583 pairs per cycle that is 0.29 words per cycle, and
-the formatter reads as many, which is 0.58 of one port. Decoder writes win the port
-and the formatter reads in the free cycles. A full frame of 288 bytes takes 36
-words, so a buffer of 256 words holds seven. At SOF the decoder admits a frame only
-if its buffer has 36 free words and its direction's descriptor queue has room (see
-`Trace buffer`_). Otherwise it refuses the frame's whole payload and counts it
-(``fb_drop``), and the header record comes with bit [96] set and no payload. No
-queued descriptor can then point at overwritten payload. The refusal is kept out of
-the frame flags, so that back-pressure never changes a trigger event, and flag [0]
-means only that a frame over 288 bytes was cut.
+word every second pair. At 0.507 pairs per cycle that is 0.25 words per cycle, and
+the formatter reads as many, which is 0.51 of one port (0.58 at 1.0 GHz). Decoder
+writes win the port and the formatter reads in the free cycles. A full frame of 288
+bytes takes 36 words, so a buffer of 256 words holds seven. At SOF the decoder
+admits a frame only if its buffer has 36 free words and its direction's descriptor
+queue has room (see `Trace buffer`_). Otherwise it refuses the frame's whole
+payload and counts it (``fb_drop``), and the header record comes with bit [96] set
+and no payload. No queued descriptor can then point at overwritten payload. The
+refusal is kept out of the frame flags, so that back-pressure never changes a
+trigger event, and flag [0] means only that a frame over 288 bytes was cut.
 
 Trace buffer
 ~~~~~~~~~~~~
 
 A frame gives one header record and ceil(length/16) payload records, and a
 completed message gives one command packet record and ceil(length/16) payload
-records. A direction moves 2 x 0.583 = 1.166 symbols per cycle.
+records. At Rate B a direction moves 2 x 0.507 = 1.014 symbols per cycle.
 
 * Long frames. A 288-byte frame with its AFC in the same direction takes 150
-  symbols, or 129 cycles, and gives 19 frame records, so both directions make 0.30
+  symbols, or 148 cycles, and gives 19 frame records, so both directions make 0.26
   records per cycle. If every such frame also ends a message, its command packet
-  (truncated at 128 bytes) adds 9 records and the total is 0.44.
+  (truncated at 128 bytes) adds 9 records and the total is 0.38.
 * Short UPIUs. A 32-byte command UPIU in one frame has 34 payload bytes, so the
-  frame with its AFC takes 23 symbols, or 19.7 cycles. It gives 4 frame records
-  and 3 command packet records, which is 0.355 records per cycle per direction and
-  0.71 for both.
+  frame with its AFC takes 23 symbols, or 22.7 cycles. It gives 4 frame records
+  and 3 command packet records, which is 0.309 records per cycle per direction and
+  0.62 for both.
 
 The single-port queue carries at most 0.5 records per cycle once it holds
 anything, since every record costs a write and a read. When records enter at rate
 r while a backlog waits, 1 - 2r of the port is left to drain it, provided that the
-queue is read in every cycle in which it is not written. The short-UPIU case (0.71)
+queue is read in every cycle in which it is not written. The short-UPIU case (0.62)
 is over 0.5, so a queue that took every record would never drain after
 back-pressure.
 
@@ -561,32 +586,66 @@ The formatter treats the two phases of an episode apart:
 
 The queue then drains at 1 - 2r with r the rate of the records that still enter:
 
-* 0.39 records per cycle for short UPIUs (r = 0.30),
-* 0.72 for long frames that each end a message (r = 0.14),
+* 0.47 records per cycle for short UPIUs (r = 0.26),
+* 0.76 for long frames that each end a message (r = 0.12),
 * nearly 1 for long frames inside long messages.
 
 The short-UPIU case sets the depth of the descriptor queue. With trace_ready low
-for 250 cycles, the queue takes about 0.71 x 250 = 178 records and then needs
-about 178 / 0.39 = 460 cycles to drain. A direction ends a frame every 19.7
-cycles, so about 23 frames of each direction wait for the drain. Each direction
+for 250 cycles, the queue takes about 0.62 x 250 = 155 records and then needs
+about 155 / 0.47 = 330 cycles to drain. A direction ends a frame every 22.7
+cycles, so about 15 frames of each direction wait for the drain. Each direction
 has a descriptor queue of 32 entries, and a frame is admitted at SOF only while
 at most 27 are queued. Up to three admitted frames can lie between their SOF and
 their verdict (a TC0 frame preempted by two TC1 frames), and the room signal is
 registered, which lets one more through, so an admitted frame always finds an
-entry. The 23 waiting frames hold 5 words each, 115 of a frame buffer's 256
+entry. The 15 waiting frames hold 5 words each, 75 of a frame buffer's 256
 words, so the frame buffers are not the limit. This depth is what keeps
-capture_pct at 100 through the workload's 250-cycle episode.
+capture_pct at 100 through the workload's 250-cycle episode. The queue was sized
+at 1.0 GHz, where the same episode left about 23 frames waiting.
 
 The depth assumes one AFC per data frame. An AFC may acknowledge up to 16 frames,
-and with such AFCs the short-UPIU traffic makes 0.81 records per cycle, with
-r = 0.35. The same episode then queues about 202 records, the drain takes about
-660 cycles, and about 38 frames of each direction wait against the 27 that are
-admitted. The later frames lose their payload and are counted. The estimate is
-optimistic: with one AFC for every 16 frames the descriptor queue of the down
-direction already holds about 15 frames with trace_ready high, so the bench
-(test=directed) measures 98.4% of frames whole with trace_ready low for 10 cycles,
-97.4% for 40 and 62.5% for 250. The interface specification (section Order and
-back-pressure) states this as a limit of the back-pressure tolerance.
+and with such AFCs a frame and its share of an AFC take 20.2 symbols, or 19.9
+cycles. The short-UPIU traffic then makes 0.70 records per cycle, with r = 0.30,
+so the queue drains at 0.40. The same episode queues about 0.70 x 250 = 175
+records, the drain takes about 175 / 0.40 = 440 cycles, and about 22 frames of
+each direction wait, fewer than the 27 that are admitted. The estimate reaches 27
+waiting frames at an episode of about 300 cycles, and from about 365 cycles this
+traffic also fills the trace queue's 256 records.
+
+The bench (test=directed) plays this traffic, 96 frames in each direction around
+each episode, and prints the share of frames that keep their payload
+(bench_afc16_capture_pct_10, _40 and _250 in sign-off). The release 2.0 figures
+come from the sign-off command's bench runs of the cases generated for 869.5 ps,
+and the release 1.2 figures from its own cases at 1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - trace_ready low
+     - release 1.2, 1.0 GHz
+     - release 2.0, 1.15 GHz
+   * - 10 cycles
+     - 98.4%
+     - 100%
+   * - 40 cycles
+     - 97.4%
+     - 100%
+   * - 250 cycles
+     - 62.5%
+     - 100%
+   * - workload, 250 cycles, one AFC a frame
+     - 100%
+     - 100%
+
+At 1.0 GHz the 250-cycle episode left about 38 frames of each direction waiting,
+and the descriptor queue of the down direction already held about 15 frames with
+trace_ready high, so frames were lost even after short episodes. At 1.15 GHz the
+bench loses nothing at 250 cycles, as the estimate above predicts. A sweep of the
+episode length with the same traffic at 869.5 ps kept every frame up to 400 cycles,
+so the estimate errs on the safe side there, and gave 72.92% at 600 cycles and
+72.40% at 800 and 1,400 cycles. The interface specification (section Order and
+back-pressure) states these figures as the limit of the back-pressure tolerance.
 
 When the queue is full the formatter stops reading frame buffers, and frames that
 find no room at SOF lose their payload. A loss record with the counts follows once
@@ -612,28 +671,43 @@ Clocks and modes
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 16 32
+   :widths: 15 27 20 12 26
 
    * - clock
      - source
      - period
+     - setup uncertainty
      - clocks
    * - core_clk
      - chip PLL
-     - 1.0 ns
+     - 869.5 ps (1.15 GHz)
+     - 30 ps
      - decoders, reassembly, trigger, formatter, registers, buffer read sides
    * - ls_clk
      - chip PLL, 1:4 of core_clk, rising edges aligned
-     - 4.0 ns
+     - 3,478 ps (287.5 MHz), high for the first 1,739 ps
+     - 120 ps
      - front ends in func_ls, switch control
    * - wclk_dn, wclk_up
      - PHY, asynchronous, stopped low between bursts
-     - 3.4303 ns (Rate A 4.006 ns)
+     - 3,430.3 ps (Rate A 4,006 ps)
+     - 102.9 ps
      - front ends in func_hs
    * - ring_clk
      - register ring, asynchronous
-     - 10.0 ns
+     - 10 ns
+     - 300 ps
      - ring node
+   * - core_clk in scan_shift and scan_capture
+     - tester
+     - 10 ns
+     - 300 ps
+     - every register
+
+Hold uncertainty is 8 ps on every clock. The derates are 5% early and late on cells
+and nets, and 10% on the SRAMs' own delays, because the macros have a typical view
+only. Release 1.x ran core_clk at 1.0 ns and ls_clk at 4.0 ns, with the same
+uncertainties, and the other clocks are unchanged.
 
 No clock is generated inside the block. Test muxes on ls_clk, wclk_dn, wclk_up and
 ring_clk select core_clk when ``test_mode`` is high, so every register shifts and
@@ -677,12 +751,29 @@ The specification's locked limits name only func_hs, func_ls and scan_shift, so 
 sign-off configuration gives scan_capture a clock entry of its own (core_clk at
 10 ns, 8 ps hold and 300 ps setup uncertainty) and extends the port entry of
 scan_shift to it. The capture's clock, uncertainty and budgets equal the shift's
-because the tester applies both at 10 ns. The flow's own mode list in
-``flow/settings.tcl`` stays at the three modes. The 1.0 layout and ECO 01 are
-rebuilt from it and checked against the SHA-256 of their DEFs, and a fourth mode
-there would change their repair. scan_capture enters the sign-off configuration,
-the mode reports, the hand-off views and the stages of ECO 02, which take their own
-list.
+because the tester applies both at 10 ns. The flow repairs in all four modes.
+Release 1.x kept scan_capture out of the flow's mode list, so that the 1.0 layout
+and ECO 01 rebuilt to the SHA-256 of their DEFs, and timed it only in the stages of
+ECO 02, the reports and sign-off.
+
+Speed grade
+~~~~~~~~~~~
+
+Release 2.0 runs core_clk at 1.15 GHz. Because ls_clk is a quarter of core_clk, the
+core's rate sets two limits:
+
+* Above 4 x 291.52 = 1,166 MHz, ls_clk would run faster than the Rate B word clock,
+  and the front ends would see shorter phases in func_ls than in func_hs.
+* Above 4 / (2 x 1.7 ns) = 1,176 MHz, the ls_clk half period would fall under the
+  1.7 ns phase bar.
+
+1.15 GHz is the fastest round figure under the first limit. ls_clk then has
+1.739 ns phases, which leaves 39 ps over the bar for duty-cycle distortion, against
+15 ps for the Rate B word clock. core_clk is constrained at 869.5 ps, a little under
+1/1.15 GHz (869.57 ps). Its setup uncertainty stays at 30 ps, the least that the
+specification allows, which is 3.45% of the period. ls_clk keeps 120 ps (3.45%),
+the word and ring clocks keep 3% of their periods, and the crossing and reset
+bounds follow the core period (see `Crossings`_).
 
 Clock switch
 ~~~~~~~~~~~~
@@ -711,22 +802,33 @@ resumes after a core reset during HS traffic, when no PACP frame will come.
   domain), waits until the ls branch is seen off, and then sets the word enable
   through a two-flop synchronizer in the word domain.
 
-The word enable is cleared at most 20 ns after the last word-clock edge at the
-switch input, which includes the synchronizer into the core, and the first ls_clk
-pulse follows within 32 ns. The PHY's shortest gap between bursts is 64 ns, so the
-word clock cannot restart while the direct clear is pending. An enable that changes while a clock is high waits for its
-low phase, so a restart right after an exit gives no short pulse.
+The word enable is cleared at most 20 core cycles (17.4 ns) after the last
+word-clock edge at the switch input, which includes the synchronizer into the core,
+and the first ls_clk pulse follows within 3 ls_clk periods, 27.8 ns after that edge
+(20 ns and 32 ns at 1.0 GHz). The PHY's shortest gap between bursts is 64 ns, so the
+word clock cannot restart while the direct clear is pending. An enable that changes
+while a clock is high waits for its low phase, so a restart right after an exit
+gives no short pulse.
 
 The entry takes two word edges for the activity detector plus up to 3 core cycles
-for its synchronizer, up to 12 ns for the ls enable and 3 ns for its acknowledge,
-and three word edges for the word enable. The first word-branch pulse comes at
-most 31 ns after the first word-clock edge, 10 edges at Rate B, so the PHY gives 16
-locked edges before the first start-of-burst marker.
+for its synchronizer, up to 3 ls_clk periods for the ls enable and 3 core cycles
+for its acknowledge, and three word edges for the word enable. The first
+word-branch pulse comes at most 29 ns after the first word-clock edge (31 ns at
+1.0 GHz), within 10 edges at Rate B, so the PHY gives 16 locked edges before the
+first start-of-burst marker.
 
 Rate B's half period is 1.715 ns, and no phase may be shorter than 1.7 ns, so
 duty-cycle distortion from the pin through the test mux and the switch must stay
-under 15 ps at SS. The phase test measures at the switch output on the routed
-netlist with its extracted delays.
+under 15 ps at SS. ls_clk's half period of 1.739 ns leaves 39 ps on its branch.
+The test mux takes its functional clock on pin A2, and the switch's OR takes the
+word clock on pin B, because on those pins the falling delay lies nearer the rising
+one. Release 1.2 set this pin order by ECO 02, and the RTL has carried it since
+release 2.0.
+
+The phase test measures at the switch output on the routed netlist with its
+extracted delays. It takes the clock periods from the design description, tells the
+running branch by the switch's gate enables, and holds phase widths alone to the
+1.7 ns bar.
 
 
 Resets
@@ -813,9 +915,12 @@ Crossings
      - core_clk, fe_clk and back
      - lce_sync, quasi-static
 
-In func_hs these paths are bounded with ``set_max_delay`` and have no hold check. In
-func_ls the front ends run on ls_clk, which is related to core_clk, so the elastic
-buffer paths are timed as ordinary 4:1 paths.
+In func_hs these paths are bounded with ``set_max_delay`` of one core period
+(869.5 ps) and have no hold check. The paths from rst_n and ring_rst_n to their
+synchronizers have the same bound. The constraints take it from their one core
+period setting, so it follows the speed grade. In func_ls the front ends run on
+ls_clk, which is related to core_clk, so the elastic buffer paths are timed as
+ordinary 4:1 paths, while the word-clock, ring and reset paths keep the bound.
 
 
 Floorplan
@@ -851,14 +956,24 @@ for the PLL keep-out. The macros add up to 5,072 um2:
      - 1,404
 
 The plan assumed about 7,600 um2 of cells, which gave 24,400 um2. The first
-synthesis of the RTL that was frozen at route 08 gave 10,210 um2 of standard cells,
-and the scan swap then added 1,688 um2, which set the outline at 220.32 x 146.88 um
-(32,361 um2), now the locked limit. The swap now moves tied clock-gate enables to
-scan_en instead of adding an OR gate, and adds 1,440 um2. The final RTL synthesizes
-to 10,279 um2, so (10,279 + 1,440 + 5,072) / 0.54 + 900 = 31,994 um2, or
-219.13 x 146.07 um (32,009 um2) on the placement grid at 1.5:1, within the locked
-limit. The floorplan script computes the outline from the netlist in this way, and
-the project's own check measures utilization the same way.
+synthesis gave 10,210 um2 of standard cells, and with the 1,688 um2 of the scan swap
+it set the outline at 220.32 x 146.88 um (32,361 um2), which is now the
+specification's limit on the die. Release 1.2 synthesized to 10,279 um2, and its
+scan swap, which moves tied clock-gate enables to scan_en instead of adding an OR
+gate, added 1,440 um2. That gave (10,279 + 1,440 + 5,072) / 0.54 + 900 = 31,994 um2,
+or 219.132 x 146.070 um (32,009 um2) on the placement grid at 1.5:1.
+
+Release 2.0 keeps that outline and the place of every pin, taken from the 1.2
+layout (``flow/pins_1.2.tsv``), so that the block drops into the same place at the
+top level. The macros keep their places on it. The floorplan script computes the
+die from the netlist as above and keeps the 1.2 outline only while it lies within
+1% of that die. This holds for standard cells after the scan swap between about
+11,556 and 11,901 um2, where (11,556 + 5,072) / 0.54 + 900 = 31,693 um2 and
+(11,901 + 5,072) / 0.54 + 900 = 32,332 um2. Above or below it, the script derives
+the outline again from 54% at 1.5:1 and places the pins on the same sides in the
+same order. Release 2.0 synthesizes to 10,245 um2 of standard cells and the scan
+swap adds 1,440 um2, which puts the formula die at 31,932 um2, 0.24% under the kept
+outline (32,009 um2). The project's own check measures utilization the same way.
 
 ::
 
@@ -888,6 +1003,25 @@ the project's own check measures utilization the same way.
   the output flops sit within 10 um of their pins.
 * Signals use M1 to M7. Power uses M1/M2 rails, M5/M6 straps, and M8/M9 straps that
   serve as the block's supply pins, with nothing on M7 but via stacks.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups for metal-only changes are placed on a square grid over the core,
+about one cell in a hundred. A group holds two NAND2, two NOR2 and two inverters, a
+buffer, an AOI22, an OAI22 and a flop, all RVT x1 or x2, with two tie cells, in two
+rows around its grid point. The groups keep clear of the keep-out, the macros and
+their channels, a band along the west edge as wide as the keep-out, where the lane
+front ends sit, and a port buffer's reach from every edge.
+
+* Every spare instance is named ``spare_*``, and the scan and floorplan checks know
+  the prefix.
+* The groups go in at placement, after the chains are stitched, so the stitched
+  netlist that the equivalence proof reads holds the design alone.
+* The flop is a plain DFFHQNx1 with its clock and data tied low, so neither the
+  stitching nor the clock trees take it. It is left free of don't-touch, which
+  would stop the tree builder. The gates and the ties are don't-touch.
+* There is no spare clock gate.
 
 Power grid
 ~~~~~~~~~~
@@ -959,13 +1093,15 @@ memory one via on each supply pin. The memories therefore have a grid of their o
 A 32x46 memory then has five vias on each supply pin and a 16.72 um memory fifteen.
 The floorplan check requires at least four on every supply pin of every memory.
 
-The memories dominate the drop. A 32x46 memory draws 3.8 mW in the sign-off run
-(1 mW from the specification plus 2.8 mW from its Liberty view), which is 5.5 mA on
-each rail. It is crossed by one M8 strap of each net, so that current climbs five
-stacks of 6 cuts a level. At 11.8 ohm a V5 cut and 8.2 ohm a V6 or V7 cut, that is
-0.9 ohm or 5.2 mV, and the M5 straps and the pins add about 3 mV. Sign-off reads
-8.3 mV (VDD) and 8.0 mV (VSS) at the history memories, 1.2%, where the one core strap
-and its three stacks of 3 cuts had given 29.6 mV. The history memories stay flush with
+The memories dominate the drop. A 32x46 memory draws the specification's 1 mW plus
+the power of its Liberty view at the workload's activity, 4.2 mW in all in the
+sign-off run, which is 1.43 mA on each rail for every milliwatt. It is crossed by one
+M8 strap of each net, so that current climbs five stacks of 6 cuts a level. At 11.8
+ohm a V5 cut and 8.2 ohm a V6 or V7 cut, that is 0.94 ohm, or 1.3 mV for every
+milliwatt, and the M5 straps and the pins add about 3 mV. Sign-off reads 9.1 mV
+(VDD) and 9.8 mV (VSS) at the history memories, 1.3% and 1.4% of 0.7 V and the
+worst points of the block on both rails, where the one core strap and its three
+stacks of 3 cuts had given 29.6 mV (route 08). The history memories stay flush with
 their edges: a 32x46 memory is crossed by one M8 strap of each net wherever it
 stands, and moving it 5.4 or 10.8 um in from the edge changed the estimated drop by
 less than 0.3 mV.
@@ -1002,17 +1138,25 @@ hold time at SS is at most 16 ps over the slews here.
      - 16 ps
      - 68 ps
 
-Setup has more than 1.5 ns in both modes. We aim at 0.38 ns for the front-end trees
-and 0.33 ns for core_clk (limit 0.35 ns), which keeps their offset at the func_ls
-crossings near 50 ps.
+Setup has plenty in both modes. In func_hs data arrives 3.4303 - 1.6 = 1.830 ns
+after the launching edge, which leaves the first stage 1.6 ns less 102.9 ps of
+uncertainty. In func_ls the constraints keep the 2.0 ns -max that the
+specification's limits ask for. At the 3.478 ns ls_clk period the window itself
+would give 3.478 - 2.0 = 1.478 ns, so the constraint is stricter than the PHY and
+leaves the first stage 1.478 ns less 120 ps. At 1.0 GHz the two were equal.
+
+We aim at 0.38 ns for the front-end trees and 0.33 ns for core_clk (limit 0.35 ns),
+which keeps their offset at the func_ls crossings near 50 ps.
 
 Core paths
 ~~~~~~~~~~
 
-One cycle of 1.0 ns less 30 ps setup uncertainty, 5% derates, clock-to-output and
-setup leaves about 0.85 ns for logic and wire at SS, about 12 to 15 simple gate
-levels. A 64-bit compare or a 16-bit adder fits in one cycle. A 128-bit masked
-compare with its AND reduction gets a stage of its own.
+One cycle of 869.5 ps less 30 ps setup uncertainty, 5% derates, clock-to-output
+and setup leaves about 0.73 ns for logic and wire at SS, about 10 to 13 simple gate
+levels. The cycle is 130.5 ps shorter than release 1.x's 1.0 ns, which takes
+130.5 / 1.05 = 124 ps from the logic's 0.85 ns. A 64-bit compare or a 16-bit adder
+fits in one cycle. A 128-bit masked compare with its AND reduction gets a stage of
+its own.
 
 * An SRAM read gives data 0.24 ns after the clock with derate and needs 55 ps
   setup. The wrapper register takes the data, so the read costs two cycles.
@@ -1026,17 +1170,52 @@ Ports
 
 The port budgets are listed in the interface specification (section Ports). They
 count from the mean clock arrival of the port's registers, not from the clock at
-the pin. The tightest is trig_out at 0.55 ns with 20 fF, which leaves about
-0.25 ns when an RVT x4 flop drives the pin from within 10 um.
+the pin. They keep their picoseconds at 1.15 GHz, so the time left inside the block
+is the period less the budget and the 30 ps setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 24 24
+
+   * - ports
+     - budget
+     - inside, 1.0 ns
+     - inside, 869.5 ps
+   * - trig_out, trig_stage
+     - output 550 ps
+     - 420 ps
+     - 289.5 ps
+   * - trace_ready
+     - input 450 ps
+     - 520 ps
+     - 389.5 ps
+   * - trace_data, trace_valid
+     - output 400 ps
+     - 570 ps
+     - 439.5 ps
+   * - ring_*
+     - 4.5 ns on ring_clk
+     - 5.2 ns
+     - 5.2 ns
+
+The tightest is trig_out with 20 fF. An RVT x4 flop that drives the pin from within
+10 um left about 0.25 ns of the 420 ps, and leaves about 0.12 ns of the 289.5 ps.
+The paths to trig_out and from trace_ready to the skid counter hold little logic.
+Their time goes to the clock arrival at the east edge against the mean, the
+distance to the pin, the output buffer and the Vt, and each of these is mended at
+its cause. The protocol of the trace port stays as specified.
 
 Clock trees
 ~~~~~~~~~~~
 
-Skew is at most 80 ps per domain. Insertion is at most 350 ps for core_clk and
-ring_clk, and 420 ps from the pin to the flop through the muxes for the front-end
-clocks. core_clk and ring_clk reach the north-east corner, about 280 um from their
-pins, on M6/M7 trunks. The SRAM clock pins hang on the register tree at the arrival
-of the flops that drive them, so their inputs need few hold buffers.
+Skew is at most 80 ps per domain. The registers on port paths must lie within 5%
+of the period of their mean clock arrival at every corner, which is the sign-off
+bar for ASAP7: 43.5 ps at 869.5 ps (50 ps at 1.0 ns). Insertion is at most 350 ps
+for core_clk and ring_clk, and 420 ps from the pin to the flop through the muxes for
+the front-end clocks. core_clk and ring_clk reach the north-east corner, about
+280 um from their pins, on M6/M7 trunks. The SRAM clock pins hang on the register
+tree at the arrival of the flops that drive them, so their inputs need few hold
+buffers.
 
 
 Power and test
@@ -1047,8 +1226,11 @@ Power and test
   chip's connection to the M9 straps. The drops of the levels of a hierarchy add,
   so the 3% is claimed for the block's own grid alone, from its M9 straps to the
   cells. The chip level budgets its own grid, up to those straps, on top of it.
-* SLVT cells are at most 35% of cells. RVT is the base and LVT goes where a path
-  needs it. Synthesis and repair are given no SLVT cells at all.
+* SLVT cells are at most 35% of cells, and we aim under 25%. RVT is the base.
+  Synthesis maps to RVT and LVT. Setup repair runs first with LVT allowed, and only
+  the paths that still miss are repaired again with SLVT (``flow/vt.tcl``). SLVT is
+  barred everywhere else, and hold buffers are RVT only. The clock trees use LVT
+  buffers.
 * Synthesis turns every register enable of 4 bits or more into an ICGx1 clock
   gate. This gates the configuration banks, the decoder and reassembly registers
   and the record staging, as planned. Synthesis ties the gates' SE pins low, and
@@ -1067,11 +1249,13 @@ Power and test
 * scan_en drives 22,586 SE pins (19,751 scan flops and 2,835 clock gates) and is
   timed only in scan_capture, since every other mode holds it by case analysis.
   Repair builds its net as a fanout tree with SE pins on every level, which missed
-  hold in scan_capture at the pins next to the port buffer. ECO 02 replaces that
-  tree with one built from the sinks' positions. The pins are halved by place nine
-  times, and the groups of levels 0, 3, 6 and 9 each get a buffer at the centre of
-  their sinks (1 BUFx12f, 8 BUFx8, 64 BUFx6f and 512 BUFx4f leaves of at most 45
-  pins), so every SE pin is four buffers below the port buffer.
+  hold in scan_capture at the pins next to the port buffer. A flow stage after
+  placement (``flow/scan_enable.tcl``) therefore replaces that tree with one built
+  from the sinks' positions. The pins are halved by place nine times, and the groups
+  of levels 0, 3, 6 and 9 each get a buffer at the centre of their sinks (1 BUFx12f,
+  8 BUFx8, 64 BUFx6f and 512 BUFx4f leaves, each with a 512th of the pins), so every
+  SE pin is four buffers below the port buffer. Release 1.2 built the same tree by
+  ECO 02.
 
 
 Protocol models
@@ -1106,9 +1290,9 @@ the models' findings. The models are in ``murphi/`` and run with ``make model``
    the verdict before an AFC or NAC of the same cycle, and the buffer always drains
    (deadlock).
 ``history_port.m``
-   The history port of release 1.1 cycle by cycle, with frames without payload
-   whose ends come one or two cycles apart, but never one cycle apart twice in a
-   row. A frame reads at EOF only if it is a replay against the expected FSN that
+   The history port of release 1.1 and later, cycle by cycle, with frames without
+   payload whose ends come one or two cycles apart, but never one cycle apart twice
+   in a row. A frame reads at EOF only if it is a replay against the expected FSN that
    the register holds then. Every EOF starts a track, every verdict write forwards
    to each track of its entry, and the write buffer holds a read back only when a
    verdict write enters it full. A CRC-failed frame with a clean EOF symbol writes
@@ -1125,10 +1309,11 @@ Findings
 
 All three models pass with the rules of this document. Earlier wordings of the
 rules failed, and each counterexample of the first two models is a testbench case
-in the ``replays`` run, with a core reset before each. The two bypass cases run with the dn word clock at 2.0 ns,
-so that the EOF pairs of the two frames leave the elastic buffer two and four
-cycles apart. In the table, F is a data frame of TC0 with minimum payload and the
-FSN given, and AFC and NAC are frames of the opposite direction with a good CRC.
+in the ``replays`` run, with a core reset before each. The two bypass cases run
+with the dn word clock at two core periods, so that the EOF pairs of the two frames
+leave the elastic buffer two and four cycles apart. In the table, F is a data frame
+of TC0 with minimum payload and the FSN given, and AFC and NAC are frames of the
+opposite direction with a good CRC.
 
 .. list-table::
    :header-rows: 1
@@ -1244,11 +1429,12 @@ specification, independently of the RTL, and plays these runs
    * - smoke
      - a few frames each way, records and one trigger
    * - workload
-     - both directions at Rate B, back-to-back frames with preemption and a
-       trace_ready low episode, printing ``FIGURE capture_pct``, which must be 100
+     - both directions at Rate B, back-to-back frames with preemption and
+       trace_ready low for 250 cycles, printing ``FIGURE capture_pct``, which must
+       be 100
    * - overdrive
-     - word clocks at 2.0 ns, minimum frames back to back, nothing lost in decoding
-       or triggering, trace losses counted
+     - word clocks at two core periods, minimum frames back to back, nothing lost
+       in decoding or triggering, trace losses counted
    * - errors
      - CRC errors, code violations, sequence gaps, a bit error seen by the
        analyzer alone followed by the receiver's AFC, a NAC in mid-message, AFC
@@ -1261,9 +1447,9 @@ specification, independently of the RTL, and plays these runs
    * - ring
      - register accesses, errors, accesses during and after resets
    * - backpressure
-     - trace_ready low for 1,800 cycles under long frames, refused payloads and
-       loss records, with the frames-dropped counts checked against the missing
-       payloads
+     - trace_ready low for 1.8 us (2,069 cycles) under long frames, refused
+       payloads and loss records, with the frames-dropped counts checked against
+       the missing payloads
    * - slots
      - message starts rejected by CRC or sequence, command slots exhausted and
        freed
@@ -1272,10 +1458,20 @@ specification, independently of the RTL, and plays these runs
        latency at the pins
    * - replays
      - the protocol model counterexamples, with a core reset before each
+   * - directed
+     - the cases written for mutants, and trace_ready low for 10, 40 and 250 cycles
+       under AFCs that acknowledge 16 frames, printing the capture of each
 
 The PHY model stops the word clock 4 edges after a burst's last word. Two sources
 that match one stage in the same cycle are not played, because the reference model
 cannot place events to the cycle.
+
+The testbench counts the trace_ready low episodes in core cycles, and the reference
+model and the case generator take the core period, so the cases are generated for
+869.5 ps and the episodes fall inside their measurement windows. The generator
+refuses a case whose episode lies outside its window, and ``tests/cases_bad``
+shows it refusing one. The testbench's 1 ps time step plays the core period as
+870 ps, so the overdrive word clocks run at 1,740 ps.
 
 The project's own checks beside the sign-off command are:
 
@@ -1308,7 +1504,7 @@ Mutants and coverage
 
 The bench runs were judged by the sign-off command's mutant and coverage checks
 (``signoff run --only mutants`` and ``--only coverage``) on the RTL of commit
-04c66a5:
+04c66a5, before release 1.0. The figures below are from the 1.x RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1348,8 +1544,8 @@ draw now catches 29 of 30 mutants over all modules and 19 of 20 in control logic
      - survives. It moves the write side's view of the read pointer by one
        entry, which matters only when that view reaches the 8 entries of the
        buffer. At one pair a cycle (overdrive run) the write side sees at most
-       4, and the PHY delivers at most 0.58 pairs a cycle, so no input within
-       this specification fills the buffer.
+       4, and the PHY delivers at most 0.51 pairs a cycle at 1.15 GHz, so no
+       input within this specification fills the buffer.
    * - one lane's aligned bit inverted in lanes_aligned of u_deskew_up
      - all
      - killed. A lane loses lock between two segments of a message, and the
