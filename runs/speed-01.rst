@@ -1,5 +1,5 @@
 Speed 01: the 2.0 netlist placed and routed at 1.15 GHz
-======================================================
+=======================================================
 
 The first run of release 2.0 takes the RTL with only ECO 01's history-port fix and ECO 02's
 clock-switch pin order merged, synthesizes it against the 869.5 ps constraints and runs the flow
