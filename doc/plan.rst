@@ -1230,7 +1230,8 @@ Power and test
   Synthesis maps to RVT and LVT. Setup repair runs first with LVT allowed, and only
   the paths that still miss are repaired again with SLVT (``flow/vt.tcl``). SLVT is
   barred everywhere else, and hold buffers are RVT only. The clock trees use LVT
-  buffers.
+  buffers. The 2.0 layout needed no SLVT cell: it has 88.9% RVT and 11.1% LVT
+  cells (check-vt).
 * Synthesis turns every register enable of 4 bits or more into an ICGx1 clock
   gate. This gates the configuration banks, the decoder and reassembly registers
   and the record staging, as planned. Synthesis ties the gates' SE pins low, and

@@ -18,3 +18,6 @@ release-1.1,full sign-off and release bars (ECO 01's layout rebuilt; SIGNOFF PAS
 eco-02,scan_en tree and clock-switch pins on the 1.1 layout; make record SIGNOFF PASS,48.2,0.0,9.8,0,0,17432
 release-1.2,full sign-off of four modes and release bars (ECO 02's layout rebuilt; SIGNOFF PASS),48.2,0.0,9.8,0,0,17432
 views-02,corner order of the timing models on the 1.2 layout rebuilt clean (SIGNOFF PASS),48.2,0.0,9.8,0,0,17432
+speed-01,placement at 869.5 ps (ideal clocks; setup by path class at SS),33.4,0.0,,,,
+speed-01,routed and ECO stage at 869.5 ps (flow timing),18.8,0.0,10.3,0,0,
+record-2.0,full sign-off in four modes at 1.15 GHz (make record; SIGNOFF PASS),26.7,0.0,10.5,0,0,17464
