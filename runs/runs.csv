@@ -21,3 +21,4 @@ views-02,corner order of the timing models on the 1.2 layout rebuilt clean (SIGN
 speed-01,placement at 869.5 ps (ideal clocks; setup by path class at SS),33.4,0.0,,,,
 speed-01,routed and ECO stage at 869.5 ps (flow timing),18.8,0.0,10.3,0,0,
 record-2.0,full sign-off in four modes at 1.15 GHz (make record; SIGNOFF PASS),26.7,0.0,10.5,0,0,17464
+release-2.0,clean make signoff of four modes at 1.15 GHz and release bars (SIGNOFF PASS),26.7,0.0,10.5,0,0,17464
