@@ -23,10 +23,11 @@ metal-only changes, the scan_en tree as a stage of its own, and an ECO stage on 
 database that gives the layout that ships (run records [runs/speed-01.rst](runs/speed-01.rst) and
 [runs/release-2.0.rst](runs/release-2.0.rst)).
 
-The clean `make signoff THREADS=8` of commit 5efa59c, build/ empty, passed every own check (12
-steps with the bad-input runs) and gave SIGNOFF PASS in four modes (29 passed, lock, goals and
+Release 2.0 is tagged v2.0; its layout and sign-off inputs are those of commit 5efa59c, and the
+commits after it change documents only. The clean `make signoff THREADS=8` of 5efa59c, build/
+empty, passed every own check (11 steps, the bad-input runs included) and gave SIGNOFF PASS in four modes (29 passed, lock, goals and
 record judged) with the record run's figures. `make release` passed on that build and CI passed at
-5efa59c. Later commits change documents only. [signoff/pending](signoff/pending) is empty.
+5efa59c. [signoff/pending](signoff/pending) is empty.
 
 - Release 1.2 (commit ec768ea) is release 1.0's layout at 1.0 GHz with two ECOs: a functional ECO
   in the history port (release 1.1, commit 0c9e9cd) and the scan_en tree with the clock-switch
