@@ -1,16 +1,20 @@
-include = ["signoff/unipro_lce.limits.toml"]
+include = ["signoff/unipro_lce.limits.toml", "eco/frozen.toml"]
 
-design = "design.json"
+# Release 2.1: the RTL, bench and cases are release 2.0's with the patches of eco/ applied, which
+# make eco-design copies into the build folder with this description. The layout is the 2.0 layout
+# with ECO 03, and eco/frozen.toml holds what the ECO may change.
+design = "build/eco03/src/design.json"
 
 # core_clk and ls_clk come from one PLL with aligned rising edges, 4:1.
 related_clocks = [["core_clk", "ls_clk"]]
 
-# The layout is the flow's, after its ECO stage; another layout is judged with -D flow=FOLDER.
+# The ECO's build folder; the 2.0 layout is judged with -D flow=build/flow/eco.
 [vars]
-flow = "build/flow/eco"
+flow = "build/eco03"
 
+# The patched RTL, synthesized for the equivalence proof of the ECO netlist.
 [files]
-synth = "build/flow/synth/unipro_lce.v"
+synth = "build/eco03/resynth/synth/unipro_lce.v"
 def = "$flow/final.def"
 gds = "$flow/unipro_lce.gds"
 
