@@ -1,6 +1,6 @@
 BUILD ?= ../build/murphi
 MODELS := dl_messages dl_messages_2tc history_pipeline history_port
-FAILING := history_port_1v0 history_port_guard history_port_wide_afc history_port_wide_frames
+FAILING := history_port_2v0 history_port_1v0 history_port_guard history_port_wide_afc history_port_wide_frames
 LIMIT_S := 300
 
 RUMUR_FLAGS := --threads 4 --deadlock-detection stuck
@@ -27,6 +27,10 @@ $(BUILD)/dl_messages_2tc.m: dl_messages.m
 	sed -e 's/^  NTC: 1;/  NTC: 2;/' -e 's/^  NFR: 3;/  NFR: 1;/' -e 's/^  WIN: 2;/  WIN: 1;/' $< > $@
 
 # Rules that history_port.m must find at fault, and the property each breaks.
+$(BUILD)/history_port_2v0.m: history_port.m
+	@mkdir -p $(BUILD)
+	sed -e 's/^  READ_IF_EMPTY: true;/  READ_IF_EMPTY: false;/' $< > $@
+
 $(BUILD)/history_port_1v0.m: history_port.m
 	@mkdir -p $(BUILD)
 	sed -e 's/^  OLD_RULE: false;/  OLD_RULE: true;/' -e 's/^  GUARD_ON_WRITE: true;/  GUARD_ON_WRITE: false;/' $< > $@
@@ -43,6 +47,7 @@ $(BUILD)/history_port_wide_frames.m: history_port.m
 	@mkdir -p $(BUILD)
 	sed -e 's/^  FRAMES_IN_WINDOW: true;/  FRAMES_IN_WINDOW: false;/' $< > $@
 
+EXPECT_history_port_2v0 := replay without current history data
 EXPECT_history_port_1v0 := replay without current history data
 EXPECT_history_port_guard := history read refused
 EXPECT_history_port_wide_afc := history read refused

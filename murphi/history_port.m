@@ -4,6 +4,7 @@ const
   WINDOW: 4;              -- replays up to WINDOW behind, one history entry each
   FSNS: 8;                -- FSN modulo, twice the window
   OLD_RULE: false;        -- release 1.0: read at every EOF
+  READ_IF_EMPTY: true;    -- release 2.1: any EOF reads while the write buffer is empty
   GUARD_ON_WRITE: true;   -- a full buffer refuses a read only if a verdict write enters
   AFC_IN_WINDOW: true;    -- AFCs only where the frames in flight fit one sender window
   FRAMES_IN_WINDOW: true; -- no frame WINDOW away from a frame in flight
@@ -21,6 +22,7 @@ type
     known: boolean;       -- read issued or forwarded
     current: boolean;     -- data equals the latest write of its entry
     moved: boolean;       -- a peer AFC moved E after the EOF, while not known
+    busy: boolean;        -- the EOF met an occupied write buffer, while not known
   end;
 
   slot_t: record
@@ -94,6 +96,7 @@ begin
   undefine frame.known;
   undefine frame.current;
   undefine frame.moved;
+  undefine frame.busy;
 end;
 
 -- renumber so that FSN e becomes 0
@@ -185,7 +188,7 @@ ruleset eof: boolean; f: fsn_t; clean: boolean; good: boolean; afc: step_t do
     end;
 
     -- read at EOF against the registered E, refused by a full buffer
-    rd_req := eof & (OLD_RULE | synced & ahead(e, f) >= 1 & ahead(e, f) <= WINDOW);
+    rd_req := eof & (OLD_RULE | synced & ahead(e, f) >= 1 & ahead(e, f) <= WINDOW | READ_IF_EMPTY & count = 0);
     rd_allowed := !(count = BUFFER & (GUARD_ON_WRITE ? write_entry : pipe[DEPTH].live));
     rd_issue := rd_req & rd_allowed;
 
@@ -215,6 +218,7 @@ ruleset eof: boolean; f: fsn_t; clean: boolean; good: boolean; afc: step_t do
         end;
         if !pipe[0].known then
           pipe[0].moved := false;
+          pipe[0].busy := count > 0;
         end;
       end;
     end;
@@ -237,8 +241,8 @@ ruleset eof: boolean; f: fsn_t; clean: boolean; good: boolean; afc: step_t do
         if pipe[DEPTH].known then
           assert pipe[DEPTH].current "replay without current history data";
         else
-          assert !OLD_RULE & pipe[DEPTH].moved "replay without current history data";
-          cover pipe[DEPTH].moved "replay not read after a peer AFC";
+          assert !OLD_RULE & pipe[DEPTH].moved & pipe[DEPTH].busy "replay without current history data";
+          cover pipe[DEPTH].moved & pipe[DEPTH].busy "replay not read after a peer AFC, buffer occupied at EOF";
         end;
       end;
       if accepted then
@@ -266,6 +270,7 @@ ruleset eof: boolean; f: fsn_t; clean: boolean; good: boolean; afc: step_t do
             pipe[a].known := true;
             pipe[a].current := true;
             undefine pipe[a].moved;
+            undefine pipe[a].busy;
           end;
         end;
       end;
