@@ -401,7 +401,8 @@ the frame header record and in the trigger event:
    * - 4
      - replay_mismatch
      - a replay whose history entry is valid, has a reference and holds the same
-       FSN, but another CRC or length
+       FSN, but another CRC or length (one replay is not compared, see Where
+       requests meet)
    * - 3
      - discarded
      - a good frame ahead of the expected FSN (sequence gap)
@@ -888,14 +889,23 @@ Where requests meet
    * - Two frame ends on one history macro
      - Cannot meet in one cycle. Each direction has its own history, and a pair
        holds at most one EOF, because an EOF is followed by its CRC symbol. Frames
-       without data symbols back to back end one and two cycles apart in turn. Each
-       frame takes one port cycle (a read at EOF if it is then 1 to 16 behind the
-       expected FSN, else a write at its verdict), and a replay of a frame still in
-       flight takes that frame's verdict write, so every replay of a valid entry
-       with a reference is checked, however closely frames follow. The exception is
-       a peer AFC applied between a frame's EOF and its verdict that moves the
-       expected FSN past the frame: that replay is flagged but not checked (no
-       replay_mismatch).
+       without data symbols back to back end one and two cycles apart in turn. A
+       frame reads its entry at EOF if it is then 1 to 16 behind the expected FSN.
+       Any other frame reads it too if the write buffer is empty in the EOF's
+       cycle, and such a read never delays a write. Accepted and discarded frames,
+       and CRC-failed frames that mark their entry, write at the verdict. A replay
+       of a frame still in flight takes that frame's verdict write, so every replay
+       of a valid entry with a reference is checked, however closely frames follow.
+   * - Peer AFC applied between a frame's EOF and its verdict
+     - The AFC can move the expected FSN past a frame that was expected or up to 15
+       ahead at its EOF, so the frame is judged a replay. It is compared against its
+       entry if it read at the EOF or a write of its entry reached it (waiting in
+       the buffer at the EOF, or entering before the verdict). The one case left
+       unchecked is a frame whose EOF comes while the write buffer holds an entry:
+       in the cycle after any verdict that writes (four cycles after that frame's
+       EOF pair), and in later cycles while writes queue or replays read. If no
+       write of its own entry reaches it, the frame reads nothing and is flagged
+       replay without replay_mismatch, whatever its CRC and length.
    * - AFC or NAC of the opposite direction and a verdict, same cycle
      - The verdict is ordered first. A NAC therefore marks the frame just judged,
        and an AFC covering its FSN acknowledges it.
