@@ -85,7 +85,7 @@ mutants: eco-design
 # only on a SIGNOFF PASS verdict line, since SIGNOFF OPEN and PARTIAL also end with exit 0.
 SIGNOFF_CHECKS := check-latency-routed checks-routed check-capture check-capture-bad check-floorplan-routed \
   views-checks cases-bad check-latency-bad check-phases-bad check-scan-bad check-floorplan-bad eco-cases-check \
-  eco-splice-bad
+  eco-splice-bad eco-bench-2v0
 SIGNOFF_LOG := $(BUILD)/signoff/unipro_lce.log
 
 signoff: eco-design $(SHIP_STAGE) views

@@ -65,15 +65,17 @@ eco03: eco-start eco-resynth
 	  $(ECO03_ENV) $(PNR) eco/netlist.tcl
 	@$(PNR_LOG_CHECK) $(ECO03_BUILD)/netlist.log
 	@$(STAGE) $(ECO03_STAMPS)/route.stamp $(ECO03_BUILD)/route.log \
-	  $(ECO03_BUILD)/netlist.def $(ECO03_BUILD)/eco_nets.txt flow/settings.tcl eco/route.tcl -- \
+	  $(ECO03_BUILD)/netlist.def $(ECO03_BUILD)/eco_nets.txt $(ECO03_BUILD)/eco_branches.txt flow/settings.tcl \
+	  eco/route.tcl -- \
 	  $(ECO03_ENV) $(PNR) eco/route.tcl
 	@$(PNR_LOG_CHECK) $(ECO03_BUILD)/route.log
 	@$(STAGE) $(ECO03_STAMPS)/splice.stamp $(ECO03_BUILD)/splice.log \
 	  $(ECO03_START)/final.def $(ECO03_BUILD)/netlist.def $(ECO03_BUILD)/scratch.def $(ECO03_BUILD)/eco_nets.txt \
-	  eco/splice.py -- \
+	  $(ECO03_BUILD)/branches.txt eco/splice.py -- \
 	  python3 eco/splice.py --start $(ECO03_START)/final.def --patched $(ECO03_BUILD)/netlist.def \
 	  --scratch $(ECO03_BUILD)/scratch.def --nets $(ECO03_BUILD)/eco_nets.txt --out $(ECO03_BUILD)/final.def \
-	  --report $(ECO03_BUILD)/splice.txt $(if $(filter placed,$(ECO03_RECIPE)),--placed eco03_)
+	  --report $(ECO03_BUILD)/splice.txt --branches $(ECO03_BUILD)/branches.txt \
+	  $(if $(filter placed,$(ECO03_RECIPE)),--placed eco03_)
 	@cat $(ECO03_BUILD)/splice.log
 	@$(STAGE) $(ECO03_STAMPS)/finish.stamp $(ECO03_BUILD)/finish.log \
 	  $(ECO03_BUILD)/final.def $(ECO03_BUILD)/eco_nets.txt $(ECO03_TCL) eco/finish.tcl -- \
@@ -91,7 +93,7 @@ ECO03_REROUTE_PIN := u_dec_dn.wb_valid[0]$$_SDFFE_PP0P_/CLK
 
 eco-splice-bad: eco03
 	@rm -rf $(ECO03_BUILD)/splice_bad && mkdir -p $(ECO03_BUILD)/splice_bad
-	@cp $(ECO03_BUILD)/netlist.def $(ECO03_BUILD)/eco_nets.txt $(ECO03_BUILD)/splice_bad/
+	@cp $(ECO03_BUILD)/netlist.def $(ECO03_BUILD)/eco_nets.txt $(ECO03_BUILD)/eco_branches.txt $(ECO03_BUILD)/splice_bad/
 	@env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(ECO03_BUILD)/splice_bad FLOW_THREADS=$(THREADS) \
 	  FLOW_ECO_LAYERS=$(ECO03_LAYERS) FLOW_ECO_REROUTE_PIN='$(ECO03_REROUTE_PIN)' \
 	  $(PNR) eco/route.tcl > $(ECO03_BUILD)/splice_bad/route.log 2>&1 || { tail -n 20 $(ECO03_BUILD)/splice_bad/route.log; exit 1; }
@@ -100,7 +102,7 @@ eco-splice-bad: eco03
 	if python3 eco/splice.py --start $(ECO03_START)/final.def --patched $(ECO03_BUILD)/netlist.def \
 	  --scratch $(ECO03_BUILD)/splice_bad/scratch.def --nets $(ECO03_BUILD)/eco_nets.txt \
 	  --out $(ECO03_BUILD)/splice_bad/final.def --report $(ECO03_BUILD)/splice_bad/splice.txt \
-	  $(if $(filter placed,$(ECO03_RECIPE)),--placed eco03_) > $(ECO03_BUILD)/splice_bad/splice.log 2>&1; then \
+	  --branches $(ECO03_BUILD)/splice_bad/branches.txt $(if $(filter placed,$(ECO03_RECIPE)),--placed eco03_) > $(ECO03_BUILD)/splice_bad/splice.log 2>&1; then \
 	  echo "eco-splice-bad: the splice took the rerouted net $$net"; exit 1; fi; \
 	grep -q "net $$net was routed in the scratch session but is not an ECO net" $(ECO03_BUILD)/splice_bad/splice.log || \
 	  { cat $(ECO03_BUILD)/splice_bad/splice.log; echo "eco-splice-bad: the splice stopped for another reason"; exit 1; }; \
@@ -113,3 +115,9 @@ eco-frozen: eco03
 	python3 eco/frozen.py --splice $(ECO03_BUILD)/splice.txt --start $(ECO03_START)/final.def --out eco/frozen.toml
 
 .PHONY: eco-frozen
+
+# BENCH CASE ON RELEASE 2.0
+eco-bench-2v0: eco-design
+	eco/bench_2v0.sh $(ECO03_SRC) $(ECO03_BUILD)/bench_2v0
+
+.PHONY: eco-bench-2v0

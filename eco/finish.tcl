@@ -27,6 +27,37 @@ foreach inst [$block getInsts] {
 }
 puts "ECO don't-touch on $marked spare cells and their tie nets"
 
+# DESIGN RULES AROUND THE ECO
+# The spliced wiring was routed against held shapes, and branches join old wiring that the router
+# did not see whole, so the rules are checked again over every ECO net's area.
+set file [open $build/eco_nets.txt]
+set eco_nets [split [string trim [read $file]] "\n"]
+close $file
+set violations 0
+file mkdir $build/drc
+foreach name $eco_nets {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "ECO net $name has no wiring"
+  }
+  set box [$wire getBBox]
+  set report $build/drc/[string map {/ _ \\ _ [ _ ] _} $name].rpt
+  drt::check_drc -box [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] [expr {[$box xMax] + 1000}] \
+    [expr {[$box yMax] + 1000}]] -output_file $report
+  set file [open $report]
+  set found [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  incr violations $found
+  if {$found} {
+    puts "ECO design rules: $found violations around $name, see $report"
+  }
+}
+if {$violations} {
+  error "$violations design-rule violations around the ECO nets"
+}
+puts "ECO design rules: no violation around the [llength $eco_nets] ECO nets"
+
 # FINAL DATABASE
 write_db $build/final.odb
 write_verilog $build/final.v
@@ -49,9 +80,6 @@ report_check_types -max_slew -max_capacitance -violators
 
 # READ DECISION
 # The slack through each ECO net at the slow corner, and the worst path through the new gates.
-set file [open $build/eco_nets.txt]
-set eco_nets [split [string trim [read $file]] "\n"]
-close $file
 foreach name $eco_nets {
   foreach check {max min} scene {func_hs_slow func_hs_fast} {
     set paths [find_timing_paths -scenes $scene -through [get_nets $name] -path_delay $check]

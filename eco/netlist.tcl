@@ -245,15 +245,29 @@ proc eco_net {net} {
   }
 }
 
+# A net that loses a pin or changes its driver is routed again whole. A routed net that only gains
+# loads keeps its wiring, and each new load gets a branch of its own (eco_branches.txt).
+set rebuilt {}
+set added_loads {}
+proc rebuild {net} {
+  dict set ::rebuilt [$net getName] 1
+}
+
 proc join_pin {inst pin net} {
   set iterm [pin_of $inst $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     eco_net $old
+    rebuild $old
     $iterm disconnect
   }
   $iterm connect $net
   eco_net $net
+  if {[$iterm isOutputSignal]} {
+    rebuild $net
+  } else {
+    dict lappend ::added_loads [$net getName] [list [$inst getName] $pin]
+  }
   note "  [$inst getName]/$pin: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> [$net getName]"
 }
 
@@ -478,6 +492,8 @@ foreach dir {dn up} {
   $issue_driver disconnect
   $issue_driver connect $before
   eco_net $before
+  rebuild $issue_net
+  rebuild $before
   note "  [$root getName]/[[$issue_driver getMTerm] getName]: [$issue_net getName] -> [$before getName]"
   foreach iterm $kept {
     join_pin [$iterm getInst] [[$iterm getMTerm] getName] $before
@@ -574,6 +590,18 @@ if {[llength $placed_cells]} {
 set out [open $build/eco_nets.txt w]
 puts $out [join [lsort $eco_nets] "\n"]
 close $out
+set out [open $build/eco_branches.txt w]
+set branches 0
+foreach name [lsort $eco_nets] {
+  set net [$block findNet $name]
+  if {[dict exists $rebuilt $name] || [$net getWire] eq "NULL" || ![dict exists $added_loads $name]} continue
+  foreach load [dict get $added_loads $name] {
+    puts $out [concat $name $load]
+    incr branches
+  }
+}
+close $out
+note "nets that keep their wiring and gain a branch: $branches loads"
 note "nets to route: [llength $eco_nets]"
 close $log
 

@@ -43,8 +43,83 @@ if {[info exists ::env(FLOW_ECO_REROUTE_PIN)]} {
   puts "ECO rerouting $reroute as well, which is not an ECO net"
 }
 
+# BRANCHES
+# A net that only gains loads keeps its wiring. Each new load is routed as a branch net of its own
+# to the nearest old load, whose pin leaves the held net for the branch. The held net's shapes on
+# M1, V1 and M2 over that load's cell are left out here, so that the router can reach its pin;
+# the splice puts the old wiring back whole and adds the branch to it.
+set branches {}
+set clear {}
+set taken {}
+set file [open $build/eco_branches.txt]
+set index 0
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line eq ""} continue
+  lassign $line name inst_name pin
+  set net [$block findNet $name]
+  set inst [$block findInst $inst_name]
+  if {$net eq "NULL" || $inst eq "NULL"} {
+    error "branch $line: no such net or instance"
+  }
+  set new_load [$inst findITerm $pin]
+  set origin [$inst getLocation]
+  set best {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $new_load || [lsearch -exact $taken $iterm] >= 0} continue
+    if {[string match eco03_* [[$iterm getInst] getName]]} continue
+    set where [[$iterm getInst] getLocation]
+    set gap [expr {abs([lindex $where 0] - [lindex $origin 0]) + abs([lindex $where 1] - [lindex $origin 1])}]
+    if {![llength $best] || $gap < [lindex $best 0]} {
+      set best [list $gap $iterm]
+    }
+  }
+  if {![llength $best]} {
+    error "branch $line: the net has no old load to join"
+  }
+  set old_load [lindex $best 1]
+  lappend taken $old_load
+  set branch [odb::dbNet_create $block eco03_branch_$index]
+  $new_load disconnect
+  $new_load connect $branch
+  $old_load disconnect
+  $old_load connect $branch
+  set box [[$old_load getInst] getBBox]
+  dict lappend clear $name [list [expr {[$box xMin] - 300}] [expr {[$box yMin] - 300}] [expr {[$box xMax] + 300}] \
+    [expr {[$box yMax] + 300}]]
+  lappend branches [list eco03_branch_$index $name [[$old_load getInst] getName] [[$old_load getMTerm] getName]]
+  puts "ECO branch eco03_branch_$index of $name: $inst_name/$pin to [[$old_load getInst] getName]/[[$old_load getMTerm] getName], [format %.1f [expr {[lindex $best 0] / 1000.0}]] um"
+  incr index
+}
+close $file
+set out [open $build/branches.txt w]
+puts $out [join $branches "\n"]
+close $out
+
+proc cleared {boxes shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set layer [[$via getBottomLayer] getName]
+  } else {
+    set layer [[$shape getTechLayer] getName]
+  }
+  if {$layer ni {M1 M2}} {
+    return 0
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # HELD NETS
 set held 0
+set left_out 0
 set shapes 0
 set routed 0
 set shape [odb::dbShape]
@@ -53,7 +128,10 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   set wire [$net getWire]
-  if {[dict exists $eco_nets $name] || [lsearch -exact $reroute $name] >= 0} {
+  set boxes {}
+  if {[dict exists $clear $name]} {
+    set boxes [dict get $clear $name]
+  } elseif {[dict exists $eco_nets $name] || [lsearch -exact $reroute $name] >= 0} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -64,6 +142,10 @@ foreach net [$block getNets] {
   set special [odb::dbSWire_create $net ROUTED]
   $walk begin $wire
   while {[$walk next $shape]} {
+    if {[llength $boxes] && [cleared $boxes $shape]} {
+      incr left_out
+      continue
+    }
     if {[$shape isVia]} {
       set via [$shape getTechVia]
       if {$via eq "NULL"} {
@@ -80,7 +162,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "ECO held $held nets as special ($shapes shapes), routing $routed"
+puts "ECO held $held nets as special ($shapes shapes, $left_out left out over branch loads), routing $routed and [llength $branches] branches"
 
 # ROUTE
 # The ECO nets keep to a fixed range of layers, so that the masks above it stay as they were.

@@ -132,11 +132,18 @@ def main():
     parser.add_argument("--nets", required=True, help="the ECO nets, one a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--branches", help="branch nets of the scratch session: BRANCH NET LOAD PIN a line")
     parser.add_argument("--placed", metavar="PREFIX",
                         help="cells of this prefix may be added, over fillers that are removed")
     arguments = parser.parse_args()
 
     eco_nets = set(open(arguments.nets).read().split())
+    branches = {}
+    if arguments.branches:
+        for line in open(arguments.branches):
+            if line.strip():
+                branch, net = line.split()[:2]
+                branches[branch] = net
     start_head, start_nets, _, start_tail = sections(arguments.start)
     patched_head, patched_nets, patched_order, patched_tail = sections(arguments.patched)
     _, scratch_nets, _, _ = sections(arguments.scratch)
@@ -145,21 +152,44 @@ def main():
     # SCRATCH WIRING
     # Only ECO nets may come out of the scratch session with regular wiring. Any other net there has
     # been routed again, and its wiring would no longer be the start's.
+    # A net that kept its wiring gains the wiring of its branches; a via that the old wiring holds
+    # already is not put in twice.
+    extended = {}
     for name, text in scratch_nets.items():
         wiring = split_entry(text)[1]
-        if wiring and name not in eco_nets:
+        if wiring and name in branches:
+            extended.setdefault(branches[name], []).append(wiring)
+        elif wiring and name not in eco_nets:
             failures.append(f"net {name} was routed in the scratch session but is not an ECO net")
+    for branch, net in branches.items():
+        if net not in extended:
+            failures.append(f"branch {branch} of {net} has no wiring from the scratch session")
     for name in sorted(eco_nets):
         if name not in patched_nets:
             failures.append(f"ECO net {name} is not in the patched DEF")
+        elif name in extended:
+            continue
         elif name not in scratch_nets or not split_entry(scratch_nets[name])[1]:
             failures.append(f"ECO net {name} has no wiring from the scratch session")
 
     # SPLICE
     lines = []
+    branch_wiring = {}
     for name in patched_order:
         text = patched_nets[name]
-        if name in eco_nets and name in scratch_nets:
+        if name in extended:
+            connections = split_entry(text)[0]
+            wiring = split_entry(start_nets[name])[1]
+            held = set(element.strip() for element in re.split(r"\bNEW\b|\+ ROUTED", wiring))
+            added = []
+            for branch in extended[name]:
+                for element in re.split(r"\bNEW\b|\+ ROUTED", branch):
+                    element = element.strip()
+                    if element and element not in held:
+                        added.append(element)
+            branch_wiring[name] = "\n      ".join(f"NEW {element}" for element in added)
+            text = f"{connections}\n      {wiring}\n      {branch_wiring[name]} ;\n"
+        elif name in eco_nets and name in scratch_nets:
             connections = split_entry(text)[0]
             wiring = split_entry(scratch_nets[name])[1]
             text = f"{connections}\n      {wiring} ;\n"
@@ -188,9 +218,17 @@ def main():
         report.write(f"nets_added {len(set(spliced) - set(start_nets))}\n")
         report.write(f"nets_removed {len(removed)}\n")
         report.write(f"other_nets_changed {len(others)}\n")
-        layers, vias = wiring_layers([split_entry(spliced[name])[1] for name in sorted(eco_nets) if name in spliced])
-        report.write(f"wiring_layers {' '.join(layers)}\n")
-        report.write(f"vias {' '.join(vias)}\n")
+        # The masks that change hold the ECO nets' new wiring and what their old wiring leaves.
+        # A net with branches keeps its old wiring, so only the branches count for it.
+        rebuilt = [name for name in sorted(eco_nets) if name in spliced and name not in extended]
+        layers, vias = wiring_layers([split_entry(spliced[name])[1] for name in rebuilt] +
+                                     ["+ ROUTED " + branch_wiring[name].replace("NEW ", "", 1) for name in extended])
+        old_layers, old_vias = wiring_layers([split_entry(start_nets[name])[1] for name in rebuilt if name in start_nets])
+        report.write(f"nets_with_branches {len(extended)}\n")
+        report.write(f"wiring_layers {' '.join(sorted(set(layers) | set(old_layers)))}\n")
+        report.write(f"vias {' '.join(sorted(set(vias) | set(old_vias)))}\n")
+        report.write(f"new_wiring_layers {' '.join(layers)}\n")
+        report.write(f"new_vias {' '.join(vias)}\n")
         if arguments.placed:
             report.write(f"cells_added {len(added_cells)}\n")
             report.write(f"fillers_removed {len(removed_cells)}\n")
