@@ -33,8 +33,8 @@ bench = report["checks"].get("bench")
 if not bench:
     sys.exit("bench-2v0: the bench check did not run")
 failed = [item["name"] for item in bench["items"] if item["status"] != "pass"]
-if failed != ["run/test=replays"]:
+if len(failed) != 1 or not failed[0].startswith("run/test=replays"):
     sys.exit(f"bench-2v0: expected the replays run alone to fail on RTL 2.0, failed: {failed or 'none'}")
 print("bench-2v0: on RTL 2.0 the replays run fails and every other run passes")
 PYTHON
-grep -h '^MISMATCH' "$out"/signoff/bench/run.test=replays.log
+grep -h '^MISMATCH' "$out"/signoff/bench/run.test=replays*.log

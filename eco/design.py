@@ -32,6 +32,19 @@ def main():
     bench["data"] = [moved(name, arguments.copy, arguments.src) for name in bench["data"]]
     design["model"] = moved(design["model"], arguments.copy, arguments.src)
 
+    # The testbench opens tests/cases/NAME.txt from the working folder unless +case= names the file.
+    cases = next((name for name in bench["data"] if name.endswith("tests/cases")), None)
+    if cases is None:
+        sys.exit("eco-design: the bench data has no tests/cases folder")
+    plusargs = []
+    for entry in bench["plusargs"]:
+        words = entry.split()
+        tests = [word[len("+test="):] for word in words if word.startswith("+test=")]
+        if tests and not any(word.startswith("+case=") for word in words):
+            entry = f"{entry} +case={cases}/{tests[0]}.txt"
+        plusargs.append(entry)
+    bench["plusargs"] = plusargs
+
     pathlib.Path(arguments.out).write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco-design: {len(design['files'])} RTL files, the bench and its cases from {arguments.src}")
 
