@@ -593,3 +593,75 @@ for the review itself; each row names the run or test that covers it now.
        unchanged.
      - their slacks at SS in run record Speed 01 and at sign-off (run record
        Release 2.0)
+
+Review of the release 2.1 ECO plan
+----------------------------------
+
+Rows M1 to M5 are the findings of the review of the plan for the replay check after a peer AFC
+on the 2.0 layout, read against the release 2.0 repository. Nothing was run for the review
+itself; each row names the run or test that covers it now (run record ECO 03).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - M1
+     - The plan read only for frames expected at their EOF. A frame up to 15
+       ahead at its EOF (F4' after F3' fails at the analyzer alone) is made a
+       replay by a peer AFC before its verdict and never reads.
+     - high
+     - Every non-replay EOF reads while the write buffer is empty, which
+       displaces no retire; the residual (an EOF meeting an occupied buffer)
+       is stated in the interface specification, Where requests meet.
+     - the replays run of the bench, both directions (``make eco-bench-2v0``
+       fails on RTL 2.0, the 2.1 bench passes), and the history port model
+       with the 2.1 rule (``make model``)
+   * - M2
+     - Incremental routing on the routed database moved far more nets than
+       were touched (clock nets among them) in ECO 01 and ECO 02, and the
+       frozen table would then cover every layer.
+     - high
+     - The ECO nets are routed alone in a scratch session with every other
+       net held as special wiring, and spliced into the patched DEF; a net
+       that only gains a load keeps its wiring and gains a branch. The frozen
+       table holds V4 to M9.
+     - the splice report (9 ECO nets changed, 0 others), ``make
+       eco-splice-bad`` (a rerouted clock leaf net stops the splice), ``make
+       report-clock-nets`` against 2.0 and ``make check-phases-routed`` on the
+       ECO layout
+   * - M3
+     - The case could not be built from an RTL and bench patch alone: the
+       generator refused verdicts near a peer AFC and raced only a NAC, and
+       the port model allowed and covered the unchecked replay.
+     - medium
+     - The generator races the AFC against the verdict with the outcome of
+       each side, aimed at the middle of its window; the model's allowance
+       and cover are narrowed to the residual, and a variant with the 2.0 rule
+       must fail.
+     - ``make model`` (history_port passes, history_port_2v0 stops on its
+       data assertion), ``make eco-cases-check``, and the bench case on RTL
+       2.0 and 2.1 and in the gate-level runs of sign-off
+   * - M4
+     - Spare gates and their tie nets are don't-touch, and the database
+       refuses to connect or disconnect their pins.
+     - medium
+     - The ECO script clears the mark on the spares that it takes and their
+       group's tie net, makes the change, and marks the tie net and the gates
+       left on it again.
+     - the ECO stage's log (``build/eco03/netlist.log``): each spare taken and
+       re-marked in the three spare-gate recipes; the shipped recipe takes
+       none, and 594 spare gates are free and marked
+   * - M5
+     - A rule that knows whether the entry holds a good copy needs the entry
+       state at the EOF address, about 62 AOI22 or OAI22 a direction against
+       66 of each in the block.
+     - medium
+     - Not taken. The chosen rule is one OR of the old decision with the
+       frame end and an empty buffer, one gate a direction (two to three
+       spare gates in the spare recipes).
+     - run record ECO 03, Rule and model

@@ -443,10 +443,12 @@ direction frame ends can come one and two cycles apart in turn, two in every thr
 cycles. A single-port macro can then give each frame one access, not a read and a
 write, so each frame takes only the one it needs:
 
-* A frame reads its entry at EOF only if its FSN is 1 to 16 behind the expected FSN
-  of its TC as the registers hold it then, that is, if it is a replay of a frame
-  whose verdict is done. A replay of a frame still in flight reads nothing and
-  takes the entry from that frame's verdict write (the forwarding below).
+* A frame reads its entry at EOF if its FSN is 1 to 16 behind the expected FSN of
+  its TC as the registers hold it then, that is, if it is a replay of a frame
+  whose verdict is done. From release 2.1 any other frame reads too while the
+  write buffer is empty; no retire is pending then, so that read delays nothing.
+  A replay of a frame still in flight takes the entry from that frame's verdict
+  write (the forwarding below).
 * The verdict writes accepted and discarded frames, and the no-reference mark of a
   CRC-failed frame. A replay writes nothing.
 * Reads go first. Verdict writes wait in a two-entry write buffer that retires in
@@ -462,22 +464,32 @@ write, so each frame takes only the one it needs:
 
 * A read waits only in the cycle in which a verdict write enters a full buffer.
 
-A frame takes both a read and a write only when it reads as 16 behind and an older
-frame's verdict then moves the expected FSN one further, so that it is discarded
-(or given the no-reference mark if its CRC failed), or when a peer AFC moves the
-expected FSN past it. A sender within its window sends neither, so the port then
-serves one access per frame and no read is held back (see `Protocol models`_).
+Apart from the reads while the buffer is empty, a frame takes both a read and a write
+only when it reads as 16 behind and an older frame's verdict then moves the expected
+FSN one further, so that it is discarded (or given the no-reference mark if its CRC
+failed), or when a peer AFC moves the expected FSN past it. A sender within its
+window sends neither. A read while the buffer is empty takes a cycle in which no
+write waits, so no replay's read is held back and the buffer still drains (see
+`Protocol models`_).
 
 A peer AFC that is applied after a frame's EOF and before its verdict, and that
-moves the expected FSN past that frame, makes it a replay that did not read, so the
-replay is flagged but not checked. The link's own AFC for a frame follows that
-frame's CRC by far more than the four cycles to the verdict, so only an AFC that
-acknowledges an earlier copy of the FSN can do this.
+moves the expected FSN past that frame, makes it a replay. The link's own AFC for a
+frame follows that frame's CRC by far more than the four cycles to the verdict, so
+only an AFC that acknowledges an earlier copy of the FSN can do this, and it can
+reach any frame that was expected or up to 15 ahead at its EOF. In release 2.0 such
+a frame never read, so a corrupted retransmission passed as a clean replay. From
+release 2.1 the frame has read at its EOF unless the write buffer then held an
+entry, which is the case in the cycle after any verdict that writes and while writes
+queue or replays read. Only such a frame, with no write of its own entry reaching
+it, is still flagged as a replay without replay_mismatch (interface specification,
+Where requests meet).
 
 Release 1.0 read at every EOF and kept a read waiting whenever a verdict was due
 with two writes queued. Frames without payload back to back asked for up to four
 accesses in three cycles, and reads were then skipped (run record ECO 01). Release
-1.1 mended this by ECO, and release 2.0 has the rule above in its RTL.
+1.1 mended this by ECO, and release 2.0 has that rule in its RTL. Release 2.1 adds
+the read while the buffer is empty, by ECO 03 on the 2.0 layout, with the RTL
+change as a patch (run record ECO 03).
 
 Timestamps are 48 bits, taken from the formatter's core cycle counter, which
 starts from 0 when the core reset ends. One count is one core_clk period, 0.8696 ns
@@ -1302,8 +1314,9 @@ the models' findings. The models are in ``murphi/`` and run with ``make model``
    comes 16 FSNs from a frame in flight. The checks: no read is refused, the buffer
    never overflows, every replay whose entry holds a good copy has the entry's
    latest write at its verdict, and the buffer always drains. The one exception to
-   the data check is a replay that a peer AFC moved behind ``E`` after its EOF, and
-   a cover property shows that it occurs.
+   the data check is a replay that a peer AFC moved behind ``E`` after an EOF that
+   met an occupied write buffer, and a cover property shows that it occurs. With the
+   release 2.0 rule (no read while the buffer is empty) the data check fails.
 
 Findings
 ~~~~~~~~
