@@ -3,6 +3,41 @@ source flow/corners.tcl
 read_def $build/final.def
 set block [ord::get_db_block]
 
+# SUPPLY PINS LAST
+# DEF lists the special pins first, but the flow's database made the supply pins after the signal
+# pins. They are made again at the end, so that the abstract lists its pins in the 2.0 order.
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no supply pin $name"
+  }
+  set net [$bterm getNet]
+  set sig_type [$bterm getSigType]
+  set io_type [$bterm getIoType]
+  set special [$bterm isSpecial]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setSigType $sig_type
+  $bterm setIoType $io_type
+  if {$special} {
+    $bterm setSpecial
+  }
+  if {[llength $shapes]} {
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus FIRM
+    foreach shape $shapes {
+      odb::dbBox_create $bpin {*}$shape
+    }
+  }
+  puts "ECO supply pin $name made again after the signal pins, [llength $shapes] shapes"
+}
+
 # DON'T-TOUCH
 # DEF carries no marks, so the spare gates that are still free and their tie nets get theirs back.
 set marked 0
