@@ -10,6 +10,31 @@ stands in a 30 x 30 um keep-out at the block's south-west corner, and every cloc
 enters on the south edge next to it. The behaviour at the ports is given in the
 interface specification, and the reasons behind the numbers in the design plan.
 
+Release 2.1 is release 2.0 with one functional fix made by ECO 03 on the 2.0 layout.
+A frame that is not a replay at its EOF now also reads its history entry while the
+write buffer is empty, so that a peer AFC applied before the frame's verdict no longer
+leaves a corrupted retransmission passing as a clean replay; the one case left is an
+EOF that meets an occupied write buffer (interface specification, Where requests
+meet). For the top:
+
+* The outline, every pin, the abstract (LEF, byte-identical to 2.0's) and the clock
+  trees are those of release 2.0. The block drops in where 2.0 stood.
+* Four cells were added beside the two read-decision gates, an OA21x2 and an AO21x2
+  (LVT) and an INVx1 with a single-site filler, over ten fillers that were removed.
+  No spare gate was used, and all 66 spare groups stay free. The change is therefore
+  not metal-only: the base layers change under those cells, and the wiring of nine
+  nets changes on M1 to M4 (V1 to V3). Every other net, and every layer from V4 up,
+  is as in 2.0.
+* The timing models, netlists, parasitics and GDS are new and must be taken again.
+  The paths from the read decision to the history macros changed. The sign-off
+  command, which extracts both layouts from their DEFs, gives every other figure as
+  in 2.0. The views and the own checks of 2.1, however, take parasitics extracted
+  from the database read back from the spliced DEF, where 2.0's came from the
+  routing session itself. That extraction gives the unchanged clock nets more
+  resistance (clknet_leaf_100_core_clk: 1,788 against 1,300 ohm, the same
+  capacitance), and the clock insertion in the 2.1 models is 1 to 7 ps above 2.0's
+  (core_clk 304.8 against 298.1 ps at SS in check-clocks).
+
 Release 2.0 is the 1.15 GHz grade of the block. Its function is that of release 1.2,
 and it keeps 1.2's outline and every pin. The block therefore drops into the top's
 floorplan and pin plan as before. Its layout is new, and the top must take the
@@ -418,6 +443,10 @@ behind them.
 Spare cells
 -----------
 
+Release 2.1 uses none of them (run record ECO 03): the read fix needed placed cells,
+since two inverting x1 spares 12 to 13.5 um from the down direction's decision gate
+missed setup by 40 to 58 ps.
+
 The layout holds 66 spare groups for metal-only changes, on points of a 16 x 11 grid
 at a pitch of 13.18 um that lie clear of the keep-out, the macros and their
 channels, the band of the lane front ends along the west edge, and the die edges.
@@ -483,12 +512,12 @@ Hand-off views
 --------------
 
 ``make views`` runs every stage of the flow from the RTL, the ECO stage on the
-routed database included, and builds every view from the layout that ships, in
-``build/flow/eco``. It reads that layout's final database, parasitics and GDS and
-changes none of them. The abstract, the netlists and the
+routed database and ECO 03 included, and builds every view from the layout that
+ships, in ``build/eco03``. It reads that layout's final database, parasitics and GDS
+and changes none of them. The abstract, the netlists and the
 parasitics come from one session, and each timing model from a session of its own
 with one mode and one corner loaded. The views are written to ``VIEWS_BUILD``, by
-default ``build/flow/eco/views``.
+default ``build/eco03/views``.
 
 .. list-table::
    :header-rows: 1

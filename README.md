@@ -10,76 +10,91 @@ scan_shift, scan_capture).
 
 <img src="doc/floorplan.png" width="560" alt="floorplan of unipro_lce: macros, units, PLL keep-out and pin sides">
 
-The routed layout of release 2.0 (drawn by `make ship-image` from the record run's build of commit 33849b0) is in [doc/layout.png](doc/layout.png).
+The routed layout of release 2.1 (drawn by `make ship-image` from the build of commit 17fa63c) is in
+[doc/layout.png](doc/layout.png).
 
 ## Status
 
-Release 2.0 is the 1.15 GHz grade of the block: core_clk at 869.5 ps and ls_clk at a quarter of
-it, in func_hs, func_ls, scan_shift and scan_capture, on a new base layout that keeps release
-1.2's outline and every pin. The RTL is release 1.2's with the history-port fix of ECO 01 and the
-clock-switch pin order of ECO 02 merged, and is frozen at commit 83337ca. The flow builds the
-layout from the RTL: setup repair with LVT and then SLVT (none was needed), 66 spare groups for
-metal-only changes, the scan_en tree as a stage of its own, and an ECO stage on the routed
-database that gives the layout that ships (run records [runs/speed-01.rst](runs/speed-01.rst) and
-[runs/release-2.0.rst](runs/release-2.0.rst)).
+Release 2.1 is release 2.0's layout with one functional fix, ECO 03: a frame that is not a replay
+at its EOF now also reads its history entry while the write buffer is empty, so that a peer AFC
+applied before its verdict no longer lets a corrupted retransmission pass as a clean replay (run
+record [runs/eco-03.rst](runs/eco-03.rst)). rtl/ and flow/ stay as release 2.0 built them; the RTL
+change, the reference model and case generator changes and the new bench cases are patches in
+[eco/](eco/) that make applies to a copy. `make signoff` builds the 2.0 layout, checks its DEF
+against eco/start.sha256, and makes ECO 03 on it: the new logic found from the registers and macro
+pins that it feeds, the ECO nets routed alone with every other net held, and their wiring spliced
+into the 2.0 DEF. Three spare-gate recipes missed setup on the down direction's read path, so the
+fix places four cells (an OA21x2, an AO21x2, an INVx1 and a filler) beside the two read-decision
+gates: **release 2.1 is not metal-only**. The outline, pins, clock trees, abstract (byte-identical
+LEF) and every net but the nine ECO nets are 2.0's, and the wiring changes on M1 to M4 only
+(run record [runs/release-2.1.rst](runs/release-2.1.rst)).
 
-Release 2.0 is tagged v2.0; its layout and sign-off inputs are those of commit 5efa59c, and the
-commits after it change documents only. The clean `make signoff THREADS=8` of 5efa59c, build/
-empty, passed every own check (11 steps, the bad-input runs included) and gave SIGNOFF PASS in four modes (29 passed, lock, goals and
-record judged) with the record run's figures. `make release` passed on that build and CI passed at
-5efa59c. [signoff/pending](signoff/pending) is empty.
+The sign-off run of commit 17fa63c in the project's home passed every own check (14 steps) and gave
+SIGNOFF PASS in four modes (30 passed, lock, frozen, goals and record judged); `make record` then
+renewed runs/signoff.csv. [signoff/pending](signoff/pending) is empty.
 
-- Release 1.2 (commit ec768ea) is release 1.0's layout at 1.0 GHz with two ECOs: a functional ECO
-  in the history port (release 1.1, commit 0c9e9cd) and the scan_en tree with the clock-switch
-  pins (ECO 02). `git checkout ec768ea` and `make signoff` there builds and judges it; its clean
-  rebuild in a clone gave SIGNOFF PASS (29 passed, lock not applicable outside the project's home).
-- Release 1.1 is commit 0c9e9cd and release 1.0 commit fdc7dbb, each built the same way from its
-  own commit. The tags v1.0, v1.1 and v1.2 name these commits in the repository where they were
-  made; a clone may not carry them.
+- Release 2.0 (commit 8b37ba4, tag v2.0) is the 1.15 GHz grade on a new base layout. `git checkout
+  8b37ba4` and `make signoff` there builds and judges it; its rebuild in a clone with an empty build
+  folder gave SIGNOFF PASS (28 passed, lock not applicable outside the project's home), and its
+  final DEF has the hash in eco/start.sha256.
+- Release 1.2 (commit ec768ea) is release 1.0's layout at 1.0 GHz with ECO 01 and ECO 02, release
+  1.1 is commit 0c9e9cd and release 1.0 commit fdc7dbb, each built the same way from its own commit.
+  The tags name these commits in the repository where they were made; a clone may not carry them.
 
 Closed: setup and hold in func_hs, func_ls, scan_shift and scan_capture at SS, TT and FF with
 extracted parasitics and 5% OCV at the 1.15 GHz grade (goal period_core_clk_ns <= 0.8695); the
 scan_en net to every SE pin and clock-gate test enable; the PHY input windows and the other port
 budgets; skew, insertion, port-register skew and clock slew; slew, load and port buffers;
-placement, routing with no violation, DRC and LVS; static IR drop on both rails; equivalence with
-the synthesized netlist and the RTL; gate-level simulation; coverage, mutants and crossings; the
-trigger-latency test on the RTL and the routed netlist; the clock-switch phase test on the routed
-netlist at SS, TT and FF; the four-state reset test, the scan shift through all 8 chains and the
-capture test; the hand-off views in four modes with their checks against flat timing, the DEF and
-the GDS, a top-level stand-in and the corner order; each own check's bad input; the protocol
-models, including the history port with frames without payload.
+placement, routing with no violation, DRC and LVS; static IR drop on both rails; equivalence of the
+ECO netlist with the patched RTL and its synthesis; the frozen table against the 2.0 layout (ports,
+pins, pin order, outline, placement, clock tree, and V4 to M9); gate-level simulation; coverage,
+mutants and crossings; the replay check after a peer AFC in both directions, failing on the 2.0
+RTL and passing on 2.1; the trigger-latency test on the RTL and the routed netlist; the
+clock-switch phase test on the routed netlist at SS, TT and FF; the four-state reset test, the scan
+shift through all 8 chains and the capture test; the hand-off views in four modes with their
+checks; each own check's bad input, the splice's included; the protocol models, with the 2.1 read
+rule passing and the 2.0 rule failing.
 
 Open, none of them a sign-off item:
 
+- Release 2.1 is not metal-only (see above). No spare gate is used; all 66 groups stay free.
+- The residual of the new rule: a frame whose EOF meets an occupied write buffer (the cycle after
+  any verdict that writes, and while writes queue or replays read) and that a peer AFC makes a
+  replay before its verdict is still flagged without replay_mismatch, unless a write of its own
+  entry reaches it (interface specification, where requests meet). The bench plays the
+  one-cycle-after-a-write form; longer occupancy is reached only by the model.
+- The bench cases space the two retransmissions three cycles apart, not two, to leave a margin
+  for the AFC; the two-cycle sequence is checked in the reference model's selftest only.
+- The frozen table's `layers` key names the layers that are held (V4 to M9), as the sign-off
+  command reads it; the layers that change (M1 to M4, V1 to V3) are named in the run record.
+- The views and own checks of 2.1 take parasitics extracted from the database read back from the
+  spliced DEF, which gives the unchanged clock nets more resistance than 2.0's routing-session
+  extraction: check-clocks reads core_clk insertion 304.8 ps against 298.1 ps. Sign-off, which
+  extracts both from their DEFs, gives equal clock arrivals.
 - scan_capture is not among the locked limits' modes; its entries stand in the sign-off
   configuration only.
-- The shortest clock-switch phase is 1.701 ns at SS, 1 ps over the specification's 1.7 ns.
-- The 250-cycle back-pressure episode of the directed bench run no longer overflows the trace
-  queue at 1.15 GHz (100% capture, against 62.5% in 1.2), so that window shows no losses. The
-  testbench is locked for this release; the interface specification gives the figures of longer
-  episodes.
+- The shortest clock-switch phase is 1.702 ns at SS, 2 ps over the specification's 1.7 ns.
+- The 250-cycle back-pressure episode of the directed bench run does not overflow the trace queue
+  at 1.15 GHz (100% capture), so that window shows no losses.
 - The capture test uses random patterns, not ATPG. It compares the captured bits, not the primary
-  outputs, and its simulator reports timing checks without making outputs unknown. At-speed
-  capture is not supported (integration notes, Test mode and scan).
-- A peer AFC applied between a frame's EOF and its verdict that moves the expected FSN past the
-  frame leaves that replay unchecked (interface specification, where requests meet). The history
-  port model reaches the case; no bench run builds it.
+  outputs. At-speed capture is not supported (integration notes, Test mode and scan).
 - A frame read as 16 behind that an older frame's acceptance makes 17 behind takes a read and a
   write. A sender within its 16-frame window never sends such a frame; outside it, a later read
   can be refused (history port model, a variant).
-- The size is 65,098 placed instances against the plan's first estimate of 50,000 (see the plan,
+- The size is 65,101 placed instances against the plan's first estimate of 50,000 (see the plan,
   section Size). TRIGGER_STAGES is 2, the plan's lowest.
 - Mutant survivors: one in each set of the sign-off draw (29 of 30 and 19 of 20 caught), the same
-  two as in 1.x, each unreachable by any input within the specification.
-- DRC runs on a sample of 66 of the die's 330 windows.
+  two as in 1.x and 2.0, each unreachable by any input within the specification.
+- DRC runs on a sample of 66 of the die's 330 windows; the ECO's finish stage checks the design
+  rules over every ECO net's area.
 - The control-symbol type codes are this design's own assignment of the standard's fields and must
   be checked against the UniPro tables.
 - The SRAMs have typical-only timing views and black-box layouts, so the timing of paths through
   them, the power and the IR drop are estimates. The IR drop takes the specification's SRAM power,
   which is stated at 1.0 GHz.
 
-Figures below come from the record run (`make record`) on the layout of commit 33849b0 and the own
-checks on its build, unless the table says otherwise.
+Figures below come from the sign-off run of commit 17fa63c and the own checks on its build, unless
+the table says otherwise.
 
 ## Targets and results
 
@@ -90,22 +105,24 @@ checks on its build, unless the table says otherwise.
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.5 ps (FF, every mode) | sign-off |
 | PHY input windows (1.6 ns before, 0.45 ns after; func_ls 2.0 / 0.4) | held | held in func_hs and func_ls | sign-off slack |
 | trace and trigger ports (0.45 / 0.4 / 0.55 ns outside) | slack >= 0 | trig_out +83.4 ps, trace_ready +38.5 ps (SS) | sign-off |
-| clock skew per domain | 80 ps | 42.3 ps (sign-off); at most 38.4 ps (check-clocks) | sign-off, check-clocks |
+| clock skew per domain | 80 ps | 42.3 ps (sign-off); at most 38.6 ps (check-clocks) | sign-off, check-clocks |
 | port-register skew | 5% of the period (43.5 ps) | 22.7 ps | sign-off |
-| insertion, core_clk and ring_clk | 350 ps | 298.1 ps and 200.1 ps | check-clocks |
-| insertion through the clock muxes | 420 ps | 255.6 ps (wclk_dn), 218.3 ps (wclk_up), 284.3 ps (ls_clk) | check-clocks |
-| clock-switch phases, both ways and from a stopped word clock | >= 1.7 ns | 1.701 ns (SS), 1.709 ns (TT), 1.713 ns (FF); ls_clk phases at least 1.727 ns | check-phases-routed |
+| insertion, core_clk and ring_clk | 350 ps | 304.8 ps and 202.4 ps | check-clocks |
+| insertion through the clock muxes | 420 ps | 256.4 ps (wclk_dn), 220.7 ps (wclk_up), 287.2 ps (ls_clk) | check-clocks |
+| clock-switch phases, both ways and from a stopped word clock | >= 1.7 ns | 1.702 ns (SS), 1.708 ns (TT), 1.711 ns (FF); ls_clk phases at least 1.729 ns | check-phases-routed |
 | scan_en to the SE pins in scan_capture (scan port budget) | slack >= 0 | hold +271.2 ps (SS), +149.7 ps (FF); 585 buffers in 4 levels below a port buffer | sign-off |
 | capture cycle on the routed netlist | every compared bit | 4 patterns at SS and FF, 19,598 to 19,751 bits compared each, 0 mismatches | check-capture |
 | trigger after the EOF pair leaves its elastic buffer | <= 10 cycles | 8 cycles in all 96 cases (Rate A, Rate B, func_ls), RTL and routed netlist | check-latency |
 | capture at Rate B, both directions | 100% | 100% | bench test=workload |
 | SLVT share | <= 35% (aim 25%) | 0% (LVT 11.1%) | check-vt |
+| replay check after a peer AFC (release 2.1) | every replay with a reference compared, but the stated residual | bench replays run passes on 2.1 and fails on the 2.0 RTL in both directions; history port model passes, its 2.0 variant fails | bench, eco-bench-2v0, make model |
+| ECO 03 against the 2.0 layout | frozen | 3 cells added (and a filler), 0 moved or removed, 9 nets rerouted, 0 other nets and 0 clock nets changed, V4 to M9 unchanged, LEF identical | sign-off frozen, splice, report-clock-nets |
 | starting utilization | 54% | 53.9% on release 1.2's outline (+0.24% from the formula die) | check-floorplan |
 | static IR drop per rail | 3% | 1.29% VDD, 1.40% VSS (estimate) | sign-off |
 | DRC, LVS | clean | 0 violations, LVS pass | sign-off |
 | outline (locked goal) | at most 32,361 um2, 1.5:1 | 219.13 x 146.07 um = 32,009 um2, pins as in 1.2 | sign-off |
-| placed instances | about 50,000 (first estimate) | 65,098 (58,506 after synthesis), over the estimate | sign-off |
-| spare cells | about 1% | 66 groups, 660 cells and 132 tie cells | place stage |
+| placed instances | about 50,000 (first estimate) | 65,101 (58,575 after synthesis of the patched RTL), over the estimate | sign-off |
+| spare cells | about 1% | 66 groups, 660 cells and 132 tie cells, none used by ECO 03 | place stage, ECO stage |
 | power at the workload | (not limited) | 72.6 mW, estimate | sign-off |
 | coverage and mutants | 90% / 85% and 70% | 97.2% lines, 96.0% branches; 29 of 30, 19 of 20 | sign-off |
 | hand-off views, four modes | checked | models against flat timing, fast < typical < slow, abstract and stand-in pass | views-checks |
@@ -116,7 +133,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-tests and the case generator's bad input, lint, the sign-off
+It runs the reference model's self-tests (release 2.0's and the patched copy's), the case
+generator's bad input and the patched cases against the patched generator, lint, the sign-off
 groups lock, design, bench, coverage and mutants, the flow through placement with its equivalence
 proof, early sign-off and floorplan check, then the floorplan check against its planted faults.
 It ends with a line of passed and failed steps. Other targets:
@@ -124,9 +142,11 @@ It ends with a line of passed and failed steps. Other targets:
 | target | what it does |
 |---|---|
 | `make cases`, `cases-bad` | regenerates `tests/cases/` from the reference model at the core period; the generator refusing a misplaced episode |
-| `make model` | model-checks the link protocol and the history port (outside CI, about 10 minutes) |
+| `make model` | model-checks the link protocol and the history port, with the 2.0 read rule that must fail (outside CI, about 7 minutes at 4 threads) |
 | `make synth`, `floorplan`, `gp`, `place`, `scan-enable` | the flow through detailed placement and the scan_en tree |
-| `make cts`, `route`, `finish`, `eco-repair` | clock trees, routing, the GDS, and the ECO stage that gives the layout that ships (build/flow/eco) |
+| `make cts`, `route`, `finish`, `eco-repair` | clock trees, routing, the GDS, and the ECO stage that gives the 2.0 layout (build/flow/eco) |
+| `make eco-design`, `eco-resynth`, `eco03` | the patched copy of the RTL, model, generator and cases; its synthesis for the equivalence proof; ECO 03 on the 2.0 layout, the layout that ships (build/eco03) |
+| `make eco-cases-check`, `eco-splice-bad`, `eco-bench-2v0`, `eco-frozen` | the patched cases against the patched generator; the splice stopping on a rerouted clock net; the new cases failing on the 2.0 RTL; the frozen table from the splice report |
 | `make timing`, `report-classes` | the placed layout's slack by mode; setup by class of logic and the port paths |
 | `make views` | the hand-off views of the released layout in four modes at three corners |
 | `make checks`, `make checks-routed` | the own checks on the netlist and on the routed layout |
@@ -156,4 +176,5 @@ and prove equivalence, with their versions and the step each runs, are listed in
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration and the hand-off views |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
+| [eco/](eco/) | the release 2.1 patches (RTL, reference model and generator, replay cases) and the ECO 03 scripts |
 | [murphi/README.rst](murphi/README.rst) | the protocol models and what they leave out |
