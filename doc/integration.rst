@@ -46,7 +46,8 @@ again. What differs from release 1.2:
 * Placement, clock trees, cells and parasitics are those of a new layout, built from
   the RTL by the flow. Every timing figure differs from 1.2's.
 * Setup repair may use LVT and, on paths that still miss, SLVT. The layout has
-  57,899 RVT cells (88.9%), 7,199 LVT cells (11.1%) and no SLVT cell.
+  57,899 RVT cells (88.9%), 7,199 LVT cells (11.1%) and no SLVT cell (2.1 adds
+  three LVT cells).
 * 66 spare groups for metal-only changes are placed over the core (see `Spare
   cells`_).
 * The scan_en tree is built by a flow stage after placement. In release 1.2 the same
@@ -57,12 +58,12 @@ again. What differs from release 1.2:
 Release 1.2 is commit ec768ea (tag v1.2). It is the 1.0 layout with ECO 01 and
 ECO 02 applied, signed off at 1.0 GHz, and is built from its own commit.
 
-The figures below come from the record run of the sign-off command (``make record``)
-on the layout of commit 33849b0, and from the project's own checks (``make
-signoff``) on the same layout, unless another source is named. The record run ends
-in SIGNOFF PASS, with a worst setup slack of 26.7 ps (SS, func_hs and func_ls) and a
-worst hold slack of 10.5 ps (FF, every mode). Every own check passed; check-capture
-and its bad-input run passed once the script was mended (see `Patterns`_).
+The figures below come from the sign-off run of commit 17fa63c (release 2.1, ECO 03
+on the 2.0 layout) and from the project's own checks (``make signoff``) on the same
+layout, unless another source is named; where 2.1 left a 2.0 figure unchanged, the
+text says release 2.0. The run ends in SIGNOFF PASS, with a worst setup slack of
+26.7 ps (SS, func_hs and func_ls) and a worst hold slack of 10.5 ps (FF, every
+mode), both as in 2.0. Every own check passed.
 
 .. image:: floorplan.png
    :width: 640
@@ -563,7 +564,7 @@ Note these points about the views:
 
 * The budgets that count from the mean clock arrival at the port registers are
   written against the clock at the pin, with that arrival measured on the layout
-  and written in as a number (core_clk 253.3 ps and ring_clk 180.9 ps in func_hs at
+  and written in as a number (core_clk 259.5 ps and ring_clk 183.2 ps in func_hs at
   SS). The arrival depends on the corner, so the constraints come per mode and
   corner.
 * The models hold the 5% derate in their setup and hold arcs, but give
@@ -574,9 +575,9 @@ Note these points about the views:
   clock insertion ignored, 10 ns in scan_shift and scan_capture). It credits the
   insertion of the synchronizers' clocks instead. The boundary constraints carry
   the bound itself, and the top must take the block's share of it from the netlist
-  with its SPEF. In func_hs at SS the flat timing of check-liberty leaves 782.7 ps
-  of the bound on rst_n and 794.9 ps on ring_rst_n, and the model credits 108.5 to
-  240.4 ps of insertion over the modes and corners. The model check leaves these two
+  with its SPEF. In func_hs at SS the flat timing of check-liberty leaves 782.1 ps
+  of the bound on rst_n and 794.3 ps on ring_rst_n, and the model credits 110.9 to
+  245.5 ps of insertion over the modes and corners. The model check leaves these two
   setup figures out of its comparison and lists them.
 * The SRAMs have a typical view only, so every timing figure of the block that
   involves them is an estimate, at every corner.
@@ -604,7 +605,7 @@ each has a bad-input run (the same target with ``-bad``) that must see it fail.
        model, against the netlist with its SPEF under the same constraints, in
        every mode and corner, within 5 ps
      - passes. Every difference is within 1.2 ps in the functional modes and
-       1.6 ps in the test modes, apart from the reset bound above, which is listed
+       1.4 ps in the test modes, apart from the reset bound above, which is listed
        and not compared.
    * - ``check-corner-order``
      - the fast, typical and slow models of each mode, table by table: every
@@ -621,9 +622,9 @@ each has a bad-input run (the same target with ``-bad``) that must see it fail.
    * - ``check-standin``
      - a top that instantiates the block from its views alone (LEF, Liberty and the
        boundary SDC) and times every boundary path in each mode and corner
-     - passes. The worst setup slack is 39.5 ps (trig_out, func_hs and func_ls at
-       SS), the worst hold slack 29.1 ps (ring_in_data[2], scan_shift and
+     - passes. The worst setup slack is 37.1 ps (trig_out, func_hs and func_ls at
+       SS), the worst hold slack 29.4 ps (scan_in[4], scan_shift and
        scan_capture at FF).
 
 Each bad-input run saw its check fail. The checks ran on the twelve models of
-release 2.0 in ``make signoff``.
+release 2.1 in ``make signoff``.

@@ -5,8 +5,8 @@ unipro_lce design plan
 watches both directions of a two-lane HS-G4B link through the analyzer PHY,
 decodes the data-link layer, rebuilds command packets per CPort, runs a staged
 trigger and streams timestamped 128-bit trace records to the trace memory
-controller. It is one flat ASAP7 block of 65,098 placed cells (58,506 after
-synthesis) and nine SRAM macros, timed with core_clk at 1.15 GHz at SS (0.63 V,
+controller. It is one flat ASAP7 block of 65,101 placed cells (58,575 after
+synthesis of the release 2.1 RTL) and nine SRAM macros, timed with core_clk at 1.15 GHz at SS (0.63 V,
 100 C) on one layout in four modes: func_hs, func_ls, scan_shift and scan_capture.
 
 Release 2.0 is this 1.15 GHz grade, on a new base layout. Its function is that of
@@ -144,6 +144,8 @@ The estimates above added up to about 46,000 cells with four trigger stages, and
 placement, the clock trees and repair were to bring the block near 50,000 placed
 instances. Release 2.0 has 58,506 cells after synthesis and 65,098 placed instances
 in its final layout, with ``TRIGGER_STAGES`` at 2, the lowest count the plan allows.
+Release 2.1 places three more cells and a filler by ECO 03 (65,101), and its patched
+RTL synthesizes to 58,575 cells, a netlist used only for the equivalence proof.
 The registers of stages 2 and up are unmapped. The synthesis log counts 58,515
 cells, because it includes the nine macros. In release 1.x, synthesis with four
 stages gave about 59,400 cells against 59,316 with two, so the trigger is not where
