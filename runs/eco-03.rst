@@ -103,6 +103,16 @@ fast       NAND2 + NAND2 + INV (63); NOR2 + NOR2 + INV     -40.4 ps   -7.1 ps
 buffered   as fast, BUFx2 driving the wire back            -57.1 ps   -24.3 ps
 =========  ==============================================  =========  =========
 
+Each recipe can be run again with ``make eco03 ECO03_RECIPE=NAME`` in a build of its own. The
+stage clears don't-touch on the spares that it takes and on their group's tie net, and marks the
+net and the gates left on it again (recipe fast)::
+
+    dn: don't-touch cleared on spare_63_nand2_0, spare_63_nand2_1, spare_63_inv_0 and net
+        spare_63_tie_gates_low; set again on spare_63_tie_gates_low and its 7 cells
+    up: don't-touch cleared on spare_2_nor2_0, spare_2_nor2_1, spare_2_inv_0 and net
+        spare_2_tie_gates_low; set again on spare_2_tie_gates_low and its 7 cells
+    spare gates: 6 taken, 588 free and marked
+
 In the first, the spare INV took 51.7 ps to drive 4.2 fF back to rebuffer4512 after an OAI22 edge
 of 74 ps; in the second, NAND2 30.9 ps and INV 34.0 ps, with the decision gate 8 ps slower on the
 longer wire; in the third the buffer's 40 ps outweighed what it saved. The fix was therefore made
