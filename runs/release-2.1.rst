@@ -26,7 +26,32 @@ Runs
       SIGNOFF PASS unipro_lce: 30 passed; not applicable: antenna, rebuilt, levels, faults
       15 passed, 0 failed
 
-- ``make record`` on that build wrote runs/signoff.csv.
+- ``make record`` on that build wrote runs/signoff.csv (commit e085b4b), SIGNOFF PASS with 29
+  passed.
+- Clean ``make signoff THREADS=8`` of commit 1d0390f in the project's home, build/ a new empty
+  folder: every stage was rebuilt, the 2.0 start matched eco/start.sha256, the ECO's final DEF has
+  the SHA-256 of the record run's (``1900d5c1c1c5...``), the 14 own check steps passed, and the
+  sign-off command compared the lock and judged frozen, the goals and the record::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  frozen       16 of 16 items passed, 243 s
+      PASS  goals        3 of 3 items passed, 0 s
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS unipro_lce: 30 passed; not applicable: antenna, rebuilt, levels, faults
+      15 passed, 0 failed
+
+  146 of its 147 figures equal the record run's; the other is the bench's simulation time. The
+  abstract of this build is byte-identical to the abstract of the 2.0 rebuild below. The commits
+  after 1d0390f change documents only.
+- ``make release`` on that build, with nothing open::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  frozen       16 of 16 items passed, 239 s
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS unipro_lce: 30 passed; not applicable: antenna, rebuilt, levels, faults
+- CI (``.ci/run`` in a fresh clone of commit 1d0390f, empty HOME, no environment but PATH):
+  ci-model, ci-lint, ci-signoff, ci-flow and ci-floorplan-bad passed (5 passed, 0 failed) in
+  about 9 minutes.
 - Release 2.0 rebuilt from its commit: ``make signoff THREADS=8`` in a clone of commit 8b37ba4
   with an empty build folder of its own rebuilt every stage (final DEF SHA-256 ``8032424537ec...``,
   the hash in eco/start.sha256), passed its 11 own check steps and gave ``SIGNOFF PASS unipro_lce:

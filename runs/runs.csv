@@ -27,3 +27,4 @@ eco-03,spare NAND2/NOR2 with the early term first and inverter (flow timing at S
 eco-03,as before with the spare BUFx2 driving the wire back (flow timing at SS),-57.1,-1848.0,10.0,0,0,
 eco-03,placed OA21x2 and AO21x2 with an inverter (flow timing at SS; design rules around the ECO),17.6,0.0,10.0,0,0,
 record-2.1,sign-off of ECO 03's layout in four modes (make signoff then make record; SIGNOFF PASS),26.7,0.0,10.5,0,0,
+release-2.1,clean make signoff of ECO 03's layout in four modes and release bars (SIGNOFF PASS),26.7,0.0,10.5,0,0,

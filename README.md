@@ -29,9 +29,12 @@ gates: **release 2.1 is not metal-only**. The outline, pins, clock trees, abstra
 LEF) and every net but the nine ECO nets are 2.0's, and the wiring changes on M1 to M4 only
 (run record [runs/release-2.1.rst](runs/release-2.1.rst)).
 
-The sign-off run of commit 17fa63c in the project's home passed every own check (14 steps) and gave
-SIGNOFF PASS in four modes (30 passed, lock, frozen, goals and record judged); `make record` then
-renewed runs/signoff.csv. [signoff/pending](signoff/pending) is empty.
+Release 2.1's layout and sign-off inputs are those of commit 1d0390f; the commits after it change
+documents only. The clean `make signoff THREADS=8` of 1d0390f, build/ empty, rebuilt every stage
+(the ECO's final DEF equal to the record run's), passed every own check (14 steps, the bad-input
+runs included) and gave SIGNOFF PASS in four modes (30 passed, lock, frozen, goals and record
+judged). `make release` on that build gave SIGNOFF PASS (30 passed, record 20 of 20), and CI passed at 1d0390f.
+[signoff/pending](signoff/pending) is empty.
 
 - Release 2.0 (commit 8b37ba4, tag v2.0) is the 1.15 GHz grade on a new base layout. `git checkout
   8b37ba4` and `make signoff` there builds and judges it; its rebuild in a clone with an empty build
@@ -93,8 +96,8 @@ Open, none of them a sign-off item:
   them, the power and the IR drop are estimates. The IR drop takes the specification's SRAM power,
   which is stated at 1.0 GHz.
 
-Figures below come from the sign-off run of commit 17fa63c and the own checks on its build, unless
-the table says otherwise.
+Figures below come from the sign-off run of commit 17fa63c, whose layout and figures the clean run
+of 1d0390f repeats, and the own checks on its build, unless the table says otherwise.
 
 ## Targets and results
 
