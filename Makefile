@@ -6,15 +6,12 @@ SIGNOFF_CONFIG := signoff/unipro_lce.toml
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
-# The layout that ships: release 2.0's (the flow's, after its ECO stage) with ECO 03, with the
-# flow's floorplan. SHIP_BUILD=build/flow/eco SHIP_STAGE=eco-repair judges the 2.0 layout.
-SHIP_BUILD ?= $(BUILD)/eco03
-SHIP_STAGE ?= eco03
+# The layout that ships: the flow's, after the ECO stage on its routed database and the leakage
+# recovery, with the flow's floorplan. SHIP_BUILD=build/flow/eco SHIP_STAGE=eco-repair judges the
+# layout before the recovery.
+SHIP_BUILD ?= $(BUILD)/flow/vt
+SHIP_STAGE ?= vt-recover
 SHIP_FLOORPLAN ?= $(BUILD)/flow/floorplan.def
-
-# The own checks read the patched RTL and bench, and compare clock nets with the 2.0 layout.
-CHECK_DESIGN ?= $(BUILD)/eco03/src/design.json
-CLOCK_NETS_BEFORE ?= $(BUILD)/flow/eco/final.def
 
 RTL_FILES = rtl/lce_pkg.sv $(filter-out rtl/lce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -27,9 +24,8 @@ help:
 	@echo "make model         Murphi protocol models (outside CI)"
 	@echo "make place         the flow through detailed placement"
 	@echo "make finish        the routed layout, its GDS and picture"
-	@echo "make eco-repair    the ECO stage on the routed layout, the release 2.0 layout"
-	@echo "make eco-design    the patched RTL, model, generator and cases of release 2.1"
-	@echo "make eco03         the release 2.1 ECO on the 2.0 layout, the layout that ships"
+	@echo "make eco-repair    the ECO stage on the routed layout"
+	@echo "make vt-recover    the leakage recovery on that layout, the layout that ships"
 	@echo "make ci            what CI runs"
 	@echo "make signoff       every level from a clean checkout, then the sign-off command"
 	@echo "make record        the sign-off command with its figures written to runs/signoff.csv"
@@ -63,10 +59,10 @@ model:
 	$(MAKE) -C murphi model
 
 # SIGN-OFF GROUPS
-bench: eco-design
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants: eco-design
+mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
 -include tools/tools.mk
@@ -74,7 +70,6 @@ mutants: eco-design
 -include tests/checks.mk
 -include tests/views.mk
 -include flow/reports.mk
--include eco/eco.mk
 
 .PHONY: help lint cases model-selftest model bench mutants
 
@@ -84,11 +79,10 @@ mutants: eco-design
 # after an earlier one failed, and the last line counts them. The sign-off command counts as passed
 # only on a SIGNOFF PASS verdict line, since SIGNOFF OPEN and PARTIAL also end with exit 0.
 SIGNOFF_CHECKS := check-latency-routed checks-routed check-capture check-capture-bad check-floorplan-routed \
-  views-checks cases-bad check-latency-bad check-phases-bad check-scan-bad check-floorplan-bad eco-cases-check \
-  eco-splice-bad eco-bench-2v0
+  views-checks cases-bad check-latency-bad check-phases-bad check-scan-bad check-floorplan-bad
 SIGNOFF_LOG := $(BUILD)/signoff/unipro_lce.log
 
-signoff: eco-design $(SHIP_STAGE) views
+signoff: $(SHIP_STAGE) views
 	@passed=0; failed=0; for step in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
@@ -104,14 +98,14 @@ signoff: eco-design $(SHIP_STAGE) views
 # RECORD
 # Only for a change that is meant to move the figures: the sign-off command on the layout that
 # make signoff built, with its figures written to runs/signoff.csv for a commit of their own.
-record: eco-design
+record:
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/record 2>&1 | tee $(BUILD)/signoff/record.log
 	@tail -n 1 $(BUILD)/signoff/record.log | grep -q '^SIGNOFF PASS' || { echo "record: no SIGNOFF PASS verdict"; exit 1; }
 
 # RELEASE
 # The release bars on the layout that make signoff built: nothing may be open.
-release: eco-design
+release:
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release 2>&1 | tee $(BUILD)/signoff/release.log
 	@tail -n 1 $(BUILD)/signoff/release.log | grep -q '^SIGNOFF PASS' || { echo "release: no SIGNOFF PASS verdict"; exit 1; }
@@ -128,15 +122,14 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-ci-model: eco-design
+ci-model:
 	python3 -m model.selftest
-	cd $(BUILD)/eco03/src && python3 -m model.selftest
-	$(MAKE) --no-print-directory cases-bad eco-cases-check
+	$(MAKE) --no-print-directory cases-bad
 
 ci-lint:
 	$(MAKE) --no-print-directory lint
 
-ci-signoff: eco-design
+ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 ci-flow:

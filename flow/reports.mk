@@ -55,7 +55,7 @@ report-capture: $(SHIP_STAGE)
 # compared first, then each layout is timed at the slow and fast corners, one session each, with
 # the SPEF beside its DEF. A net or sink missing in any session output stops the report.
 CLOCK_NETS_REPORT ?= $(BUILD)/clock_nets_report
-CLOCK_NETS_BEFORE ?= $(BUILD)/flow/final.def
+CLOCK_NETS_BEFORE ?= $(BUILD)/flow/eco/final.def
 CLOCK_NETS_AFTER ?= $(SHIP_BUILD)/final.def
 CLOCK_NETS_CORNERS := SS FF
 CLOCK_NETS_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM

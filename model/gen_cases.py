@@ -5,12 +5,12 @@ import sys
 
 if __package__:
     from .lce_model import symbols as sy
-    from .lce_model.receiver import Ambiguous
+    from .lce_model.receiver import AFC_CYCLES, VERDICT_CYCLES, Ambiguous
     from .lce_model.scenario import Scenario
 else:
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     from lce_model import symbols as sy
-    from lce_model.receiver import Ambiguous
+    from lce_model.receiver import AFC_CYCLES, VERDICT_CYCLES, Ambiguous
     from lce_model.scenario import Scenario
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -968,6 +968,59 @@ def case_replays(core_period):
           period=fast, up_period=fast, reads=counters)
     phase("new frames, then replays without payload of frames with payload, dn and then up",
           in_turn(new_then_replays), period=fast, up_period=fast, reads=counters)
+
+    # PEER AFC BETWEEN AN EOF AND ITS VERDICT
+    # F3 fails CRC at the analyzer only, so F4 is judged ahead and its entry written with its CRC and
+    # length. F3' and F4' follow at one pair a cycle, and the receiver's AFC(4) comes in the other
+    # direction. F4' is ahead at its EOF, and an AFC applied before its verdict makes it a replay,
+    # which is compared only if it read its entry at the EOF. The AFC is aimed at the middle cycle of
+    # the window in which it can be applied, so a cycle either way keeps the order. The race expects
+    # either order, so each phase gives a replay or, with the AFC after the verdict, an accepted F4'.
+    # Each phase takes other FSNs, so that a wrong record cannot match the next phase's.
+    def afc_race(direction, other, failed, spacing, changed, after=False):
+        ahead = (failed + 1) % 32
+        length = 4 * spacing - 6
+        direction.send(frame(failed - 1, failed - 1))
+        direction.send(frame(failed, failed, "crc"))
+        direction.send(sy.data_frame(0, ahead, raw(length, ahead)))
+        sc.sync(70)
+        first = sy.data_frame(0, failed, raw(2, failed))
+        second = sy.data_frame(0, ahead, raw(length, ahead + 40 if changed else ahead))
+        eofs = (len(first) - 2, len(first) + len(second) - 2)
+        if [eof // 2 for eof in eofs] != [1, 1 + spacing] or direction.pending or other.pending:
+            raise ValueError("AFC race: frame ends are not %d pairs apart" % spacing)
+        # An EOF that ends a word waits a cycle for the CRC's word, which the count of pairs leaves out.
+        if any(eof % 2 for eof in eofs):
+            raise ValueError("AFC race: each CRC must share its EOF's pair")
+        verdict = eofs[1] // 2 + VERDICT_CYCLES
+        if after:
+            low, high = verdict, verdict + 2
+        else:
+            low, high = max(eofs[1] // 2, eofs[0] // 2 + VERDICT_CYCLES), verdict - 1
+        if high - low < 2:
+            raise ValueError("AFC race: no cycle with a margin on both sides")
+        crc_pair = (low + high) // 2 - AFC_CYCLES
+        start = direction.queue_end
+        direction.send(first + second)
+        other.send([sy.filler() for _ in range(2 * crc_pair - 2)] + sy.afc_frame(0, ahead))
+        sc.sync(40)
+        sc.race(start, direction.queue_end)
+        sc.sync(70)
+
+    def afc_phase(note, **options):
+        phase(note + ", dn", lambda: afc_race(sc.dn, sc.up, **options), period=fast, up_period=fast,
+              reads=(0x11,))
+        phase(note + ", up", lambda: afc_race(sc.up, sc.dn, **options), period=fast, up_period=fast,
+              reads=(0x19,))
+
+    afc_phase("AFC before the verdict of a changed F4', EOFs 3 cycles apart", failed=3, spacing=3,
+              changed=True)
+    afc_phase("AFC before the verdict of an unchanged F9', EOFs 3 cycles apart", failed=8, spacing=3,
+              changed=False)
+    afc_phase("AFC before the verdict of a changed F14' whose EOF meets a buffered write, EOFs 4 cycles apart",
+              failed=13, spacing=4, changed=True)
+    afc_phase("AFC after the verdict of a changed F19', EOFs 3 cycles apart", failed=18, spacing=3,
+              changed=True, after=True)
     return sc
 
 

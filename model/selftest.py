@@ -236,6 +236,36 @@ def test_replay_reference():
     assert receiver.data_frame(0, 6, True, 0x9999, 2, False) == (False, rec.REPLAY | rec.REPLAY_MISMATCH | rec.NAKED)
 
 
+def test_history_read():
+    # F3 failed at the analyzer only and F4 was judged ahead and written. F3' and F4' come again with
+    # their EOFs 2 to 4 cycles apart, and AFC(4) is applied after F3''s verdict and before F4''s.
+    def resend(spacing, crc):
+        receiver = Receiver()
+        for eof, fsn, good, length in ((0, 2, GOOD, 2), (2, 3, BAD, 2), (4, 4, GOOD, 6)):
+            receiver.data_frame(0, fsn, good, 0x1000 + fsn, length, False, eof_cycle=eof)
+        assert receiver.data_frame(0, 3, GOOD, 0x1003, 2, False, eof_cycle=100) == (True, rec.ACCEPTED)
+        receiver.peer_afc(0, 4, 100 + spacing + 1)
+        return receiver.data_frame(0, 4, GOOD, crc, 6, False, eof_cycle=100 + spacing)[1]
+
+    # an empty write buffer at F4''s EOF: F4' reads its entry although it is ahead of E
+    for spacing in (2, 3):
+        assert resend(spacing, 0x9999) == rec.REPLAY | rec.REPLAY_MISMATCH
+        assert resend(spacing, 0x1004) == rec.REPLAY
+    # F3''s write waits in the buffer at F4''s EOF: no read, and the replay is not compared
+    assert resend(4, 0x9999) == rec.REPLAY
+    # a replay at its EOF reads even with the buffer occupied
+    receiver = Receiver()
+    for eof, fsn in ((0, 6), (2, 7)):
+        receiver.data_frame(0, fsn, GOOD, 0x1000 + fsn, 2, False, eof_cycle=eof)
+    assert receiver.data_frame(0, 6, GOOD, 0x9999, 2, False, eof_cycle=6) == (False, rec.REPLAY | rec.REPLAY_MISMATCH)
+    # no read at an occupied buffer, but the waiting write of the frame's own entry is forwarded
+    receiver = Receiver()
+    receiver.data_frame(0, 5, GOOD, 0x1005, 2, False, eof_cycle=0)
+    assert receiver.data_frame(0, 7, GOOD, 0x1007, 2, False, eof_cycle=10) == (False, rec.DISCARDED)
+    receiver.peer_afc(0, 7, 15)
+    assert receiver.data_frame(0, 7, GOOD, 0x9999, 2, False, eof_cycle=14) == (False, rec.REPLAY | rec.REPLAY_MISMATCH)
+
+
 def test_valid_entries():
     # C4: a NAC marks only written entries, even with stale contents after a reset
     receiver = Receiver()
@@ -317,8 +347,19 @@ def test_replays_case():
     ]
     assert flags[:len(expected)] == expected, flags
 
+    # peer AFC between an EOF and its verdict: both orders of each race, dn and then up
+    afc = []
+    for failed, before in ((3, replay | rec.REPLAY_MISMATCH), (8, replay), (13, replay),
+                           (18, replay | rec.REPLAY_MISMATCH)):
+        phase = [(failed - 1, accepted), (failed, crc_err), (failed + 1, rec.DISCARDED), (failed, accepted),
+                 (failed + 1, before), (failed + 1, accepted)]
+        afc += phase + phase
+    assert flags[-len(afc):] == afc, flags[-len(afc):]
+    choices = [item.choice for item in scenario.items if item.choice is not None]
+    assert sorted(choices) == [(group, order) for group in range(8) for order in (0, 1)]
+
     # frames without payload at one pair a cycle: every replay differs from its entry
-    later = [value for _, value in flags[len(expected):]]
+    later = [value for _, value in flags[len(expected):-len(afc)]]
     replays = [value for value in later if value & replay]
     assert len(replays) == 2 * (2 * (8 + 16) + 10 + 16 + 2 * 8), len(replays)
     assert all(value == replay | rec.REPLAY_MISMATCH for value in replays)

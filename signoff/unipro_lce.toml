@@ -1,20 +1,17 @@
-include = ["signoff/unipro_lce.limits.toml", "eco/frozen.toml"]
+include = ["signoff/unipro_lce.limits.toml"]
 
-# Release 2.1: the RTL, bench and cases are release 2.0's with the patches of eco/ applied, which
-# make eco-design copies into the build folder with this description. The layout is the 2.0 layout
-# with ECO 03, and eco/frozen.toml holds what the ECO may change.
-design = "build/eco03/src/design.json"
+design = "design.json"
 
 # core_clk and ls_clk come from one PLL with aligned rising edges, 4:1.
 related_clocks = [["core_clk", "ls_clk"]]
 
-# The ECO's build folder; the 2.0 layout is judged with -D flow=build/flow/eco.
+# The layout is the flow's, after its ECO stage and the leakage recovery; another layout is judged
+# with -D flow=FOLDER.
 [vars]
-flow = "build/eco03"
+flow = "build/flow/vt"
 
-# The patched RTL, synthesized for the equivalence proof of the ECO netlist.
 [files]
-synth = "build/eco03/resynth/synth/unipro_lce.v"
+synth = "build/flow/synth/unipro_lce.v"
 def = "$flow/final.def"
 gds = "$flow/unipro_lce.gds"
 

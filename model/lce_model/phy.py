@@ -227,6 +227,12 @@ class Direction:
             for symbol in word.symbols:
                 yield word.time, symbol
 
+    def symbol_pairs(self):
+        """Each symbol with its word's time and the time of its pair within the word."""
+        for word in self.words:
+            for position, symbol in enumerate(word.symbols):
+                yield word.time, word.time + (position // 2) * word.period / 2, symbol
+
     def runs(self):
         """Contiguous stretches of words: (start, end, hs, period)."""
         result = []

@@ -44,6 +44,7 @@ class _Build:
         self.expect_crc = False
         self.tc = head.dl_field() & 1 if kind == "data" else None
         self.body = []
+        self.eof_pair = None
 
 
 class Delineator:
@@ -70,7 +71,7 @@ class Delineator:
             return self.frames[self.active]
         return None
 
-    def symbol(self, time, symbol):
+    def symbol(self, time, symbol, pair=None):
         out = []
         if symbol.code_err:
             self.code_errors.append(time)
@@ -85,6 +86,7 @@ class Delineator:
             if symbol.ctrl:
                 raise ValueError("%s: control symbol where a CRC is due" % self.direction)
             out.append(self._finish(target, time, symbol))
+            out[-1].crc_pair = pair
             return out
         kind = symbol.dl_type()
         if kind is not None:
@@ -106,6 +108,7 @@ class Delineator:
                     raise ValueError("%s: EOF without a frame" % self.direction)
                 frame.covered.append(symbol.data)
                 frame.fsn = field
+                frame.eof_pair = pair
                 frame.odd = kind == sy.EOF_ODD
                 frame.eof_clean = not symbol.code_err
                 frame.code_err = frame.code_err or symbol.code_err
@@ -160,6 +163,7 @@ class Delineator:
                 data = data[:-1]
             end.tc = build.tc
             end.fsn = build.fsn
+            end.eof_pair = build.eof_pair
             end.eof_clean = build.eof_clean
             end.payload = bytes(data)
             end.unknown = unknown
@@ -176,6 +180,48 @@ class Delineator:
 # DATA LINK RECEIVER
 
 NO_REFERENCE = 0x1FF
+VERDICT_CYCLES = 3
+AFC_CYCLES = 3
+
+
+class HistoryPort:
+    """The history port of one direction in core cycles: the read at EOF, the two-entry write buffer
+    and the forwarding of verdict writes. A frame reads at its EOF if it is then a replay, or if the
+    write buffer is empty. The buffer takes a verdict write in the verdict's cycle, holds it from the
+    next cycle, and retires its oldest entry in a cycle without a read. Frames must be given in the
+    order of their EOFs."""
+
+    def __init__(self):
+        self.entries = []
+        self.cycle = None
+        self.writes = []
+        self.reads = set()
+
+    def _advance(self, cycle):
+        if self.cycle is None:
+            self.cycle = cycle
+        while self.cycle < cycle:
+            if self.entries and self.cycle not in self.reads:
+                self.entries.pop(0)
+            self.entries.extend(index for enter, index in self.writes if enter == self.cycle)
+            self.cycle += 1
+        self.writes = [write for write in self.writes if write[0] >= cycle]
+        self.reads = set(read for read in self.reads if read >= cycle)
+
+    def eof(self, cycle, index, replay):
+        """Returns whether the frame holds its entry's latest data at its verdict, by its own read or
+        by forwarding, once the verdicts before its own have been given."""
+        self._advance(cycle)
+        read = replay or not self.entries
+        if read:
+            self.reads.add(cycle)
+        waiting = index in self.entries
+        forwarded = any(cycle <= enter < cycle + VERDICT_CYCLES and written == index
+                        for enter, written in self.writes)
+        return read or waiting or forwarded
+
+    def write(self, cycle, index):
+        self.writes.append((cycle, index))
 
 
 class _TcState:
@@ -212,9 +258,38 @@ class Receiver:
         self.history = [None] * 32
         self.acked = [False] * 32
         self.naked = [False] * 32
+        self.port = HistoryPort()
+        self.changes = [[], []]
+        self.verdict_cycle = None
+
+    # E and the sync flag before each change, logged with the cycle whose end it takes effect at
+    def _log(self, tc, cycle):
+        if cycle is not None:
+            state = self.tcs[tc]
+            self.changes[tc] = [change for change in self.changes[tc] if change[0] > cycle - 64]
+            self.changes[tc].append((cycle, state.expected, state.synced))
+
+    def _at(self, tc, cycle):
+        state = self.tcs[tc]
+        expected, synced = state.expected, state.synced
+        for changed, old_expected, old_synced in reversed(self.changes[tc]):
+            if changed < cycle:
+                break
+            expected, synced = old_expected, old_synced
+        return expected, synced
+
+    def _reference(self, tc, fsn, eof_cycle):
+        """The read at EOF and the forwarding, judged against E as the EOF saw it."""
+        if eof_cycle is None:
+            return True
+        expected, synced = self._at(tc, eof_cycle)
+        replay = synced and 1 <= distance(expected, fsn) <= 16
+        return self.port.eof(eof_cycle, tc * 16 + (fsn & 15), replay)
 
     def _write(self, tc, fsn, crc, length, accepted):
         index = tc * 16 + (fsn & 15)
+        if self.verdict_cycle is not None:
+            self.port.write(self.verdict_cycle, index)
         self.history[index] = Entry(fsn, crc, length, accepted)
         self.acked[index] = False
         self.naked[index] = False
@@ -227,9 +302,14 @@ class Receiver:
         if 1 <= distance(state.expected, state.high) <= 16:
             state.replay_window = False
 
-    def data_frame(self, tc, fsn, crc_ok, crc, length, code_err, eof_clean=True):
+    def data_frame(self, tc, fsn, crc_ok, crc, length, code_err, eof_clean=True, eof_cycle=None):
+        """With eof_cycle, the history port is followed in core cycles, and a replay that neither read
+        at its EOF nor was forwarded to is not compared."""
         state = self.tcs[tc]
         index = tc * 16 + (fsn & 15)
+        known = self._reference(tc, fsn, eof_cycle)
+        self.verdict_cycle = None if eof_cycle is None else eof_cycle + VERDICT_CYCLES
+        self._log(tc, self.verdict_cycle)
 
         # rule 1: CRC failed, the FSN only from a clean EOF symbol
         if not crc_ok:
@@ -266,7 +346,7 @@ class Receiver:
         if 1 <= distance(state.expected, fsn) <= 16:
             flags = rec.REPLAY
             entry = self.history[index]
-            if entry is not None and entry.fsn == fsn and entry.reference:
+            if entry is not None and entry.fsn == fsn and entry.reference and known:
                 if entry.crc != crc or entry.length != length:
                     flags |= rec.REPLAY_MISMATCH
             if self._naked(index, fsn):
@@ -278,7 +358,9 @@ class Receiver:
         self._write(tc, fsn, crc, length, False)
         return False, rec.DISCARDED
 
-    def peer_afc(self, tc, fsn):
+    def peer_afc(self, tc, fsn, cycle=None):
+        """cycle is the one after whose verdict the AFC is applied."""
+        self._log(tc, cycle)
         for index in range(tc * 16, tc * 16 + 16):
             entry = self.history[index]
             if entry is not None and distance(fsn, entry.fsn) <= 15:

@@ -3,7 +3,7 @@ import math
 from . import records as rec
 from . import symbols as sy
 from .phy import Direction, Word
-from .receiver import Ambiguous, Delineator, Receiver, Reassembly, Trigger
+from .receiver import AFC_CYCLES, VERDICT_CYCLES, Ambiguous, Delineator, Receiver, Reassembly, Trigger
 
 # TIMING ASSUMPTIONS (ns, from the pins or from the start of a ring request)
 RING_NS = 95.0
@@ -234,9 +234,10 @@ class Scenario:
                 direction.idle_until(end + margin)
 
     def race(self, start, end):
-        """A peer NAC and a verdict inside this window may meet in any cycle. The model is run with
-        the NAC just before and just after the verdict, and records that differ become the two
-        alternatives of one group."""
+        """A peer NAC or AFC and a verdict inside this window may meet in any cycle. The model is run
+        with the NAC or AFC just before and just after the verdict, and records that differ become the
+        two alternatives of one group. An AFC races the last verdict of the other direction in the
+        window."""
         self.races.append((len(self.races), start, end))
 
     def admission(self, direction, start, end, admitted, depth=32):
@@ -401,7 +402,7 @@ class Scenario:
         code_errors = []
         capture = False
         drops = sorted(time for time, _ in direction.lock_drops)
-        for time, symbol in direction.symbol_times():
+        for time, pair, symbol in direction.symbol_pairs():
             if drops and time >= drops[0]:
                 if delineator.open_frames():
                     raise Ambiguous("%s: frame open at a loss of lock" % direction.name)
@@ -423,24 +424,44 @@ class Scenario:
                 continue
             if symbol.code_err:
                 code_errors.append(time)
-            ends.extend(delineator.symbol(time, symbol))
+            ends.extend(delineator.symbol(time, symbol, pair))
         return ends, code_errors
 
     def _order_races(self, events, order):
-        """Places each racing NAC next to its verdict, before it (order 0) or after it (order 1)."""
+        """Places each racing NAC or AFC next to its verdict, before it (order 0) or after it (order 1).
+        A racing AFC is applied in the cycle before the verdict's or in the verdict's own, after it."""
         moved = []
         for _, start, end in self.races:
             low = start + FRAME_LATENCY
             high = end + FRAME_LATENCY
+            peers = [event for event in events if event[2] in ("nac", "afc") and low <= event[0] <= high]
+            if len(peers) != 1:
+                raise ValueError("race at %.1f ns needs one NAC or AFC" % start)
+            peer = peers[0]
             verdicts = [event for event in events if event[2] == "data" and low <= event[0] <= high]
-            nacs = [event for event in events if event[2] == "nac" and low <= event[0] <= high]
-            if len(verdicts) != 1 or len(nacs) != 1:
-                raise ValueError("race at %.1f ns needs one verdict and one NAC" % start)
-            events.remove(nacs[0])
+            if peer[2] == "afc":
+                verdicts = [event for event in verdicts if event[3].direction != peer[3].direction][-1:]
+            if len(verdicts) != 1:
+                raise ValueError("race at %.1f ns needs one verdict" % start)
+            verdict = verdicts[0]
+            if peer[2] == "afc":
+                pace = 2 * self.core_period
+                if any(abs(word.period - pace) > 1e-6 for direction in self.directions for word in direction.words
+                       if start - pace <= word.time <= end):
+                    raise ValueError("race at %.1f ns: an AFC race needs both directions at one pair a cycle" % start)
+                if verdict[3].eof_pair is None:
+                    raise ValueError("race at %.1f ns: the raced frame has no EOF" % start)
+                peer[3].raced_cycle = self._cycle_of(verdict[3].eof_pair) + VERDICT_CYCLES - 1 + order
+            events.remove(peer)
             offset = -0.001 if order == 0 else 0.001
-            events.append((verdicts[0][0] + offset, nacs[0][1], "nac", nacs[0][3]))
-            moved.append(verdicts[0][0] + offset)
+            events.append((verdict[0] + offset, peer[1], peer[2], peer[3]))
+            moved.append(verdict[0] + offset)
         return moved
+
+    def _cycle_of(self, pair):
+        """Core cycle of a symbol pair at the pins. Only differences count, and they are exact while
+        both directions run at one pair a cycle from aligned words."""
+        return int(round(pair / self.core_period))
 
     def run_model(self, order=0):
         soft, core = self._blackouts()
@@ -515,8 +536,9 @@ class Scenario:
                 end = payload
                 index = DIRECTION_NAMES.index(end.direction)
                 receiver = receivers[index]
+                eof_cycle = None if end.eof_pair is None else self._cycle_of(end.eof_pair)
                 accepted, flags = receiver.data_frame(end.tc, end.fsn, end.crc_ok, end.crc, end.length,
-                                                      end.code_err, end.eof_clean)
+                                                      end.code_err, end.eof_clean, eof_cycle)
                 if end.length > 288:
                     flags |= rec.TRUNCATED
                 verdicts[index].append(time)
@@ -581,7 +603,10 @@ class Scenario:
                 if kind == "afc":
                     fsn = end.body[0] & 0x1F
                     before = receivers[other].tcs[end.tc].expected
-                    receivers[other].peer_afc(end.tc, fsn)
+                    cycle = getattr(end, "raced_cycle", None)
+                    if cycle is None:
+                        cycle = self._cycle_of(end.crc_pair) + AFC_CYCLES
+                    receivers[other].peer_afc(end.tc, fsn, cycle)
                     if receivers[other].tcs[end.tc].expected != before:
                         peers[other].append(time)
                 else:
@@ -914,9 +939,9 @@ class Scenario:
         self.run_model(order=1)
         after = sorted(self.items, key=lambda item: item.time)
         if fires != self.fires or reads != [op.expected for op in self.ring]:
-            raise Ambiguous("a racing NAC changes a trigger fire or a register read")
+            raise Ambiguous("a racing NAC or AFC changes a trigger fire or a register read")
         if len(before) != len(after):
-            raise Ambiguous("a racing NAC changes the number of records")
+            raise Ambiguous("a racing NAC or AFC changes the number of records")
         starts = [start for _, start, _ in self.races]
         merged = []
         for first, second in zip(before, after):
