@@ -69,6 +69,7 @@ mutants:
 -include flow/flow.mk
 -include tests/checks.mk
 -include tests/views.mk
+-include tests/power.mk
 -include flow/reports.mk
 
 .PHONY: help lint cases model-selftest model bench mutants

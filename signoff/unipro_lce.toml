@@ -15,11 +15,27 @@ synth = "build/flow/synth/unipro_lce.v"
 def = "$flow/final.def"
 gds = "$flow/unipro_lce.gds"
 
+# POWER WINDOW
+# Power is averaged over the traffic of the workload run, from the first PHY word (80.5 ns) to the
+# last record that leaves the block (2372.1 ns), rounded out to whole nanoseconds. make
+# check-power-window finds both times in the run again.
+[power]
+from_ns = 80
+to_ns = 2373
+
 # SPEED GRADE
 # Release 2.0 runs core_clk at 1.15 GHz, within the specification's longest period of 1.0 ns.
 [[goal]]
 figure = "period_core_clk_ns"
 max = 0.8695
+
+# LOGIC POWER
+# Release 2.2 draws at most 90% of release 2.1's logic power in the window, 19.866 mW in run Power 01
+# (the sign-off power group on the build of release 2.1's commit, with this window).
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.879
 
 # MODES
 [[mode]]
