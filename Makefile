@@ -70,6 +70,7 @@ mutants:
 -include tests/checks.mk
 -include tests/views.mk
 -include tests/power.mk
+-include tests/ports.mk
 -include flow/reports.mk
 
 .PHONY: help lint cases model-selftest model bench mutants
