@@ -346,13 +346,17 @@ module lce_dl_decoder
     end
   end
 
+  // The symbols also reach the frame buffer write data in idle cycles. The pair input changes only
+  // with in_valid, and the register loads in reset as well, so those pins still follow the pair.
   always_ff @(posedge clk) begin
-    s1_data0 <= in_pair.sym0.data;
-    s1_data1 <= in_pair.sym1.data;
-    s1_ts <= timestamp;
-    s1_crc_init <= crc_init;
-    s1_crc_two <= crc_two;
-    s1_crc_alt <= crc_alt;
+    if (!rst_n || in_valid) begin
+      s1_data0 <= in_pair.sym0.data;
+      s1_data1 <= in_pair.sym1.data;
+      s1_ts <= timestamp;
+      s1_crc_init <= crc_init;
+      s1_crc_two <= crc_two;
+      s1_crc_alt <= crc_alt;
+    end
   end
 
   // STAGE B: CRC CONTEXTS
@@ -627,11 +631,16 @@ module lce_dl_decoder
   end
 
   always_ff @(posedge clk) begin
-    fb_wr_addr <= wr_addr;
     fb_wr_data <= wr_data;
     pl_tc <= p_tc;
-    pl_data0 <= s1_data0;
-    pl_data1 <= s1_data1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || s1_sum.pay != 2'b00 || s1_sum.eof) begin
+      fb_wr_addr <= wr_addr;
+      pl_data0 <= s1_data0;
+      pl_data1 <= s1_data1;
+    end
   end
 
   // HISTORY PORT: READ AT EOF, WRITE BUFFER, FORWARDING
@@ -755,6 +764,20 @@ module lce_dl_decoder
     end
   end
 
+  hist_track_t track_enter;
+
+  assign track_enter = snoop(track_issue, wb_enter, wb_enter_addr, wb_enter_data);
+
+  // Only the active bit is reset, because the rest is read under it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || in_valid) begin
+      track1.addr <= track_enter.addr;
+      track1.issued <= track_enter.issued;
+      track1.fwd <= track_enter.fwd;
+      track1.fwd_data <= track_enter.fwd_data;
+    end
+  end
+
   // STAGE C: CRC COMPARE
 
   logic        s2_valid;
@@ -780,11 +803,11 @@ module lce_dl_decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
-      track1 <= '0;
+      track1.active <= 1'b0;
       track2 <= '0;
     end else begin
       s2_valid <= eof_valid || (s2_valid && !s2_ready);
-      track1 <= snoop(track_issue, wb_enter, wb_enter_addr, wb_enter_data);
+      track1.active <= track_enter.active;
       if (track1.active) begin
         track2 <= snoop(track1, wb_enter, wb_enter_addr, wb_enter_data);
       end else begin
@@ -851,8 +874,10 @@ module lce_dl_decoder
   end
 
   always_ff @(posedge clk) begin
-    ab_end[0] <= queue_end[0];
-    ab_end[1] <= queue_end[1];
+    if (!rst_n || ab_valid[0] || ab_valid[1] || abort_valid != 2'b00) begin
+      ab_end[0] <= queue_end[0];
+      ab_end[1] <= queue_end[1];
+    end
   end
 
   // Stage C to verdict register
@@ -874,16 +899,25 @@ module lce_dl_decoder
 
   always_ff @(posedge clk) begin
     if (s2_ready) begin
-      s3_end <= s2_end;
-      s3_end.code_err <= s2_end.code_err || s2_rx_err;
-      s3_crc_ok <= s2_crc_ok;
       s3_rx_crc <= s2_rx_crc;
       s3_hist <= track2_now.fwd ? track2_now.fwd_data : hist_rdata;
-      s3_hist_known <= track2_now.issued || track2_now.fwd;
-    end else begin
-      s3_end <= ab_end[0];
-      s3_crc_ok <= 1'b0;
-      s3_hist_known <= 1'b0;
+    end
+  end
+
+  // The enable comes from registers alone, since s2_ready is late for a clock gate. The frame fields
+  // also load in reset, so that they are known before the first frame.
+  always_ff @(posedge clk) begin
+    if (!rst_n || s2_valid || ab_valid[0]) begin
+      if (s2_ready) begin
+        s3_end <= s2_end;
+        s3_end.code_err <= s2_end.code_err || s2_rx_err;
+        s3_crc_ok <= s2_crc_ok;
+        s3_hist_known <= track2_now.issued || track2_now.fwd;
+      end else begin
+        s3_end <= ab_end[0];
+        s3_crc_ok <= 1'b0;
+        s3_hist_known <= 1'b0;
+      end
     end
   end
 
@@ -1199,14 +1233,16 @@ module lce_dl_decoder
   end
 
   always_ff @(posedge clk) begin
-    verdict_tc <= s3_end.tc;
-    verdict_fsn <= s3_end.restarted ? 5'd0 : s3_end.fsn;
-    verdict_length <= s3_end.length;
-    desc.tc <= s3_end.tc;
-    desc.fsn <= s3_end.restarted ? 5'd0 : s3_end.fsn;
-    desc.length <= s3_end.length;
-    desc.start <= s3_end.start;
-    desc.timestamp <= s3_end.ts;
+    if (!rst_n || s3_valid) begin
+      verdict_tc <= s3_end.tc;
+      verdict_fsn <= s3_end.restarted ? 5'd0 : s3_end.fsn;
+      verdict_length <= s3_end.length;
+      desc.tc <= s3_end.tc;
+      desc.fsn <= s3_end.restarted ? 5'd0 : s3_end.fsn;
+      desc.length <= s3_end.length;
+      desc.start <= s3_end.start;
+      desc.timestamp <= s3_end.ts;
+    end
   end
 
 endmodule

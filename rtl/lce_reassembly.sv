@@ -53,7 +53,8 @@ module lce_reassembly
     assign a_first = pl_first;
   end else begin : g_delay
     logic [1:0]  valid_line [PL_DELAY];
-    logic [33:0] data_line [PL_DELAY];
+    logic        tc_line [PL_DELAY];
+    logic [32:0] data_line [PL_DELAY];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -68,15 +69,22 @@ module lce_reassembly
       end
     end
 
+    // The TC loads in every cycle, since the idle command buffer write data follows it.
     always_ff @(posedge clk) begin
-      data_line[0] <= {pl_tc, pl_first, pl_data0, pl_data1};
+      tc_line[0] <= pl_tc;
+      if (!rst_n || pl_valid != 2'b00) begin
+        data_line[0] <= {pl_first, pl_data0, pl_data1};
+      end
       for (int i = 1; i < PL_DELAY; i++) begin
-        data_line[i] <= data_line[i-1];
+        tc_line[i] <= tc_line[i-1];
+        if (!rst_n || valid_line[i-1] != 2'b00) begin
+          data_line[i] <= data_line[i-1];
+        end
       end
     end
 
     assign a_valid = valid_line[PL_DELAY-1];
-    assign a_tc = data_line[PL_DELAY-1][33];
+    assign a_tc = tc_line[PL_DELAY-1];
     assign a_first = data_line[PL_DELAY-1][32];
     assign a_data0 = data_line[PL_DELAY-1][31:16];
     assign a_data1 = data_line[PL_DELAY-1][15:0];
@@ -291,8 +299,14 @@ module lce_reassembly
   always_ff @(posedge clk) begin
     b_tc <= a_tc;
     b_hdr <= a_hdr;
-    b_bytes <= {a_sym0_data ? a_data0 : a_data1, a_data1};
     b_syms <= {1'b0, a_sym0_data} + {1'b0, a_sym1_data};
+  end
+
+  // The bytes are merged only where b_syms places them.
+  always_ff @(posedge clk) begin
+    if (a_valid != 2'b00) begin
+      b_bytes <= {a_sym0_data ? a_data0 : a_data1, a_data1};
+    end
   end
 
   // WRITE STAGE
@@ -531,8 +545,10 @@ module lce_reassembly
   end
 
   always_ff @(posedge clk) begin
-    flush_late_tc <= v_tc;
-    flush_late_addr <= {v_slot, v_len[6:3]};
+    if (verdict_valid) begin
+      flush_late_tc <= v_tc;
+      flush_late_addr <= {v_slot, v_len[6:3]};
+    end
   end
 
   always_ff @(posedge clk) begin
