@@ -5,7 +5,7 @@ IMAGE_WIDTH ?= 800
 ECO_SPEF ?= $(FLOW_BUILD)/final.spef
 ROUTE_TCL := flow/settings.tcl flow/corners.tcl flow/vt.tcl $(SDC_ALL)
 
-.PHONY: cts route final-db finish gds image floorplan-picture eco-repair views
+.PHONY: cts route final-db finish gds image floorplan-picture eco-repair vt-recover views
 
 # CLOCK TREES
 cts: scan-enable
@@ -66,6 +66,20 @@ eco-repair: final-db
 	  $(FLOW_BUILD)/eco/final.def flow/merge_gds.py -- \
 	  $(KLAYOUT_PYTHON) flow/merge_gds.py --def $(FLOW_BUILD)/eco/final.def \
 	  --platform $(FLOW_HOME)/platforms/asap7 --top $(TOP) --macros $(MACROS) --out $(FLOW_BUILD)/eco/$(TOP).gds
+
+# LEAKAGE RECOVERY
+# LVT cells with setup slack to spare go back to RVT on the ECO stage's database, written with its
+# GDS under vt/.
+vt-recover: eco-repair
+	@$(STAGE) $(STAMPS)/vt.stamp $(FLOW_BUILD)/vt.log \
+	  $(FLOW_BUILD)/eco/final.odb $(FLOW_BUILD)/eco/final.spef $(ROUTE_TCL) flow/checks.tcl flow/spares.tcl \
+	  flow/vt_recover.tcl -- \
+	  $(FLOW_ENV) $(PNR) flow/vt_recover.tcl
+	@$(PNR_LOG_CHECK) $(FLOW_BUILD)/vt.log
+	@$(STAGE) $(STAMPS)/vt_gds.stamp $(FLOW_BUILD)/vt_gds.log \
+	  $(FLOW_BUILD)/vt/final.def flow/merge_gds.py -- \
+	  $(KLAYOUT_PYTHON) flow/merge_gds.py --def $(FLOW_BUILD)/vt/final.def \
+	  --platform $(FLOW_HOME)/platforms/asap7 --top $(TOP) --macros $(MACROS) --out $(FLOW_BUILD)/vt/$(TOP).gds
 
 # HAND-OFF VIEWS
 # The abstract, netlists and parasitics come from one session. Each timing model is written in a
