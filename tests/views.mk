@@ -2,7 +2,7 @@
 VIEWS_CHECKS ?= $(VIEWS_BUILD)/checks
 VIEWS_TOOLS = --flow-home $(FLOW_HOME) --pnr "$(PNR)" --log-check $(PNR_LOG_CHECK) --threads $(THREADS)
 VIEWS_CHECK_STEPS := check-abstract check-liberty check-corner-order check-standin check-abstract-bad check-liberty-bad \
-  check-corner-order-bad check-standin-bad
+  check-corner-order-bad check-standin-bad check-abstract-2v1 check-abstract-2v1-bad
 
 .PHONY: views-checks $(VIEWS_CHECK_STEPS)
 
@@ -46,3 +46,18 @@ check-standin: views
 
 check-standin-bad: views
 	tests/views/standin_bad.sh $(VIEWS_BUILD) $(FLOW_HOME) "$(PNR)" $(PNR_LOG_CHECK) $(VIEWS_CHECKS)/standin_bad
+
+# ABSTRACT OF RELEASE 2.1
+# The layout drops into release 2.1's place, so its abstract must be byte-identical to 2.1's, whose
+# SHA-256 is on record. The bad input is that abstract with one pin moved by one grid step.
+.PHONY: check-abstract-2v1 check-abstract-2v1-bad
+
+check-abstract-2v1: views
+	tests/abstract/compare.sh tests/abstract/release_2v1.sha256 $(VIEWS_BUILD)/$(TOP).lef
+
+check-abstract-2v1-bad: views
+	@mkdir -p $(VIEWS_CHECKS)/abstract_2v1_bad
+	python3 tests/abstract/move_pin.py $(VIEWS_BUILD)/$(TOP).lef $(VIEWS_CHECKS)/abstract_2v1_bad/$(TOP).lef
+	@if tests/abstract/compare.sh tests/abstract/release_2v1.sha256 $(VIEWS_CHECKS)/abstract_2v1_bad/$(TOP).lef; then \
+	  echo "check-abstract-2v1-bad: an abstract with a moved pin was accepted"; exit 1; \
+	else echo "check-abstract-2v1-bad: an abstract with a moved pin was refused, as it must be"; fi
