@@ -29,18 +29,24 @@ proc loads_of {net} {
 }
 
 # OLD TREE
+# Repair may put inverter pairs on the net as well as buffers. Every SE pin must lie behind an even
+# number of inverters, since the new tree drives them all with scan_en itself.
 set port [$block findBTerm scan_en]
 set port_net [$port getNet]
 set old_buffers {}
 set sinks {}
-set pending [list $port_net]
+set pending [list $port_net 0]
 while {[llength $pending]} {
-  set pending [lassign $pending net]
+  set pending [lassign $pending net inverted]
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
       lappend old_buffers $inst
-      lappend pending [[$inst findITerm Y] getNet]
+      lappend pending [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]
+    } elseif {$inverted} {
+      puts "SCANEN [$inst getName]/[[$iterm getMTerm] getName] sees scan_en inverted"
+      exit 1
     } else {
       lappend sinks $iterm
     }
