@@ -13,6 +13,10 @@ EXTRA_PS = 100.0
 # Registers of the clock switches and the synchronizers are left out, since a wrong capture there can
 # gate a clock during the unload.
 LEFT_OUT = re.compile(r"(^u_switch_|sync)")
+# A launching register with an enable (synthesis names it $_DFFE or $_SDFFE) may hold its value in
+# the capture cycle, and the late clock then still takes the right bit, so the D path must start at
+# a register that loads every cycle.
+HOLDS = re.compile(r"\$_S?DFFE_")
 
 
 def read_slacks(report):
@@ -32,7 +36,7 @@ def read_slacks(report):
 def choose(rows):
     for d_slack, flop, d_start, si_slack in sorted(rows):
         start_flop, _, start_pin = d_start.rpartition("/")
-        if start_pin != "QN" or start_flop == flop or LEFT_OUT.search(flop):
+        if start_pin != "QN" or start_flop == flop or LEFT_OUT.search(flop) or HOLDS.search(start_flop):
             continue
         if si_slack - d_slack < SLACK_GAP_PS:
             continue
