@@ -665,3 +665,64 @@ itself; each row names the run or test that covers it now (run record ECO 03).
        frame end and an empty buffer, one gate a direction (two to three
        spare gates in the spare recipes).
      - run record ECO 03, Rule and model
+
+Review of the release 2.2 power recovery plan
+---------------------------------------------
+
+Rows P1 to P5 are the findings of the review of the plan for a power recovery at the 1.15 GHz
+grade on a new base layout with release 2.1's abstract, read against the release 2.1 repository.
+Nothing was run for the review itself; each row names the run or test that covers it now (run
+records Power 01 and Release 2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - P1
+     - With no power window, power is averaged over the whole workload run, a third of which is
+       reset, register-ring reads and drain; gating idle units would meet the goal on that tail.
+     - high
+     - Power is judged from the first PHY word to the last record leaving the block (80 to
+       2373 ns), 2.1 is measured again in that window as the baseline (19.866 mW of logic), and
+       the goal is 90% of it; the whole-run figure is reported beside it.
+     - the sign-off power group on 2.1 (build of 1d0390f) and on 2.2, both with that window, and
+       over the whole run (``make power-run``); ``make check-power-window`` and its bad input
+   * - P2
+     - trace_data reloads every cycle while trace_valid is low and the bench reads it only while
+       valid, so a stuck-on enable there would survive the mutants while the bench is locked.
+     - high
+     - New enables only on registers whose value reaches no port or macro pin in any cycle; port
+       registers keep 2.1's behaviour.
+     - ``make check-ports`` (every output against 2.1's RTL, four-state, all twelve runs);
+       ``signoff run --only bench,mutants`` with the default draw and seeds 1 and 2
+   * - P3
+     - The deskew pair register loads on every word of a burst and the delay-line symbols cannot
+       take an enable; new gates in the front-end trees move their insertion and the switch's
+       load, with 2 ps of phase margin at SS.
+     - medium
+     - Lane front ends and deskew get no enable; switch, test-mux and root-buffer cells keep their
+       places and sizes. The 7-bit split does change the elastic buffers' write-side gates in the
+       word-clock trees (103 gates each against 119).
+     - check-phases-routed at SS, TT and FF; check-clocks insertion for the word clocks and ls_clk
+   * - P4
+     - A gate above an SRAM clock adds logic power while its saving lands in macro power, and
+       moves the macro clock pins off the arrival of their drivers on paths with +31.5 ps at SS.
+     - medium
+     - SRAM clocks are not gated.
+     - the census row per macro (run record Power 01); the macro-pin paths in ``make
+       report-paths`` keep their class
+   * - P5
+     - With the outline fixed, the floorplan check leaves about +216 / -130 um2 of cell area;
+       retiring 800 to 1,000 small gates for multiplexers, or merging every enable into one gate
+       (-563 um2), fails it.
+     - medium
+     - Merging bounded by the window: ICGx2 gates of up to 7 bits (2,678 against 2,835), cells
+       -7.9 um2, die +0.29% from the formula. A first layout with 8-bit gates needed multiplexers
+       on the trace registers to stay inside (+0.94%); they cost power and were withdrawn.
+     - check-floorplan on the 2.2 floorplan (check-floorplan-routed in make signoff, and CI's
+       floorplan check)

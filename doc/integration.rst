@@ -10,30 +10,25 @@ stands in a 30 x 30 um keep-out at the block's south-west corner, and every cloc
 enters on the south edge next to it. The behaviour at the ports is given in the
 interface specification, and the reasons behind the numbers in the design plan.
 
-Release 2.1 is release 2.0 with one functional fix made by ECO 03 on the 2.0 layout.
-A frame that is not a replay at its EOF now also reads its history entry while the
-write buffer is empty, so that a peer AFC applied before the frame's verdict no longer
-leaves a corrupted retransmission passing as a clean replay; the one case left is an
-EOF that meets an occupied write buffer (interface specification, Where requests
-meet). For the top:
+Release 2.2 is a new base layout of the same block with less logic power, and a
+drop-in for release 2.1. For the top:
 
-* The outline, every pin, the abstract (LEF, byte-identical to 2.0's) and the clock
-  trees are those of release 2.0. The block drops in where 2.0 stood.
-* Four cells were added beside the two read-decision gates, an OA21x2 and an AO21x2
-  (LVT) and an INVx1 with a single-site filler, over ten fillers that were removed.
-  No spare gate was used, and all 66 spare groups stay free. The change is therefore
-  not metal-only: the base layers change under those cells, and the wiring of nine
-  nets changes on M1 to M4 (V1 to V3). Every other net, and every layer from V4 up,
-  is as in 2.0.
-* The timing models, netlists, parasitics and GDS are new and must be taken again.
-  The paths from the read decision to the history macros changed. The sign-off
-  command, which extracts both layouts from their DEFs, gives every other figure as
-  in 2.0. The views and the own checks of 2.1, however, take parasitics extracted
-  from the database read back from the spliced DEF, where 2.0's came from the
-  routing session itself. That extraction gives the unchanged clock nets more
-  resistance (clknet_leaf_100_core_clk: 1,788 against 1,300 ohm, the same
-  capacitance), and the clock insertion in the 2.1 models is 1 to 7 ps above 2.0's
-  (core_clk 304.8 against 298.1 ps at SS in check-clocks).
+* The outline, every pin and the abstract (LEF, byte-identical to 2.1's and 2.0's,
+  check-abstract-2v1) are those of release 2.1. Every output port shows in every
+  cycle what 2.1 shows (check-ports, all twelve bench runs), and the read rule of
+  ECO 03 stands in the RTL.
+* Placement, clock trees, cells and parasitics are new, so the top must take the
+  timing models, netlists, parasitics, constraints and GDS of release 2.2 and time
+  the block again. The timing model pins are unchanged.
+* Logic power over the traffic of the workload run is 16.975 mW against 2.1's
+  19.866 mW, and the total 71.05 against 73.94 mW (estimates, see Power).
+* The layout has 56,590 RVT cells (87.5%), 8,071 LVT cells (12.5%) and no SLVT cell.
+  LVT cells with setup slack to spare went back to RVT after routing.
+
+Release 2.1 (commit 09a3c5a) is release 2.0 with one functional fix made by ECO 03
+on the 2.0 layout: a frame that is not a replay at its EOF also reads its history
+entry while the write buffer is empty (interface specification, Where requests
+meet). Four cells were placed for it, so it is not metal-only.
 
 Release 2.0 is the 1.15 GHz grade of the block. Its function is that of release 1.2,
 and it keeps 1.2's outline and every pin. The block therefore drops into the top's
@@ -46,8 +41,7 @@ again. What differs from release 1.2:
 * Placement, clock trees, cells and parasitics are those of a new layout, built from
   the RTL by the flow. Every timing figure differs from 1.2's.
 * Setup repair may use LVT and, on paths that still miss, SLVT. The layout has
-  57,899 RVT cells (88.9%), 7,199 LVT cells (11.1%) and no SLVT cell (2.1 adds
-  three LVT cells).
+  57,899 RVT cells (88.9%), 7,199 LVT cells (11.1%) and no SLVT cell.
 * 66 spare groups for metal-only changes are placed over the core (see `Spare
   cells`_).
 * The scan_en tree is built by a flow stage after placement. In release 1.2 the same
@@ -58,12 +52,10 @@ again. What differs from release 1.2:
 Release 1.2 is commit ec768ea (tag v1.2). It is the 1.0 layout with ECO 01 and
 ECO 02 applied, signed off at 1.0 GHz, and is built from its own commit.
 
-The figures below come from the sign-off run of commit 17fa63c (release 2.1, ECO 03
-on the 2.0 layout) and from the project's own checks (``make signoff``) on the same
-layout, unless another source is named; where 2.1 left a 2.0 figure unchanged, the
-text says release 2.0. The run ends in SIGNOFF PASS, with a worst setup slack of
-26.7 ps (SS, func_hs and func_ls) and a worst hold slack of 10.5 ps (FF, every
-mode), both as in 2.0. Every own check passed.
+The figures below come from the record run of release 2.2's layout (commit 3925e08)
+and from the project's own checks on the same layout, unless another source is named.
+The run ends in SIGNOFF PASS, with a worst setup slack of 18.4 ps (SS, func_hs and
+func_ls) and a worst hold slack of 8.7 ps (FF, every mode). Every own check passed.
 
 .. image:: floorplan.png
    :width: 640
@@ -444,9 +436,9 @@ behind them.
 Spare cells
 -----------
 
-Release 2.1 uses none of them (run record ECO 03): the read fix needed placed cells,
-since two inverting x1 spares 12 to 13.5 um from the down direction's decision gate
-missed setup by 40 to 58 ps.
+No release uses them yet. Release 2.1's read fix needed placed cells, since two
+inverting x1 spares 12 to 13.5 um from the down direction's decision gate missed
+setup by 40 to 58 ps (run record ECO 03). Release 2.2 places the same 66 groups.
 
 The layout holds 66 spare groups for metal-only changes, on points of a 16 x 11 grid
 at a pitch of 13.18 um that lie clear of the keep-out, the macros and their
@@ -490,7 +482,7 @@ memory at the north edge:
      - drop
      - worst point
    * - VDD
-     - 1.29% (9.05 mV)
+     - 1.29% (9.06 mV)
      - u_hist_dn (179.4, 140.3)
    * - VSS
      - 1.40% (9.81 mV)
@@ -500,25 +492,28 @@ memory at the north edge:
 Power
 -----
 
-The record run gives 72.6 mW on the workload run (both directions at Rate B), in
-func_hs at TT with core_clk at 869.5 ps. This is an estimate. The activity comes
-from a simulation without cell delays, so glitch power is left out, and 54.0 mW of
-the total is counted for the SRAM macros, whose only power data are their
-typical-only views and the figures above. The rest divides into 10.4 mW for the
-clock trees, 6.5 mW for the registers and 1.7 mW for the other logic. Leakage is
-1.2 mW of the total.
+Power is judged over the traffic of the workload run, from the first PHY word to the
+last record that leaves the block (80 to 2373 ns), in func_hs at TT with core_clk at
+869.5 ps. The record run gives 71.05 mW there: 54.08 mW for the SRAM macros, 9.24 mW
+for the clock network, 5.36 mW for the registers and 2.37 mW for the other logic;
+leakage is 1.18 mW of the total, nearly all of it in the macros. Over the whole run
+(3,363 ns, with reset, register-ring reads and the drain) the total is 69.69 mW.
+These are estimates. The activity comes from a simulation without cell delays, so
+glitch power is left out, and the macros' only power data are their typical-only
+views and the specification's per-macro figures. Release 2.1 drew 73.94 mW in the
+window and 72.64 mW over the run.
 
 
 Hand-off views
 --------------
 
 ``make views`` runs every stage of the flow from the RTL, the ECO stage on the
-routed database and ECO 03 included, and builds every view from the layout that
-ships, in ``build/eco03``. It reads that layout's final database, parasitics and GDS
-and changes none of them. The abstract, the netlists and the
+routed database and the leakage recovery included, and builds every view from the
+layout that ships, in ``build/flow/vt``. It reads that layout's final database,
+parasitics and GDS and changes none of them. The abstract, the netlists and the
 parasitics come from one session, and each timing model from a session of its own
 with one mode and one corner loaded. The views are written to ``VIEWS_BUILD``, by
-default ``build/eco03/views``.
+default ``build/flow/vt/views``.
 
 .. list-table::
    :header-rows: 1
@@ -575,9 +570,9 @@ Note these points about the views:
   clock insertion ignored, 10 ns in scan_shift and scan_capture). It credits the
   insertion of the synchronizers' clocks instead. The boundary constraints carry
   the bound itself, and the top must take the block's share of it from the netlist
-  with its SPEF. In func_hs at SS the flat timing of check-liberty leaves 782.1 ps
-  of the bound on rst_n and 794.3 ps on ring_rst_n, and the model credits 110.9 to
-  245.5 ps of insertion over the modes and corners. The model check leaves these two
+  with its SPEF. In func_hs at SS the flat timing of check-liberty leaves 836.3 ps
+  of the bound on rst_n and 798.6 ps on ring_rst_n, and the model credits about
+  168 ps of insertion to each. The model check leaves these two
   setup figures out of its comparison and lists them.
 * The SRAMs have a typical view only, so every timing figure of the block that
   involves them is an estimate, at every corner.
@@ -585,7 +580,7 @@ Note these points about the views:
   installation for the mean clock arrival and are not meant for the top.
 * The models carry the boundary paths only. The paths inside the block were signed
   off with every clock port driven by BUFx4_ASAP7_75t_R, and their worst hold slack
-  is 10.5 ps at FF. A top that drives a
+  is 8.7 ps at FF. A top that drives a
   clock port with a slower edge or puts other cells on its clock should time the
   block flat, from the netlist with its SPEF, to confirm hold inside it.
 
@@ -622,9 +617,8 @@ each has a bad-input run (the same target with ``-bad``) that must see it fail.
    * - ``check-standin``
      - a top that instantiates the block from its views alone (LEF, Liberty and the
        boundary SDC) and times every boundary path in each mode and corner
-     - passes. The worst setup slack is 37.1 ps (trig_out, func_hs and func_ls at
-       SS), the worst hold slack 29.4 ps (scan_in[4], scan_shift and
-       scan_capture at FF).
+     - passes. The worst setup slack is 25.6 ps (trig_out, func_hs and func_ls at
+       SS), the worst hold slack 21.6 ps (scan_in[3], func_hs and func_ls at FF).
 
 Each bad-input run saw its check fail. The checks ran on the twelve models of
-release 2.1 in ``make signoff``.
+release 2.2 in ``make signoff``.

@@ -5,13 +5,15 @@ unipro_lce design plan
 watches both directions of a two-lane HS-G4B link through the analyzer PHY,
 decodes the data-link layer, rebuilds command packets per CPort, runs a staged
 trigger and streams timestamped 128-bit trace records to the trace memory
-controller. It is one flat ASAP7 block of 65,101 placed cells (58,575 after
-synthesis of the release 2.1 RTL) and nine SRAM macros, timed with core_clk at 1.15 GHz at SS (0.63 V,
+controller. It is one flat ASAP7 block of 64,661 placed cells (58,310 after
+synthesis) and nine SRAM macros, timed with core_clk at 1.15 GHz at SS (0.63 V,
 100 C) on one layout in four modes: func_hs, func_ls, scan_shift and scan_capture.
 
 Release 2.0 is this 1.15 GHz grade, on a new base layout. Its function is that of
-release 1.2, and it keeps 1.2's outline and pin places. The releases 1.0 to 1.2
-ran at 1.0 GHz, and each is built from its own commit.
+release 1.2, and it keeps 1.2's outline and pin places. Release 2.1 added a read
+rule of the history port by ECO, and release 2.2 is a new base layout with that rule
+in its RTL and less logic power, with 2.1's abstract. The releases 1.0 to 1.2 ran
+at 1.0 GHz, and each release is built from its own commit.
 
 This plan is the specification of the block, with its floorplan and clocking.
 What is seen at the ports and registers is specified in the interface
@@ -146,6 +148,8 @@ instances. Release 2.0 has 58,506 cells after synthesis and 65,098 placed instan
 in its final layout, with ``TRIGGER_STAGES`` at 2, the lowest count the plan allows.
 Release 2.1 places three more cells and a filler by ECO 03 (65,101), and its patched
 RTL synthesizes to 58,575 cells, a netlist used only for the equivalence proof.
+Release 2.2, with its power enables and clock gates of up to 7 bits, synthesizes to
+58,310 cells and places 64,661; the table below is still release 2.0's.
 The registers of stages 2 and up are unmapped. The synthesis log counts 58,515
 cells, because it includes the nine macros. In release 1.x, synthesis with four
 stages gave about 59,400 cells against 59,316 with two, so the trigger is not where
@@ -491,7 +495,7 @@ with two writes queued. Frames without payload back to back asked for up to four
 accesses in three cycles, and reads were then skipped (run record ECO 01). Release
 1.1 mended this by ECO, and release 2.0 has that rule in its RTL. Release 2.1 adds
 the read while the buffer is empty, by ECO 03 on the 2.0 layout, with the RTL
-change as a patch (run record ECO 03).
+change as a patch (run record ECO 03), and release 2.2 has that rule in its RTL.
 
 Timestamps are 48 bits, taken from the formatter's core cycle counter, which
 starts from 0 when the core reset ends. One count is one core_clk period, 0.8696 ns
@@ -1246,9 +1250,10 @@ Power and test
   barred everywhere else, and hold buffers are RVT only. The clock trees use LVT
   buffers. The 2.0 layout needed no SLVT cell: it has 88.9% RVT and 11.1% LVT
   cells (check-vt).
-* Synthesis turns every register enable of 4 bits or more into an ICGx1 clock
-  gate. This gates the configuration banks, the decoder and reassembly registers
-  and the record staging, as planned. Synthesis ties the gates' SE pins low, and
+* Synthesis turns every register enable of 4 bits or more into ICGx2 clock gates
+  of up to 7 bits each (release 2.2; see Power recovery below). This gates the
+  configuration banks, the decoder and reassembly registers and the record
+  staging, as planned. Synthesis ties the gates' SE pins low, and
   the scan swap puts scan_en on them, so every gated register shifts. A gate whose
   SE carried part of an enable would get an OR with scan_en instead. The clock
   switches' own gates bring their test enable with them.
@@ -1261,7 +1266,7 @@ Power and test
   of its chain ANDed with test_mode, so it is 0 in the functional modes. The flops
   of the reset synchronizers have an asynchronous reset and no scan twin, so they
   stay out of the chains.
-* scan_en drives 22,586 SE pins (19,751 scan flops and 2,835 clock gates) and is
+* scan_en drives 22,429 SE pins (19,751 scan flops and 2,678 clock gates in 2.2) and is
   timed only in scan_capture, since every other mode holds it by case analysis.
   Repair builds its net as a fanout tree with SE pins on every level, which missed
   hold in scan_capture at the pins next to the port buffer. A flow stage after
@@ -1272,6 +1277,70 @@ Power and test
   SE pin is four buffers below the port buffer. Release 1.2 built the same tree by
   ECO 02.
 
+
+Power recovery
+~~~~~~~~~~~~~~
+
+Release 2.2 keeps the function, the outline, the pins and the abstract of release 2.1 and draws
+less power in its logic. Power is judged at TT in func_hs over the traffic window of the locked
+workload run: from the first PHY word (80.5 ns) to the last record that leaves the block
+(2372.1 ns), set as 80 to 2373 ns in the sign-off configuration and found again by
+``make check-power-window``. Logic power (total less the macros) in that window must be at most
+90% of release 2.1's 19.866 mW, that is 17.879 mW. Total power and the whole-run logic power must
+not rise. Run record Power 01 holds the census behind the rules below.
+
+The clock network drew half of 2.1's logic power, and its tree's power follows its load: each
+sink on the ungated tree (a gate's clock pin or an ungated flop) costs about 1.15 uW, a gate
+0.58 uW of its own, and a flop that is clocked every cycle 1.18 uW against 0.11 uW behind a gate.
+The rules:
+
+* A register that loads every cycle and whose value nothing reads without its stage's valid
+  takes that valid as its enable, where no port and no macro pin changes in any cycle. This
+  covers the decoders' first stage, payload and write address, stage C and verdict registers and
+  the restart queue ends, and the reassembly line, b-stage bytes and late flush. The enables come
+  from registers; the CRC loop keeps its structure. Most decoder groups also load in reset, so
+  they leave it known. Registers without reset that gain an enable (b-stage bytes, late flush)
+  hold an unknown value until their first valid, which reaches no port. Port registers keep
+  their behaviour. ``make check-ports`` compares every output with release 2.1's RTL, four-state,
+  at every edge and change, in every bench run.
+* An enable's registers are split into gates of at most 7 bits, the most that keeps the cell
+  area at the floorplan within 1% of the outline's formula (check-floorplan). With 7, cells fall
+  7.9 um2 against release 2.1 and the die stands 0.29% above the formula; with 8 they fell 166 to
+  181 um2 and the outline would have been derived again. The gates are ICGx2, the size that
+  repair gave 82% of release 2.1's gates.
+* A gate would be replaced by a recirculating multiplexer only where it costs more than it
+  saves, which for 6 to 8 flops means an enable duty above about 75% in the window. In 2.1 that
+  was only the trace output register and slot 0 of the skid buffer (duty 0.91). A layout with
+  them on multiplexers lost power and moved the timing models off flat timing on trace_ready
+  (run record Power 01), so every gate stays.
+* No gate on the lane front ends and deskew registers, which load on every word of a burst, and
+  none on the SRAM clocks, whose chip enables already limit access and whose pins must stay at
+  the arrival of the flops that drive them. No coarse gates: within the window every unit with
+  clock power works in about half the cycles.
+* After the ECO round, LVT cells with more than 40 ps of setup slack at SS in every mode go back
+  to RVT of the same footprint (``flow/vt_recover.tcl``), with the clock network, the clock
+  switches and test muxes, dont_touch cells and spares left out. 40 ps is the 95th percentile of
+  the delay a swap adds at SS plus the flow's distance from sign-off.
+
+The clock trees are built as before. The builder sizes each cell by its load, places the gates
+with their flops, and drives only gate clock pins and ungated flops from the ungated tree. The
+clock switches, test muxes and root buffers keep their places and sizes.
+
+==============  =======  =====================  ===============  =====================
+unit            flops    gated (2.1 / 2.2)      gates            loaded every cycle
+==============  =======  =====================  ===============  =====================
+u_dec_dn, _up   1,437    687 / 1,012            124 / 161        643 / 328
+u_rsm_dn, _up   1,362    1,110 / 1,183          255 / 258        206 / 133
+u_formatter     9,078    8,846 / 8,841          1,539 / 1,343    104 / 97
+u_regs          1,184    718 / 910              134 / 143        226 / 143
+u_eb_dn, _up    712      640 / 640              114 / 98         17 / 17
+u_line_state    486      250 / 250              46 / 41          223 / 227
+all             19,835   15,419 / 16,402        2,835 / 2,678    3,499 / 2,640
+==============  =======  =====================  ===============  =====================
+
+The counts come from ``scripts/power_census.py`` on the two final netlists (2.2: the layout of
+run record Release 2.2). Flops that are ungated and recirculate are the rest (851 in 2.1, 727 in
+2.2). In u_regs synthesis now gates the upper bits of the event counters on their carry.
 
 Protocol models
 ---------------

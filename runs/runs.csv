@@ -28,3 +28,6 @@ eco-03,as before with the spare BUFx2 driving the wire back (flow timing at SS),
 eco-03,placed OA21x2 and AO21x2 with an inverter (flow timing at SS; design rules around the ECO),17.6,0.0,10.0,0,0,
 record-2.1,sign-off of ECO 03's layout in four modes (make signoff then make record; SIGNOFF PASS),26.7,0.0,10.5,0,0,
 release-2.1,clean make signoff of ECO 03's layout in four modes and release bars (SIGNOFF PASS),26.7,0.0,10.5,0,0,
+power-01-a,"layout A: 8-bit gates, trace registers on multiplexers, leakage recovery (flow timing at SS; withdrawn)",10.5,0.0,10.6,0,0,
+power-01-b,"release 2.2 layout: 7-bit gates, power enables, leakage recovery (flow timing at SS)",12.6,0.0,8.3,0,0,
+record-2.2,sign-off of release 2.2's layout in four modes (make record; SIGNOFF PASS),18.4,0.0,8.7,0,0,12334
