@@ -4,8 +4,8 @@ Release 2.2: power recovery at the 1.15 GHz grade
 Release 2.2 is a new base layout from rtl/ and flow/, at release 2.1's speed grade, outline, pins,
 modes and abstract, with release 2.1's read rule in its RTL and 14.6% less logic power in the
 traffic window of the workload run (run record Power 01). Its layout and sign-off inputs are those
-of commit 3925e08 (the record commit; its layout was built from c0495b9, and 3925e08 adds only the
-figures). The commits after it change documents only.
+of commit f715301: the layout was built from c0495b9, 3925e08 adds its record figures and f715301
+changes only the capture check's bad input. The commits after it change documents only.
 
 Runs
 ----
@@ -13,8 +13,20 @@ Runs
 * ``make record`` on the build of c0495b9 in the project's home: SIGNOFF PASS, 28 passed (lock,
   goals judged; record written). Goals: logic_power_mw 16.975 (at most 17.879), period 0.8695,
   capture 100%, die 32,009 um2.
-* The own checks on that build, step by step as make signoff runs them (see the README for the
-  clean run's count).
+* The own checks on that build, step by step as make signoff runs them: 14 of 15 passed. The
+  capture check's bad input (check-capture-bad) did not fail: the flop it delayed,
+  u_ring_node.answer_data[16], is fed by a register with an enable that held its value in the
+  capture cycles. f715301 makes the bad input pick a flop whose D register loads every cycle
+  (u_line_state.line_reset[0]); on the same build the check then failed as it must and named it.
+* ``make release`` on that build: SIGNOFF PASS, 29 passed (record 20 of 20).
+* The clean ``make signoff THREADS=8`` of f715301 in a fresh clone beside the project's home
+  (lock judged), build folder empty: every stage rebuilt, final DEF equal to the record build's
+  (SHA-256 dcaf23b11a5d...), 15 own check steps passed (check-capture-bad named
+  u_line_state.line_reset[0]), and SIGNOFF PASS, 29 passed (lock 3/3, goals 4/4, record 21/21);
+  report-clock-nets found no clock net changed by the leakage recovery. A first clean run of
+  f715301 stopped when the disk filled during its own checks and was started again from an empty
+  build folder.
+* CI (.ci/run in a fresh clone of 6e96cea, empty HOME): 5 passed, 0 failed, 11 minutes.
 * Release 2.1 rebuilt from its commit 09a3c5a in a clone with an empty build folder
   (``make signoff THREADS=8``): every own check step passed (14, the ECO's bad inputs included)
   and SIGNOFF PASS, 29 passed, record 20 of 20 (lock not applicable outside the home).

@@ -31,3 +31,4 @@ release-2.1,clean make signoff of ECO 03's layout in four modes and release bars
 power-01-a,"layout A: 8-bit gates, trace registers on multiplexers, leakage recovery (flow timing at SS; withdrawn)",10.5,0.0,10.6,0,0,
 power-01-b,"release 2.2 layout: 7-bit gates, power enables, leakage recovery (flow timing at SS)",12.6,0.0,8.3,0,0,
 record-2.2,sign-off of release 2.2's layout in four modes (make record; SIGNOFF PASS),18.4,0.0,8.7,0,0,12334
+release-2.2,clean make signoff of release 2.2's layout in four modes (SIGNOFF PASS; release bars on the record build),18.4,0.0,8.7,0,0,12334

@@ -27,11 +27,17 @@ The saving comes from register enables in the decoders and reassembly units, clo
 7 bits (2,678 against 2,835), which shrink the clock tree from 721 to 592 buffers, and an LVT to
 RVT recovery after routing.
 
-Release 2.2's layout and sign-off inputs are those of commit 3925e08; the commits after it change
-documents only. `make record` on the build of that layout gave SIGNOFF PASS in four modes (28
-passed, lock and goals judged, the logic power goal among them), and every own check passed on
-that build. The clean `make signoff THREADS=8` of 3925e08, in a new checkout beside the home with
-an empty build folder, is reported below under Runs. [signoff/pending](signoff/pending) is empty.
+Release 2.2's layout and sign-off inputs are those of commit f715301 (the layout was built from
+c0495b9, 3925e08 adds its record figures and f715301 changes only a bad-input test); the commits
+after it change documents only. `make record` on the build of that layout gave SIGNOFF PASS in four
+modes (28 passed, lock and goals judged, the logic power goal among them), and `make release` on
+the same build gave SIGNOFF PASS (29 passed, record judged). The clean `make signoff THREADS=8` of
+f715301, in a fresh clone beside the home (so that lock is judged) with an empty build folder,
+rebuilt every stage (its final DEF equal to the record build's, SHA-256 dcaf23b1...), passed all 15
+own check steps, the bad inputs included, and gave SIGNOFF PASS in four modes (29 passed; lock,
+goals and record judged); the recovery changed no clock net (report-clock-nets). CI (.ci/run in a fresh
+clone with an empty HOME) passed at 6e96cea (5 passed, 0 failed, 11 minutes).
+[signoff/pending](signoff/pending) is empty.
 
 - Release 2.1 (commit 09a3c5a, tag v2.1) is release 2.0's layout with ECO 03. `git checkout
   09a3c5a` and `make signoff` there builds the 2.0 layout, makes ECO 03 on it and judges it; its
@@ -94,7 +100,7 @@ Open, none of them a sign-off item:
   them, the power and the IR drop are estimates. The IR drop takes the specification's SRAM power,
   which is stated at 1.0 GHz.
 
-Figures below come from the record run of commit 3925e08's layout and the own checks on its build,
+Figures below come from the record run of release 2.2's layout and the own checks on its build,
 unless the table says otherwise.
 
 ## Targets and results
