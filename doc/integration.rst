@@ -166,9 +166,10 @@ The PHY windows hold at the block's pins, while the word clocks enter on the sou
 edge and the PHY data on the west edge. The top must route each word clock and its
 data so that the window is kept at the pins.
 
-Trace timestamps count core_clk cycles from the end of rst_n. One count is 0.8696 ns
-in release 2.0 and was 1 ns in release 1.2, and software that turns timestamps into
-time must take the unit from the release.
+Trace timestamps count core_clk cycles from the release of the core's reset
+synchronizer, two rising core_clk edges after rst_n rises. One count is one core_clk
+period (0.8696 ns at 1.15 GHz, 1 ns at 1.0 GHz), and software that turns timestamps
+into time must take the unit from the clock that the chip runs.
 
 
 PHY obligations

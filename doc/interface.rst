@@ -7,9 +7,9 @@ trigger outputs to chip pins, and is configured over the register ring. This
 document specifies what is seen at the ports and registers. The reasons behind the
 numbers are given in the design plan.
 
-All core-domain behaviour is on core_clk, which runs at 1.15 GHz (869.5 ps) in
-release 2.0 and ran at 1.0 GHz in release 1.x. Bit 0 is the least significant bit of
-every field.
+All core-domain behaviour is on core_clk. The block runs at up to 1.15 GHz
+(869.5 ps, the grade of release 2.0 and later) and at the chip PLL's 1.0 GHz. Bit 0
+is the least significant bit of every field.
 
 
 Ports
@@ -326,7 +326,8 @@ where they differ, before the block is used on a real link.
      - 16 bits of payload
 
 A K code in the second byte, an invalid code group or a disparity error marks the
-symbol with a code error (counted in ``code_err``).
+symbol with a code error (counted in ``code_err``). A payload byte decoded from an
+invalid code group has no defined value.
 
 .. list-table::
    :header-rows: 1
@@ -390,10 +391,12 @@ the frame header record and in the trigger event:
      - set when
    * - 7
      - accepted
-     - good CRC and the expected FSN, or the first good frame after reset
+     - good CRC, no symbol with a code or disparity error, and the expected FSN,
+       or the first such frame after reset
    * - 6
      - crc_err
-     - the CRC check failed, or the frame ended without EOF
+     - the CRC check failed, a symbol had a code or disparity error, or the frame
+       ended without EOF
    * - 5
      - replay
      - a good frame 1 to 16 behind the expected FSN, or an accepted retransmission
@@ -451,8 +454,11 @@ Record types
 
 Bits [127:124] give the type of every record except payload records, which follow
 their header and carry 16 raw bytes. Bits not listed are 0. Timestamps are 48-bit
-counts of core_clk cycles from the end of rst_n, so one count is 0.8696 ns at
-1.15 GHz (1 ns in release 1.x). They wrap after 2^48 cycles, about 68 hours.
+counts of core_clk cycles. The count is 0 until the core's reset synchronizer
+releases, two rising core_clk edges after rst_n rises, and adds one at every later
+edge, so one count is one core_clk period (0.8696 ns at 1.15 GHz). It wraps after
+2^48 cycles, about 68 hours. A mark record carries the count of the last cycle
+before trig_out or trig_stage changes.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +479,7 @@ counts of core_clk cycles from the end of rst_n, so one count is 0.8696 ns at
        request, 3 power mode confirm, 4 clock to word, 5 clock to ls), [119:117]
        mode, [116:114] gear, [113] series, [95:48] timestamp
    * - 4 trigger mark
-     - [122:120] stage, [119] fired, [95:48] timestamp
+     - [122:120] stage that completed, [119] fired, [95:48] timestamp
    * - 5 loss
      - [123:108] frames dropped (both directions), [107:92] records lost,
        [91:76] command packets lost, [63:16] timestamp, with counts since the
@@ -491,10 +497,12 @@ Line-state records
 
 An HS burst gives, for its direction and in this order, clock to word (when the
 word clock is seen running), burst start (at the start-of-burst marker), burst end
-(when valid falls) and clock to ls (when the switch has returned to ls_clk). A burst on ls_clk gives only burst start and burst end. A PACP frame with a
-good CRC gives a power mode request (function 0x0001) or confirm (0x0002) record
-carrying the frame's tx mode and gear and its series bit. Every other line-state
-record carries its direction's status at the time of the change.
+(when valid falls) and clock to ls (when the switch has returned to ls_clk). A
+burst on ls_clk gives only burst start and burst end. A PACP frame with a good CRC
+gives a power mode request (function 0x0001) or confirm (0x0002) record carrying
+the frame's tx mode and gear and its series bit. This record is stamped at the
+frame's verdict, which can come after the burst end record of its burst. Every
+other line-state record carries its direction's status at the time of the change.
 
 A confirm updates the status of both directions. Its own direction takes the tx
 fields and the other direction the rx fields, a mode field of 7 leaves that
@@ -585,10 +593,11 @@ exactly once, in the frames-dropped field of a loss record:
 A frame restarted by a new SOF of its TC is not admitted, so if its descriptor is
 also lost, no count shows it.
 
-A command packet that finds no free slot is counted in cmd_lost. Its record (lost
-set, length 0, no payload records) is written when no other packet of its
-direction is queued, and otherwise the packet is counted in the command-packets-lost
-field of the next loss record instead. The records-lost field and the trace_lost
+A command packet that finds no free slot is counted in cmd_lost at its message end,
+with its record or the loss record's count, so a message without a slot that never
+ends is not counted. Its record (lost set, length 0, no payload records) is written
+when no other packet of its direction is queued, and otherwise the packet is counted
+in the command-packets-lost field of the next loss record instead. The records-lost field and the trace_lost
 register count line-state and mark records lost because their hold was full.
 
 With trace enable at 1, a loss record is written in either of these cases:
@@ -598,7 +607,8 @@ With trace enable at 1, a loss record is written in either of these cases:
   the last 64 core cycles.
 * One of its counts has reached 0x8000. The record is then written at once,
   through the trace queue if the port is busy, so that sustained overload still
-  gives loss records.
+  gives loss records. When the trace queue is full, it waits for room, and its
+  counts go on.
 
 Its counts cover every loss since the previous loss record and restart when the
 record is taken. A loss in the cycle the record is taken counts towards the next
@@ -693,9 +703,9 @@ arrived on ring_in. Words are unchanged except as follows:
 * A read of node 5 carries the register's value in its two data words.
 * The header of a request to node 5 gets the error flag when the core is in reset,
   when the handshake with the core is still busy with an earlier request, when
-  another request to node 5 is still inside the node, or when a read answer has not
-  come back by the cycle the header leaves. The data words of such a read pass
-  unchanged.
+  another request to node 5 is still inside the node (its header arrived at most 8
+  ring cycles earlier), or when a read answer has not come back by the cycle the
+  header leaves. The data words of such a read pass unchanged.
 * A write to node 5 passes unchanged (with the error flag on the same conditions)
   and is performed in the core unless the error flag is set.
 
@@ -819,7 +829,8 @@ direction:
    * - nak_marked
      - verdicts with the naked flag
    * - code_err
-     - symbols with a code or disparity error
+     - symbols of a burst, from its start-of-burst marker on, with a code or
+       disparity error
    * - fb_drop
      - frames refused at SOF (see Losses)
    * - cmd_lost
@@ -956,7 +967,9 @@ Where requests meet
      - The re-arm wins. The trigger is at stage 0, not fired, and no mark record is
        written for that cycle.
    * - Write to a stage's registers while events arrive
-     - Each event is compared with the register values of its own cycle.
+     - Each event is compared with the register values of its own cycle. COUNT is
+       taken at the stage's first match, and a later write applies when the stage
+       is next entered.
    * - Write of a lower last stage while the trigger runs
      - Takes effect in the next cycle. If the current stage is at or past the new
        last stage, the trigger fires when the current stage completes, and

@@ -346,22 +346,23 @@ models`_). Each TC has its own state:
 
 * ``E``, the expected FSN, and a synced flag, cleared by the core reset.
 * ``H``, the highest FSN known to have been sent (modulo-32 window).
-* A replay window flag, set by a NAC, cleared when ``E`` passes ``H``, which is
-  when (E - H) mod 32 lies in 1 to 16.
+* A replay window flag, set by a NAC, cleared when an accepted frame or an AFC
+  moves ``E`` so that (E - H) mod 32 lies in 1 to 16.
 
 At the end of each data frame (EOF and CRC):
 
-1. CRC bad. The frame is not accepted (verdict ``crc_err``). If the EOF symbol
-   decoded without a code or disparity error, its FSN ``f`` is used: ``H`` becomes
-   max(H, f), and if ``f`` is at or up to 15 ahead of ``E``, the entry
-   {TC, f[3:0]} is written with the no-reference mark. An ``f`` behind ``E`` writes
-   nothing, because that entry holds the good copy. With a corrupted EOF symbol
-   nothing is updated. Frames that follow are discarded until the replay arrives.
+1. CRC bad, or a symbol with a code or disparity error. The frame is not accepted
+   (verdict ``crc_err``). If the EOF symbol decoded without a code or disparity
+   error, its FSN ``f`` is used: ``H`` becomes max(H, f), and if ``f`` is at or up
+   to 15 ahead of ``E``, the entry {TC, f[3:0]} is written with the no-reference
+   mark. An ``f`` behind ``E`` writes nothing, because that entry holds the good
+   copy. With a corrupted EOF symbol nothing is updated. Frames that follow are
+   discarded until the replay arrives.
 2. CRC good, not synced. The frame is accepted and sets ``E`` = FSN + 1 and ``H`` =
    FSN. This is the first good frame after reset.
-3. CRC good, FSN = ``E``. The frame is accepted and ``E`` advances. Its replay flag
-   is set when the replay window is open and the FSN is at or behind ``H``, that is
-   (H - FSN) mod 32 <= 15. Its NAK flag is the entry's NAK bit, taken only if the
+3. CRC good, FSN = ``E``. The frame is accepted, ``E`` advances and ``H`` becomes
+   max(H, FSN). Its replay flag is set when the replay window is open and the FSN is
+   at or behind ``H``, that is (H - FSN) mod 32 <= 15. Its NAK flag is the entry's NAK bit, taken only if the
    entry is valid and holds the same FSN.
 4. CRC good, FSN 1 to 16 behind ``E``. This is a replay of a frame already accepted.
    It is not accepted and does not write the history. It is checked against the
@@ -384,7 +385,9 @@ Two limits follow from what the engine can know. A retransmission is flagged as 
 replay only after a NAC that the engine saw, and only if the engine saw its FSN
 before (in a good copy or a clean EOF symbol). A replay after the sender's replay
 timer, with no NAC, is therefore accepted unflagged. No new frame is ever flagged
-as a replay, and no frame is accepted twice.
+as a replay, provided that a cleanly decoded EOF symbol carries its frame's FSN. A
+line error that turns it into another FSN up to 15 ahead flags the new frames up to
+that FSN as replays. No frame is accepted twice.
 
 History
 ~~~~~~~
@@ -497,10 +500,11 @@ accesses in three cycles, and reads were then skipped (run record ECO 01). Relea
 the read while the buffer is empty, by ECO 03 on the 2.0 layout, with the RTL
 change as a patch (run record ECO 03), and release 2.2 has that rule in its RTL.
 
-Timestamps are 48 bits, taken from the formatter's core cycle counter, which
-starts from 0 when the core reset ends. One count is one core_clk period, 0.8696 ns
-at 1.15 GHz (1 ns in release 1.x), and the count wraps after 2^48 cycles, about
-68 hours. A frame's timestamp is that of its SOF pair.
+Timestamps are 48 bits, taken from the formatter's core cycle counter. It is 0
+until the core's reset synchronizer releases, two rising core_clk edges after rst_n
+rises, and adds one at every later edge. One count is one core_clk period, 0.8696 ns
+at 1.15 GHz, and the count wraps after 2^48 cycles, about 68 hours. A frame's
+timestamp is that of its SOF pair.
 
 
 Memories

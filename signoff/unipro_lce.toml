@@ -162,7 +162,7 @@ reason = "The core sets the answer word a cycle before it flips the answer toggl
 scheme = "other"
 from = ["u_switch_dn.word_hold", "u_switch_up.word_hold"]
 to = ["u_switch_dn.u_gate_word.u_icg.ENA", "u_switch_up.u_gate_word.u_icg.ENA"]
-reason = "word_hold rises with word_request, so the gate opens only after the word-domain synchronizer, and it falls only while the word clock is stopped low and the gate latch holds the output low"
+reason = "word_hold rises with word_request, so the gate opens only after the word-domain synchronizer. It falls while the word clock is stopped low, with the gate latch holding the output low, or at a core reset, which clears it while the word clock may run. The gate latch takes that fall only while the word clock is low, so the gated clock ends after a whole high phase, and the front end that it clocks is then held in reset"
 
 [[crossing]]
 scheme = "reset"
