@@ -239,10 +239,26 @@ In func_hs the words are timed by the direction's word clock, and in func_ls (PW
 gears and hibernate) by ls_clk. The PHY changes data at the falling edge and keeps
 it stable around the rising edge, which is the arrangement of a forwarded clock
 described in HotRIO backplane interfaces, section Description of the interfaces.
-A lane's data is ignored while its valid bit is low, and at the end of a burst the
-two lanes' valid bits may fall one word apart. Each lane takes its code-group
-alignment from the first K28.5 after lock rises and keeps it until lock falls or
-eight consecutive words have a code error.
+A word with its valid bit low is ignored. The lane pauses and takes up its code
+groups and running disparity again at its next valid word, so valid can be low for
+any number of cycles inside a burst, on both lanes or on one. A lane may run ahead
+of the other by at most two words, skew included, and at the end of a burst the two
+lanes' valid bits may fall one word apart.
+
+Each lane takes its code-group alignment from the first K28.5 after lock rises,
+which may lie in the first valid word, and decodes from that code group on. It
+keeps the alignment until lock falls or eight consecutive valid words each hold a
+symbol with an invalid code group or a K code in its second byte (a disparity error
+alone does not count).
+
+A burst starts at the start-of-burst marker of both lanes. It ends when a lane of
+the direction loses its alignment, or when the direction's clock switch changes
+clock (to ls_clk after the word clock has stopped, or from ls_clk to the word
+clock). A word with valid low only pauses its lane. An alignment loss inside a burst
+ends the burst with a burst end record, and capture resumes at the next
+start-of-burst marker, so the symbols between the two are lost. A start-of-burst
+marker on both lanes inside a running burst deskews the lanes again and gives no
+line-state record.
 
 The PHY must meet these obligations:
 
@@ -327,7 +343,13 @@ where they differ, before the block is used on a real link.
 
 A K code in the second byte, an invalid code group or a disparity error marks the
 symbol with a code error (counted in ``code_err``). A payload byte decoded from an
-invalid code group has no defined value.
+invalid code group has no defined value. The running disparity is that of the
+8b/10b code (IEEE 802.3, clause 36.2.4.4). It is taken after the 6-bit and again
+after the 4-bit sub-block of every code group, whatever the group's validity, and a
+sub-block is a disparity error when it does not fit the disparity before it. A code
+group in the other column's form is therefore one disparity error, and the groups
+after it are judged from the disparity of the bits received. After an alignment the
+disparity is unknown, and nothing is judged until a sub-block sets it.
 
 .. list-table::
    :header-rows: 1
@@ -370,9 +392,12 @@ invalid code group has no defined value.
   L3s or L4s at 0 is recorded but not reassembled.
 * A message is a run of accepted segments on one CPort of one direction, ended by
   the segment with EOM set. Its bytes are the payload after the two header bytes.
-  The UPIU fields taken for the trigger are message bytes 0 to 7 (transaction
-  type, flags, LUN, task tag, command set type, query function, response, status)
-  and byte 16 (CDB[0] of a command UPIU).
+  A link restart of the direction frees its open messages without a record. A link
+  restart is a core reset or the direction's front-end soft reset (CTRL bit 2 or 3)
+  for as long as the bit is 1. A burst end, a lock fall or an alignment loss is not
+  a link restart. The UPIU fields taken for the trigger are message bytes 0 to 7
+  (transaction type, flags, LUN, task tag, command set type, query function,
+  response, status) and byte 16 (CDB[0] of a command UPIU).
 
 
 Frame verdicts
@@ -495,14 +520,18 @@ is not part of the frame flags, so back-pressure never changes a trigger event.
 Line-state records
 ~~~~~~~~~~~~~~~~~~
 
-An HS burst gives, for its direction and in this order, clock to word (when the
-word clock is seen running), burst start (at the start-of-burst marker), burst end
-(when valid falls) and clock to ls (when the switch has returned to ls_clk). A
-burst on ls_clk gives only burst start and burst end. A PACP frame with a good CRC
-gives a power mode request (function 0x0001) or confirm (0x0002) record carrying
-the frame's tx mode and gear and its series bit. This record is stamped at the
-frame's verdict, which can come after the burst end record of its burst. Every
-other line-state record carries its direction's status at the time of the change.
+An HS burst gives, for its direction and in this order, clock to word (when the word
+clock is seen running), burst start (at the start-of-burst marker), burst end and
+clock to ls (when the switch has returned to ls_clk). Burst end comes when a lane
+loses its alignment (see PHY interface), and at the latest with the switch's return
+to ls_clk, just ahead of clock to ls. A burst on ls_clk gives burst start and burst
+end, and a switch to the word clock ends it just ahead of clock to word. Lock need
+not fall between bursts, so on ls_clk two bursts with lock held high between them
+give one burst start and one burst end. A PACP frame with a good CRC gives a power
+mode request (function 0x0001) or confirm (0x0002) record carrying the frame's tx
+mode and gear and its series bit. This record is stamped at the frame's verdict,
+which can come after the burst end record of its burst. Every other line-state
+record carries its direction's status at the time of the change.
 
 A confirm updates the status of both directions. Its own direction takes the tx
 fields and the other direction the rx fields, a mode field of 7 leaves that
@@ -880,9 +909,10 @@ Resets at the ports
        cycle on is served.
    * - soft reset dn or up
      - That direction's PHY words are ignored and its burst ends with a burst
-       end record. Records of frames already in the block still appear, and
-       capture resumes at the next start-of-burst marker after the CTRL bit is
-       cleared. The other direction is undisturbed.
+       end record. Records of frames already in the block still appear. While
+       the CTRL bit is 1 the direction's open messages are freed without a
+       record and no message opens. Capture resumes at the next start-of-burst
+       marker after the CTRL bit is cleared. The other direction is undisturbed.
 
 Where requests meet
 -------------------

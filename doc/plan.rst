@@ -31,12 +31,12 @@ unit of work. The core takes one pair per direction per cycle and never stalls
 its input.
 
 1. Each lane front end registers the PHY word at the pins (40 bits, valid, lock),
-   finds the K28.5 comma in an 80-bit window of two words, shifts the word into
-   code-group alignment and decodes four 8b/10b code groups with running
-   disparity.
+   finds the K28.5 comma in an 80-bit window of the last two valid words, shifts
+   the word into code-group alignment and decodes four 8b/10b code groups with
+   running disparity per sub-block. Words with valid low are skipped.
 2. The deskew unit aligns the two lanes on the start-of-burst marker (up to two
-   words of lane skew) and forms pairs. Lane 0 carries the even symbol and lane 1
-   the odd one, so each word clock edge gives two pairs.
+   words of lane skew, counted in valid words) and forms pairs. Lane 0 carries the
+   even symbol and lane 1 the odd one, so each word clock edge gives two pairs.
 3. The elastic buffer (8 entries of two pairs) crosses into core_clk with Gray
    pointers and gives one pair per core cycle. Filler pairs are dropped before the
    write. An entry whose last symbol is an EOF, or whose last pair is an EOF and a
@@ -682,10 +682,14 @@ Command buffers
 A message start takes a free slot. A slot is freed when the formatter has read the
 packet out. An open slot is also freed on a link restart, when the frame that
 opened it is rejected, and when an accepted frame of its TC does not carry the last
-accepted FSN + 1. The short headers do not show where a message starts, so a gap
-in the sequence is the only sign that the rest of an open message was lost. With no free slot
-the packet is marked lost in its record and counted (``cmd_lost``). Reassembly
-writes win the port, and the formatter reads in the free cycles.
+accepted FSN + 1. A link restart is a core reset or the front-end soft reset of the
+slot's direction, and while that CTRL bit is 1 no message opens. A burst end, a
+lock fall or a lane's alignment loss is not a link restart, and the decoder keeps
+its sequence state across all of them. The short headers do not show where a
+message starts, so a gap in the sequence is the only sign that the rest of an open
+message was lost. With no free slot the packet is marked lost in its record and
+counted (``cmd_lost``). Reassembly writes win the port, and the formatter reads in
+the free cycles.
 
 
 Clocks and modes
@@ -839,6 +843,15 @@ word-branch pulse comes at most 29 ns after the first word-clock edge (31 ns at
 1.0 GHz), within 10 edges at Rate B, so the PHY gives 16 locked edges before the
 first start-of-burst marker.
 
+A change of the switch's clock ends the direction's burst. The line state ends its
+burst in the cycle in which it sees the change, and its record order puts the burst
+end ahead of the clock record. The deskew drops its own burst flag when the change
+reaches it through a two-flop synchronizer in the front-end domain, at the third
+edge of the new branch at the latest. On entry that is within 12 word edges, before
+the first start-of-burst marker. On exit it is within 6 ls_clk periods (21 ns),
+long before the word clock may restart, so the next marker pair gives a new burst
+start.
+
 Rate B's half period is 1.715 ns, and no phase may be shorter than 1.7 ns, so
 duty-cycle distortion from the pin through the test mux and the switch must stay
 under 15 ps at SS. ls_clk's half period of 1.739 ns leaves 39 ps on its branch.
@@ -902,7 +915,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - Lane and deskew state clear and elastic buffer writes stop. The Gray
        pointers stay, so the buffer drains into the decoder. A frame cut by the
        soft reset is closed by the next SOF of its TC and reported with the
-       code_err flag, not accepted. The other direction is undisturbed.
+       code_err flag, not accepted. It is the direction's link restart, so its
+       reassembly frees the open messages while the bit is 1. The other
+       direction is undisturbed.
 
 
 Crossings
@@ -936,6 +951,9 @@ Crossings
    * - soft resets, status bits
      - core_clk, fe_clk and back
      - lce_sync, quasi-static
+   * - switch clock to the deskew
+     - core_clk, fe_clk
+     - lce_sync, a level that changes once at each switch
 
 In func_hs these paths are bounded with ``set_max_delay`` of one core period
 (869.5 ps) and have no hold check. The paths from rst_n and ring_rst_n to their

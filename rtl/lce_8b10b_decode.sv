@@ -5,8 +5,10 @@ module lce_8b10b_decode (
   output logic       is_k,
   output logic       valid_minus, // in the table for running disparity -
   output logic       valid_plus,  // in the table for running disparity +
-  output logic       heavy,       // more ones than zeros
-  output logic       light        // more zeros than ones
+  output logic [1:0] sets_plus,   // [0] 6-bit, [1] 4-bit sub-block leaves the disparity +
+  output logic [1:0] sets_minus,  // leaves it -
+  output logic [1:0] bad_plus,    // not allowed after disparity +
+  output logic [1:0] bad_minus    // not allowed after disparity -
 );
 
   // MEMBERSHIP FOR RUNNING DISPARITY -
@@ -74,7 +76,8 @@ module lce_8b10b_decode (
   logic [3:0] four_for_value;
   logic       k28;
   logic       k_row;
-  logic [3:0] ones;
+  logic [2:0] six_ones;
+  logic [2:0] four_ones;
 
   assign six = {code[0], code[1], code[2], code[3], code[4], code[5]};
   assign four = {code[6], code[7], code[8], code[9]};
@@ -146,15 +149,28 @@ module lce_8b10b_decode (
   assign valid_minus = in_minus_table(code);
   assign valid_plus = in_minus_table(~code);
 
-  // WEIGHT
+  // SUB-BLOCK DISPARITY
+  // 000111 and 0011 leave the disparity +, 111000 and 1100 leave it -, and
+  // each is allowed only where it keeps the disparity it finds.
   always_comb begin
-    ones = 4'd0;
-    for (int i = 0; i < 10; i++) begin
-      ones = ones + {3'd0, code[i]};
+    six_ones = 3'd0;
+    for (int i = 0; i < 6; i++) begin
+      six_ones = six_ones + {2'd0, six[i]};
+    end
+    four_ones = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      four_ones = four_ones + {2'd0, four[i]};
     end
   end
 
-  assign heavy = (ones > 4'd5);
-  assign light = (ones < 4'd5);
+  assign sets_plus[0] = (six_ones > 3'd3) || (six == 6'b000111);
+  assign sets_minus[0] = (six_ones < 3'd3) || (six == 6'b111000);
+  assign bad_plus[0] = (six_ones > 3'd3) || (six == 6'b111000);
+  assign bad_minus[0] = (six_ones < 3'd3) || (six == 6'b000111);
+
+  assign sets_plus[1] = (four_ones > 3'd2) || (four == 4'b0011);
+  assign sets_minus[1] = (four_ones < 3'd2) || (four == 4'b1100);
+  assign bad_plus[1] = (four_ones > 3'd2) || (four == 4'b1100);
+  assign bad_minus[1] = (four_ones < 3'd2) || (four == 4'b0011);
 
 endmodule

@@ -9,40 +9,46 @@ module lce_deskew
   input  logic [1:0]           lane_aligned,
   input  lce_sym_t [1:0][1:0]  lane_sym,       // [lane][symbol]
   input  logic [1:0][1:0]      sob_seen,       // [lane][symbol]
+  input  logic                 clock_word,     // core domain, switch on the word clock
   output logic                 wr_valid,
   output lce_pair_t [1:0]      wr_pair,        // [0] pair A, [1] pair B
   output logic [1:0]           wr_pair_valid,
-  output logic                 burst,
-  output logic                 lanes_aligned
+  output logic                 burst
 );
 
-  // Each lane keeps its last three words as six symbols, index 0 the newest.
-  // A lane delayed by d symbols gives symbol d+1 as the earlier and symbol d
-  // as the later of its output pair, so four symbols of skew are covered.
+  // Each lane keeps its last two valid words and shows them with the current
+  // one as six symbols, index 0 the newest. A lane moves on only with a valid
+  // word, so words with valid low pause it. head is the index of the lane's
+  // oldest symbol not yet paired, so a lane that runs ahead of the other holds
+  // up to four symbols, which covers two words of skew.
   localparam int TAPS = 6;
   localparam int MAX_DELAY = TAPS - 2;
 
   lce_sym_t [1:0][1:0] prev1_sym;
   lce_sym_t [1:0][1:0] prev2_sym;
-  logic [1:0][1:0]     prev1_valid;
-  logic [1:0][1:0]     prev2_valid;
   lce_sym_t [1:0][TAPS-1:0] tap_sym;
-  logic [1:0][TAPS-1:0]     tap_valid;
+  logic [1:0]      word_in;
 
   logic [1:0]      marker_held;
-  logic [1:0][2:0] marker_age_q;
+  logic [1:0][2:0] marker_index_q;
   logic [1:0]      marker_now;
   logic [1:0][2:0] marker_age;
   logic [2:0]      min_age;
   logic [1:0][2:0] new_delay;
   logic            skew_ok;
+  logic            clock_word_sync;
+  logic            clock_word_last;
+  logic            clock_change;
   logic            start;
-  logic [1:0][2:0] delay;
-  logic [1:0][2:0] use_delay;
   logic            active;
+  logic [1:0][2:0] head;
+  logic [1:0][2:0] use_head;
+  logic [1:0][2:0] next_index;
+  logic [1:0][2:0] head_next;
+  logic [1:0][2:0] lowest;
 
   lce_sym_t [1:0][1:0] out_sym;   // [lane][0 earlier, 1 later]
-  logic [1:0][1:0]     out_valid;
+  logic [1:0][1:0]     out_ready;
   logic [1:0]          pair_ok;
   logic [1:0]          pair_write;
   lce_pair_t [1:0]     pair;
@@ -57,36 +63,32 @@ module lce_deskew
   endfunction
 
   // DELAY LINES
-  always_ff @(posedge clk) begin
-    prev1_sym <= lane_sym;
-    prev2_sym <= prev1_sym;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || soft_rst) begin
-      prev1_valid <= '0;
-      prev2_valid <= '0;
-    end else begin
-      prev1_valid <= lane_valid;
-      prev2_valid <= prev1_valid;
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      word_in[l] = |lane_valid[l];
+      tap_sym[l] = {prev2_sym[l][0], prev2_sym[l][1], prev1_sym[l][0], prev1_sym[l][1], lane_sym[l][0], lane_sym[l][1]};
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      tap_sym[l] = {prev2_sym[l][0], prev2_sym[l][1], prev1_sym[l][0], prev1_sym[l][1], lane_sym[l][0], lane_sym[l][1]};
-      tap_valid[l] = {prev2_valid[l][0], prev2_valid[l][1], prev1_valid[l][0], prev1_valid[l][1], lane_valid[l][0], lane_valid[l][1]};
+      if (word_in[l]) begin
+        prev1_sym[l] <= lane_sym[l];
+        prev2_sym[l] <= prev1_sym[l];
+      end
     end
   end
 
   // MARKER AGES
   // The first marker of each lane is kept while it stays inside the delay
-  // line, and the lanes start together once both have one.
+  // line, and the lanes start together once both have one. A marker pair
+  // inside a burst starts the lanes again, because lane valid may fall a word
+  // apart at the end of a burst that lock outlasts.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      if (marker_held[l] && marker_age_q[l] <= 3'(MAX_DELAY - 1)) begin
+      if (marker_held[l]) begin
         marker_now[l] = 1'b1;
-        marker_age[l] = marker_age_q[l] + 3'd2;
+        marker_age[l] = marker_index_q[l];
       end else if (|sob_seen[l]) begin
         marker_now[l] = 1'b1;
         marker_age[l] = sob_seen[l][0] ? 3'd1 : 3'd0;
@@ -102,54 +104,89 @@ module lce_deskew
   end
 
   assign skew_ok = (new_delay[0] <= 3'(MAX_DELAY)) && (new_delay[1] <= 3'(MAX_DELAY));
-  assign start = !burst && (&marker_now) && skew_ok;
-  assign active = burst || start;
-  assign use_delay = start ? new_delay : delay;
+
+  // CLOCK CHANGE
+  // A change of the switch's clock ends the burst. The line state has ended
+  // its own at the change and gives a burst start only where this flag rises,
+  // so the flag must fall before the next marker pair. A start in the change
+  // cycle waits a cycle with its markers held.
+  lce_sync u_clock_word_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (clock_word),
+    .q     (clock_word_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clock_word_last <= 1'b0;
+    end else begin
+      clock_word_last <= clock_word_sync;
+    end
+  end
+
+  assign clock_change = clock_word_sync ^ clock_word_last;
+  assign start = (&marker_now) && skew_ok && !clock_change;
+  assign active = (burst && !clock_change) || start;
 
   always_ff @(posedge clk) begin
     if (!rst_n || soft_rst) begin
       marker_held <= 2'b00;
-      marker_age_q <= '0;
-      delay <= '0;
-    end else if (start || burst) begin
-      marker_held <= 2'b00;
-      if (start) begin
-        delay <= new_delay;
-      end
+      marker_index_q <= '0;
     end else begin
-      marker_held <= marker_now;
-      marker_age_q <= marker_age;
+      for (int l = 0; l < 2; l++) begin
+        marker_held[l] <= marker_now[l] && !start && (!word_in[l] || marker_age[l] <= 3'(TAPS - 3));
+        marker_index_q[l] <= marker_age[l] + (word_in[l] ? 3'd2 : 3'd0);
+      end
     end
   end
 
   // PAIRS
+  // A symbol is ready when it is in the delay line or in this cycle's word.
+  // Pair A takes each lane's head symbol, pair B the one after it.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      out_sym[l][0] = marker_to_filler(tap_sym[l][use_delay[l] + 3'd1]);
-      out_sym[l][1] = marker_to_filler(tap_sym[l][use_delay[l]]);
-      out_valid[l][0] = tap_valid[l][use_delay[l] + 3'd1];
-      out_valid[l][1] = tap_valid[l][use_delay[l]];
+      use_head[l] = start ? marker_age[l] : head[l];
+      next_index[l] = (use_head[l] == 3'd0) ? 3'd0 : use_head[l] - 3'd1;
+      lowest[l] = word_in[l] ? 3'd0 : 3'd2;
+      out_sym[l][0] = marker_to_filler(tap_sym[l][use_head[l]]);
+      out_sym[l][1] = marker_to_filler(tap_sym[l][next_index[l]]);
+      out_ready[l][0] = use_head[l] >= lowest[l];
+      out_ready[l][1] = use_head[l] >= lowest[l] + 3'd1;
     end
     for (int p = 0; p < 2; p++) begin
       pair[p].sym0 = out_sym[0][p];
       pair[p].sym1 = out_sym[1][p];
-      pair_ok[p] = out_valid[0][p] && out_valid[1][p];
+      pair_ok[p] = active && out_ready[0][p] && out_ready[1][p];
+      pair_write[p] = pair_ok[p] && !(is_filler(pair[p].sym0) && is_filler(pair[p].sym1));
     end
-    pair_write[0] = active && pair_ok[0] && !(is_filler(pair[0].sym0) && is_filler(pair[0].sym1));
-    pair_write[1] = active && (&pair_ok) && !(is_filler(pair[1].sym0) && is_filler(pair[1].sym1));
+    for (int l = 0; l < 2; l++) begin
+      if (word_in[l] && use_head[l] + 3'd2 - {2'd0, pair_ok[0]} - {2'd0, pair_ok[1]} > 3'(TAPS - 1)) begin
+        head_next[l] = 3'(TAPS - 1);
+      end else begin
+        head_next[l] = use_head[l] + (word_in[l] ? 3'd2 : 3'd0) - {2'd0, pair_ok[0]} - {2'd0, pair_ok[1]};
+      end
+    end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || soft_rst) begin
+      head <= '0;
+    end else if (active) begin
+      head <= head_next;
+    end
+  end
+
+  // BURST
   always_ff @(posedge clk) begin
     if (!rst_n || soft_rst) begin
       burst <= 1'b0;
       wr_valid <= 1'b0;
       wr_pair_valid <= 2'b00;
-      lanes_aligned <= 1'b0;
     end else begin
-      burst <= active && (&pair_ok);
+      burst <= active && (&lane_aligned);
       wr_valid <= |pair_write;
       wr_pair_valid <= pair_write;
-      lanes_aligned <= &lane_aligned;
     end
   end
 

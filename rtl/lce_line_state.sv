@@ -7,10 +7,11 @@ module lce_line_state
   input  logic [1:0]      in_valid,          // [0] dn, [1] up
   input  lce_pair_t [1:0] in_pair,
   input  logic [1:0]      fe_burst,          // front-end domains
-  input  logic [1:0]      fe_lanes_aligned,  // front-end domains
+  input  logic [1:0]      soft_reset,        // CTRL front-end soft reset bits
   input  logic [1:0]      word_active,
   input  logic [1:0]      clock_is_word,
   output logic [1:0]      sel_word,
+  output logic [1:0]      clock_word,        // registered clock_is_word, to the front-end domains
   output logic            ls_event_valid,
   output lce_event_t      ls_event,
   output logic [1:0]      status_burst,
@@ -72,9 +73,11 @@ module lce_line_state
   // SYNCHRONIZERS
   logic [1:0] burst;
   logic [1:0] burst_last;
-  logic [1:0] aligned;
-  logic [1:0] aligned_last;
   logic [1:0] clock_word_last;
+  logic [1:0] burst_rise;
+  logic [1:0] burst_fall;
+  logic [1:0] clock_change;
+  logic [1:0] burst_open;
 
   for (genvar d = 0; d < 2; d++) begin : g_sync
     lce_sync u_burst_sync (
@@ -83,32 +86,41 @@ module lce_line_state
       .d     (fe_burst[d]),
       .q     (burst[d])
     );
-
-    lce_sync u_aligned_sync (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .d     (fe_lanes_aligned[d]),
-      .q     (aligned[d])
-    );
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       burst_last <= 2'b00;
-      aligned_last <= 2'b00;
       clock_word_last <= 2'b00;
       sel_word <= 2'b00;
       line_reset <= 2'b00;
     end else begin
       burst_last <= burst;
-      aligned_last <= aligned;
       clock_word_last <= clock_is_word;
       sel_word <= word_active;
-      line_reset <= aligned_last & ~aligned;
+      line_reset <= soft_reset;
     end
   end
 
-  assign status_burst = burst_last;
+  assign clock_word = clock_word_last;
+
+  // BURSTS
+  // A clock change ends the burst at once, and the pick order puts its burst
+  // end record ahead of the clock record. The deskew's burst flag falls a few
+  // cycles later, and that fall gives no second record.
+  assign burst_rise = burst & ~burst_last;
+  assign burst_fall = ~burst & burst_last;
+  assign clock_change = clock_is_word ^ clock_word_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_open <= 2'b00;
+    end else begin
+      burst_open <= ~clock_change & (burst_rise | (burst_open & ~burst_fall));
+    end
+  end
+
+  assign status_burst = burst_open;
 
   // PACP FRAMES
   class_t [1:0][1:0] sym_class;       // [dir][symbol]
@@ -255,8 +267,8 @@ module lce_line_state
   always_comb begin
     for (int d = 0; d < 2; d++) begin
       raised[d] = '0;
-      raised[d][LS_BURST_START] = burst[d] && !burst_last[d];
-      raised[d][LS_BURST_END] = !burst[d] && burst_last[d];
+      raised[d][LS_BURST_START] = burst_rise[d];
+      raised[d][LS_BURST_END] = (burst_open[d] || burst_rise[d]) && (burst_fall[d] || clock_change[d]);
       raised[d][LS_PWR_REQ] = pacp_good[d] && (check_function[d] == PACP_PWR_REQ);
       raised[d][LS_PWR_CNF] = pacp_good[d] && (check_function[d] == PACP_PWR_CNF);
       raised[d][LS_TO_WORD] = clock_is_word[d] && !clock_word_last[d];

@@ -241,8 +241,7 @@ module unipro_lce
   logic [1:0]           wr_pair_valid_up;
   logic                 burst_fe_dn;
   logic                 burst_fe_up;
-  logic                 aligned_fe_dn;
-  logic                 aligned_fe_up;
+  logic [1:0]           clock_word;
 
   lce_deskew u_deskew_dn (
     .clk           (fe_clk_dn),
@@ -252,11 +251,11 @@ module unipro_lce
     .lane_aligned  (lane_aligned[1:0]),
     .lane_sym      (lane_sym[1:0]),
     .sob_seen      (lane_sob[1:0]),
+    .clock_word    (clock_word[0]),
     .wr_valid      (wr_valid_dn),
     .wr_pair       (wr_pair_dn),
     .wr_pair_valid (wr_pair_valid_dn),
-    .burst         (burst_fe_dn),
-    .lanes_aligned (aligned_fe_dn)
+    .burst         (burst_fe_dn)
   );
 
   lce_deskew u_deskew_up (
@@ -267,11 +266,11 @@ module unipro_lce
     .lane_aligned  (lane_aligned[3:2]),
     .lane_sym      (lane_sym[3:2]),
     .sob_seen      (lane_sob[3:2]),
+    .clock_word    (clock_word[1]),
     .wr_valid      (wr_valid_up),
     .wr_pair       (wr_pair_up),
     .wr_pair_valid (wr_pair_valid_up),
-    .burst         (burst_fe_up),
-    .lanes_aligned (aligned_fe_up)
+    .burst         (burst_fe_up)
   );
 
   // ELASTIC BUFFERS
@@ -321,10 +320,11 @@ module unipro_lce
     .in_valid         ({in_valid_up, in_valid_dn}),
     .in_pair          ({in_pair_up, in_pair_dn}),
     .fe_burst         ({burst_fe_up, burst_fe_dn}),
-    .fe_lanes_aligned ({aligned_fe_up, aligned_fe_dn}),
+    .soft_reset       ({soft_reset_up, soft_reset_dn}),
     .word_active      ({word_active_up, word_active_dn}),
     .clock_is_word    ({clock_is_word_up, clock_is_word_dn}),
     .sel_word         ({sel_word_up, sel_word_dn}),
+    .clock_word       (clock_word),
     .ls_event_valid   (ls_event_valid),
     .ls_event         (ls_event),
     .status_burst     (status_burst),

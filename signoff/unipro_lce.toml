@@ -122,8 +122,15 @@ reason = "Gray-coded pointers of the elastic buffers, one bit changes per step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_deskew_*.burst", "u_deskew_*.lanes_aligned"]
-reason = "burst and lane alignment levels of the front ends, which change once a burst"
+from = ["u_deskew_*.burst"]
+reason = "burst levels of the front ends, which change once a burst"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_state.clock_word_last"]
+to = ["u_deskew_dn.u_clock_word_sync.stage", "u_deskew_up.u_clock_word_sync.stage"]
+gated_by = ["u_switch_dn.u_fe_rst.stage[1]", "u_switch_up.u_fe_rst.stage[1]"]
+reason = "the line state's registered copy of each switch's clock selection, a level that changes once at each switch, into the front-end domain, cleared with the front end's own reset"
 
 [[crossing]]
 scheme = "synchroniser"
