@@ -251,7 +251,11 @@ Resets
 ------
 
 Both resets are active low and asserted asynchronously, and either may be asserted
-alone at any time. The top needs no order between them. The paths from rst_n and
+alone at any time, for any width above the minimum pulse width of the synchronizer
+flops. The top needs no order between them. The core end of the ring-to-core
+handshake leaves reset only after the ring end is seen out of reset, so after a
+pulse of any width both ends are clear before either takes a request, and no
+request is performed twice. The paths from rst_n and
 ring_rst_n to their synchronizers are bounded to one core period (869.5 ps) in the
 functional modes and to 10 ns in the test modes, with the clock insertion ignored,
 and have no hold check.
@@ -276,8 +280,11 @@ and have no hold check.
        from the fourth ring cycle after rst_n rises.
    * - ring_rst_n
      - Resets the ring node alone and clears both ends of the ring-to-core
-       handshake. ring_clk must run while it is low. Ring words are dropped, and
-       requests are served from the third ring cycle after it rises. Capture,
+       handshake. ring_clk must run while it is low, and ring_in_strobe must have
+       been low for one ring cycle since power-up, which starts the node's request
+       framing. Ring words are dropped, a request whose header arrives before the
+       third ring cycle after the rise is dropped whole, and requests are served
+       from the third ring cycle on. Capture,
        trace and trigger go on.
    * - soft resets
      - CTRL[2] and CTRL[3] hold the dn or up front end in reset while they are 1.

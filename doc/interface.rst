@@ -707,7 +707,9 @@ Register ring
 -------------
 
 The ring carries 16-bit words with a strobe. A request is three consecutive strobed
-words: a header, the data high word and the data low word.
+words: a header, the data high word and the data low word. Each run of consecutive
+strobed words is divided into requests from its first word, and the node keeps this
+count while ring_rst_n is low.
 
 .. list-table::
    :header-rows: 1
@@ -727,7 +729,8 @@ words: a header, the data high word and the data low word.
      - register address
 
 Every word, with its strobe, leaves on ring_out exactly 8 ring cycles after it
-arrived on ring_in. Words are unchanged except as follows:
+arrived on ring_in, unless it belongs to a request whose header was dropped in reset.
+Words are unchanged except as follows:
 
 * A read of node 5 carries the register's value in its two data words.
 * The header of a request to node 5 gets the error flag when the core is in reset,
@@ -905,8 +908,10 @@ Resets at the ports
        trigger continue.
    * - after ring_rst_n rises
      - The node's reset is released two ring cycles later, and words arriving
-       before that are dropped as well. A request arriving from the third ring
-       cycle on is served.
+       before that are dropped as well. The node keeps its framing through the
+       reset, so a request whose header arrives before the third ring cycle is
+       dropped whole, with its words that arrive later, and is neither performed
+       nor answered. A request arriving from the third ring cycle on is served.
    * - soft reset dn or up
      - That direction's PHY words are ignored and its burst ends with a burst
        end record. Records of frames already in the block still appear. While

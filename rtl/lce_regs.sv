@@ -5,6 +5,8 @@ module lce_regs #(
   input  logic        clk,
   input  logic        rst_n,            // core domain, synchronized
   input  logic        ring_rst_pin_n,   // ring_rst_n at the pin, asynchronous
+  input  logic        ring_node_up,     // ring domain, the node's reset synchronizer
+  input  logic        ring_core_up,     // ring domain, the node's core reset synchronizer
 
   input  logic        req_toggle,       // ring domain
   input  logic        req_write,        // held with req_toggle
@@ -47,6 +49,9 @@ module lce_regs #(
   // Either reset clears this end. The ring reset reaches the core domain
   // through its own synchronizer, which asserts at once.
   logic ring_up;
+  logic core_end_rst_n;
+  logic ring_node_seen;
+  logic ring_core_seen;
   logic handshake_rst_n;
   logic req_seen_sync;
   logic req_seen;
@@ -58,7 +63,26 @@ module lce_regs #(
     .q     (ring_up)
   );
 
-  assign handshake_rst_n = rst_n & ring_up;
+  assign core_end_rst_n = rst_n & ring_up;
+
+  // This end stays in reset until the ring end is seen out of reset. The
+  // ring end clears only at a ring_clk edge, and after a short pulse it
+  // would still hold the last request when the core left reset.
+  lce_sync #(.STAGES(2)) u_ring_node_sync (
+    .clk   (clk),
+    .rst_n (core_end_rst_n),
+    .d     (ring_node_up),
+    .q     (ring_node_seen)
+  );
+
+  lce_sync #(.STAGES(2)) u_ring_core_sync (
+    .clk   (clk),
+    .rst_n (core_end_rst_n),
+    .d     (ring_core_up),
+    .q     (ring_core_seen)
+  );
+
+  assign handshake_rst_n = core_end_rst_n & ring_node_seen & ring_core_seen;
 
   lce_sync #(.STAGES(2)) u_req_sync (
     .clk   (clk),

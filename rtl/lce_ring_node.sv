@@ -14,7 +14,8 @@ module lce_ring_node #(
   output logic [7:0]  req_addr,
   output logic [31:0] req_wdata,
   input  logic        ack_toggle,     // core domain
-  input  logic [31:0] ack_rdata       // held by the core until the next request
+  input  logic [31:0] ack_rdata,      // held by the core until the next request
+  output logic        core_up         // core reset as seen here, ring domain
 );
 
   localparam int LINE_STAGES = 7;     // plus the output register: 8 cycles pin to pin
@@ -27,7 +28,6 @@ module lce_ring_node #(
   // HANDSHAKE RESET
   // Either reset clears this end of the handshake. The core reset is seen
   // here through its own synchronizer, which asserts at once.
-  logic core_up;
   logic handshake_rst_n;
   logic ack_seen;
   logic idle;
@@ -57,7 +57,13 @@ module lce_ring_node #(
   logic [LINE_STAGES-1:1]       line_reject;
 
   // REQUEST FRAMING
+  // Words are counted in reset too, so the framing holds across ring_rst_n.
+  // A request whose header was dropped in reset loses its later words as
+  // well, so the next node never frames from a data word.
+  logic       run_strobe;             // strobe of stage 0, kept in reset
   logic [1:0] word_index;             // 0 header, 1 data high, 2 data low
+  logic [1:0] next_index;
+  logic       keep_in;
   logic       header_in;
   logic       header_mine;
   logic       request_mine;
@@ -68,17 +74,14 @@ module lce_ring_node #(
   logic [7:0] txn_addr;
   logic [15:0] txn_wdata_high;
 
+  assign next_index = (run_strobe && word_index != 2'd2) ? word_index + 2'd1 : 2'd0;
+  assign keep_in = ring_in_strobe & ((next_index == 2'd0) | line_strobe[0]);
   assign header_in = line_strobe[0] & (word_index == 2'd0);
   assign header_mine = header_in & (line_data[0][15:12] == NODE);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_index <= 2'd0;
-    end else if (!line_strobe[0] || word_index == 2'd2) begin
-      word_index <= 2'd0;
-    end else begin
-      word_index <= word_index + 2'd1;
-    end
+    run_strobe <= ring_in_strobe;
+    word_index <= next_index;
   end
 
   always_ff @(posedge clk) begin
@@ -172,7 +175,7 @@ module lce_ring_node #(
       line_tag <= '0;
       line_reject <= '0;
     end else begin
-      line_strobe <= {line_strobe[LINE_STAGES-2:0], ring_in_strobe};
+      line_strobe <= {line_strobe[LINE_STAGES-2:0], keep_in};
       for (int stage = 2; stage < LINE_STAGES; stage++) begin
         line_tag[stage] <= line_tag[stage-1];
         line_reject[stage] <= line_reject[stage-1];

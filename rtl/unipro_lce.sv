@@ -728,6 +728,7 @@ module unipro_lce
   logic [31:0] req_wdata;
   logic        ack_toggle;
   logic [31:0] ack_rdata;
+  logic        ring_core_up;
 
   lce_ring_node u_ring_node (
     .clk             (ring_clk_t),
@@ -742,7 +743,8 @@ module unipro_lce
     .req_addr        (req_addr),
     .req_wdata       (req_wdata),
     .ack_toggle      (ack_toggle),
-    .ack_rdata       (ack_rdata)
+    .ack_rdata       (ack_rdata),
+    .core_up         (ring_core_up)
   );
 
   // COUNTER INCREMENTS
@@ -755,6 +757,8 @@ module unipro_lce
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .ring_rst_pin_n (ring_rst_n),
+    .ring_node_up   (ring_node_rst_n),
+    .ring_core_up   (ring_core_up),
     .req_toggle     (req_toggle),
     .req_write      (req_write),
     .req_addr       (req_addr),

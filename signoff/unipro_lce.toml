@@ -139,6 +139,12 @@ reason = "request and answer toggles of the handshake between the register ring 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_rst_ring.stage[1]", "u_ring_node.u_core_reset.stage[1]"]
+to = ["u_regs.u_ring_node_sync.stage", "u_regs.u_ring_core_sync.stage"]
+reason = "reset state of the ring end of the handshake, synchronized into the core so that the core end leaves reset after the ring end"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_switch_*.word_request", "u_switch_*.u_word_enable_sync.stage[1]", "u_switch_*.word_toggle"]
 reason = "word branch enable of each clock switch, its acknowledge, and the word-clock activity toggle"
 
