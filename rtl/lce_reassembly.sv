@@ -603,7 +603,10 @@ module lce_reassembly
   logic        e_first;
   lce_event_t  e_next;
 
-  assign e_first = v_reasm & v_opened;
+  // Message fields only for a segment taken into a message. A rejected
+  // frame and an accepted one that continues a message broken by a sequence
+  // gap carry none.
+  assign e_first = v_keep & v_opened;
 
   always_comb begin
     e_next = '0;
@@ -613,11 +616,11 @@ module lce_reassembly
     e_next[10:6] = verdict_fsn;
     e_next[18:11] = verdict_flags;
     e_next[19] = e_first;
-    e_next[20] = v_reasm & v_eom;
-    e_next[25:21] = v_reasm ? v_cport : 5'd0;
-    e_next[32:26] = v_reasm ? ctx_dest[v_tc] : 7'd0;
+    e_next[20] = v_keep & v_eom;
+    e_next[25:21] = v_keep ? v_cport : 5'd0;
+    e_next[32:26] = v_keep ? ctx_dest[v_tc] : 7'd0;
     e_next[41:33] = verdict_length;
-    e_next[42] = v_reasm;
+    e_next[42] = v_keep;
     for (int k = 0; k < 8; k++) begin
       if (e_first & (verdict_length > 9'(k + 2))) begin
         e_next[111-8*k -: 8] = upiu_next[v_tc][63-8*k -: 8];
