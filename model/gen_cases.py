@@ -1,6 +1,7 @@
 import argparse
 import json
 import os
+import random
 import sys
 
 if __package__:
@@ -19,6 +20,8 @@ DESIGN = os.path.join(ROOT, "design.json")
 
 RATE_B = 3430
 RATE_A = 4006
+CTRL_RUN = 0x13
+CTRL_SOFT_DN = 0x17
 
 
 class Sender:
@@ -69,6 +72,17 @@ def raw(length, seed):
 
 def before_eof(payload):
     return (len(payload) + 1) // 2
+
+
+def crc_low_byte(sender, tc, low, length):
+    """The next frame of a TC whose CRC symbol ends in the given byte, from the first payload seed
+    that gives it."""
+    for seed in range(1024):
+        payload = raw(length, seed)
+        if sy.data_frame(tc, sender.next[tc], payload)[-1].data & 0xFF == low:
+            fsn, _ = sender.frame(tc, payload)
+            return fsn, payload
+    raise ValueError("no payload gives a CRC ending in 0x%02X" % low)
 
 
 def pass_until(sc, time):
@@ -306,6 +320,28 @@ def case_errors(core_period):
     sc.wait(200)
     for address in range(0x10, 0x20):
         sc.ring_read(address, mask=0 if address in (0x14, 0x1C) else 0xFFFFFFFF)
+
+    # DISPARITY PER SUB-BLOCK
+    # The second byte of a CRC has two unbalanced sub-blocks, which cancel, and arrives in the other
+    # column's form. That is one disparity error, after which the running disparity is the one of the
+    # bits received. The sender's clean retransmission follows without a filler, from the disparity
+    # of the bits sent, and must be accepted. D.0.0 from negative disparity first, then D.31.4 from
+    # positive disparity, after one more filler on each lane.
+    sc.note("dn CRC byte with cancelling sub-blocks in the other column, then its clean retransmission")
+    sc.ring_write(0x15, 0)
+    sc.dn.burst()
+    for low, fillers in ((0x00, 0), (0x9F, 2)):
+        sc.dn.send([sy.filler() for _ in range(fillers)])
+        fsn, payload = crc_low_byte(dn, 0, low, 12)
+        damaged = sy.data_frame(0, fsn, payload)
+        damaged[-1].disparity = 1
+        sc.dn.send(damaged + sy.data_frame(0, fsn, payload))
+        sc.dn.idle(60)
+    sc.dn.end_burst()
+    sc.wait(200)
+    sc.ring_read(0x10)
+    sc.ring_read(0x11)
+    sc.ring_read(0x15)
     return sc
 
 
@@ -314,9 +350,35 @@ def case_modes(core_period):
     sc = Scenario("modes", core_period_ns=core_period)
     sc.dn.set_period(RATE_B)
     sc.up.set_period(RATE_B)
+    sc.dn.lane_shape(offsets=(0, 4))
     sc.up.lane_shape(skews=(0, 1))
     dn = Sender(sc.dn)
     up = Sender(sc.up)
+
+    # START-OF-BURST MARKER EARLY IN THE VALID WORDS
+    # Lock is high and valid low for 16 word-clock edges before the first valid word. Lane 0 carries
+    # fillers at bits 0, 20, 40 and 60 of its valid words and the marker at bit 80, lane 1 the same
+    # 4 bits later, and a TC0 frame of 4 bytes follows. Then both markers at bit 40, and the first
+    # burst again on ls_clk. A lane must align in its first valid word and decode that word from the
+    # comma on, and the deskew must enter the burst on the markers.
+    sc.note("dn bursts with the start-of-burst marker in the second and third valid word, HS and on ls_clk")
+    dn.next[0] = 7
+    for ls_mode, offsets, lead_in in ((0, (0, 4), 2), (0, (0, 0), 1), (1, (0, 4), 2)):
+        if ls_mode:
+            sc.dn.set_ls_mode(1)
+        if sc.dn.words:
+            sc.dn.realign(offsets)
+        sc.dn.burst(lead_in=lead_in, hold=16, marker_first=True)
+        dn.send(0, raw(4, 200 + lead_in))
+        sc.dn.idle(30)
+        sc.dn.end_burst(release_lock=True)
+        sc.wait(100)
+    sc.dn.set_ls_mode(0)
+    sc.dn.realign((0, 0))
+    sc.ring_read(0x10)
+    sc.ring_read(0x15)
+    sc.ring_write(0x10, 0)
+
     to_slow = sy.pacp_param(sy.SLOW, 1, sy.SLOW, 1, 0)
     to_fast = sy.pacp_param(sy.FAST, 4, sy.FAST, 4, 0)
     granted = sy.pacp_param(sy.FAST, 3, sy.FAST, 3, 0)
@@ -386,6 +448,39 @@ def case_modes(core_period):
     sc.ring_read(0x02, mask=0x000FFFFF)
     sc.ring_read(0x10)
     sc.ring_read(0x18)
+
+    # VALID GAPS INSIDE A BURST
+    # Valid low on both lanes only pauses them. The lanes are at offset 0 without skew, the marker is
+    # in word 4 and a TC0 frame of 30 bytes takes lane words 17 to 21, with valid low for one word
+    # before word 20. Then the same burst on ls_clk, and a burst on ls_clk with valid in about half
+    # of the words, the marker and the frames among them.
+    sc.note("dn bursts with valid low inside a frame, HS and on ls_clk, and valid in half the words on ls_clk")
+    sc.dn.set_period(RATE_B)
+    for ls_mode in (0, 1):
+        if ls_mode:
+            sc.dn.set_ls_mode(1)
+        sc.dn.burst(lead_in=4, hold=12)
+        sc.dn.send([sy.filler() for _ in range(4 * 12)])
+        _, symbols = dn.frame(0, raw(30, 210 + ls_mode))
+        sc.dn.send(symbols[:12])
+        sc.dn.pause(1)
+        sc.dn.send(symbols[12:])
+        sc.dn.idle(40)
+        sc.dn.end_burst(release_lock=True)
+        sc.wait(100)
+    gaps = random.Random(11)
+    sc.dn.valid_gaps(lambda: gaps.choice((0, 1, 1, 2)))
+    sc.dn.burst(lead_in=4, hold=12)
+    for index in range(4):
+        dn.send(0, message(8, sy.pattern(30, 220 + index), eom=1 if index == 3 else 0))
+        sc.dn.idle(10)
+    sc.dn.end_burst()
+    sc.dn.valid_gaps(None)
+    sc.wait(100)
+    sc.dn.set_ls_mode(0)
+    sc.ring_read(0x10)
+    sc.ring_read(0x11)
+    sc.ring_read(0x15)
     return sc
 
 
@@ -519,6 +614,35 @@ def case_resets(core_period):
     sc.ring_write(0x52, 0x11223344)
     sc.ring_read(0x52)
     sc.ring_read(0x50)
+
+    # SHORT RESET PULSES AFTER AN ODD NUMBER OF REQUESTS
+    # Three requests after a ring reset leave the handshake toggle set. A ring_rst_n or rst_n pulse
+    # shorter than a ring cycle, from 0.5 ns after a ring_clk edge, must leave both ends idle, so no
+    # request is performed again: frames_ok dn keeps its 3 frames, and CTRL is back at its reset value.
+    for width in (0.3, 1, 3, 5):
+        sc.note("ring_rst_n pulse of %g ns after a write that clears frames_ok dn" % width)
+        sc.reset("ring", 100)
+        sc.ring_read(0x01)
+        sc.ring_read(0x01)
+        sc.ring_write(0x10, 0)
+        sc.dn.burst()
+        for index in range(3):
+            dn.send(0, raw(12, 800 + index))
+        sc.dn.idle(60)
+        sc.dn.end_burst()
+        sc.wait(100)
+        sc.pulse("ring", width, 0.5)
+        sc.wait(80)
+        sc.ring_read(0x10)
+    for width in (0.3, 1, 3, 5):
+        sc.note("rst_n pulse of %g ns after a write of CTRL" % width)
+        sc.reset("ring", 100)
+        sc.ring_read(0x01)
+        sc.ring_read(0x01)
+        sc.ring_write(0x01, 0x17)
+        sc.pulse("core", width, 0.5)
+        sc.wait(80)
+        sc.ring_read(0x01)
     return sc
 
 
@@ -606,6 +730,14 @@ def case_ring(core_period):
     sc.ring_write(0x01, 0x03)
     sc.ring_read(0x01)
     sc.ring_write(0x01, 0x13)
+
+    # REQUESTS ACROSS A RING RESET RELEASE
+    # A write to node 2 whose header arrives in ring cycle 1 or 2 after ring_rst_n rises, with a read of
+    # ID right behind its data words. The write is dropped whole, since its header came before the node
+    # serves, and the read is served. A data word of 0x5801 taken as a header would write CTRL.
+    for cycle, high, low in ((1, 0x0000, 0x0000), (2, 0x0000, 0x0000), (1, 0x0000, 0x5801), (2, 0x5801, 0x0000)):
+        sc.ring_after_reset(100, cycle, (0x2801, high, low), "R", 0x00)
+        sc.ring_read(0x01)
     return sc
 
 
@@ -701,6 +833,35 @@ def case_slots(core_period):
     sc.ring_read(0x17)
     sc.ring_read(0x1F)
     sc.ring_read(0x10)
+
+    # SHORT FRAMES AT THE LINK RATE
+    # 120 dn frames back to back, one word each: SOF, the short headers of a message without message
+    # bytes, EOF and CRC, with the TCs in turn. Each gives a frame header, its payload record and a
+    # command packet record, 0.76 records a cycle at Rate B, and every frame must keep its payload.
+    # up acknowledges each TC once every 8 frames, leaving out the frames of the last 8.
+    sc.note("120 one-word frames back to back with trace_ready high")
+    sc.ring_write(0x16, 0)
+    sc.ring_write(0x17, 0)
+    sc.ring_write(0x20, 0)
+    sc.wait(50)
+    sc.dn.burst()
+    sc.up.burst()
+    start = sc.dn.queue_end
+    acked = [dn.last(0), dn.last(1)]
+    for index in range(120):
+        dn.send(index % 2, message(index % 32, b""))
+        if index % 8 == 7:
+            sc.up.idle_until(sc.dn.queue_end)
+            for tc in (0, 1):
+                sc.up.send(sy.afc_frame(tc, acked[tc]))
+            acked = [dn.last(0), dn.last(1)]
+    sc.slots_kept.append((start, sc.dn.queue_end + 100))
+    sc.sync(100)
+    sc.dn.end_burst()
+    sc.up.end_burst()
+    sc.wait(300)
+    for address in (0x10, 0x11, 0x16, 0x17, 0x1E, 0x20):
+        sc.ring_read(address)
     return sc
 
 
@@ -772,6 +933,37 @@ def case_trigger(core_period):
         sc.ring_write(0x03, 0x101)
         sc.ring_read(0x02, mask=0x000F0000)
         sc.wait(100)
+
+    # REJECTED FRAMES WITH SHORT HEADERS
+    # Stage 0 alone matches dn frames reassembled on CPort 9. A replay of the last accepted frame, a
+    # CRC error and a sequence gap on that CPort are not reassembled, so none may match. The trigger
+    # is re-armed after each, so that every wrong fire shows, and the accepted frame at the end fires.
+    body = message(9, sy.pattern(20, 90), dest=5)
+    sc.dn.burst()
+    original = dn.send(0, body)
+    sc.sync(100)
+    sc.dn.end_burst()
+    sc.wait(100)
+    cport = 9 << 21
+    sc.write_stage(0, kind_frame | short | cport, 0xF | dir_bit | short | 0x1F << 21, 1, 1, every=True)
+    sc.ring_write(0x03, 0x100)
+    sc.wait(100)
+    rejected = (lambda: dn.replay(0, original),
+                lambda: dn.send(0, body, bad_crc=True),
+                lambda: dn.send(0, body),
+                lambda: dn.replay(0, (original + 1) % 32))
+    for index, play in enumerate(rejected):
+        sc.dn.burst()
+        play()
+        sc.sync(100)
+        sc.dn.end_burst()
+        sc.wait(100)
+        if index < len(rejected) - 1:
+            sc.ring_write(0x03, 0x100)
+    sc.ring_read(0x02, mask=0x000F0000)
+    sc.ring_read(0x11)
+    sc.ring_read(0x12)
+    sc.ring_read(0x13)
     return sc
 
 
@@ -1041,12 +1233,44 @@ def case_directed(core_period):
     dn = Sender(sc.dn)
     up = Sender(sc.up)
 
+    # MESSAGES ACROSS BURSTS
+    # Segments 1 and 2 of a dn message come in one HS burst, whose end lowers lock, and segment 3 in
+    # the next burst. A burst boundary is no link restart, so the three make one packet of 6 bytes.
+    sc.note("a dn message whose last segment comes in the next burst, with lock low between the bursts")
+    dn.next[0] = 5
+    sc.dn.burst()
+    dn.send(0, message(4, sy.pattern(2, 60), eom=0))
+    dn.send(0, message(4, sy.pattern(2, 61), eom=0))
+    sc.dn.idle(60)
+    sc.dn.end_burst(release_lock=True)
+    sc.dn.stop(100)
+    sc.dn.burst()
+    dn.send(0, message(4, sy.pattern(2, 62), eom=1))
+    sc.dn.idle(60)
+    sc.dn.end_burst()
+    sc.wait(100)
+
     # LINK RESTART
-    # A lane that loses lock in mid-message restarts the link: the open message is freed without a
-    # record, and its last segment after the restart opens a message of its own.
+    # The dn front-end soft reset between two segments of a message restarts the link, while lock
+    # stays high: the open message is freed without a record, and its last segment opens a message of
+    # its own.
+    sc.note("dn front-end soft reset between two segments of a message")
+    sc.dn.burst()
+    dn.send(0, message(6, sy.pattern(20, 63), eom=0))
+    sc.dn.idle(60)
+    sc.dn.end_burst()
+    sc.wait(100)
+    sc.ring_write(0x01, CTRL_SOFT_DN)
+    sc.ring_write(0x01, CTRL_RUN)
+    sc.wait(100)
+
+    # A lane that loses lock in mid-message ends the burst, and capture resumes at the next marker.
+    # The message goes on across it.
     sc.note("loss of lock on each up lane and on dn lane 0 between two segments of a message")
     sc.dn.burst()
     sc.up.burst()
+    dn.send(0, message(6, sy.pattern(12, 64), eom=1))
+    sc.dn.idle(60)
     for number, (direction, sender, lane) in enumerate(((sc.up, up, 1), (sc.up, up, 0), (sc.dn, dn, 0))):
         cport = 3 + number
         sender.send(0, message(cport, sy.pattern(40, 70 + number), eom=0))

@@ -3,7 +3,7 @@ import random
 from .lce_model import code8b10b, crc16
 from .lce_model import records as rec
 from .lce_model import symbols as sy
-from .lce_model.phy import Lane
+from .lce_model.phy import Lane, LaneReceiver, front_end, word_clock_left
 from .lce_model.receiver import NO_REFERENCE, Ambiguous, Delineator, Reassembly, Receiver
 from .lce_model.scenario import Scenario
 
@@ -368,64 +368,179 @@ def test_replays_case():
     assert not any(item.optional for item in scenario.items if item.kind == "frame")
 
 
-def _lane_symbols(words):
-    text = "".join("".join(str((word >> index) & 1) for index in range(40)) for word in words)
-    start = min(position for position in (text.find("0011111"), text.find("1100000")) if position >= 0)
-    rd = -1 if text[start:start + 7] == "0011111" else 1
-    result = []
-    errors = 0
-    for position in range(start, len(text) - 19, 20):
-        halves = []
-        for offset in (0, 10):
-            group = int(text[position + offset:position + offset + 10][::-1], 2)
-            byte, control, code_err, disp_err, rd = code8b10b.decode(group, rd)
-            errors += code_err or disp_err
-            halves.append((byte or 0, control))
-        result.append((halves[0][1], halves[0][0] << 8 | halves[1][0]))
-    return result, errors
+def _lane_words(symbols, offset=0):
+    lane = Lane(offset_bits=offset)
+    for symbol in symbols:
+        lane.push(symbol)
+    lane.push(sy.filler())
+    lane.push(sy.filler())
+    lane.bits.extend([0] * (-len(lane.bits) % 40))
+    return [lane.pop_word() for _ in range(len(lane.bits) // 40)]
+
+
+def _receive(receiver, words):
+    symbols = []
+    losses = []
+    for data, valid, lock in words:
+        got, lost = receiver.word(data, valid, lock)
+        symbols.extend(symbol[:2] for symbol in got)
+        losses.append(lost)
+    return symbols, losses
+
+
+def test_lane_alignment():
+    """A lane aligns in its first valid word and decodes that word from the comma on, skips words with
+    valid low, and keeps its alignment until lock falls or eight consecutive valid words hold an error."""
+    filler = (True, sy.K28_5 << 8 | sy.FILLER_CODE)
+    marker = (True, sy.K28_5 << 8 | sy.SOB_CODE)
+    body = [sy.data(0x1234 + index) for index in range(8)]
+    # A comma three bits off the lane's phase, in words with valid low, must not be taken.
+    decoy = _lane_words([sy.filler()] * 4, offset=3)[1]
+    for offset, lead in ((0, 2), (4, 2), (0, 1), (13, 0)):
+        words = _lane_words([sy.filler()] * (2 * lead) + [sy.sob()] + body, offset)
+        symbols, _ = _receive(LaneReceiver(), [(decoy, 0, 1)] * 16 + [(word, 1, 1) for word in words])
+        assert symbols[:2 * lead + 9] == [filler] * (2 * lead) + [marker] + [(False, s.data) for s in body], \
+            (offset, lead, symbols)
+        gapped = []
+        for word in words:
+            gapped += [(word, 1, 1), (decoy, 0, 1)]
+        assert _receive(LaneReceiver(), gapped)[0] == symbols
+
+    receiver = LaneReceiver()
+    words = _lane_words([sy.filler()] * 2 + body)
+    symbols, losses = _receive(receiver, [(words[0], 1, 1), (words[1], 1, 0), (words[2], 1, 1)])
+    assert losses == [False, True, False] and symbols == [filler] * 2 and not receiver.aligned
+
+    invalid = [sy.Symbol(False, 0x2345, violation=0), sy.data(0x2345)]
+    disparity = [sy.Symbol(False, 0x0000, disparity=1), sy.data(0x2345)]
+    for count, lost, damaged in ((7, False, invalid), (8, True, invalid), (8, False, disparity)):
+        words = _lane_words([sy.filler()] * 2 + damaged * count + [sy.data(0x3456)] * 2)
+        _, losses = _receive(LaneReceiver(), [(word, 1, 1) for word in words])
+        expected = [False] * len(words)
+        expected[count] = lost
+        assert losses == expected, (count, losses)
+
+
+def test_disparity_per_sub_block():
+    """A code group whose two unbalanced sub-blocks cancel, sent from the other column, leaves the
+    running disparity of its last sub-block, and the code that follows decodes clean from there."""
+    cancelling = [byte for byte in range(256)
+                  if byte & 0x1F != 7 and _bits(code8b10b.encode(byte, False, -1)[0])[:6].count("1") != 3
+                  and _bits(code8b10b.encode(byte, False, -1)[0])[6:].count("1") != 2]
+    assert 0x00 in cancelling and 0x9F in cancelling and len(cancelling) == 13 * 3
+    for rd in (-1, 1):
+        for byte in cancelling:
+            code, rd_next = code8b10b.wrong_disparity(byte, False, rd)
+            assert _bits(code).count("1") == 5
+            assert rd_next == -rd
+            assert code8b10b.decode(code, rd) == (byte, False, False, True, -rd)
+            for following in (0x7C, 0xBC):
+                next_code, _ = code8b10b.encode(following, True, rd_next)
+                assert code8b10b.decode(next_code, rd_next)[:4] == (following, True, False, False)
+                assert code8b10b.decode(next_code, rd)[3] is True
+    assert _bits(code8b10b.wrong_disparity(0x00, False, -1)[0]) == "0110001011"
+    # Balanced blocks from the other column: 000111 and 0011 leave the disparity positive.
+    for byte in (0x27, 0x63):
+        code, _ = code8b10b.encode(byte, False, 1)
+        assert code8b10b.decode(code, -1) == (byte, False, False, True, 1), hex(byte)
+
+
+def _burst_scenario(build):
+    scenario = Scenario("rules", core_period_ns=0.8695)
+    scenario.dn.set_period(3430)
+    build(scenario)
+    scenario.finish()
+    lines = [item.header for item in sorted(scenario.items, key=lambda item: item.time)]
+    return scenario, lines
+
+
+def test_burst_rules():
+    """Valid low inside a burst pauses it, a burst on ls_clk ends only when lock falls, a burst
+    boundary keeps an open message, and a front-end soft reset frees it."""
+    def paused(scenario, ls_mode):
+        if ls_mode:
+            scenario.dn.set_ls_mode(1)
+        scenario.dn.burst(lead_in=4, hold=12)
+        symbols = sy.data_frame(0, 3, sy.pattern(30, 1))
+        scenario.dn.send(symbols[:12])
+        scenario.dn.pause(1)
+        scenario.dn.send(symbols[12:])
+        scenario.dn.idle(40)
+        scenario.dn.end_burst()
+        scenario.wait(100)
+
+    for ls_mode in (0, 1):
+        scenario, headers = _burst_scenario(lambda scenario: paused(scenario, ls_mode))
+        frames = [header for header in headers if header >> 124 == 1]
+        assert frames == [rec.frame_header(0, 0, 3, 30, rec.ACCEPTED)], frames
+        changes = [(header >> 120) & 7 for header in headers if header >> 124 == 3]
+        assert changes == ([rec.BURST_START, rec.BURST_END] if ls_mode else
+                           [rec.TO_WORD, rec.BURST_START, rec.BURST_END, rec.TO_LS]), changes
+
+    def across(scenario, soft):
+        scenario.dn.burst()
+        for fsn, eom in ((5, 0), (6, 0)):
+            scenario.dn.send(sy.data_frame(0, fsn, sy.headers(4, eom) + sy.pattern(2, fsn)))
+        scenario.dn.idle(60)
+        scenario.dn.end_burst(release_lock=not soft)
+        scenario.wait(100)
+        if soft:
+            scenario.ring_write(0x01, 0x17)
+            scenario.ring_write(0x01, 0x13)
+            scenario.wait(100)
+        scenario.dn.burst()
+        scenario.dn.send(sy.data_frame(0, 7, sy.headers(4, 1) + sy.pattern(2, 7)))
+        scenario.dn.idle(60)
+        scenario.dn.end_burst(release_lock=True)
+        scenario.wait(100)
+
+    for soft, length in ((False, 6), (True, 2)):
+        _, headers = _burst_scenario(lambda scenario: across(scenario, soft))
+        packets = [header for header in headers if header >> 124 == 2]
+        assert packets == [rec.command_header(0, 4, length, 0, 0)], (soft, packets)
+
+
+def _sent_capture(scenario, direction):
+    """The symbols of a direction that the model captures, fillers and markers left out."""
+    losses = scenario._lane_losses(direction)
+    capture = False
+    previous = None
+    expected = []
+    for word in direction.words:
+        if word_clock_left(previous, word):
+            capture = False
+        previous = word
+        while losses and word.time >= losses[0] - 1e-6:
+            losses.pop(0)
+            capture = False
+        for symbol in word.symbols:
+            if not capture:
+                capture = symbol.is_sob()
+                continue
+            if symbol.code_err or not (symbol.is_filler() or symbol.is_sob()):
+                expected.append(symbol)
+    return expected
 
 
 def test_case_words():
-    """Decode the W lines of every generated case as a front end would, and
-    compare the symbols after deskew with the model's own stream."""
+    """Decode the words of every generated case as the front end does, and compare the symbols after
+    deskew with the model's own stream. Every symbol sent with a code or disparity error must give
+    exactly one error, so the decoder's running disparity must follow the line's."""
     from . import gen_cases
     for build in gen_cases.CASES:
         scenario = build(gen_cases.design_core_period())
-        lines = scenario.finish()
-        # Loss of lock moves a lane's bit phase, and a repeated block stands once in the file, so the
-        # lanes of such a case are not one stream from the first word.
-        if any(direction.lock_drops for direction in scenario.directions) or "ENDREPEAT" in lines:
-            continue
+        scenario.finish()
         for direction in scenario.directions:
-            words = ([], [])
-            for line in lines:
-                fields = line.split()
-                # A word with either lane invalid holds only fillers of the other lane.
-                if fields[:2] == ["W", direction.name] and fields[4] == "3":
-                    words[0].append(int(fields[2], 16))
-                    words[1].append(int(fields[3], 16))
-            lanes = [_lane_symbols(words[lane]) for lane in (0, 1)]
-            sob = (sy.K28_5 << 8 | sy.SOB_CODE)
-            first = [[s for s in lane[0]].index((True, sob)) for lane in lanes]
-            stream = []
-            for index in range(min(len(lanes[0][0]) - first[0], len(lanes[1][0]) - first[1])):
-                stream.append(lanes[0][0][first[0] + index])
-                stream.append(lanes[1][0][first[1] + index])
-            filler = (True, sy.K28_5 << 8 | sy.FILLER_CODE)
-            decoded = [s for s in stream if s not in (filler, (True, sob))]
-            expected = []
-            seen_sob = False
-            violations = 0
-            for _, symbol in direction.symbol_times():
-                violations += symbol.code_err
-                seen_sob = seen_sob or symbol.is_sob()
-                if seen_sob and not (symbol.is_filler() or symbol.is_sob()):
-                    expected.append(symbol)
-            assert len(decoded) == len(expected), (scenario.name, direction.name)
+            decoded, errors = front_end(direction.words)
+            expected = _sent_capture(scenario, direction)
+            assert len(decoded) == len(expected), (scenario.name, direction.name, len(decoded), len(expected))
             for got, symbol in zip(decoded, expected):
+                assert got[2] == symbol.code_err, (scenario.name, direction.name, got, symbol)
                 if not symbol.code_err:
-                    assert got == (symbol.ctrl, symbol.data), (scenario.name, direction.name, got, symbol)
-            assert lanes[0][1] + lanes[1][1] == violations, (scenario.name, direction.name)
+                    assert got[:2] == (symbol.ctrl, symbol.data), (scenario.name, direction.name, got, symbol)
+            sent = sum(symbol.code_err for word in direction.words if word.valid == 3
+                       for symbol in word.symbols)
+            assert errors == sent, (scenario.name, direction.name, errors, sent)
 
 
 def test_bench_cycles():

@@ -34,10 +34,13 @@ def _pick(code_minus, rd):
 
 
 def _after(bits, rd):
+    """Running disparity at the end of a sub-block (IEEE 802.3 clause 36.2.4.4). The balanced blocks
+    000111 and 0011 leave it positive and 111000 and 1100 negative, which matters only for a block
+    received from the other column."""
     disparity = _disparity(bits)
-    if disparity > 0:
+    if disparity > 0 or bits in ("000111", "0011"):
         return 1
-    if disparity < 0:
+    if disparity < 0 or bits in ("111000", "1100"):
         return -1
     return rd
 

@@ -1,7 +1,7 @@
 from collections import deque
 
 from . import code8b10b
-from .symbols import data, filler, sob
+from .symbols import FILLER_CODE, K28_5, SOB_CODE, data, filler, sob
 
 WORD_SYMBOLS = 4
 TRAILING_EDGES = 4
@@ -40,13 +40,16 @@ class Lane:
 
 
 class Word:
-    __slots__ = ("time", "period", "hs", "symbols")
+    __slots__ = ("time", "period", "hs", "symbols", "lanes", "valid", "lock")
 
-    def __init__(self, time, period, hs, symbols):
+    def __init__(self, time, period, hs, symbols, lanes=(0, 0), valid=3, lock=3):
         self.time = time
         self.period = period
         self.hs = hs
         self.symbols = symbols
+        self.lanes = lanes
+        self.valid = valid
+        self.lock = lock
 
 
 class Direction:
@@ -66,6 +69,8 @@ class Direction:
         self.closing = False
         self.sob_times = []
         self.lock_drops = []
+        self.lock_low = False
+        self.gaps = None
 
     # LANE GEOMETRY
     def lane_shape(self, offsets=(0, 0), skews=(0, 0)):
@@ -118,9 +123,27 @@ class Direction:
             word0 = INVALID_WORD
         if not valid & 2:
             word1 = INVALID_WORD
-        self.words.append(Word(start, period, not self.ls_mode, symbols))
+        self.words.append(Word(start, period, not self.ls_mode, symbols, (word0, word1), valid, lock))
         self.queue_end = start + period
+        self.lock_low = False
         self.scenario.emit("W %s %010X %010X %X %X" % (self.name, word0, word1, valid, lock))
+        if self.gaps is not None and valid == 3:
+            for _ in range(self.gaps()):
+                self._emit_empty(valid=0, lock=3)
+
+    def _emit_empty(self, valid, lock):
+        """A word that carries no code groups: the lanes with valid low stand still."""
+        if valid:
+            raise ValueError("%s: a word without code groups must have valid low" % self.name)
+        start = self._start_time()
+        if self.stop_pending or not self.running_at(self.scenario.time):
+            self.gap = SHORTEST_GAP_NS
+            self.stop_pending = False
+        period = self.word_period()
+        self.words.append(Word(start, period, not self.ls_mode, [], (INVALID_WORD, INVALID_WORD), valid, lock))
+        self.queue_end = start + period
+        self.lock_low = lock == 0
+        self.scenario.emit("W %s %010X %010X %X %X" % (self.name, INVALID_WORD, INVALID_WORD, valid, lock))
 
     def send(self, symbols):
         if not self.in_burst:
@@ -129,6 +152,19 @@ class Direction:
         while len(self.pending) >= WORD_SYMBOLS:
             self._emit(self.pending[:WORD_SYMBOLS])
             del self.pending[:WORD_SYMBOLS]
+
+    def valid_gaps(self, choose):
+        """choose() gives the number of words with valid low after each full word, None for none."""
+        self.gaps = choose
+
+    def pause(self, words=1):
+        """Valid low on both lanes with lock high, between two words of a burst."""
+        if not self.in_burst:
+            raise ValueError("%s: pause outside a burst" % self.name)
+        if self.pending:
+            raise ValueError("%s: pause inside a word" % self.name)
+        for _ in range(words):
+            self._emit_empty(valid=0, lock=3)
 
     def pad(self):
         if self.pending:
@@ -147,24 +183,46 @@ class Direction:
             self.send([filler() for _ in range(WORD_SYMBOLS)])
 
     # BURSTS
-    def burst(self, lead_in=20):
+    def burst(self, lead_in=20, hold=0, marker_first=False):
+        """hold: words with valid low and lock high ahead of the lead-in. marker_first: the
+        start-of-burst markers open the word after the lead-in, and what is sent next fills it."""
         if self.in_burst:
             raise ValueError("%s: burst already open" % self.name)
         if self.running_at(self.scenario.time) and not self.stop_pending:
             raise ValueError("%s: previous burst has not run dry" % self.name)
         self.in_burst = True
         self.closing = False
+        self.pause(hold)
         for _ in range(lead_in):
             self.send([filler() for _ in range(WORD_SYMBOLS)])
+        if marker_first:
+            self.send([sob(), sob()])
+            self.sob_times.append(self._start_time())
+            return
         self.send([filler(), filler(), sob(), sob()])
         self.sob_times.append(self.words[-1].time)
 
-    def end_burst(self):
+    def end_burst(self, release_lock=None):
+        """A burst on ls_clk that keeps lock runs on into the next one, so there lock falls with the end
+        unless asked otherwise. An HS burst may keep lock high, and it then ends as its word clock
+        stops."""
+        if release_lock is None:
+            release_lock = self.ls_mode
         self.pad()
         self.send([filler() for _ in range(WORD_SYMBOLS)])
         self._emit([filler() for _ in range(WORD_SYMBOLS)], valid=2)
+        if release_lock:
+            self._emit_empty(valid=0, lock=0)
+            self.lock_drops.append((self.words[-1].time, None))
         self.in_burst = False
         self.closing = True
+
+    def realign(self, offsets):
+        """New bit phases of the lanes while lock is low between bursts."""
+        if self.in_burst or not self.lock_low:
+            raise ValueError("%s: the bit phase moves only while lock is low between bursts" % self.name)
+        for lane, offset in zip(self.lanes, offsets):
+            lane.bits = deque([0] * offset)
 
     # LOSS OF LOCK
     def drop_lock(self, lane, words, slip_bits=0):
@@ -242,3 +300,115 @@ class Direction:
             else:
                 result.append([word.time, word.time + word.period, word.hs, word.period])
         return [tuple(run) for run in result]
+
+
+# FRONT END
+ERROR_WORDS = 8
+COMMAS = ("0011111", "1100000")
+FILLER_SYMBOL = K28_5 << 8 | FILLER_CODE
+SOB_SYMBOL = K28_5 << 8 | SOB_CODE
+
+
+class LaneReceiver:
+    """One lane as the front end takes it. The code-group alignment comes from the first comma after
+    lock rises, in any valid word, and that word is decoded from the comma on. A word with valid low
+    is skipped, so the lane stands still. The alignment is kept until lock falls or ERROR_WORDS
+    consecutive valid words hold an invalid code group or a K code in a symbol's second byte."""
+
+    def __init__(self):
+        self.release()
+
+    def release(self):
+        self.bits = ""
+        self.aligned = False
+        self.rd = -1
+        self.damaged_words = 0
+
+    def word(self, data, valid, lock):
+        """Returns the symbols that the word completes, each (ctrl, data, code_err), and whether the
+        lane lost its alignment with it."""
+        if not lock:
+            lost = self.aligned
+            self.release()
+            return [], lost
+        if not valid:
+            return [], False
+        self.bits += "".join(str((data >> index) & 1) for index in range(40))
+        if not self.aligned:
+            found = [self.bits.find(comma) for comma in COMMAS]
+            found = [position for position in found if position >= 0]
+            if not found:
+                self.bits = self.bits[-6:]
+                return [], False
+            self.bits = self.bits[min(found):]
+            self.aligned = True
+            self.rd = -1 if self.bits.startswith(COMMAS[0]) else 1
+        symbols = []
+        damaged = False
+        while len(self.bits) >= 20:
+            halves = []
+            for offset in (0, 10):
+                group = int(self.bits[offset:offset + 10][::-1], 2)
+                byte, control, code_err, disp_err, self.rd = code8b10b.decode(group, self.rd)
+                halves.append((byte or 0, control, code_err, disp_err))
+            invalid = halves[0][2] or halves[1][2] or halves[1][1]
+            damaged = damaged or invalid
+            code_err = invalid or halves[0][3] or halves[1][3]
+            symbols.append((halves[0][1], halves[0][0] << 8 | halves[1][0], code_err))
+            self.bits = self.bits[20:]
+        self.damaged_words = self.damaged_words + 1 if damaged else 0
+        if self.damaged_words == ERROR_WORDS:
+            self.release()
+            return symbols, True
+        return symbols, False
+
+
+def word_clock_left(previous, word):
+    """The HS word clock stopped between two words, or the direction went over to ls_clk."""
+    if previous is None or not previous.hs:
+        return False
+    return not word.hs or word.time - previous.time > 1.5 * previous.period
+
+
+def front_end(words):
+    """The symbols that a direction's front end passes on, as (ctrl, data, code_err), from the lanes'
+    words. Each lane starts at its start-of-burst marker and the lanes are paired from there. The
+    burst ends when a lane loses its alignment, or when an HS word clock stops, and then waits for
+    the next markers. Also returns the code errors that the lanes decoded."""
+    lanes = (LaneReceiver(), LaneReceiver())
+    queues = ([], [])
+    started = [False, False]
+    burst = False
+    paired = []
+    errors = 0
+    previous = None
+    marker = (True, SOB_SYMBOL)
+    for word in words:
+        if word_clock_left(previous, word):
+            burst = False
+            started = [False, False]
+            queues = ([], [])
+        previous = word
+        lost = False
+        for lane in (0, 1):
+            valid = (word.valid >> lane) & 1
+            symbols, loss = lanes[lane].word(word.lanes[lane], valid, (word.lock >> lane) & 1)
+            lost = lost or loss
+            errors += sum(1 for symbol in symbols if symbol[2])
+            for symbol in symbols:
+                if not started[lane]:
+                    started[lane] = symbol[:2] == marker and not symbol[2]
+                    continue
+                queues[lane].append(symbol)
+        if lost:
+            burst = False
+            started = [False, False]
+            queues = ([], [])
+            continue
+        if all(started):
+            burst = True
+        while burst and queues[0] and queues[1]:
+            paired.append(queues[0].pop(0))
+            paired.append(queues[1].pop(0))
+    filler = (True, FILLER_SYMBOL)
+    return [symbol for symbol in paired if symbol[:2] not in (filler, marker) or symbol[2]], errors

@@ -398,6 +398,7 @@ class Reassembly:
     def reset(self):
         self.open = {}
         self.completed = []
+        self.kept = False
         self.last_fsn = [None, None]
 
     def restart(self):
@@ -412,10 +413,12 @@ class Reassembly:
         return SLOTS - busy
 
     def frame(self, time, tc, fsn, payload, accepted):
-        """Returns (first segment, command record or None)."""
+        """Returns (first segment, command record or None). kept tells whether the frame was
+        taken into a message."""
         short = len(payload) >= 2 and payload[0] & 0x80 and payload[1] & 0x80
         cport = (payload[1] >> 2) & 0x1F if short else None
         first = bool(short) and cport not in self.open
+        self.kept = False
         if not accepted:
             return first, None
 
@@ -431,6 +434,7 @@ class Reassembly:
         if not short:
             return first, None
 
+        self.kept = True
         if first:
             free = [self._free(time, delay) > 0 for delay in self.RELEASE_NS]
             if free[0] != free[1] and not self.hopeful:

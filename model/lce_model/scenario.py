@@ -2,11 +2,12 @@ import math
 
 from . import records as rec
 from . import symbols as sy
-from .phy import Direction, Word
+from .phy import ERROR_WORDS, Direction, Word
 from .receiver import AFC_CYCLES, VERDICT_CYCLES, Ambiguous, Delineator, Receiver, Reassembly, Trigger
 
 # TIMING ASSUMPTIONS (ns, from the pins or from the start of a ring request)
 RING_NS = 95.0
+RING_PERIOD = 10.0
 RING_WRITE_EFFECT = 45.0
 RING_READ_SAMPLE = 25.0
 FRAME_LATENCY = 25.0
@@ -126,6 +127,7 @@ class Scenario:
         self.admissions = []
         self.lost_packets = False
         self.slots_unknown = []
+        self.slots_kept = []
         self.unlisted_windows = []
         self.unlisted_from = None
         self.full_count = False
@@ -192,6 +194,29 @@ class Scenario:
 
     def ring_read_error(self, address):
         return self._ring_op("RE", address)
+
+    def pulse(self, what, ns, offset):
+        """rst_n or ring_rst_n low for ns, which may be under a cycle of any clock, from offset ns after
+        the next rising edge of ring_clk. The case goes on as the pin rises."""
+        self._flush()
+        latest = self.time + RING_PERIOD + offset + ns
+        self._check_bursts(latest)
+        self.resets.append((self.time + offset, latest, what, self.ring_lead))
+        self.emit("PULSE %s %g %g" % (what, ns, offset))
+        self.time = latest
+        self.ring_lead = 0.0
+
+    def ring_after_reset(self, ns, cycle, words, kind, address, value=0, mask=0xFFFFFFFF):
+        """ring_rst_n low for ns with the ring running. After its rise, the words of a request to another
+        node arrive strobed back to back from ring cycle `cycle` on, and a request to this node follows
+        them at once. The bench expects the first request to be dropped whole."""
+        self._flush()
+        self._check_bursts(self.time + ns + RING_PERIOD * (cycle + len(words)) + RING_NS)
+        self.resets.append((self.time, self.time + ns + RING_PERIOD, "ring", self.ring_lead))
+        self.emit("RINGRESET %d %d %s" % (ns, cycle, " ".join("%04X" % word for word in words)))
+        self.time += ns + RING_PERIOD * (cycle + len(words))
+        self.ring_lead = 0.0
+        return self._ring_op(kind, address, value, mask)
 
     def reset(self, what, ns):
         self._flush()
@@ -274,7 +299,8 @@ class Scenario:
             length = sum(word.period for word in block)
             for number in range(1, count):
                 for word in block:
-                    direction.words.append(Word(word.time + number * length, word.period, word.hs, word.symbols))
+                    direction.words.append(Word(word.time + number * length, word.period, word.hs,
+                                                word.symbols, word.lanes, word.valid, word.lock))
             direction.queue_end = direction.words[-1].time + direction.words[-1].period
         self.lines.insert(first_line, "REPEAT %d" % count)
         self.emit("ENDREPEAT")
@@ -330,12 +356,12 @@ class Scenario:
     def _blackouts(self):
         soft = {0: [], 1: []}
         started = {0: None, 1: None}
-        for op in sorted(self.ring, key=lambda item: item.time):
-            if op.kind not in ("W", "WX") or op.address != 0x01:
-                continue
-            time = op.time + RING_WRITE_EFFECT
+        changes = [(op.time + RING_WRITE_EFFECT, op.value) for op in self.ring
+                   if op.kind in ("W", "WX") and op.address == 0x01]
+        changes += [(start, CTRL_RESET) for start, _, what, _ in self.resets if what == "core"]
+        for time, value in sorted(changes, key=lambda item: item[0]):
             for index, bit in ((0, 2), (1, 3)):
-                on = (op.value >> bit) & 1
+                on = (value >> bit) & 1
                 if on and started[index] is None:
                     started[index] = time
                 elif not on and started[index] is not None:
@@ -351,7 +377,7 @@ class Scenario:
             happenings.append((end, 0, "run_end", hs, period))
         for time in direction.sob_times:
             happenings.append((time, 2, "sob", None, None))
-        for time, _ in direction.lock_drops:
+        for time in self._lane_losses(direction):
             happenings.append((time, 3, "lock", None, None))
         for start, end in soft:
             happenings.append((start, 3, "soft", end, None))
@@ -366,14 +392,20 @@ class Scenario:
         burst = False
         for time, _, kind, extra, period in happenings:
             if kind == "run_start" and extra and not word:
+                if burst:
+                    raise ValueError("%s: a burst on ls_clk is still open when the word clock starts at "
+                                     "%.1f ns; end it with lock low" % (direction.name, time))
                 events.append((time + WORD_DETECT, rec.TO_WORD))
                 word = True
             elif kind == "sob":
-                if not any(start <= time <= end for start, end in blackout):
+                if not burst and not any(start <= time <= end for start, end in blackout):
                     events.append((time + 20.0, rec.BURST_START))
                     burst = True
             elif kind == "run_end":
-                if burst:
+                # Valid low only pauses a lane. An HS burst that keeps lock ends as its word clock
+                # stops, ahead of the clock to ls record, and a burst on ls_clk goes on until a lane
+                # loses its alignment.
+                if burst and extra:
                     events.append((time + 5.0, rec.BURST_END))
                     burst = False
                 if extra:
@@ -396,12 +428,40 @@ class Scenario:
                     word = True
         return events
 
+    # BURSTS AND LINK RESTARTS
+    @staticmethod
+    def _lane_losses(direction):
+        """Times at which a lane of the direction loses its alignment: lock falls, or eight consecutive
+        valid words of the lane hold an invalid code group (a disparity error does not count). A burst
+        ends there, and capture resumes at the next start-of-burst marker."""
+        losses = [time for time, _ in direction.lock_drops]
+        runs = [0, 0]
+        for word in direction.words:
+            for lane in (0, 1):
+                if not (word.valid >> lane) & 1 or not (word.lock >> lane) & 1:
+                    if not (word.lock >> lane) & 1:
+                        runs[lane] = 0
+                    continue
+                damaged = any(symbol.invalid for symbol in word.symbols[lane::2])
+                runs[lane] = runs[lane] + 1 if damaged else 0
+                if runs[lane] == ERROR_WORDS:
+                    losses.append(word.time)
+                    runs[lane] = 0
+        return sorted(set(losses))
+
+    @staticmethod
+    def _link_restarts(soft, core):
+        """A link restart frees every open message of its direction: the direction's front-end soft
+        reset, from the time it is set, or a core reset, which clears the reassembly with the rest of
+        the core. A burst end, a fall of lock or a loss of alignment is no restart."""
+        return [start for start, _ in soft]
+
     def _parse(self, direction, soft, core):
         delineator = Delineator(direction.name)
         ends = []
         code_errors = []
         capture = False
-        drops = sorted(time for time, _ in direction.lock_drops)
+        drops = self._lane_losses(direction)
         for time, pair, symbol in direction.symbol_pairs():
             if drops and time >= drops[0]:
                 if delineator.open_frames():
@@ -479,7 +539,7 @@ class Scenario:
                 add(end.time + FRAME_LATENCY, end.kind, end)
             for time in code_errors:
                 add(time + FRAME_LATENCY, "code_err", direction.index)
-            for time, _ in direction.lock_drops:
+            for time in self._link_restarts(soft[direction.index], core):
                 add(time + RESTART_LATENCY, "restart", direction.index)
             for time, what in self._line_events(direction, soft[direction.index], core):
                 add(time, "line", (direction.index, what, 0, 0, 0))
@@ -568,7 +628,8 @@ class Scenario:
                     item.optional = fate == "lost"
                     item.fixed = True
                 items.append(item)
-                reassembly[index].hopeful = any(start <= time <= end for start, end in self.slots_unknown)
+                # Where the formatter keeps pace, a packet frees its slot as it completes.
+                reassembly[index].hopeful = any(start <= time <= end for start, end in self.slots_unknown + self.slots_kept)
                 first, command = reassembly[index].frame(time, end.tc, end.fsn, end.payload, accepted)
                 if command is not None:
                     header = rec.command_header(index, command["cport"], command["length"], command["lost"],
@@ -577,14 +638,17 @@ class Scenario:
                                       rec.payload_records(command["data"])))
                     if command["lost"]:
                         count(index, "cmd_lost", time)
+                # Only a frame taken into a message carries the header fields: neither a rejected
+                # frame nor an accepted continuation that a sequence gap cut from its message.
                 short = 0
                 cport = dest = eom = 0
-                if end.length >= 2 and end.payload[0] & 0x80 and end.payload[1] & 0x80:
+                if reassembly[index].kept:
                     l3, l4 = end.payload[0], end.payload[1]
                     short = 1
                     dest = l3 & 0x7F
                     cport = (l4 >> 2) & 0x1F
                     eom = l4 & 1
+                first = first and reassembly[index].kept
                 upiu = bytes(8)
                 cdb0 = 0
                 if first:
