@@ -19,6 +19,7 @@ help:
 	@echo "make lint          Verilator lint of the RTL"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make cases-bad     the case generator refusing a misplaced back-pressure episode"
+	@echo "make backpressure  trace_ready low episodes with one AFC for 16 frames, frames kept and packets lost"
 	@echo "make bench         sign-off groups lock, design and bench"
 	@echo "make mutants       the bench against mutants"
 	@echo "make model         Murphi protocol models (outside CI)"
@@ -50,6 +51,18 @@ cases-bad:
 	tests/cases_bad/run.sh $(BUILD)/cases_bad
 
 .PHONY: cases-bad
+
+# BACK-PRESSURE SWEEP
+# Each episode runs in a case of its own with the directed case's back-pressure traffic. The generator
+# refuses an episode whose frame buffer admission it cannot predict, and the sweep then fails.
+BP_PERIOD ?= 0.8695
+BP_EPISODES ?= 10 40 250 400 600 800 1400
+
+backpressure:
+	env SIM_HOOK="$(SIM_HOOK)" python3 scripts/backpressure_sweep.py --core-period-ns $(BP_PERIOD) --jobs $(THREADS) \
+	  --out $(BUILD)/backpressure/$(BP_PERIOD) $(BP_EPISODES)
+
+.PHONY: backpressure
 
 model-selftest:
 	python3 -m model.selftest

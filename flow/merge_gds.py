@@ -25,7 +25,7 @@ def main():
     # would lose its vias, so every LEF is given here by its absolute path.
     lef_dir = os.path.join(platform, "lef")
     lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
-    lefs += [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L")]
+    lefs += [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs += [os.path.join(lef_dir, f"{macro}.lef") for macro in args.macros]
     config.lef_files = lefs
     config.read_lef_with_def = False
@@ -34,7 +34,7 @@ def main():
     # The kit's cell layouts replace the LEF views. The SRAMs have no layout in the kit and keep
     # their LEF view: pins and outline only, as black boxes.
     layouts = []
-    for vt in ("R", "L"):
+    for vt in ("R", "L", "SL"):
         cells = db.Layout()
         cells.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
         layouts.append(cells)
