@@ -21,7 +21,7 @@ mkdir -p "$work/in"
 
 lib_args=()
 lib_list=()
-for vt in RVT LVT; do
+for vt in RVT LVT SLVT; do
   for lib in "$libs"/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*; do
     lib_args+=(--lib "$lib")
     lib_list+=("'$lib'")
