@@ -569,44 +569,39 @@ Order and back-pressure
   and line-state records). Decoding, the counters and the trigger run regardless,
   and back-pressure does not affect them either.
 
-The descriptor queues limit the tolerance of back-pressure, which is counted in
-core cycles. They are sized for one AFC per data frame, and with 32-byte command
-UPIUs in both directions at Rate B a trace_ready low episode of 250 cycles then
-loses nothing. When one AFC covers up to 16 frames, more frames wait for the trace
-queue to drain, and a long enough episode refuses some of them at SOF (counted as
-under Losses). The design plan, section Trace buffer, gives the figures. Measured
-in simulation with one AFC for every 16 frames and 96 frames per direction around
-each episode, at 869.5 ps for release 2.0 and at 1.0 ns for release 1.2:
+The descriptor queues and the command slots limit the tolerance of back-pressure,
+which is counted in core cycles. The design plan, section Trace buffer, gives the
+estimate. Measured in simulation with 32-byte command UPIUs and responses in both
+directions at Rate B, 96 frames per direction around each episode, on the RTL of
+release 2.3 (``make backpressure`` and its run record):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 34 33 33
 
    * - trace_ready low
-     - frames whole, 2.0 (1.15 GHz)
-     - frames whole, 1.2 (1.0 GHz)
-   * - 10 cycles
-     - 100%
-     - 98.4%
-   * - 40 cycles
-     - 100%
-     - 97.4%
-   * - 250 cycles
-     - 100%
-     - 62.5%
-   * - 400 cycles
-     - 100%
-     -
-   * - 600 cycles
-     - 72.92%
-     -
-   * - 800 and 1,400 cycles
-     - 72.40%
-     -
+     - 1.15 GHz: frames whole, packets lost
+     - 1.0 GHz: frames whole, packets lost
+   * - 10 or 40 cycles, one AFC for 16 frames
+     - 100%, none
+     - 100%, none
+   * - 250 cycles, one AFC for 16 frames
+     - 100%, 6
+     - 100%, 12
+   * - 400 cycles, one AFC for 16 frames
+     - 100%, 18
+     - not measured
+   * - 250 cycles, one AFC a frame
+     - 100%, none
+     - 100%, 4
+   * - two episodes of 250 cycles, one AFC a frame
+     - 100%, none
+     - 100%, 16
 
-The Rate B traffic is fixed in nanoseconds, so at 1.15 GHz its records arrive about
-13% more slowly per core cycle, and a 250-cycle episode no longer leaves more frames
-waiting than the descriptor queues admit.
+A packet is lost when its message finds no free command slot, and it is counted as
+under Losses. Longer episodes refuse frames at SOF once more than 27 frames of a
+direction wait (counted as under Losses). They were not measured on this RTL,
+because the case generator cannot predict which frames are refused.
 
 Losses
 ~~~~~~

@@ -53,7 +53,9 @@ its input.
 6. The staged trigger matches frame and line-state events from both directions
    against ``TRIGGER_STAGES`` stages and drives the trigger pins.
 7. The formatter turns descriptors, payload, command packets, line-state changes
-   and trigger marks into 128-bit records. Records go east with valid/ready, and
+   and trigger marks into 128-bit records. Each direction's engine fetches the
+   next item's buffer words while the records of the item before it leave, so it
+   can send a record in every cycle. Records go east with valid/ready, and
    through the trace buffer only when they cannot go straight out.
 
 Units
@@ -333,8 +335,13 @@ the core period. At 1.15 GHz the records of Rate B traffic arrive at 1/1.15 of
 their rate per cycle at 1.0 GHz, about 13% fewer per cycle, while the trace port,
 which takes one record per core cycle, moves 15% more records per nanosecond.
 
-The trace side keeps up with the link rate. Beyond it, the block loses the payload
-of whole frames, which it counts and reports in loss records.
+The trace port takes one record per core cycle, and the formatter can send one in
+every cycle. The trace side keeps every frame whole while the records that both
+directions offer together stay below one a cycle. One direction of Rate B's
+shortest data frames (SOF, one data symbol, EOF and CRC, each frame a message)
+offers 0.76 a cycle and is carried whole. The same traffic in both directions
+offers about 1.5 a cycle, more than the port carries, and the block then loses the
+payload of whole frames, which it counts and reports in loss records.
 
 
 Data-link receiver rules
@@ -636,38 +643,17 @@ traffic also fills the trace queue's 256 records.
 
 The bench (test=directed) plays this traffic, 96 frames in each direction around
 each episode, and prints the share of frames that keep their payload
-(bench_afc16_capture_pct_10, _40 and _250 in sign-off). The release 2.0 figures
-come from the sign-off command's bench runs of the cases generated for 869.5 ps,
-and the release 1.2 figures from its own cases at 1.0 ns.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - trace_ready low
-     - release 1.2, 1.0 GHz
-     - release 2.0, 1.15 GHz
-   * - 10 cycles
-     - 98.4%
-     - 100%
-   * - 40 cycles
-     - 97.4%
-     - 100%
-   * - 250 cycles
-     - 62.5%
-     - 100%
-   * - workload, 250 cycles, one AFC a frame
-     - 100%
-     - 100%
-
-At 1.0 GHz the 250-cycle episode left about 38 frames of each direction waiting,
-and the descriptor queue of the down direction already held about 15 frames with
-trace_ready high, so frames were lost even after short episodes. At 1.15 GHz the
-bench loses nothing at 250 cycles, as the estimate above predicts. A sweep of the
-episode length with the same traffic at 869.5 ps kept every frame up to 400 cycles,
-so the estimate errs on the safe side there, and gave 72.92% at 600 cycles and
-72.40% at 800 and 1,400 cycles. The interface specification (section Order and
-back-pressure) states these figures as the limit of the back-pressure tolerance.
+(bench_afc16_capture_pct_10, _40 and _250 in sign-off). ``make backpressure`` plays
+each episode in a case of its own at a given core period and also counts the
+command packets lost. On the RTL of release 2.3 every frame stays whole at 10, 40
+and 250 cycles at 1.0 GHz and 1.15 GHz, and at 400 cycles at 1.15 GHz, so the
+estimate errs on the safe side. Command packets are lost from 250 cycles on (6 at
+1.15 GHz, 12 at 1.0 GHz), because messages wait for slots while their packets stay
+queued. With one AFC a frame, one 250-cycle episode loses no packet at 1.15 GHz and
+4 at 1.0 GHz, and two such episodes 16 at 1.0 GHz. The interface specification
+(section Order and back-pressure) states these figures as the tolerance. Longer
+episodes were not measured on this RTL, because the case generator refuses an
+episode whose frame admission it cannot predict.
 
 When the queue is full the formatter stops reading frame buffers, and frames that
 find no room at SOF lose their payload. A loss record with the counts follows once
@@ -1335,10 +1321,12 @@ The rules:
   was only the trace output register and slot 0 of the skid buffer (duty 0.91). A layout with
   them on multiplexers lost power and moved the timing models off flat timing on trace_ready
   (run record Power 01), so every gate stays.
-* No gate on the lane front ends and deskew registers, which load on every word of a burst, and
-  none on the SRAM clocks, whose chip enables already limit access and whose pins must stay at
-  the arrival of the flops that drive them. No coarse gates: within the window every unit with
-  clock power works in about half the cycles.
+* No gate on the lane front ends' pin and word registers, which load on every word of a burst.
+  The previous-word register of each lane and the deskew delay lines load only on valid words,
+  and synthesis gates them like any other enable. No gate on the SRAM clocks, whose chip
+  enables already limit access and whose pins must stay at the arrival of the flops that drive
+  them. No coarse gates: within the window every unit with clock power works in about half the
+  cycles.
 * After the ECO round, LVT cells with more than 40 ps of setup slack at SS in every mode go back
   to RVT of the same footprint (``flow/vt_recover.tcl``), with the clock network, the clock
   switches and test muxes, dont_touch cells and spares left out. 40 ps is the 95th percentile of
