@@ -17,11 +17,11 @@ gds = "$flow/unipro_lce.gds"
 
 # POWER WINDOW
 # Power is averaged over the traffic of the workload run, from the first PHY word (80.5 ns) to the
-# last record that leaves the block (2372.1 ns), rounded out to whole nanoseconds. make
+# last record that leaves the block (2373.8 ns), rounded out to whole nanoseconds. make
 # check-power-window finds both times in the run again.
 [power]
 from_ns = 80
-to_ns = 2373
+to_ns = 2374
 
 # SPEED GRADE
 # Release 2.0 runs core_clk at 1.15 GHz, within the specification's longest period of 1.0 ns.

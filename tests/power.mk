@@ -10,7 +10,7 @@ check-power-window:
 
 # The same run must fail against a window that starts 20 ns late.
 check-power-window-bad:
-	@if tests/power/window.sh $(SIGNOFF_CONFIG) $(POWER_BUILD)/window 100 2373; then \
+	@if tests/power/window.sh $(SIGNOFF_CONFIG) $(POWER_BUILD)/window 100 2374; then \
 	  echo "check-power-window-bad: a window from 100 ns was accepted"; exit 1; \
 	else echo "check-power-window-bad: a window from 100 ns was refused, as it must be"; fi
 
