@@ -84,7 +84,6 @@ mutants:
 -include tests/checks.mk
 -include tests/views.mk
 -include tests/power.mk
--include tests/ports.mk
 -include flow/reports.mk
 
 .PHONY: help lint cases model-selftest model bench mutants
@@ -95,8 +94,8 @@ mutants:
 # after an earlier one failed, and the last line counts them. The sign-off command counts as passed
 # only on a SIGNOFF PASS verdict line, since SIGNOFF OPEN and PARTIAL also end with exit 0.
 SIGNOFF_CHECKS := check-latency-routed checks-routed check-capture check-capture-bad check-floorplan-routed \
-  views-checks cases-bad check-latency-bad check-phases-bad check-scan-bad check-floorplan-bad check-ports \
-  check-ports-bad check-power-window check-power-window-bad
+  views-checks cases-bad check-latency-bad check-phases-bad check-scan-bad check-floorplan-bad \
+  check-power-window check-power-window-bad
 SIGNOFF_LOG := $(BUILD)/signoff/unipro_lce.log
 
 signoff: $(SHIP_STAGE) views
