@@ -326,7 +326,17 @@ module tb_phases;
       last_source[dir] = NONE;
       round_of[dir] = -1;
     end
-    #(40.0);
+    // One pulse of each word clock in reset clears the word-domain registers, which have no reset
+    // until their clock runs. In a delay-annotated netlist the clock trees are unknown for the first
+    // few hundred picoseconds, and a register whose random start differs from its input then turns
+    // unknown instead of keeping its start value.
+    #(10.0);
+    wclk[0] = 1'b1;
+    wclk[1] = 1'b1;
+    #(word_period_ns[0] / 2.0);
+    wclk[0] = 1'b0;
+    wclk[1] = 1'b0;
+    #(30.0 - word_period_ns[0] / 2.0);
     rst_n = 1'b1;
     #(30.0);
     measuring = 1'b1;
