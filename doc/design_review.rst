@@ -726,3 +726,153 @@ records Power 01 and Release 2.2).
        on the trace registers to stay inside (+0.94%); they cost power and were withdrawn.
      - check-floorplan on the 2.2 floorplan (check-floorplan-routed in make signoff, and CI's
        floorplan check)
+
+Faults in the release 2.2 RTL
+-----------------------------
+
+Rows F1 to F8 are faults of release 2.2's RTL on input that the specification allows, found
+after its release. Each row names the test that failed on release 2.2 and passes now (run record
+Repair 01). F3 replaces the link restart by lock loss of row L4, and F1 and F2 put enables and
+gates on front-end registers that row P3 had left without.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test
+   * - F1
+     - A start-of-burst marker in the first three valid words of a lane is missed (alignment
+       needed two consecutive valid words, and the deskew needed every delay-line slot valid),
+       and the whole burst is lost.
+     - high
+     - Alignment from a comma in any valid word, the comma word decoded from the comma on, the
+       burst entered on the marker pair.
+     - ``bench test=modes`` (SOB at bits 80/84 and 40/40, Rate B and ls_clk)
+   * - F2
+     - One word with valid low inside a burst ends the burst and cuts the frame in flight.
+     - high
+     - Valid low pauses a lane. A burst ends on a lane's alignment loss or a change of the
+       switch's clock, and the deskew's delay lines advance per valid word (gated).
+     - ``bench test=modes`` (one invalid word inside a frame on both clocks, valid in about
+       half the words on ls_clk); check-phases-routed with the new front-end gates
+   * - F3
+     - Every burst end that lowers lock frees the open messages, so a message split over two
+       bursts loses its first segments unmarked.
+     - high
+     - The link restart is the direction's front-end soft reset (and the core reset).
+     - ``bench test=directed`` (one message over two HS bursts; the restart by soft reset)
+   * - F4
+     - Rejected frames with short headers carry bit 42, CPort and the other reassembly fields
+       into their trigger events and match a stage.
+     - medium
+     - The fields come only from frames taken into a message.
+     - ``bench test=trigger`` (replay, CRC error and sequence gap on CPort 9)
+   * - F5
+     - One direction of Rate B's shortest frames loses payload at 0.76 records a cycle, because
+       the formatter fetches an item only after the one before has left.
+     - high
+     - The engine fetches the next item while the records of the current one leave, one record
+       a cycle, in 70 units of synthesis area.
+     - ``bench test=slots`` (120 one-symbol frames, every frame whole); ``make backpressure``
+   * - F6
+     - The running disparity is taken per code group, so a code group in the other column's
+       form with two unbalanced sub-blocks fails the clean frame after it.
+     - medium
+     - The disparity is taken after each 6-bit and 4-bit sub-block.
+     - ``bench test=errors`` (D.0.0 and D.31.4 in the other column's form, then the
+       retransmission)
+   * - F7
+     - A request straddling the release of ring_rst_n misframes the node: a data word is taken
+       as a header.
+     - high
+     - The node counts strobed words through the reset and drops the whole of a request whose
+       header it dropped.
+     - ``bench test=ring`` (header in ring cycle 1 or 2 after the release)
+   * - F8
+     - A short rst_n or ring_rst_n pulse leaves one end of the ring handshake holding a request
+       that the other performs again.
+     - high
+     - The core end leaves reset only after the ring end is seen out of reset.
+     - ``bench test=resets`` (pulses of 0.3, 1, 3 and 5 ns)
+
+Review of the release 2.3 repairs
+---------------------------------
+
+Rows V1 to V9 are the findings of a review of the plan, interface specification and integration
+notes as release 2.3 changes them, read without the RTL or the bench. Nothing was run for the
+review. Five findings are closed by statements in the interface specification. Four describe
+behaviour that release 2.2 had as well, outside the repairs, and stay open (README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - V1
+     - An open message survives an alignment loss during which exactly 32 frames of its TC go
+       unseen, and the next frame, whose FSN is the last accepted + 1, continues it.
+     - medium
+     - None. The FSN is 5 bits wide, so no rule of the decoder or the reassembly can tell 32
+       lost frames from none; before 2.3 a burst end freed the message, now only a link
+       restart does. Open.
+     - none
+   * - V2
+     - After a soft reset, the continuation of a freed message opens a message of its own,
+       whose command packet and UPIU fields come from the middle of the message.
+     - medium
+     - None in this release. Short headers do not mark a message start, and 2.2 did the same
+       after its link restart. Open.
+     - ``bench test=directed`` (restart by soft reset, last segment alone)
+   * - V3
+     - A soft reset or lock fall between an EOF entry and its CRC entry leaves the EOF held in
+       the elastic buffer until the next burst's first entry.
+     - medium
+     - None in this release; the hold rule is release 2.2's. Open.
+     - none
+   * - V4
+     - Realignment after an alignment loss with lock held high was not stated.
+     - medium
+     - Stated: the lane takes its alignment from the next K28.5 in a valid word.
+     - interface specification, PHY interface
+   * - V5
+     - The two-word limit on one lane running ahead, and the lane from which the 4 run-out
+       edges count, were not among the PHY obligations.
+     - medium
+     - Both are PHY obligations, counted from the last valid word of either lane, and the
+       lanes' valid bits fall apart by their skew.
+     - interface specification, PHY interface
+   * - V6
+     - The trigger event of a frame whose message found no free slot was not stated, and could
+       have made back-pressure change trigger events.
+     - medium
+     - Stated: such a frame is reassembled all the same (its event fields and UPIU bytes are
+       set), and a continuation after a sequence gap is not.
+     - interface specification, Trigger (no bench case plays a slotless message with a
+       trigger stage on it)
+   * - V7
+     - The stated slot rules predict no lost command packet in the back-pressure runs, but the
+       runs lose 6 to 18.
+     - medium
+     - None in this release. When the engine frees a slot against the records still queued is
+       not stated exactly enough to predict cmd_lost. Open.
+     - ``make backpressure`` (the counts)
+   * - V8
+     - "One disparity error" for a code group in the other column's form is wrong where a line
+       error changed the group and the sender's disparity did not follow.
+     - low
+     - Stated: the first unbalanced sub-block after it is then a second disparity error.
+     - interface specification, Symbols and frames
+   * - V9
+     - A ring run of fewer than three strobed words (a request cut by an upstream reset) has
+       no stated outcome at node 5, and the timestamp origin can be three edges after rst_n.
+     - low
+     - The timestamp origin now names the third edge. The short run stays open.
+     - none

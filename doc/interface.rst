@@ -241,15 +241,16 @@ it stable around the rising edge, which is the arrangement of a forwarded clock
 described in HotRIO backplane interfaces, section Description of the interfaces.
 A word with its valid bit low is ignored. The lane pauses and takes up its code
 groups and running disparity again at its next valid word, so valid can be low for
-any number of cycles inside a burst, on both lanes or on one. A lane may run ahead
-of the other by at most two words, skew included, and at the end of a burst the two
-lanes' valid bits may fall one word apart.
+any number of cycles inside a burst, on both lanes or on one, as long as neither lane
+runs more than two words ahead of the other, skew included. At the end of a burst the
+two lanes' valid bits fall apart by the lanes' skew.
 
 Each lane takes its code-group alignment from the first K28.5 after lock rises,
 which may lie in the first valid word, and decodes from that code group on. It
 keeps the alignment until lock falls or eight consecutive valid words each hold a
 symbol with an invalid code group or a K code in its second byte (a disparity error
-alone does not count).
+alone does not count). After an alignment loss with lock high, the lane takes its
+alignment from the next K28.5 in a valid word.
 
 A burst starts at the start-of-burst marker of both lanes. It ends when a lane of
 the direction loses its alignment, or when the direction's clock switch changes
@@ -263,8 +264,9 @@ line-state record.
 The PHY must meet these obligations:
 
 * Data, valid and lock inside the window above, at the pins.
-* At least 4 word-clock edges after the last valid word of a burst before the word
-  clock stops, so the burst's last frame leaves the front end.
+* At least 4 word-clock edges after the last valid word of either lane before the
+  word clock stops, so the burst's last frame leaves the front end.
+* Neither lane more than two words ahead of the other, skew and valid gaps included.
 * A gap of at least 64 ns between bursts (word clock stopped low), which is longer
   than the 20 core cycles (17.4 ns) in which the block lets go of a stopped word
   clock.
@@ -347,8 +349,10 @@ invalid code group has no defined value. The running disparity is that of the
 8b/10b code (IEEE 802.3, clause 36.2.4.4). It is taken after the 6-bit and again
 after the 4-bit sub-block of every code group, whatever the group's validity, and a
 sub-block is a disparity error when it does not fit the disparity before it. A code
-group in the other column's form is therefore one disparity error, and the groups
-after it are judged from the disparity of the bits received. After an alignment the
+group in the other column's form is one disparity error, and the groups after it are
+judged from the disparity of the bits received. Where a line error changed the group
+and the sender's disparity did not follow it, the first unbalanced sub-block after it
+is a second disparity error. After an alignment the
 disparity is unknown, and nothing is judged until a sub-block sets it.
 
 .. list-table::
@@ -480,7 +484,8 @@ Record types
 Bits [127:124] give the type of every record except payload records, which follow
 their header and carry 16 raw bytes. Bits not listed are 0. Timestamps are 48-bit
 counts of core_clk cycles. The count is 0 until the core's reset synchronizer
-releases, two rising core_clk edges after rst_n rises, and adds one at every later
+releases, two rising core_clk edges after rst_n rises (three where rst_n rises
+inside the synchronizer's setup window), and adds one at every later
 edge, so one count is one core_clk period (0.8696 ns at 1.15 GHz). It wraps after
 2^48 cycles, about 68 hours. A mark record carries the count of the last cycle
 before trig_out or trig_stage changes.
@@ -680,10 +685,12 @@ line-state event. Both are 128-bit vectors:
 
 A line-state event has kind 2 in [3:0], dir in [4], the change in [7:5] (codes as in
 the line-state record), mode in [10:8], gear in [13:11] and series in [14]. Other
-bits are 0 in both
-kinds. CPort, DestDeviceID, first segment and EOM are 0 unless bit 42 is set (a
-frame with short headers that is reassembled), and each UPIU byte is 0 unless the
-frame starts a message and holds that byte.
+bits are 0 in both kinds. CPort, DestDeviceID, first segment and EOM are 0 unless
+bit 42 is set (a frame with short headers that is reassembled), and each UPIU byte is
+0 unless the frame starts a message and holds that byte. A frame of a message that
+found no free command slot is reassembled all the same, so its event does not depend
+on back-pressure. An accepted frame that continues a message after a sequence gap is
+not reassembled, and its event has bit 42 at 0.
 
 The trigger has ``TRIGGER_STAGES`` stages (2 in this build). Stage s matches an
 event of an enabled source when (event & MASK) == (VALUE & MASK). It advances after
