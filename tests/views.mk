@@ -49,7 +49,8 @@ check-standin-bad: views
 
 # ABSTRACT OF RELEASE 2.1
 # The layout drops into release 2.1's place, so its abstract must be byte-identical to 2.1's, whose
-# SHA-256 is on record. The bad input is that abstract with one pin moved by one grid step.
+# SHA-256 is on record, apart from SLVT implant obstructions over the whole die, which 2.1 did not
+# have. The bad input is that abstract with one pin moved by one grid step.
 .PHONY: check-abstract-2v1 check-abstract-2v1-bad
 
 check-abstract-2v1: views
