@@ -10,12 +10,34 @@ stands in a 30 x 30 um keep-out at the block's south-west corner, and every cloc
 enters on the south edge next to it. The behaviour at the ports is given in the
 interface specification, and the reasons behind the numbers in the design plan.
 
-Release 2.2 is a new base layout of the same block with less logic power, and a
-drop-in for release 2.1. For the top:
+Release 2.3 repairs eight faults of release 2.2's RTL (design review F1 to F8) on a
+new layout at the same grade, outline and pins. For the top:
+
+* Every pin and the outline are those of release 2.1 and 2.2. The abstract equals
+  2.1's apart from SLVTN and SLVTP obstructions over the whole die, because setup
+  repair placed 300 SLVT cells (check-abstract-2v1).
+* The function changes in the repaired cases only: bursts with valid gaps and early
+  start-of-burst markers are captured, a burst ends on an alignment loss or a clock
+  change, a burst end no longer frees open messages, rejected frames carry no
+  reassembly fields in their trigger events, the formatter sends one record a cycle,
+  the running disparity is kept per sub-block, and the ring node keeps its framing
+  through ring_rst_n. Records can leave earlier than in 2.2.
+* ring_in_strobe must have been low for one ring cycle after power-up, which starts
+  the node's request framing. A request whose header arrives before the third ring
+  cycle after ring_rst_n rises is dropped whole (see Resets).
+* The layout is new, so the top must take the timing models, netlists, parasitics,
+  constraints and GDS of release 2.3 and time the block again. The timing model pins
+  are unchanged. The layout has 58,221 RVT cells (88.0%), 7,637 LVT cells (11.5%) and
+  300 SLVT cells (0.5%).
+* Logic power in the traffic window of the workload run is 17.434 mW and total power
+  71.51 mW (estimates, see Power).
+
+Release 2.2 (commit 68acc2f) is a new base layout of the same block with less logic
+power, and a drop-in for release 2.1. For the top:
 
 * The outline, every pin and the abstract (LEF, byte-identical to 2.1's and 2.0's,
-  check-abstract-2v1) are those of release 2.1. Every output port shows in every
-  cycle what 2.1 shows (check-ports, all twelve bench runs), and the read rule of
+  check-abstract-2v1) are those of release 2.1. Every output port showed in every
+  cycle what 2.1 shows (check-ports at 68acc2f, all twelve bench runs), and the read rule of
   ECO 03 stands in the RTL.
 * Placement, clock trees, cells and parasitics are new, so the top must take the
   timing models, netlists, parasitics, constraints and GDS of release 2.2 and time
@@ -52,10 +74,10 @@ again. What differs from release 1.2:
 Release 1.2 is commit ec768ea (tag v1.2). It is the 1.0 layout with ECO 01 and
 ECO 02 applied, signed off at 1.0 GHz, and is built from its own commit.
 
-The figures below come from the record run of release 2.2's layout (commit 3925e08)
-and from the project's own checks on the same layout, unless another source is named.
-The run ends in SIGNOFF PASS, with a worst setup slack of 18.4 ps (SS, func_hs and
-func_ls) and a worst hold slack of 8.7 ps (FF, every mode). Every own check passed.
+The figures below come from the record run of release 2.3's layout and from the
+project's own checks on the same layout, unless another source is named. The worst
+setup slack is 14.9 ps (SS, func_hs and func_ls) and the worst hold slack 8.5 ps
+(FF, every mode).
 
 .. image:: floorplan.png
    :width: 640
@@ -100,8 +122,8 @@ pin centres on the final layout, from the south-west corner.
 
 The floorplan takes the outline (219.132 x 146.070 um) and the place of every pin
 from the release 1.2 layout. It keeps that outline only while it lies within 1% of
-the die that the starting utilization of 54% gives, and release 2.0 lies 0.24% above
-that die. The abstract of release 2.0 has 363 pins, the two
+the die that the starting utilization of 54% gives, and the die of release 2.3 lies
+0.56% below that die. The abstract of release 2.0 has 363 pins, the two
 supplies included. They were compared with the abstract of release 1.2, rebuilt from
 its commit, and are identical in name, direction, use, layer and rectangle.
 
@@ -298,7 +320,7 @@ mid-traffic, and ring_rst_n for 100 ns. Shorter pulses are not tested.
 Test mode and scan
 ------------------
 
-The block has 8 scan chains, from scan_in[n] to scan_out[n], with 19,751 flops in
+The block has 8 scan chains, from scan_in[n] to scan_out[n], with 19,924 flops in
 all and 26 lockup latches where a chain passes from one of the 7 clock trees to
 another. Their lengths, read from the log of the stitched netlist, are:
 
@@ -309,11 +331,11 @@ another. Their lengths, read from the log of the stitched netlist, are:
    * - chains
      - flops each
      - ports
-   * - 0
-     - 2,468
-     - scan_in[0], scan_out[0]
-   * - 1 to 7
-     - 2,469
+   * - 0, 2, 4, 6
+     - 2,490
+     - scan_in[n], scan_out[n]
+   * - 1, 3, 5, 7
+     - 2,491
      - scan_in[n], scan_out[n]
 
 The scan flops (SDFH) have an inverting output, so a chain may invert its data. The
@@ -370,13 +392,13 @@ two arcs conditioned on SE low. What scan_capture adds is the scan_en net.
 The scan_en net
 ~~~~~~~~~~~~~~~
 
-scan_en drives 22,586 SE pins, those of the 19,751 scan flops and the test enables
-of the 2,835 clock gates. The top must change it between the rising core_clk edge
+scan_en drives 22,687 SE pins, those of the 19,924 scan flops and the test enables
+of the 2,763 clock gates. The top must change it between the rising core_clk edge
 and 2.0 ns after it, counted from the mean clock arrival of the block's registers,
 which is the budget of the scan ports.
 
 The net is a tree that a flow stage builds after placement from the places of its
-sinks. It removes the 877 buffers that placement repair had put on the net, halves
+sinks. It removes the 890 buffers that placement repair had put on the net, halves
 the SE pins by place nine times, each group along its longer side, and gives every
 group of levels 0, 3, 6 and 9 a buffer at the centre of its sinks. Below the port
 buffer beside the pin there are 1 BUFx12f, 8 BUFx8, 64 BUFx6f and 512 BUFx4f
@@ -384,24 +406,24 @@ leaves, 585 buffers in four levels, with 44 or 45 SE pins on each leaf. Every SE
 is four buffers below the port buffer. Later repair leaves the tree alone. ECO 02
 built a tree in the same way for release 1.2.
 
-The record run times scan_en to all 22,586 SE pins in scan_capture:
+The record run times scan_en to all 22,687 SE pins in scan_capture:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - scan_en in scan_capture
-     - release 2.0
+     - release 2.3
    * - buffers, port buffer included
      - 586 in 5 levels
    * - largest fanout of a buffer
      - 45
    * - worst setup slack at an SE pin, SS
-     - 7,021.6 ps (clockgate$_2293)
+     - 6,993.6 ps (clockgate$_2423)
    * - worst hold slack at an SE pin, SS
-     - 271.2 ps (u_eb_up.mem[323])
+     - 276.7 ps (u_eb_up.mem[627])
    * - worst hold slack at an SE pin, FF
-     - 149.7 ps (u_dec_dn.desc[67])
+     - 153.5 ps (u_dec_dn.s1_data0[15])
 
 The delay from the pin to the SE pins and their slew were not measured on this
 layout.
@@ -426,12 +448,10 @@ timing alone. ``make check-capture-bad`` raises one capture flop's clock-pin del
 in the FF delay file above its hold slack, and the check must then fail and name
 that flop.
 
-On the layout of release 2.0 the check ran 4 patterns at SS and at FF, with 19,598 to
-19,751 bits compared in each and 0 mismatches (64, 0, 153 and 64 bits unknown in the
+On the layout of release 2.3 the check ran 4 patterns at SS and at FF, with 19,746 to
+19,899 bits compared in each and 0 mismatches (114, 178, 25 and 50 bits unknown in the
 zero-delay run and not compared). The bad input, with the clock of
-u_deskew_up.prev2_sym[28] made late, failed as it must and named that flop. A first
-run of the check had stopped on an error of the script (the chain trace's result
-changed with the spare cells); commit 535334f mends it.
+u_dec_up.peer_q[1] made late, failed as it must and named that flop.
 
 The test has these limits. The patterns are random, not generated by ATPG. The
 primary outputs are not compared. The simulator reports timing checks without
@@ -449,7 +469,7 @@ inverting x1 spares 12 to 13.5 um from the down direction's decision gate missed
 setup by 40 to 58 ps (run record ECO 03). Release 2.2 places the same 66 groups.
 
 The layout holds 66 spare groups for metal-only changes, on points of a 16 x 11 grid
-at a pitch of 13.18 um that lie clear of the keep-out, the macros and their
+at a pitch of 13.22 um that lie clear of the keep-out, the macros and their
 channels, the band of the lane front ends along the west edge, and the die edges.
 Each group holds two NAND2x1, two NOR2x1, two INVx1, a BUFx2, an AOI22x1, an
 OAI22x1 and a DFFHQNx1, all RVT, with two TIELOx1 cells, 792 cells in all. Every
@@ -493,7 +513,7 @@ memory at the north edge:
      - 1.29% (9.06 mV)
      - u_hist_dn (179.4, 140.3)
    * - VSS
-     - 1.40% (9.81 mV)
+     - 1.40% (9.82 mV)
      - u_hist_dn (179.4, 140.3)
 
 
@@ -501,15 +521,14 @@ Power
 -----
 
 Power is judged over the traffic of the workload run, from the first PHY word to the
-last record that leaves the block (80 to 2373 ns), in func_hs at TT with core_clk at
-869.5 ps. The record run gives 71.05 mW there: 54.08 mW for the SRAM macros, 9.24 mW
-for the clock network, 5.36 mW for the registers and 2.37 mW for the other logic;
-leakage is 1.18 mW of the total, nearly all of it in the macros. Over the whole run
-(3,363 ns, with reset, register-ring reads and the drain) the total is 69.69 mW.
-These are estimates. The activity comes from a simulation without cell delays, so
-glitch power is left out, and the macros' only power data are their typical-only
-views and the specification's per-macro figures. Release 2.1 drew 73.94 mW in the
-window and 72.64 mW over the run.
+last record that leaves the block (80 to 2374 ns), in func_hs at TT with core_clk at
+869.5 ps. The record run gives 71.51 mW there: 54.08 mW for the SRAM macros and
+17.43 mW of logic, of which 9.65 mW is the clock network; leakage is 1.19 mW of the
+total, nearly all of it in the macros. These are estimates. The activity comes from a
+simulation without cell delays, so glitch power is left out, and the macros' only
+power data are their typical-only views and the specification's per-macro figures.
+Release 2.2 drew 71.05 mW in its window and release 2.1 73.94 mW. Power over the
+whole run was not measured for release 2.3.
 
 
 Hand-off views
@@ -567,7 +586,7 @@ Note these points about the views:
 
 * The budgets that count from the mean clock arrival at the port registers are
   written against the clock at the pin, with that arrival measured on the layout
-  and written in as a number (core_clk 259.5 ps and ring_clk 183.2 ps in func_hs at
+  and written in as a number (core_clk 268.3 ps and ring_clk 178.5 ps in func_hs at
   SS). The arrival depends on the corner, so the constraints come per mode and
   corner.
 * The models hold the 5% derate in their setup and hold arcs, but give
@@ -578,9 +597,9 @@ Note these points about the views:
   clock insertion ignored, 10 ns in scan_shift and scan_capture). It credits the
   insertion of the synchronizers' clocks instead. The boundary constraints carry
   the bound itself, and the top must take the block's share of it from the netlist
-  with its SPEF. In func_hs at SS the flat timing of check-liberty leaves 836.3 ps
-  of the bound on rst_n and 798.6 ps on ring_rst_n, and the model credits about
-  168 ps of insertion to each. The model check leaves these two
+  with its SPEF. In func_hs at SS the flat timing of check-liberty leaves 784.0 ps
+  of the bound on rst_n and 800.9 ps on ring_rst_n, and the model credits about
+  172 ps of insertion to each. The model check leaves these two
   setup figures out of its comparison and lists them.
 * The SRAMs have a typical view only, so every timing figure of the block that
   involves them is an estimate, at every corner.
@@ -588,7 +607,7 @@ Note these points about the views:
   installation for the mean clock arrival and are not meant for the top.
 * The models carry the boundary paths only. The paths inside the block were signed
   off with every clock port driven by BUFx4_ASAP7_75t_R, and their worst hold slack
-  is 8.7 ps at FF. A top that drives a
+  is 8.5 ps at FF. A top that drives a
   clock port with a slower edge or puts other cells on its clock should time the
   block flat, from the netlist with its SPEF, to confirm hold inside it.
 
@@ -607,9 +626,8 @@ each has a bad-input run (the same target with ``-bad``) that must see it fail.
      - the slack of every port, setup and hold, in a stand-in top that holds the
        model, against the netlist with its SPEF under the same constraints, in
        every mode and corner, within 5 ps
-     - passes. Every difference is within 1.2 ps in the functional modes and
-       1.4 ps in the test modes, apart from the reset bound above, which is listed
-       and not compared.
+     - passes. Every difference is within 0.9 ps in every mode, apart from the
+       reset bound above, which is listed and not compared.
    * - ``check-corner-order``
      - the fast, typical and slow models of each mode, table by table: every
        clock-to-output delay, clock insertion and minimum period in the order
@@ -625,8 +643,9 @@ each has a bad-input run (the same target with ``-bad``) that must see it fail.
    * - ``check-standin``
      - a top that instantiates the block from its views alone (LEF, Liberty and the
        boundary SDC) and times every boundary path in each mode and corner
-     - passes. The worst setup slack is 25.6 ps (trig_out, func_hs and func_ls at
-       SS), the worst hold slack 21.6 ps (scan_in[3], func_hs and func_ls at FF).
+     - passes. The worst setup slack is 42.4 ps (trig_stage[2], func_hs and func_ls
+       at SS), the worst hold slack 29.5 ps (ring_in_data[10], scan_shift and
+       scan_capture at FF).
 
 Each bad-input run saw its check fail. The checks ran on the twelve models of
-release 2.2 in ``make signoff``.
+release 2.3 in ``make signoff``.

@@ -1309,8 +1309,8 @@ The rules:
   from registers; the CRC loop keeps its structure. Most decoder groups also load in reset, so
   they leave it known. Registers without reset that gain an enable (b-stage bytes, late flush)
   hold an unknown value until their first valid, which reaches no port. Port registers keep
-  their behaviour. ``make check-ports`` compares every output with release 2.1's RTL, four-state,
-  at every edge and change, in every bench run.
+  their behaviour. Release 2.2 compared every output with release 2.1's RTL, four-state, at every
+  edge and change, in every bench run (``make check-ports`` at its commit).
 * An enable's registers are split into gates of at most 7 bits, the most that keeps the cell
   area at the floorplan within 1% of the outline's formula (check-floorplan). With 7, cells fall
   7.9 um2 against release 2.1 and the die stands 0.29% above the formula; with 8 they fell 166 to
@@ -1643,8 +1643,8 @@ draw now catches 29 of 30 mutants over all modules and 19 of 20 in control logic
        input within this specification fills the buffer.
    * - one lane's aligned bit inverted in lanes_aligned of u_deskew_up
      - all
-     - killed. A lane loses lock between two segments of a message, and the
-       link restart must free the open slot.
+     - killed in 1.x. The signal went with the repairs of release 2.3, in which a
+       lock loss no longer frees an open slot.
    * - slot_trunc[4] of u_rsm_dn, stuck at 0
      - all
      - killed, so not redundant. A message cut at 128 bytes ends with a segment

@@ -32,3 +32,5 @@ power-01-a,"layout A: 8-bit gates, trace registers on multiplexers, leakage reco
 power-01-b,"release 2.2 layout: 7-bit gates, power enables, leakage recovery (flow timing at SS)",12.6,0.0,8.3,0,0,
 record-2.2,sign-off of release 2.2's layout in four modes (make record; SIGNOFF PASS),18.4,0.0,8.7,0,0,12334
 release-2.2,clean make signoff of release 2.2's layout in four modes (SIGNOFF PASS; release bars on the record build),18.4,0.0,8.7,0,0,12334
+flow-2.3-a,"release 2.3 flow: stopped at the finish stage, no SLVT filler (DPL-0050)",,,,,,
+record-2.3,sign-off of release 2.3's layout in four modes (make record; SIGNOFF PASS),14.9,0.0,8.5,0,0,12474

@@ -10,39 +10,39 @@ scan_shift, scan_capture).
 
 <img src="doc/floorplan.png" width="560" alt="floorplan of unipro_lce: macros, units, PLL keep-out and pin sides">
 
-The routed layout of release 2.2 (drawn by `make ship-image` from the build of commit c0495b9) is in
+The routed layout of release 2.3 (drawn by `make ship-image` from the build of commit 6646dc4) is in
 [doc/layout.png](doc/layout.png).
 
 ## Status
 
-Release 2.2 is a new base layout built from rtl/ and flow/ at release 2.1's speed grade, outline,
-pins, modes and abstract, and it draws less logic power. It is a drop-in for 2.1: its abstract is
-byte-identical to 2.1's (check-abstract-2v1), and every output port shows in every cycle what 2.1's
-RTL shows, in all twelve bench runs (check-ports). Release 2.1's read rule of the history port,
-made by ECO 03 on the 2.0 layout, now stands in rtl/, the reference model, the case generator and
-tests/cases. Logic power (total less the macros) over the traffic window of the workload run falls
-from 19.866 to 16.975 mW (85.4%, goal at most 90%), and total power from 73.94 to 71.05 mW (run
-records [runs/power-01.rst](runs/power-01.rst) and [runs/release-2.2.rst](runs/release-2.2.rst)).
-The saving comes from register enables in the decoders and reassembly units, clock gates of up to
-7 bits (2,678 against 2,835), which shrink the clock tree from 721 to 592 buffers, and an LVT to
-RVT recovery after routing.
+Release 2.3 repairs eight faults of release 2.2's RTL that lost or corrupted data on legal input,
+and is a new layout from rtl/ and flow/ at release 2.2's speed grade, outline and pins (run
+records [runs/repair-01.rst](runs/repair-01.rst) and [runs/release-2.3.rst](runs/release-2.3.rst)):
 
-Release 2.2's layout and sign-off inputs are those of commit f715301 (the layout was built from
-c0495b9, 3925e08 adds its record figures and f715301 changes only a bad-input test); the commits
-after it change documents only. `make record` on the build of that layout gave SIGNOFF PASS in four
-modes (28 passed, lock and goals judged, the logic power goal among them), and `make release` on
-the same build gave SIGNOFF PASS (29 passed, record judged). The clean `make signoff THREADS=8` of
-f715301, in a fresh clone beside the home (so that lock is judged) with an empty build folder,
-rebuilt every stage (its final DEF equal to the record build's, SHA-256 dcaf23b1...), passed all 15
-own check steps, the bad inputs included, and gave SIGNOFF PASS in four modes (29 passed; lock,
-goals and record judged); the recovery changed no clock net (report-clock-nets). CI (.ci/run in a fresh
-clone with an empty HOME) passed at 6e96cea (5 passed, 0 failed, 11 minutes).
-[signoff/pending](signoff/pending) is empty.
+- a start-of-burst marker in the first valid words of a lane, and a valid gap inside a burst,
+  no longer lose the burst or cut a frame; a burst ends on a lane's alignment loss or a change of
+  the switch's clock;
+- a burst end no longer frees open command messages (the link restart is the front-end soft reset);
+- trigger events of rejected frames no longer carry reassembly fields;
+- the formatter sends a record in every cycle, so one direction of Rate B's shortest frames keeps
+  every payload;
+- the 8b/10b running disparity is kept per sub-block;
+- the register ring keeps its framing through ring_rst_n, and a reset pulse of any width no longer
+  repeats a ring request.
 
+Each repair has a bench test that fails on release 2.2's RTL and passes now. The abstract equals
+2.1's and 2.2's apart from SLVT implant obstructions over the whole die (check-abstract-2v1), since
+setup repair now uses 300 SLVT cells; every pin and the outline are unchanged, and the timing
+models, netlists, parasitics and GDS are new. The ports show what release 2.2 showed except in
+the repaired cases and in the time at which the formatter's records leave.
+
+A clean `make signoff THREADS=8` of release 2.3 from an empty build has not completed yet; the
+figures below come from the sign-off of the layout in the project's home (run record Release 2.3).
+
+- Release 2.2 (commit 68acc2f) is the power recovery of release 2.1 on a new base layout, built
+  the same way from its commit; its port comparison with 2.1 (`make check-ports`) runs there.
 - Release 2.1 (commit 09a3c5a, tag v2.1) is release 2.0's layout with ECO 03. `git checkout
-  09a3c5a` and `make signoff` there builds the 2.0 layout, makes ECO 03 on it and judges it; its
-  rebuild in a clone with an empty build folder in this release gave SIGNOFF PASS (29 passed, lock
-  not applicable outside the project's home, record 20 of 20) and passed its 14 own check steps.
+  09a3c5a` and `make signoff` there builds the 2.0 layout, makes ECO 03 on it and judges it.
 - Release 2.0 (commit 8b37ba4, tag v2.0) is the 1.15 GHz grade on a new base layout, built the
   same way from its commit.
 - Release 1.2 (commit ec768ea) is release 1.0's layout at 1.0 GHz with ECO 01 and ECO 02, release
@@ -56,8 +56,8 @@ and clock-gate test enable; the PHY input windows and the other port budgets; sk
 port-register skew and clock slew; slew, load and port buffers; placement, routing with no
 violation, DRC and LVS; static IR drop on both rails; equivalence of the placed netlist with the
 RTL and of the final netlist with its synthesis; gate-level simulation; coverage, mutants and
-crossings; the abstract against 2.1's; every port against 2.1's RTL; the replay check after a peer
-AFC in both directions; the trigger-latency test on the RTL and the routed netlist; the
+crossings; the abstract against 2.1's; the eight repairs with their bench tests; the back-pressure
+sweep at 1.0 and 1.15 GHz; the trigger-latency test on the RTL and the routed netlist; the
 clock-switch phase test on the routed netlist at SS, TT and FF; the four-state reset test, the scan
 shift through all 8 chains and the capture test; the hand-off views in four modes with their
 checks; each own check's bad input; the protocol models, with the 2.1 read rule passing and the
@@ -65,17 +65,31 @@ checks; each own check's bad input; the protocol models, with the 2.1 read rule 
 
 Open, none of them a sign-off item:
 
-- Mutant 93 of the sign-off draw survives: the down decoder's first-stage enable stuck at 0 for
-  the timestamp register stops the record timestamps, which the locked bench does not compare. Its
-  test waits until the bench lock is lifted. With seeds 1 and 2 the draws catch 25 and 22 of 30
-  (bar 26 for the sign-off draw), with the same survivors as release 2.1's RTL.
-- The power measures were measured together, not one by one; a layout with the RTL enables alone
-  stopped at the scan-enable stage and was not built again. A first layout with 8-bit gates and
-  the trace output registers on multiplexers lost 0.19 mW on those registers and moved the timing
-  models 10 ps off flat timing on trace_ready, and was withdrawn (run record Power 01).
-- No coarse clock gates: about 0.1 mW more could come off the tree above the register bank's
-  gates, which never open in the window.
-- The leakage recovery saves little at TT (logic leakage 0.025 mW; the macros leak 1.16 mW).
+- Four findings of the review of the repairs describe release 2.2 behaviour and are not mended
+  (design review V1, V2, V3 and V7): an open message that survives exactly 32 unseen frames, the
+  continuation of a message freed by a soft reset opening a message of its own, an EOF entry held
+  in the elastic buffer over a soft reset or lock fall, and slot frees that the specification
+  does not state exactly enough to predict cmd_lost under back-pressure. The outcome at node 5 of
+  a ring run shorter than three words (V9) is not stated.
+- Not played in the bench, only in directed testbenches outside the project: an alignment loss by
+  eight errored words inside a burst, a marker pair inside a running burst, ls_clk bursts merging
+  under a held lock, and valid low on one lane alone. A slotless message with a trigger stage on
+  it and an accepted continuation after a sequence gap are not played either. The reset pulses
+  are played at one offset from the ring_clk edge. The bench's own lane decoder, which feeds its
+  capture figures, still aligns on two consecutive valid words.
+- Mutants of the default draw in the home sign-off run: 27 of 30 killed and 16 of 20 in the
+  control draw (limit 70%). The survivors are mutants 0, 7 and 97 (front-end disparity and comma
+  detection; no test aimed at them yet), 11 and 102 (carried over from release 2.2), and 91 and
+  95 (frame timestamps; the bench's rising-timestamp check was added after that run and is not
+  yet seen to kill them).
+- Back-pressure episodes from 400 cycles at 1.0 GHz and from 600 at 1.15 GHz are not measured:
+  the case generator cannot predict which frames are refused at SOF. Command packets are lost from
+  250 cycles on (interface specification, Order and back-pressure).
+- Logic power in the window rose from 2.2's 16.975 to 17.434 mW with the new engine's registers,
+  the front-end enables and the SLVT cells; it is within the goal. Power over the whole workload
+  run was not measured again for this release.
+- The power measures of release 2.2 were measured together, not one by one. No coarse clock gates.
+  The leakage recovery saves little at TT.
 - The residual of the 2.1 read rule: a frame whose EOF meets an occupied write buffer and that a
   peer AFC makes a replay before its verdict is still flagged without replay_mismatch, unless a
   write of its own entry reaches it (interface specification, where requests meet). The bench
@@ -84,14 +98,12 @@ Open, none of them a sign-off item:
 - scan_capture is not among the locked limits' modes; its entries stand in the sign-off
   configuration only.
 - The shortest clock-switch phase is 1.702 ns at SS, 2 ps over the specification's 1.7 ns.
-- The 250-cycle back-pressure episode of the directed bench run does not overflow the trace queue
-  at 1.15 GHz (100% capture), so that window shows no losses.
 - The capture test uses random patterns, not ATPG. It compares the captured bits, not the primary
   outputs. At-speed capture is not supported (integration notes, Test mode and scan).
 - A frame read as 16 behind that an older frame's acceptance makes 17 behind takes a read and a
   write. A sender within its 16-frame window never sends such a frame; outside it, a later read
   can be refused (history port model, a variant).
-- The size is 64,661 placed instances against the plan's first estimate of 50,000 (see the plan,
+- The size is 66,158 placed instances against the plan's first estimate of 50,000 (see the plan,
   section Size). TRIGGER_STAGES is 2, the plan's lowest.
 - DRC runs on a sample of 66 of the die's 330 windows.
 - The control-symbol type codes are this design's own assignment of the standard's fields and must
@@ -100,40 +112,40 @@ Open, none of them a sign-off item:
   them, the power and the IR drop are estimates. The IR drop takes the specification's SRAM power,
   which is stated at 1.0 GHz.
 
-Figures below come from the record run of release 2.2's layout and the own checks on its build,
-unless the table says otherwise.
+Figures below come from the sign-off run of release 2.3's layout in the project's home (build of
+commit 9062866's layout inputs) and the own checks on its build, unless the table says otherwise.
 
 ## Targets and results
 
 | target (requirements) | limit | measured | from |
 |---|---|---|---|
 | core clock (speed grade) | period <= 1.0 ns; 2.0 goal 0.8695 ns | 0.8695 ns (1.15 GHz), ls_clk 3.478 ns | sign-off goals |
-| setup, every mode at SS, 5% OCV, 3% uncertainty | slack >= 0 | +18.4 ps (func_hs and func_ls; 2.1 +26.7), +4.30 ns (scan_shift and scan_capture) | sign-off |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +8.7 ps (FF, every mode; 2.1 +10.5) | sign-off |
+| setup, every mode at SS, 5% OCV, 3% uncertainty | slack >= 0 | +14.9 ps (func_hs and func_ls; 2.2 +18.4), +4.34 ns (scan_shift and scan_capture) | sign-off |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +8.5 ps (FF, every mode; 2.2 +8.7) | sign-off |
 | PHY input windows (1.6 ns before, 0.45 ns after; func_ls 2.0 / 0.4) | held | held in func_hs and func_ls | sign-off slack |
 | trace and trigger ports (0.45 / 0.4 / 0.55 ns outside) | slack >= 0 | held | sign-off slack |
-| clock skew per domain | 80 ps | 53.2 ps (sign-off); at most 42.7 ps (check-clocks) | sign-off, check-clocks |
-| port-register skew | 5% of the period (43.5 ps) | 26.5 ps | sign-off |
-| insertion, core_clk and ring_clk | 350 ps | 283.5 ps and 188.0 ps (2.1: 304.8 and 202.4) | check-clocks |
-| insertion through the clock muxes | 420 ps | 262.9 ps (wclk_dn), 217.3 ps (wclk_up), 275.3 ps (ls_clk) | check-clocks |
-| clock-switch phases, both ways and from a stopped word clock | >= 1.7 ns | 1.702 ns (SS), 1.708 ns (TT), 1.713 ns (FF) | check-phases-routed |
+| clock skew per domain | 80 ps | 45.4 ps (sign-off); at most 38.3 ps (check-clocks) | sign-off, check-clocks |
+| port-register skew | 5% of the period (43.5 ps) | 21.0 ps | sign-off |
+| insertion, core_clk and ring_clk | 350 ps | 304.1 ps and 194.1 ps, latest sink at SS | check-clocks |
+| insertion through the clock muxes | 420 ps | 250.7 ps (wclk_dn), 217.4 ps (wclk_up), 286.0 ps (ls_clk) | check-clocks |
+| clock-switch phases, both ways and from a stopped word clock | >= 1.7 ns | 1.702 ns (SS), 1.709 ns (TT), 1.712 ns (FF) | check-phases-routed |
 | capture cycle on the routed netlist | every compared bit | 4 patterns at SS and FF, 0 mismatches | check-capture |
 | trigger after the EOF pair leaves its elastic buffer | <= 10 cycles | 8 cycles in all 96 cases (Rate A, Rate B, func_ls), RTL and routed netlist | check-latency |
 | capture at Rate B, both directions | 100% | 100% | bench test=workload |
-| SLVT share | <= 35% (aim 25%) | 0% (LVT 12.5%) | check-vt |
-| logic power in the traffic window (release 2.2 goal) | <= 17.879 mW (90% of 2.1's 19.866) | 16.975 mW (85.4%); clock network 9.24, registers 5.36, other logic 2.37 mW (estimate) | sign-off goals, power |
-| logic power over the whole workload run | below 2.1's 18.589 mW | 15.642 mW (84.1%); total 69.688 mW against 72.635 (estimate) | make power-run |
-| total power in the window | not above 2.1's 73.944 mW | 71.052 mW (estimate) | sign-off power |
-| ports against release 2.1 | every output, every cycle | 12 runs, 0 mismatches | check-ports |
-| abstract against release 2.1 | byte-identical | identical (SHA-256 18d1cf46...) | check-abstract-2v1 |
-| starting utilization | 54% | 53.8% on release 1.2's outline (+0.29% from the formula die) | check-floorplan |
-| static IR drop per rail | 3% | 1.29% VDD, 1.40% VSS (estimate) | sign-off |
+| the eight repairs | each test fails on 2.2, passes now | 8 of 8 | bench (run record Repair 01) |
+| back-pressure, one AFC for 16 frames | (specified) | frames whole to 250 cycles at 1.0 GHz and 400 at 1.15 GHz | make backpressure |
+| SLVT share | <= 35% (aim 25%) | 0.5% (LVT 11.5%) | check-vt |
+| logic power in the traffic window (release 2.2 goal) | <= 17.879 mW (90% of 2.1's 19.866) | 17.434 mW (87.8%; 2.2 16.975); clock network 9.65 mW (estimate) | sign-off goals, power |
+| total power in the window | not above 2.1's 73.944 mW | 71.51 mW (estimate; 2.2 71.05) | sign-off power |
+| abstract against release 2.1 | identical but for SLVT implants | identical apart from whole-die SLVTN and SLVTP obstructions | check-abstract-2v1 |
+| starting utilization | 54% | 54.3% on release 1.2's outline (-0.56% from the formula die) | check-floorplan |
+| static IR drop | 3% | 1.40% (estimate) | sign-off |
 | DRC, LVS | clean | 0 violations, LVS pass | sign-off |
 | outline (locked goal) | at most 32,361 um2, 1.5:1 | 219.13 x 146.07 um = 32,009 um2, pins as in 1.2 | sign-off |
-| placed instances | about 50,000 (first estimate) | 64,661 (58,310 after synthesis), over the estimate | sign-off |
-| clock gates | (not limited) | 2,678 of up to 7 bits (2.1: 2,835) | synthesis, power census |
+| placed instances | about 50,000 (first estimate) | 66,158 (59,321 after synthesis), over the estimate | sign-off |
+| clock gates | (not limited) | 2,763 of up to 7 bits (2.2: 2,678) | synthesis |
 | spare cells | about 1% | 66 groups, 660 cells and 132 tie cells | place stage |
-| coverage and mutants | 90% / 85% and 70% | 97.2% lines, 96.1% branches; 29 of 30, 18 of 20 | sign-off |
+| coverage and mutants | 90% / 85% and 70% | 97.3% lines, 96.1% branches; 27/30 and 16/20 mutants killed | sign-off |
 | hand-off views, four modes | checked | models against flat timing, fast < typical < slow, abstract and stand-in pass | views-checks |
 
 ## Build and test
@@ -150,6 +162,7 @@ It ends with a line of passed and failed steps. Other targets:
 | target | what it does |
 |---|---|
 | `make cases`, `cases-bad` | regenerates `tests/cases/` from the reference model at the core period; the generator refusing a misplaced episode |
+| `make backpressure` | trace_ready low episodes of the directed case's traffic, each in a case of its own at `BP_PERIOD` (default 0.8695 ns; `BP_EPISODES` in cycles): frames whole and command packets lost |
 | `make model` | model-checks the link protocol and the history port, with the 2.0 read rule that must fail (outside CI, about 7 minutes at 4 threads) |
 | `make synth`, `floorplan`, `gp`, `place`, `scan-enable` | the flow through detailed placement and the scan_en tree |
 | `make cts`, `route`, `finish`, `eco-repair`, `vt-recover` | clock trees, routing, the GDS, the ECO stage, and the leakage recovery that gives the layout that ships (build/flow/vt) |
@@ -157,7 +170,6 @@ It ends with a line of passed and failed steps. Other targets:
 | `make views` | the hand-off views of the released layout in four modes at three corners |
 | `make checks`, `make checks-routed` | the own checks on the netlist and on the routed layout |
 | `make check-capture`, `check-capture-bad` | load, capture and unload on the routed netlist with SS and FF delays; the same with one flop's clock made late, which must fail |
-| `make check-ports`, `check-ports-bad` | every output of the RTL against release 2.1's, in every bench run; the same with the trace output register changed, which must fail |
 | `make check-power-window`, `check-power-window-bad`, `power-run` | the power window against the workload run; a window 20 ns late, which must fail; power over the whole run |
 | `make check-latency-bad`, `check-phases-bad`, `check-scan-bad`, `check-floorplan-bad` | each own check on a bad input, which must fail for the planted reason |
 | `make views-checks` | the hand-off views against flat timing, the DEF and the GDS, a top-level stand-in, the corner order of the timing models, and the abstract against release 2.1's |
