@@ -337,6 +337,19 @@ def case_errors(core_period):
         damaged[-1].disparity = 1
         sc.dn.send(damaged + sy.data_frame(0, fsn, payload))
         sc.dn.idle(60)
+
+    # D.7.1 (0x27) in the other column after the neutral D.3.1 (0x23). From positive disparity that
+    # is 111000 1001, one disparity error that leaves the disparity negative, and the sender goes on
+    # from there. Every such symbol turns the disparity, so each lane gets two of them, a neutral
+    # symbol and two more, which puts the 111000 case on both symbol slots of a lane word.
+    sc.note("dn D.7.1 in the other column from both disparities, on both symbol slots of each lane")
+    turned = [0x2327] * 4 + [0x2323] * 2 + [0x2327] * 4
+    fsn, symbols = dn.frame(0, b"".join(value.to_bytes(2, "big") for value in turned))
+    for symbol in symbols[1:1 + len(turned)]:
+        if symbol.data == 0x2327:
+            symbol.disparity = 1
+    sc.dn.send(symbols)
+    sc.dn.idle(60)
     sc.dn.end_burst()
     sc.wait(200)
     sc.ring_read(0x10)
@@ -1265,13 +1278,15 @@ def case_directed(core_period):
     sc.wait(100)
 
     # A lane that loses lock in mid-message ends the burst, and capture resumes at the next marker.
-    # The message goes on across it.
-    sc.note("loss of lock on each up lane and on dn lane 0 between two segments of a message")
+    # The message goes on across it. The data symbols of the lead-in after lock returns hold no comma,
+    # so the lane must not align before the lead-in's one filler.
+    sc.note("loss of lock on each lane between two segments of a message")
     sc.dn.burst()
     sc.up.burst()
     dn.send(0, message(6, sy.pattern(12, 64), eom=1))
     sc.dn.idle(60)
-    for number, (direction, sender, lane) in enumerate(((sc.up, up, 1), (sc.up, up, 0), (sc.dn, dn, 0))):
+    lanes = ((sc.up, up, 1), (sc.up, up, 0), (sc.dn, dn, 0), (sc.dn, dn, 1))
+    for number, (direction, sender, lane) in enumerate(lanes):
         cport = 3 + number
         sender.send(0, message(cport, sy.pattern(40, 70 + number), eom=0))
         direction.idle(100)

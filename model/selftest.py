@@ -443,6 +443,11 @@ def test_disparity_per_sub_block():
     for byte in (0x27, 0x63):
         code, _ = code8b10b.encode(byte, False, 1)
         assert code8b10b.decode(code, -1) == (byte, False, False, True, 1), hex(byte)
+    # D.7 from the other column after positive disparity: 111000 is the error and leaves it negative.
+    for byte in (0x27, 0x47, 0xA7, 0xC7):
+        code, rd_next = code8b10b.wrong_disparity(byte, False, 1)
+        assert _bits(code)[:6] == "111000" and rd_next == -1, hex(byte)
+        assert code8b10b.decode(code, 1) == (byte, False, False, True, -1), hex(byte)
 
 
 def _burst_scenario(build):

@@ -101,9 +101,9 @@ def violation(byte, control, rd):
 def wrong_disparity(byte, control, rd):
     """The code group of the other disparity column. A standard decoder reads
     the byte, flags a disparity error and takes its running disparity from the
-    received blocks, which the encoder then follows."""
-    if not control and byte & 0x1F == 7:
-        raise ValueError("D.7 blocks are neutral in both columns")
+    received blocks, which the encoder then follows. The 6b blocks of D.7 are
+    balanced in both columns, so there the error is 111000 after positive
+    disparity or 000111 after negative, and either turns the disparity."""
     bits, _ = encode_string(byte, control, -rd)
     if bits == encode_string(byte, control, rd)[0]:
         raise ValueError("0x%02X has one code group for both disparities" % byte)
