@@ -806,6 +806,7 @@ Rows V1 to V9 are the findings of a review of the plan, interface specification 
 notes as release 2.3 changes them, read without the RTL or the bench. Nothing was run for the
 review. Five findings are closed by statements in the interface specification. Four describe
 behaviour that release 2.2 had as well, outside the repairs, and stay open (README).
+Row V10 was found while writing a test for a surviving mutant, and stays open too.
 
 .. list-table::
    :header-rows: 1
@@ -875,4 +876,13 @@ behaviour that release 2.2 had as well, outside the repairs, and stay open (READ
        no stated outcome at node 5, and the timestamp origin can be three edges after rst_n.
      - low
      - The timestamp origin now names the third edge. The short run stays open.
+     - none
+   * - V10
+     - A start-of-burst marker whose second byte has a disparity error has no stated outcome.
+       The RTL takes it as a marker and counts the error in code_err, and the reference model
+       takes it as no marker. Found while testing mutant 0 of the default draw, which only this
+       input can reach.
+     - low
+     - Open. The interface specification must state the case before the RTL or the model
+       changes, and mutant 0 then gets its test.
      - none

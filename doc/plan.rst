@@ -1626,6 +1626,9 @@ on the RTL with the hold of an EOF pair followed by a filler (commit fe3ef7b) le
 the last one and again two of the first eight. Each has a case in the ``directed``
 run, and two survive for the reasons given. On the RTL of commit fe3ef7b the same
 draw now catches 29 of 30 mutants over all modules and 19 of 20 in control logic.
+On the repaired RTL of release 2.3 the draw catches 28 of 30 and 19 of 20. The
+last three rows below came with the per-sub-block disparity and the alignment in
+the first valid word.
 
 .. list-table::
    :header-rows: 1
@@ -1685,3 +1688,21 @@ draw now catches 29 of 30 mutants over all modules and 19 of 20 in control logic
        as the last pair of a word, with the CRC in the next word. That filler
        does not hold the entry, so the trigger must come exactly one cycle
        earlier than for the same frame end with a clean filler.
+   * - the 6b block 111000 in the disparity of a decoder of u_fe_dn1, one
+       constant bit inverted
+     - all
+     - killed in the ``errors`` run by D.7.1 sent in the other column after a
+       neutral symbol, on both symbol slots of each lane word, where code_err
+       must count each one
+   * - comma search at one bit position in u_fe_dn1, stuck at 1
+     - control
+     - killed by a relock of dn lane 1 on a lead-in whose only comma is its
+       filler
+   * - the disparity set by the code group before group 2 of u_fe_dn0, when the
+       disparity is not yet known (disp_bad), stuck at 0
+     - all
+     - survives. It matters only in the word in which the lane aligns, with the
+       comma in the third code group, and shows at the ports only if the next
+       code group is the second byte of a start-of-burst marker with a
+       disparity error. The interface specification does not say whether such a
+       marker counts (design review, row V10).
