@@ -75,7 +75,9 @@ Release 1.2 is commit ec768ea (tag v1.2). It is the 1.0 layout with ECO 01 and
 ECO 02 applied, signed off at 1.0 GHz, and is built from its own commit.
 
 The figures below come from the record run of release 2.3's layout and from the
-project's own checks on the same layout, unless another source is named. The worst
+project's own checks on the same layout, unless another source is named. A clean
+sign-off from an empty build made the same layout, byte for byte, with the same
+figures (run record Release 2.3). The worst
 setup slack is 14.9 ps (SS, func_hs and func_ls) and the worst hold slack 8.5 ps
 (FF, every mode).
 
@@ -527,8 +529,9 @@ last record that leaves the block (80 to 2374 ns), in func_hs at TT with core_cl
 total, nearly all of it in the macros. These are estimates. The activity comes from a
 simulation without cell delays, so glitch power is left out, and the macros' only
 power data are their typical-only views and the specification's per-macro figures.
-Release 2.2 drew 71.05 mW in its window and release 2.1 73.94 mW. Power over the
-whole run was not measured for release 2.3.
+Release 2.2 drew 71.05 mW in its window and release 2.1 73.94 mW. Over the whole
+workload run (``make power-run`` on the clean build) release 2.3 draws 70.09 mW, of
+which 16.05 mW is logic (release 2.2: 69.69 and 15.64 mW).
 
 
 Hand-off views

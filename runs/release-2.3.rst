@@ -26,6 +26,25 @@ Runs
   28 passed, failed record.
 * ``make record`` on the same build: SIGNOFF PASS, 28 passed (lock and goals judged, 19 figures
   written to runs/signoff.csv).
+* ``make signoff THREADS=8`` of 8c68835 in a fresh clone, with build/ a link to an empty folder
+  under /var/cache, 14:25 to 15:47. Every stage ran again, and the final DEF equals the home
+  build's (SHA-256 03e28725...). The own checks passed, 14 of 14, and the sign-off command gave
+  ``SIGNOFF PASS unipro_lce: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults``, with record judged. The mutant check caught 27 of 30 and 18 of 20: the timestamp
+  check of eb9057e caught mutants 91 and 95, and 0, 7, 11, 97 and 102 survived.
+* The bench cases of d83aa36 add D.7.1 in the other column to the errors run and a relock of dn
+  lane 1 on a lead-in to the directed run. The mutant check of that commit's sources catches 7
+  and 97 as well. Mutant 0 stays, because only a start-of-burst marker with a disparity error in
+  its second byte reaches it, and that outcome is not specified (design review V10). With that
+  input in a trial case, not committed, the RTL counted one code error where the reference model
+  expected none.
+* ``make signoff THREADS=8`` of 1a1abd4 in the same build, 15:51 to 16:55: the flow stages were
+  kept, the own checks passed 14 of 14 and the sign-off command gave SIGNOFF PASS, 29 passed,
+  with every figure of the clean run and mutants 28 of 30 and 19 of 20.
+* ``make power-run`` on that build: 70.09 mW over the whole workload run, 54.05 mW of it in the
+  SRAM macros (release 2.2: 69.69 mW, 15.64 mW of logic).
+* ``make release THREADS=8`` on that build, 17:00 to 17:24: the release bars, with nothing open,
+  gave SIGNOFF PASS, 29 passed.
 
 Figures
 -------
@@ -45,7 +64,8 @@ die from the formula              +0.29%                -0.56%
 logic power in the window         16.975 mW             17.434 mW
 total power in the window         71.05 mW              71.51 mW
 IR drop                           1.40%                 1.40%
-mutants, default draw             29/30, 18/20          27/30, 16/20
+mutants, default draw             29/30, 18/20          28/30, 19/20
+logic power, whole run            15.642 mW             16.046 mW
 ================================  ====================  ====================
 
 The setup margin fell by 3.5 ps: the worst paths before repair are now the formatter engine's
@@ -55,7 +75,4 @@ The setup margin fell by 3.5 ps: the worst paths before repair are now the forma
 Not run
 -------
 
-* A clean ``make signoff THREADS=8`` from an empty build, which has not completed yet.
-* Power over the whole workload run (``make power-run``).
-* The release bars (``make release``) on the clean build.
 * Mutant draws with seeds other than the default.

@@ -36,8 +36,15 @@ setup repair now uses 300 SLVT cells; every pin and the outline are unchanged, a
 models, netlists, parasitics and GDS are new. The ports show what release 2.2 showed except in
 the repaired cases and in the time at which the formatter's records leave.
 
-A clean `make signoff THREADS=8` of release 2.3 from an empty build has not completed yet; the
-figures below come from the sign-off of the layout in the project's home (run record Release 2.3).
+A clean `make signoff THREADS=8` of commit 8c68835 from an empty build ran every stage, 14 own
+check steps (14 passed) and the sign-off command: SIGNOFF PASS, 29 passed, in func_hs, func_ls,
+scan_shift and scan_capture. Its final DEF is the one that the record run made in the project's
+home (SHA-256 03e28725...). The bench cases of d83aa36 came after it, and `make signoff THREADS=8`
+of 1a1abd4 in the same build redid the own checks and the sign-off command with the same result
+(14 passed, SIGNOFF PASS 29), in which the bench catches 28 of 30 and 19 of 20 mutants. The
+release bars (`make release`) then passed on that build: SIGNOFF PASS, 29 passed. The commits
+after 1a1abd4 change documents and eco/ only. The ECOs of releases 1.2 and 2.1, which the layout
+no longer needs, are kept in [eco/](eco/README.rst) with the commits at which they run.
 
 - Release 2.2 (commit 68acc2f) is the power recovery of release 2.1 on a new base layout, built
   the same way from its commit; its port comparison with 2.1 (`make check-ports`) runs there.
@@ -77,17 +84,17 @@ Open, none of them a sign-off item:
   it and an accepted continuation after a sequence gap are not played either. The reset pulses
   are played at one offset from the ring_clk edge. The bench's own lane decoder, which feeds its
   capture figures, still aligns on two consecutive valid words.
-- Mutants of the default draw in the home sign-off run: 27 of 30 killed and 16 of 20 in the
-  control draw (limit 70%). The survivors are mutants 0, 7 and 97 (front-end disparity and comma
-  detection; no test aimed at them yet), 11 and 102 (carried over from release 2.2), and 91 and
-  95 (frame timestamps; the bench's rising-timestamp check was added after that run and is not
-  yet seen to kill them).
+- Mutant 0 of the default draw survives: it shows at the ports only through a start-of-burst
+  marker whose second byte has a disparity error, whose outcome the interface specification does
+  not state. There the RTL counts the marker and the error, and the reference model takes it as no
+  marker (design review V10). Mutants 11 and 102 survive for the reasons in the plan's mutant
+  table. The draw catches 28 of 30 and 19 of 20.
 - Back-pressure episodes from 400 cycles at 1.0 GHz and from 600 at 1.15 GHz are not measured:
   the case generator cannot predict which frames are refused at SOF. Command packets are lost from
   250 cycles on (interface specification, Order and back-pressure).
 - Logic power in the window rose from 2.2's 16.975 to 17.434 mW with the new engine's registers,
-  the front-end enables and the SLVT cells; it is within the goal. Power over the whole workload
-  run was not measured again for this release.
+  the front-end enables and the SLVT cells; it is within the goal. Over the whole workload run it
+  is 16.05 mW (2.2 15.64), 70.09 mW in total (`make power-run` on the clean build).
 - The power measures of release 2.2 were measured together, not one by one. No coarse clock gates.
   The leakage recovery saves little at TT.
 - The residual of the 2.1 read rule: a frame whose EOF meets an occupied write buffer and that a
@@ -112,8 +119,9 @@ Open, none of them a sign-off item:
   them, the power and the IR drop are estimates. The IR drop takes the specification's SRAM power,
   which is stated at 1.0 GHz.
 
-Figures below come from the sign-off run of release 2.3's layout in the project's home (build of
-commit 9062866's layout inputs) and the own checks on its build, unless the table says otherwise.
+Figures below come from the clean sign-off run of release 2.3 and the own checks on its build
+(run record Release 2.3), and the mutant figures from the run of 1a1abd4, unless the table says
+otherwise.
 
 ## Targets and results
 
@@ -145,7 +153,7 @@ commit 9062866's layout inputs) and the own checks on its build, unless the tabl
 | placed instances | about 50,000 (first estimate) | 66,158 (59,321 after synthesis), over the estimate | sign-off |
 | clock gates | (not limited) | 2,763 of up to 7 bits (2.2: 2,678) | synthesis |
 | spare cells | about 1% | 66 groups, 660 cells and 132 tie cells | place stage |
-| coverage and mutants | 90% / 85% and 70% | 97.3% lines, 96.1% branches; 27/30 and 16/20 mutants killed | sign-off |
+| coverage and mutants | 90% / 85% and 70% | 97.3% lines, 96.1% branches; 28 of 30, 19 of 20 mutants | sign-off |
 | hand-off views, four modes | checked | models against flat timing, fast < typical < slow, abstract and stand-in pass | views-checks |
 
 ## Build and test
