@@ -88,7 +88,8 @@ Open, none of them a sign-off item:
   marker whose second byte has a disparity error, whose outcome the interface specification does
   not state. There the RTL counts the marker and the error, and the reference model takes it as no
   marker (design review V10). Mutants 11 and 102 survive for the reasons in the plan's mutant
-  table. The draw catches 28 of 30 and 19 of 20.
+  table. The draw catches 28 of 30 and 19 of 20. Draws with other seeds were not run for
+  this release.
 - Back-pressure episodes from 400 cycles at 1.0 GHz and from 600 at 1.15 GHz are not measured:
   the case generator cannot predict which frames are refused at SOF. Command packets are lost from
   250 cycles on (interface specification, Order and back-pressure).
