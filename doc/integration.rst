@@ -316,7 +316,8 @@ and have no hold check.
        direction is undisturbed, and the top sees nothing but the missing records.
 
 The testbench holds rst_n low for 40 ns at start and for 50 to 100 ns in
-mid-traffic, and ring_rst_n for 100 ns. Shorter pulses are not tested.
+mid-traffic, and ring_rst_n for 100 ns, and plays pulses of 0.3, 1, 3 and 5 ns
+of each, 0.5 ns after a ring_clk edge.
 
 
 Test mode and scan
