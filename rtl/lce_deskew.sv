@@ -49,6 +49,7 @@ module lce_deskew
 
   lce_sym_t [1:0][1:0] out_sym;   // [lane][0 earlier, 1 later]
   logic [1:0][1:0]     out_ready;
+  logic [1:0][1:0]     out_before_marker;
   logic [1:0]          pair_ok;
   logic [1:0]          pair_write;
   lce_pair_t [1:0]     pair;
@@ -143,7 +144,10 @@ module lce_deskew
 
   // PAIRS
   // A symbol is ready when it is in the delay line or in this cycle's word.
-  // Pair A takes each lane's head symbol, pair B the one after it.
+  // Pair A takes each lane's head symbol, pair B the one after it. While a
+  // lane's marker waits for the other lane's, that lane pairs only the symbols
+  // ahead of its marker, so that nothing from the marker on leaves before the
+  // start sets the heads to the markers.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       use_head[l] = start ? marker_age[l] : head[l];
@@ -153,11 +157,14 @@ module lce_deskew
       out_sym[l][1] = marker_to_filler(tap_sym[l][next_index[l]]);
       out_ready[l][0] = use_head[l] >= lowest[l];
       out_ready[l][1] = use_head[l] >= lowest[l] + 3'd1;
+      out_before_marker[l][0] = start || !marker_now[l] || use_head[l] > marker_age[l];
+      out_before_marker[l][1] = start || !marker_now[l] || use_head[l] > marker_age[l] + 3'd1;
     end
     for (int p = 0; p < 2; p++) begin
       pair[p].sym0 = out_sym[0][p];
       pair[p].sym1 = out_sym[1][p];
-      pair_ok[p] = active && out_ready[0][p] && out_ready[1][p];
+      pair_ok[p] = active && out_ready[0][p] && out_ready[1][p] &&
+                   out_before_marker[0][p] && out_before_marker[1][p];
       pair_write[p] = pair_ok[p] && !(is_filler(pair[p].sym0) && is_filler(pair[p].sym1));
     end
     for (int l = 0; l < 2; l++) begin
