@@ -494,6 +494,39 @@ def case_modes(core_period):
     sc.ring_read(0x10)
     sc.ring_read(0x11)
     sc.ring_read(0x15)
+
+    # MARKER PAIRS UNDER HELD LOCK
+    # Two bursts on ls_clk with valid low and lock high between them are one burst to the front end,
+    # which pairs the lanes again from the second pair of markers. In the second burst one lane's
+    # marker comes 2, 3 or 4 symbols after the other's, up to the two words of skew that the PHY may
+    # give, and the first frame starts on lane 0 or on lane 1. Each pair of bursts must give its two
+    # frames, both accepted, and one burst start and end, with crc_err dn unchanged.
+    sc.dn.set_ls_mode(1)
+    pairs = (
+        ((0, 2), 30, 0, 66), ((0, 3), 30, 0, 299), ((0, 2), 2, 0, 150), ((0, 3), 2, 0, 66),
+        ((2, 0), 30, 0, 299), ((3, 0), 30, 0, 150), ((2, 0), 2, 0, 66), ((3, 0), 2, 0, 299),
+        ((0, 2), 30, 1, 150), ((3, 0), 30, 1, 66), ((0, 3), 2, 1, 299),
+        ((0, 4), 30, 0, 66), ((4, 0), 2, 1, 150), ((0, 4), 2, 1, 299), ((4, 0), 30, 0, 66),
+    )
+    for number, (lags, length, first_lane, gap_ns) in enumerate(pairs):
+        late = 1 if lags[1] else 0
+        sc.note("dn burst pair %d on ls_clk with lock held: valid low for %d ns, then lane %d's marker %d "
+                "symbols after lane %d's, %d-byte frames, the second frame's SOF on lane %d"
+                % (number, gap_ns, late, max(lags), 1 - late, length, first_lane))
+        sc.dn.burst(lead_in=2, hold=16, marker_first=True)
+        dn.send(0, raw(length, 230 + 2 * number))
+        sc.dn.send([sy.filler() for _ in range(8)])
+        sc.dn.next_burst(gap_ns, lead_in=2, lags=lags)
+        sc.dn.send([sy.filler() for _ in range(first_lane)])
+        dn.send(0, raw(length, 231 + 2 * number))
+        sc.dn.send([sy.filler() for _ in range(8)])
+        sc.dn.end_burst(release_lock=True)
+        sc.wait(100)
+        sc.dn.realign((0, 0))
+    sc.dn.set_ls_mode(0)
+    sc.ring_read(0x10)
+    sc.ring_read(0x11)
+    sc.ring_read(0x15)
     return sc
 
 

@@ -3,7 +3,7 @@ import random
 from .lce_model import code8b10b, crc16
 from .lce_model import records as rec
 from .lce_model import symbols as sy
-from .lce_model.phy import Lane, LaneReceiver, front_end, word_clock_left
+from .lce_model.phy import Lane, LaneReceiver, Word, front_end, word_clock_left
 from .lce_model.receiver import NO_REFERENCE, Ambiguous, Delineator, Reassembly, Receiver
 from .lce_model.scenario import Scenario
 
@@ -546,6 +546,79 @@ def test_case_words():
             sent = sum(symbol.code_err for word in direction.words if word.valid == 3
                        for symbol in word.symbols)
             assert errors == sent, (scenario.name, direction.name, errors, sent)
+
+
+def _lane_segments(segments, gap_words=3):
+    """ls_clk words from per-lane symbol lists, segment by segment, with valid low on both lanes
+    and lock high between segments. The lanes of a segment hold equally many symbols, an even
+    number, so that their words end together."""
+    lanes = (Lane(), Lane())
+    words = []
+    for number, segment in enumerate(segments):
+        if number:
+            words += [Word(0.0, 4.0, False, [], (0, 0), valid=0, lock=3)] * gap_words
+        assert len(segment[0]) == len(segment[1]) and len(segment[0]) % 2 == 0
+        for lane, symbols in zip(lanes, segment):
+            for symbol in symbols:
+                lane.push(symbol)
+        for _ in range(len(segment[0]) // 2):
+            words.append(Word(0.0, 4.0, False, [], (lanes[0].pop_word(), lanes[1].pop_word())))
+    return words
+
+
+def test_marker_pair_in_burst():
+    """A marker pair inside a running burst pairs the lanes again from the two markers. The old
+    queues pair while both hold symbols, and what is left of the later lane's ahead of its marker is
+    dropped."""
+    f, marker = sy.filler(), sy.sob()
+
+    def data_run(base, count):
+        return [sy.data(base + index) for index in range(count)]
+
+    a, b, c, x = data_run(0x1100, 10), data_run(0x2200, 6), data_run(0x3300, 4), data_run(0x4400, 3)
+    cases = [
+        # lane 1's marker 2 symbols later, two data symbols of lane 1 ahead of it
+        ([([f, f, marker] + a[0:6:2] + [f, f], [f, f, marker] + a[1:6:2] + [f, f]),
+          ([f] * 4 + [marker] + b[0::2] + [f] * 4, [f] * 4 + x[:2] + [marker] + b[1::2] + [f] * 2)],
+         a[:6] + b),
+        # lane 0's marker 3 symbols later, three data symbols of lane 0 ahead of it
+        ([([f, f, marker] + a[0:6:2] + [f, f], [f, f, marker] + a[1:6:2] + [f, f]),
+          ([f] * 4 + x + [marker] + b[0::2] + [f] * 3, [f] * 4 + [marker] + b[1::2] + [f] * 6)],
+         a[:6] + b),
+        # lane 1 two symbols behind from the start: the old queues still pair after lane 0's marker
+        ([([f, f, marker] + a[0::2][:5], [f, f, f, f, marker] + a[1::2][:3]),
+          (c[0::2] + [marker] + b[0::2] + [f, f], a[1::2][3:] + c[1::2] + [marker] + b[1::2])],
+         a + c + b),
+    ]
+    for number, (segments, sent) in enumerate(cases):
+        decoded, errors = front_end(_lane_segments(segments))
+        expected = [(False, symbol.data, False) for symbol in sent]
+        assert errors == 0 and decoded == expected, (number, decoded)
+
+    # The PHY stimulus: a second burst on ls_clk under held lock, with one lane's marker late
+    def pair(scenario, lags, first_lane):
+        scenario.dn.set_ls_mode(1)
+        scenario.dn.burst(lead_in=2, hold=16, marker_first=True)
+        scenario.dn.send(sy.data_frame(0, 3, sy.pattern(30, 1)) + [f] * 8)
+        scenario.dn.next_burst(100, lags=lags)
+        scenario.dn.send([f] * first_lane + sy.data_frame(0, 4, sy.pattern(30, 2)) + [f] * 8)
+        scenario.dn.end_burst(release_lock=True)
+        scenario.wait(100)
+
+    for lags, first_lane in (((0, 2), 0), ((0, 3), 1), ((2, 0), 0), ((0, 4), 1), ((4, 0), 0)):
+        scenario, headers = _burst_scenario(lambda scenario: pair(scenario, lags, first_lane))
+        frames = [header for header in headers if header >> 124 == 1]
+        assert frames == [rec.frame_header(0, 0, fsn, 30, rec.ACCEPTED) for fsn in (3, 4)], (lags, frames)
+        changes = [(header >> 120) & 7 for header in headers if header >> 124 == 3]
+        assert changes == [rec.BURST_START, rec.BURST_END], (lags, changes)
+        decoded, _ = front_end(scenario.dn.words)
+        assert decoded == [(s.ctrl, s.data, False) for s in _sent_capture(scenario, scenario.dn)], lags
+    for lags in ((0, 5), (5, 0), (1, 6)):
+        try:
+            _burst_scenario(lambda scenario: pair(scenario, lags, 0))
+            raise AssertionError("marker skew %s not refused" % (lags,))
+        except ValueError as error:
+            assert "more than 2 words of lane skew" in str(error), error
 
 
 def test_bench_cycles():

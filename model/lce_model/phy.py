@@ -1,9 +1,12 @@
+import math
 from collections import deque
 
 from . import code8b10b
 from .symbols import FILLER_CODE, K28_5, SOB_CODE, data, filler, sob
 
 WORD_SYMBOLS = 4
+WORD_BITS = 40
+MARKER_SKEW_WORDS = 2
 TRAILING_EDGES = 4
 SHORTEST_GAP_NS = 64.0
 LS_CORE_CYCLES = 4
@@ -195,12 +198,42 @@ class Direction:
         self.pause(hold)
         for _ in range(lead_in):
             self.send([filler() for _ in range(WORD_SYMBOLS)])
+        self._check_marker_skew()
         if marker_first:
             self.send([sob(), sob()])
             self.sob_times.append(self._start_time())
             return
         self.send([filler(), filler(), sob(), sob()])
         self.sob_times.append(self.words[-1].time)
+
+    def next_burst(self, gap_ns, lead_in=2, lags=(0, 0)):
+        """The next burst on ls_clk while lock stays high: valid low on both lanes for gap_ns, lead_in
+        words of fillers, then each lane's marker after lags[lane] fillers of its own. The markers open
+        a word as with marker_first, and what is sent next fills it. The front end keeps one burst
+        across the two."""
+        if not self.in_burst or not self.ls_mode:
+            raise ValueError("%s: the next burst under held lock follows an open burst on ls_clk" % self.name)
+        self.pad()
+        self.pause(max(1, math.ceil(gap_ns / self.word_period() - 1e-6)))
+        for _ in range(lead_in):
+            self.send([filler() for _ in range(WORD_SYMBOLS)])
+
+        # Extra fillers go straight into one lane's bit stream, so that lane stays behind by them
+        # until its bit phase is set again with lock low.
+        for lane, count in zip(self.lanes, lags):
+            for _ in range(count):
+                lane.push(filler())
+        self._check_marker_skew()
+        self.send([sob(), sob()])
+        self.sob_times.append(self._start_time())
+
+    # The markers go into both lanes next, so each lands behind the bits that its lane still holds,
+    # and the difference is their skew at the pins.
+    def _check_marker_skew(self):
+        apart = abs(len(self.lanes[0].bits) - len(self.lanes[1].bits))
+        if apart > MARKER_SKEW_WORDS * WORD_BITS:
+            raise ValueError("%s: start-of-burst markers %d bits apart, more than %d words of lane skew"
+                             % (self.name, apart, MARKER_SKEW_WORDS))
 
     def end_burst(self, release_lock=None):
         """A burst on ls_clk that keeps lock runs on into the next one, so there lock falls with the end
@@ -372,11 +405,13 @@ def word_clock_left(previous, word):
 
 def front_end(words):
     """The symbols that a direction's front end passes on, as (ctrl, data, code_err), from the lanes'
-    words. Each lane starts at its start-of-burst marker and the lanes are paired from there. The
-    burst ends when a lane loses its alignment, or when an HS word clock stops, and then waits for
-    the next markers. Also returns the code errors that the lanes decoded."""
+    words. Each lane starts at its start-of-burst marker and the lanes are paired from there. A marker
+    pair inside a running burst pairs the lanes again from the two markers. The burst ends when a lane
+    loses its alignment, or when an HS word clock stops, and then waits for the next markers. Also
+    returns the code errors that the lanes decoded."""
     lanes = (LaneReceiver(), LaneReceiver())
     queues = ([], [])
+    rejoined = [None, None]
     started = [False, False]
     burst = False
     paired = []
@@ -388,6 +423,7 @@ def front_end(words):
             burst = False
             started = [False, False]
             queues = ([], [])
+            rejoined = [None, None]
         previous = word
         lost = False
         for lane in (0, 1):
@@ -396,19 +432,36 @@ def front_end(words):
             lost = lost or loss
             errors += sum(1 for symbol in symbols if symbol[2])
             for symbol in symbols:
+                is_marker = symbol[:2] == marker and not symbol[2]
                 if not started[lane]:
-                    started[lane] = symbol[:2] == marker and not symbol[2]
+                    started[lane] = is_marker
                     continue
-                queues[lane].append(symbol)
+                if burst and is_marker and rejoined[lane] is None:
+                    rejoined[lane] = []
+                if rejoined[lane] is None:
+                    queues[lane].append(symbol)
+                else:
+                    rejoined[lane].append(symbol)
         if lost:
             burst = False
             started = [False, False]
             queues = ([], [])
+            rejoined = [None, None]
             continue
         if all(started):
             burst = True
         while burst and queues[0] and queues[1]:
             paired.append(queues[0].pop(0))
             paired.append(queues[1].pop(0))
+
+        # MARKER PAIR INSIDE A BURST
+        # The old queues pair while both hold symbols. Once both markers have come, what is left of
+        # them is dropped, as ahead of a marker at the start of a burst.
+        if burst and rejoined[0] is not None and rejoined[1] is not None:
+            queues = tuple(rejoined)
+            rejoined = [None, None]
+            while queues[0] and queues[1]:
+                paired.append(queues[0].pop(0))
+                paired.append(queues[1].pop(0))
     filler = (True, FILLER_SYMBOL)
     return [symbol for symbol in paired if symbol[:2] not in (filler, marker) or symbol[2]], errors
