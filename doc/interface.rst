@@ -582,7 +582,8 @@ The descriptor queues and the command slots limit the tolerance of back-pressure
 which is counted in core cycles. The design plan, section Trace buffer, gives the
 estimate. Measured in simulation with 32-byte command UPIUs and responses in both
 directions at Rate B, 96 frames per direction around each episode, on the RTL of
-release 2.3 (``make backpressure`` and its run record):
+release 2.4 (``make backpressure`` and its run records). The row of two episodes was
+measured on the RTL of release 2.3 only:
 
 .. list-table::
    :header-rows: 1

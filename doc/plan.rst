@@ -37,6 +37,8 @@ its input.
 2. The deskew unit aligns the two lanes on the start-of-burst marker (up to two
    words of lane skew, counted in valid words) and forms pairs. Lane 0 carries the
    even symbol and lane 1 the odd one, so each word clock edge gives two pairs.
+   At a marker pair inside a running burst it pairs nothing from the first lane's
+   marker on until the other lane's marker has come, and then starts from both.
 3. The elastic buffer (8 entries of two pairs) crosses into core_clk with Gray
    pointers and gives one pair per core cycle. Filler pairs are dropped before the
    write. An entry whose last symbol is an EOF, or whose last pair is an EOF and a
@@ -645,13 +647,14 @@ The bench (test=directed) plays this traffic, 96 frames in each direction around
 each episode, and prints the share of frames that keep their payload
 (bench_afc16_capture_pct_10, _40 and _250 in sign-off). ``make backpressure`` plays
 each episode in a case of its own at a given core period and also counts the
-command packets lost. On the RTL of release 2.3 every frame stays whole at 10, 40
+command packets lost. On the RTL of release 2.4 every frame stays whole at 10, 40
 and 250 cycles at 1.0 GHz and 1.15 GHz, and at 400 cycles at 1.15 GHz, so the
 estimate errs on the safe side. Command packets are lost from 250 cycles on (6 at
 1.15 GHz, 12 at 1.0 GHz), because messages wait for slots while their packets stay
 queued. With one AFC a frame, one 250-cycle episode loses no packet at 1.15 GHz and
-4 at 1.0 GHz, and two such episodes 16 at 1.0 GHz. The interface specification
-(section Order and back-pressure) states these figures as the tolerance. Longer
+4 at 1.0 GHz, and two such episodes lost 16 at 1.0 GHz on the RTL of release 2.3.
+The interface specification (section Order and back-pressure) states these figures
+as the tolerance. Longer
 episodes were not measured on this RTL, because the case generator refuses an
 episode whose frame admission it cannot predict.
 
@@ -1626,7 +1629,7 @@ on the RTL with the hold of an EOF pair followed by a filler (commit fe3ef7b) le
 the last one and again two of the first eight. Each has a case in the ``directed``
 run, and two survive for the reasons given. On the RTL of commit fe3ef7b the same
 draw now catches 29 of 30 mutants over all modules and 19 of 20 in control logic.
-On the repaired RTL of release 2.3 the draw catches 28 of 30 and 19 of 20. The
+On the repaired RTL of releases 2.3 and 2.4 the draw catches 28 of 30 and 19 of 20. The
 last three rows below came with the per-sub-block disparity and the alignment in
 the first valid word.
 
