@@ -10,6 +10,23 @@ stands in a 30 x 30 um keep-out at the block's south-west corner, and every cloc
 enters on the south edge next to it. The behaviour at the ports is given in the
 interface specification, and the reasons behind the numbers in the design plan.
 
+Release 2.4 repairs the lane deskew of release 2.3 on a new layout at the same
+grade, outline and pins. For the top:
+
+* Every pin and the outline are those of releases 2.1 to 2.3. The abstract equals
+  2.1's apart from SLVTN and SLVTP obstructions over the whole die
+  (check-abstract-2v1).
+* The function changes at a start-of-burst marker pair inside a running burst
+  alone, as on ls_clk with lock held between two bursts and the lanes paired anew:
+  each symbol leaves the deskew once, so the frame that release 2.3 added there,
+  with crc_err, is gone.
+* The layout is new, so the top must take the timing models, netlists, parasitics,
+  constraints and GDS of release 2.4 and time the block again. The timing model
+  pins are unchanged. The layout has 60,098 RVT cells (90.2%), 3,696 LVT cells
+  (5.5%) and 2,811 SLVT cells (4.2%).
+* Logic power in the traffic window of the workload run is 17.146 mW and total power
+  71.23 mW (estimates, see Power).
+
 Release 2.3 repairs eight faults of release 2.2's RTL (design review F1 to F8) on a
 new layout at the same grade, outline and pins. For the top:
 
@@ -25,12 +42,8 @@ new layout at the same grade, outline and pins. For the top:
 * ring_in_strobe must have been low for one ring cycle after power-up, which starts
   the node's request framing. A request whose header arrives before the third ring
   cycle after ring_rst_n rises is dropped whole (see Resets).
-* The layout is new, so the top must take the timing models, netlists, parasitics,
-  constraints and GDS of release 2.3 and time the block again. The timing model pins
-  are unchanged. The layout has 58,221 RVT cells (88.0%), 7,637 LVT cells (11.5%) and
-  300 SLVT cells (0.5%).
-* Logic power in the traffic window of the workload run is 17.434 mW and total power
-  71.51 mW (estimates, see Power).
+* Its layout had 58,221 RVT cells (88.0%), 7,637 LVT cells (11.5%) and 300 SLVT
+  cells (0.5%), 17.434 mW of logic power in the traffic window and 71.51 mW in all.
 
 Release 2.2 (commit 68acc2f) is a new base layout of the same block with less logic
 power, and a drop-in for release 2.1. For the top:
@@ -74,12 +87,11 @@ again. What differs from release 1.2:
 Release 1.2 is commit ec768ea (tag v1.2). It is the 1.0 layout with ECO 01 and
 ECO 02 applied, signed off at 1.0 GHz, and is built from its own commit.
 
-The figures below come from the record run of release 2.3's layout and from the
+The figures below come from the record run of release 2.4's layout and from the
 project's own checks on the same layout, unless another source is named. A clean
 sign-off from an empty build made the same layout, byte for byte, with the same
-figures (run record Release 2.3). The worst
-setup slack is 14.9 ps (SS, func_hs and func_ls) and the worst hold slack 8.5 ps
-(FF, every mode).
+figures (run record Release 2.4). The worst setup slack is 20.5 ps (SS, func_hs and func_ls)
+and the worst hold slack 8.4 ps (FF, every mode).
 
 .. image:: floorplan.png
    :width: 640
@@ -124,8 +136,8 @@ pin centres on the final layout, from the south-west corner.
 
 The floorplan takes the outline (219.132 x 146.070 um) and the place of every pin
 from the release 1.2 layout. It keeps that outline only while it lies within 1% of
-the die that the starting utilization of 54% gives, and the die of release 2.3 lies
-0.56% below that die. The abstract of release 2.0 has 363 pins, the two
+the die that the starting utilization of 54% gives, and the die of release 2.4 lies
+0.70% below that die. The abstract of release 2.0 has 363 pins, the two
 supplies included. They were compared with the abstract of release 1.2, rebuilt from
 its commit, and are identical in name, direction, use, layer and rectangle.
 
@@ -401,7 +413,7 @@ and 2.0 ns after it, counted from the mean clock arrival of the block's register
 which is the budget of the scan ports.
 
 The net is a tree that a flow stage builds after placement from the places of its
-sinks. It removes the 890 buffers that placement repair had put on the net, halves
+sinks. It removes the 865 buffers that placement repair had put on the net, halves
 the SE pins by place nine times, each group along its longer side, and gives every
 group of levels 0, 3, 6 and 9 a buffer at the centre of its sinks. Below the port
 buffer beside the pin there are 1 BUFx12f, 8 BUFx8, 64 BUFx6f and 512 BUFx4f
@@ -416,20 +428,21 @@ The record run times scan_en to all 22,687 SE pins in scan_capture:
    :widths: 60 40
 
    * - scan_en in scan_capture
-     - release 2.3
+     - release 2.4
    * - buffers, port buffer included
      - 586 in 5 levels
    * - largest fanout of a buffer
      - 45
+   * - delay from the port to an SE pin, SS
+     - 359.3 to 501.7 ps
+   * - slew at an SE pin, SS
+     - 156.5 to 236.3 ps
    * - worst setup slack at an SE pin, SS
-     - 6,993.6 ps (clockgate$_2423)
+     - 6,986.7 ps (clockgate$_2146)
    * - worst hold slack at an SE pin, SS
-     - 276.7 ps (u_eb_up.mem[627])
+     - 264.4 ps (u_deskew_dn.wr_pair[42])
    * - worst hold slack at an SE pin, FF
-     - 153.5 ps (u_dec_dn.s1_data0[15])
-
-The delay from the pin to the SE pins and their slew were not measured on this
-layout.
+     - 156.3 ps (u_deskew_dn.wr_pair[42])
 
 Patterns
 ~~~~~~~~
@@ -451,10 +464,10 @@ timing alone. ``make check-capture-bad`` raises one capture flop's clock-pin del
 in the FF delay file above its hold slack, and the check must then fail and name
 that flop.
 
-On the layout of release 2.3 the check ran 4 patterns at SS and at FF, with 19,746 to
-19,899 bits compared in each and 0 mismatches (114, 178, 25 and 50 bits unknown in the
+On the layout of release 2.4 the check ran 4 patterns at SS and at FF, with 19,707 to
+19,860 bits compared in each and 0 mismatches (192, 217, 64 and 178 bits unknown in the
 zero-delay run and not compared). The bad input, with the clock of
-u_dec_up.peer_q[1] made late, failed as it must and named that flop.
+u_deskew_dn.prev1_sym[37] made late, failed as it must and named that flop.
 
 The test has these limits. The patterns are random, not generated by ATPG. The
 primary outputs are not compared. The simulator reports timing checks without
@@ -525,14 +538,14 @@ Power
 
 Power is judged over the traffic of the workload run, from the first PHY word to the
 last record that leaves the block (80 to 2374 ns), in func_hs at TT with core_clk at
-869.5 ps. The record run gives 71.51 mW there: 54.08 mW for the SRAM macros and
-17.43 mW of logic, of which 9.65 mW is the clock network; leakage is 1.19 mW of the
+869.5 ps. The record run gives 71.23 mW there: 54.08 mW for the SRAM macros and
+17.15 mW of logic, of which 9.21 mW is the clock network; leakage is 1.21 mW of the
 total, nearly all of it in the macros. These are estimates. The activity comes from a
 simulation without cell delays, so glitch power is left out, and the macros' only
 power data are their typical-only views and the specification's per-macro figures.
-Release 2.2 drew 71.05 mW in its window and release 2.1 73.94 mW. Over the whole
-workload run (``make power-run`` on the clean build) release 2.3 draws 70.09 mW, of
-which 16.05 mW is logic (release 2.2: 69.69 and 15.64 mW).
+Release 2.3 drew 71.51 mW in its window, release 2.2 71.05 mW and release 2.1
+73.94 mW. Over the whole workload run (``make power-run``) release 2.4 draws
+69.76 mW, of which 15.71 mW is logic (release 2.3: 70.09 and 16.05 mW).
 
 
 Hand-off views
@@ -590,7 +603,7 @@ Note these points about the views:
 
 * The budgets that count from the mean clock arrival at the port registers are
   written against the clock at the pin, with that arrival measured on the layout
-  and written in as a number (core_clk 268.3 ps and ring_clk 178.5 ps in func_hs at
+  and written in as a number (core_clk 241.9 ps and ring_clk 171.2 ps in func_hs at
   SS). The arrival depends on the corner, so the constraints come per mode and
   corner.
 * The models hold the 5% derate in their setup and hold arcs, but give
@@ -601,9 +614,9 @@ Note these points about the views:
   clock insertion ignored, 10 ns in scan_shift and scan_capture). It credits the
   insertion of the synchronizers' clocks instead. The boundary constraints carry
   the bound itself, and the top must take the block's share of it from the netlist
-  with its SPEF. In func_hs at SS the flat timing of check-liberty leaves 784.0 ps
-  of the bound on rst_n and 800.9 ps on ring_rst_n, and the model credits about
-  172 ps of insertion to each. The model check leaves these two
+  with its SPEF. In func_hs at SS the flat timing of check-liberty leaves 818.9 ps
+  of the bound on rst_n and 793.5 ps on ring_rst_n, and the model credits 183 ps
+  and 165 ps of insertion to them. The model check leaves these two
   setup figures out of its comparison and lists them.
 * The SRAMs have a typical view only, so every timing figure of the block that
   involves them is an estimate, at every corner.
@@ -611,7 +624,7 @@ Note these points about the views:
   installation for the mean clock arrival and are not meant for the top.
 * The models carry the boundary paths only. The paths inside the block were signed
   off with every clock port driven by BUFx4_ASAP7_75t_R, and their worst hold slack
-  is 8.5 ps at FF. A top that drives a
+  is 8.4 ps at FF. A top that drives a
   clock port with a slower edge or puts other cells on its clock should time the
   block flat, from the netlist with its SPEF, to confirm hold inside it.
 
@@ -630,7 +643,7 @@ each has a bad-input run (the same target with ``-bad``) that must see it fail.
      - the slack of every port, setup and hold, in a stand-in top that holds the
        model, against the netlist with its SPEF under the same constraints, in
        every mode and corner, within 5 ps
-     - passes. Every difference is within 0.9 ps in every mode, apart from the
+     - passes. Every difference is within 0.8 ps in every mode, apart from the
        reset bound above, which is listed and not compared.
    * - ``check-corner-order``
      - the fast, typical and slow models of each mode, table by table: every
@@ -647,9 +660,9 @@ each has a bad-input run (the same target with ``-bad``) that must see it fail.
    * - ``check-standin``
      - a top that instantiates the block from its views alone (LEF, Liberty and the
        boundary SDC) and times every boundary path in each mode and corner
-     - passes. The worst setup slack is 42.4 ps (trig_stage[2], func_hs and func_ls
-       at SS), the worst hold slack 29.5 ps (ring_in_data[10], scan_shift and
-       scan_capture at FF).
+     - passes. The worst setup slack is 70.8 ps (trig_stage[2], func_hs and func_ls
+       at SS), the worst hold slack 26.6 ps (scan_in[4], func_hs and func_ls at
+       FF).
 
 Each bad-input run saw its check fail. The checks ran on the twelve models of
-release 2.3 in ``make signoff``.
+release 2.4 in ``make signoff``.

@@ -35,3 +35,5 @@ release-2.2,clean make signoff of release 2.2's layout in four modes (SIGNOFF PA
 flow-2.3-a,"release 2.3 flow: stopped at the finish stage, no SLVT filler (DPL-0050)",,,,,,
 record-2.3,sign-off of release 2.3's layout in four modes (make record; SIGNOFF PASS),14.9,0.0,8.5,0,0,12474
 release-2.3,"clean make signoff of release 2.3's layout in four modes (SIGNOFF PASS), again with the new bench cases, and the release bars",14.9,0.0,8.5,0,0,12474
+record-2.4,sign-off of release 2.4's layout in four modes (make record; SIGNOFF PASS),20.5,0.0,8.4,0,0,12529
+release-2.4,"clean make signoff of release 2.4's layout in four modes (SIGNOFF PASS), and the release bars",20.5,0.0,8.4,0,0,12529
