@@ -263,7 +263,7 @@ line-state record. Pairing stops at the first lane's marker and goes on from bot
 markers once the other lane's has come, so every symbol leaves once. Symbols of the
 other lane ahead of its marker that were not yet paired are dropped, as at the start
 of a burst. A marker on one lane alone inside a burst is outside the obligations
-below, and symbols next to it can be lost.
+below, and the symbols after it can be lost or paired wrongly.
 
 The PHY must meet these obligations:
 

@@ -78,11 +78,10 @@ Open, none of them a sign-off item:
   both lanes between the two bursts and markers without code errors. A marker pair inside an HS
   burst or without a valid gap, the up direction, a marker with a code error, skew beyond two
   words and a marker on one lane alone are not played. A marker on one lane alone inside a burst
-  is outside the PHY obligations, and symbols next to it can be lost (interface specification,
-  PHY interface): by a reading of the RTL, not simulated, the deskew now holds its pairs for up to
-  three words there, where release 2.3 passed such a marker as a filler. The bench's own lane pairing, which feeds its capture figures and trigger
-  latency, clears a lane's queue at a new marker, which differs from the RTL's rule only where
-  no valid gap comes between the bursts.
+  is outside the PHY obligations, and the symbols after it can be lost or paired wrongly
+  (interface specification, PHY interface). The bench's own lane pairing, which feeds its capture
+  figures and trigger latency, clears a lane's queue at a new marker, which differs from the RTL's
+  rule only where no valid gap comes between the bursts.
 - Mutant 0 of the default draw survives: it shows at the ports only through a start-of-burst
   marker whose second byte has a disparity error, whose outcome the interface specification does
   not state. There the RTL counts the marker and the error, and the reference model takes it as no
