@@ -29,10 +29,17 @@ module lce_deskew
   lce_sym_t [1:0][TAPS-1:0] tap_sym;
   logic [1:0]      word_in;
 
-  logic [1:0]      marker_held;
-  logic [1:0][2:0] marker_index_q;
+  logic [1:0][TAPS-1:0] marker_held;   // [lane][tap]
+  logic [1:0][TAPS-1:0] marker_map;
+  logic [1:0][TAPS-1:0] marker_left;
   logic [1:0]      marker_now;
   logic [1:0][2:0] marker_age;
+  logic [1:0]      later_now;
+  logic [1:0][2:0] later_age;
+  logic [1:0]      later_next;
+  logic            start_twice;
+  logic [1:0]      block_now;
+  logic [1:0][2:0] block_age;
   logic [2:0]      min_age;
   logic [1:0][2:0] new_delay;
   logic            skew_ok;
@@ -63,6 +70,17 @@ module lce_deskew
     return result;
   endfunction
 
+  function automatic logic [2:0] oldest_tap(input logic [TAPS-1:0] map);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int t = 0; t < TAPS; t++) begin
+      if (map[t]) begin
+        index = 3'(t);
+      end
+    end
+    return index;
+  endfunction
+
   // DELAY LINES
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -81,22 +99,19 @@ module lce_deskew
   end
 
   // MARKER AGES
-  // The first marker of each lane is kept while it stays inside the delay
-  // line, and the lanes start together once both have one. A marker pair
-  // inside a burst starts the lanes again, because lane valid may fall a word
-  // apart at the end of a burst that lock outlasts.
+  // Every marker stays held while it is inside the delay line and no start has
+  // taken it, and a start takes the oldest of each lane. A lane's next marker
+  // can come before the other lane's last one, even in the start cycle, and
+  // the markers still pair in order. A marker pair inside a burst starts the
+  // lanes again, because lane valid may fall a word apart at the end of a
+  // burst that lock outlasts.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      if (marker_held[l]) begin
-        marker_now[l] = 1'b1;
-        marker_age[l] = marker_index_q[l];
-      end else if (|sob_seen[l]) begin
-        marker_now[l] = 1'b1;
-        marker_age[l] = sob_seen[l][0] ? 3'd1 : 3'd0;
-      end else begin
-        marker_now[l] = 1'b0;
-        marker_age[l] = 3'd0;
-      end
+      marker_map[l] = marker_held[l] | {{(TAPS-2){1'b0}}, sob_seen[l][0], sob_seen[l][1]};
+      marker_now[l] = |marker_map[l];
+      marker_age[l] = oldest_tap(marker_map[l]);
+      later_now[l] = |(marker_map[l] & ~(TAPS'(1) << marker_age[l]));
+      later_age[l] = oldest_tap(marker_map[l] & ~(TAPS'(1) << marker_age[l]));
     end
     min_age = (marker_age[0] < marker_age[1]) ? marker_age[0] : marker_age[1];
     for (int l = 0; l < 2; l++) begin
@@ -130,14 +145,32 @@ module lce_deskew
   assign start = (&marker_now) && skew_ok && !clock_change;
   assign active = (burst && !clock_change) || start;
 
+  // A second marker right behind the first on both lanes leaves in pair B of
+  // the start cycle, as a second start at the same skew, because at two words
+  // of skew the leading lane's would leave the delay line before a start of
+  // its own.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      later_next[l] = later_now[l] && (later_age[l] + 3'd1 == marker_age[l]);
+    end
+    start_twice = start && (&later_next);
+    for (int l = 0; l < 2; l++) begin
+      marker_left[l] = marker_map[l];
+      if (start) begin
+        marker_left[l][marker_age[l]] = 1'b0;
+      end
+      if (start_twice) begin
+        marker_left[l][later_age[l]] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || soft_rst) begin
-      marker_held <= 2'b00;
-      marker_index_q <= '0;
+      marker_held <= '0;
     end else begin
       for (int l = 0; l < 2; l++) begin
-        marker_held[l] <= marker_now[l] && !start && (!word_in[l] || marker_age[l] <= 3'(TAPS - 3));
-        marker_index_q[l] <= marker_age[l] + (word_in[l] ? 3'd2 : 3'd0);
+        marker_held[l] <= word_in[l] ? {marker_left[l][TAPS-3:0], 2'b00} : marker_left[l];
       end
     end
   end
@@ -147,9 +180,12 @@ module lce_deskew
   // Pair A takes each lane's head symbol, pair B the one after it. While a
   // lane's marker waits for the other lane's, that lane pairs only the symbols
   // ahead of its marker, so that nothing from the marker on leaves before the
-  // start sets the heads to the markers.
+  // start sets the heads to the markers. In the start cycle the lane's next
+  // held marker bounds it in the same way.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
+      block_now[l] = start ? later_now[l] && !start_twice : marker_now[l];
+      block_age[l] = start ? later_age[l] : marker_age[l];
       use_head[l] = start ? marker_age[l] : head[l];
       next_index[l] = (use_head[l] == 3'd0) ? 3'd0 : use_head[l] - 3'd1;
       lowest[l] = word_in[l] ? 3'd0 : 3'd2;
@@ -157,8 +193,8 @@ module lce_deskew
       out_sym[l][1] = marker_to_filler(tap_sym[l][next_index[l]]);
       out_ready[l][0] = use_head[l] >= lowest[l];
       out_ready[l][1] = use_head[l] >= lowest[l] + 3'd1;
-      out_before_marker[l][0] = start || !marker_now[l] || use_head[l] > marker_age[l];
-      out_before_marker[l][1] = start || !marker_now[l] || use_head[l] > marker_age[l] + 3'd1;
+      out_before_marker[l][0] = !block_now[l] || use_head[l] > block_age[l];
+      out_before_marker[l][1] = !block_now[l] || use_head[l] > block_age[l] + 3'd1;
     end
     for (int p = 0; p < 2; p++) begin
       pair[p].sym0 = out_sym[0][p];
