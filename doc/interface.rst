@@ -260,9 +260,10 @@ ends the burst with a burst end record, and capture resumes at the next
 start-of-burst marker, so the symbols between the two are lost. A start-of-burst
 marker on both lanes inside a running burst deskews the lanes again and gives no
 line-state record. Pairing stops at the first lane's marker and goes on from both
-markers once the other lane's has come, so every symbol leaves once. Symbols of the
-other lane ahead of its marker that were not yet paired are dropped, as at the start
-of a burst. A marker on one lane alone inside a burst is outside the obligations
+markers once the other lane's has come, so every symbol leaves once. The two lanes'
+markers pair in order, so a lane may send its next marker before the other lane's
+last one has come. Symbols of the other lane ahead of its marker that were not yet
+paired are dropped, as at the start of a burst. A marker on one lane alone inside a burst is outside the obligations
 below, and the symbols after it can be lost or paired wrongly.
 
 The PHY must meet these obligations:

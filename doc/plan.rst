@@ -39,6 +39,9 @@ its input.
    even symbol and lane 1 the odd one, so each word clock edge gives two pairs.
    At a marker pair inside a running burst it pairs nothing from the first lane's
    marker on until the other lane's marker has come, and then starts from both.
+   Each lane holds every marker of its delay line until a start takes it, and the
+   two lanes' markers pair in order, so a lane's next marker may come before the
+   other lane's last one.
 3. The elastic buffer (8 entries of two pairs) crosses into core_clk with Gray
    pointers and gives one pair per core cycle. Filler pairs are dropped before the
    write. An entry whose last symbol is an EOF, or whose last pair is an EOF and a
