@@ -621,6 +621,110 @@ def test_marker_pair_in_burst():
             assert "more than 2 words of lane skew" in str(error), error
 
 
+def _frame_stream(first_fsn, marker_fillers=None):
+    """Four 20-byte TC0 frames with eight fillers after each. marker_fillers replaces the fillers
+    after the first frame."""
+    stream = []
+    for index in range(4):
+        stream += sy.data_frame(0, first_fsn + index, sy.pattern(20, first_fsn + index))
+        stream += marker_fillers if index == 0 and marker_fillers else [sy.filler()] * 8
+    return stream
+
+
+def _whole_words(lanes):
+    """Both lanes padded with fillers to the same even number of symbols."""
+    length = max(len(lane) for lane in lanes)
+    length += length % 2
+    return [lane + [sy.filler()] * (length - len(lane)) for lane in lanes]
+
+
+def test_close_marker_pairs():
+    """A lane's next marker may come before the other lane's previous one. The n-th marker of lane 0
+    pairs with the n-th of lane 1, so every symbol leaves once and in order. Case A: two marker pairs
+    at the start of the burst. Case B: one pair at the start and two among the fillers after the first
+    frame. Each with either lane 3 or 4 symbols behind."""
+    f, marker = sy.filler(), sy.sob()
+
+    # Hand-built lane words. Case A with lane 1 3 symbols behind has lane 0's markers at its symbols
+    # 4 and 7 and lane 1's at 7 and 10, so words 2 to 5 of lane 0 are MF FM S0S2 S4S6 and of lane 1
+    # FF FM FF MS1.
+    stream = _frame_stream(18)
+    cases = [("A", ([marker, f, f, marker] + stream[0::2], [marker, f, f, marker] + stream[1::2]), stream)]
+
+    # Case B: a 20-byte frame is 13 symbols, so three fillers bring the next marker pair to a lane 0
+    # slot, and one filler after the second pair gives the next frame its old lane.
+    stream = _frame_stream(22, [f] * 3 + [marker, marker] + [f] * 4 + [marker, marker] + [f])
+    assert stream[16:18] == [marker, marker] and stream[22:24] == [marker, marker]
+    cases.append(("B", ([marker] + stream[0::2], [marker] + stream[1::2]), stream))
+
+    for case, bodies, stream in cases:
+        sent = [(s.ctrl, s.data, False) for s in stream if not (s.is_filler() or s.is_sob())]
+        for behind in (3, -3, 4, -4):
+            leads = (4 + max(0, -behind), 4 + max(0, behind))
+            lanes = [[f] * lead + body for lead, body in zip(leads, bodies)]
+            if case == "A" and behind == 3:
+                assert [index for index, s in enumerate(lanes[0][:12]) if s.is_sob()] == [4, 7]
+                assert [index for index, s in enumerate(lanes[1][:12]) if s.is_sob()] == [7, 10]
+                assert lanes[0][8:12] == stream[0:8:2] and lanes[1][11] == stream[1]
+            decoded, errors = front_end(_lane_segments([_whole_words(lanes)]))
+            assert errors == 0 and decoded == sent, (case, behind, len(decoded), len(sent))
+
+    # The PHY stimulus: the same bursts on ls_clk and on the word clock, each lane leading
+    def close(scenario, case, ls_mode, behind):
+        direction = scenario.dn
+        direction.set_ls_mode(ls_mode)
+        direction.burst(lead_in=2 if ls_mode else 16, marker_first=True, lags=direction.lags_for(behind))
+        if case == "A":
+            direction.send([f] * 4)
+            direction.marker_pair()
+        for index in range(4):
+            direction.send(sy.data_frame(0, 18 + index, sy.pattern(20, index)))
+            if case == "B" and index == 0:
+                direction.send([f] * 3)
+                direction.marker_pair()
+                direction.send([f] * 4)
+                direction.marker_pair()
+                direction.send([f])
+            else:
+                direction.send([f] * 8)
+        direction.end_burst(release_lock=True)
+        scenario.wait(100)
+
+    for case in ("A", "B"):
+        for ls_mode in (0, 1):
+            for behind in (3, -3, 4, -4):
+                scenario, headers = _burst_scenario(lambda scenario: close(scenario, case, ls_mode, behind))
+                frames = [header for header in headers if header >> 124 == 1]
+                assert frames == [rec.frame_header(0, 0, fsn, 20, rec.ACCEPTED) for fsn in range(18, 22)], \
+                    (case, ls_mode, behind, frames)
+                changes = [(header >> 120) & 7 for header in headers if header >> 124 == 3]
+                assert changes == ([rec.BURST_START, rec.BURST_END] if ls_mode else
+                                   [rec.TO_WORD, rec.BURST_START, rec.BURST_END, rec.TO_LS]), (case, behind, changes)
+                decoded, _ = front_end(scenario.dn.words)
+                expected = [(s.ctrl, s.data, False) for s in _sent_capture(scenario, scenario.dn)]
+                assert decoded == expected, (case, ls_mode, behind)
+
+    # The marker-skew guard takes four symbols either way and refuses five, also on a lane skew
+    # that the lane shape left
+    for behind in (5, -5, 6):
+        try:
+            _burst_scenario(lambda scenario: close(scenario, "A", 1, behind))
+            raise AssertionError("marker skew of %d symbols not refused" % behind)
+        except ValueError as error:
+            assert "more than 2 words of lane skew" in str(error), error
+    scenario = Scenario("shape", core_period_ns=0.8695)
+    scenario.up.lane_shape(skews=(0, 1))
+    assert scenario.up.lags_for(3) == (0, 1) and scenario.up.lags_for(-4) == (6, 0)
+    scenario.up.burst(lead_in=16, lags=scenario.up.lags_for(4))
+    scenario = Scenario("shape", core_period_ns=0.8695)
+    scenario.up.lane_shape(skews=(0, 1))
+    try:
+        scenario.up.burst(lead_in=16, lags=(0, 3))
+        raise AssertionError("marker skew of 5 symbols after a lane skew not refused")
+    except ValueError as error:
+        assert "more than 2 words of lane skew" in str(error), error
+
+
 def test_bench_cycles():
     """READY cycles against case time, as the bench plays core_clk at 1 ns and at 869.5 ps."""
     for period, played, release in ((1.0, 1.0, 40), (0.8695, 0.870, 46)):

@@ -186,9 +186,11 @@ class Direction:
             self.send([filler() for _ in range(WORD_SYMBOLS)])
 
     # BURSTS
-    def burst(self, lead_in=20, hold=0, marker_first=False):
+    def burst(self, lead_in=20, hold=0, marker_first=False, lags=(0, 0)):
         """hold: words with valid low and lock high ahead of the lead-in. marker_first: the
-        start-of-burst markers open the word after the lead-in, and what is sent next fills it."""
+        start-of-burst markers open the word after the lead-in, and what is sent next fills it.
+        lags: fillers of each lane's own ahead of its marker, which that lane then stays behind by
+        for the rest of the burst."""
         if self.in_burst:
             raise ValueError("%s: burst already open" % self.name)
         if self.running_at(self.scenario.time) and not self.stop_pending:
@@ -198,6 +200,7 @@ class Direction:
         self.pause(hold)
         for _ in range(lead_in):
             self.send([filler() for _ in range(WORD_SYMBOLS)])
+        self._lag_lanes(lags)
         self._check_marker_skew()
         if marker_first:
             self.send([sob(), sob()])
@@ -218,14 +221,37 @@ class Direction:
         for _ in range(lead_in):
             self.send([filler() for _ in range(WORD_SYMBOLS)])
 
-        # Extra fillers go straight into one lane's bit stream, so that lane stays behind by them
-        # until its bit phase is set again with lock low.
-        for lane, count in zip(self.lanes, lags):
-            for _ in range(count):
-                lane.push(filler())
+        self._lag_lanes(lags)
         self._check_marker_skew()
         self.send([sob(), sob()])
         self.sob_times.append(self._start_time())
+
+    def marker_pair(self):
+        """A start-of-burst marker on both lanes inside the running burst, with no valid gap. Each
+        marker lands behind what its lane still holds, so on a lane that is behind it may come after
+        the other lane's next marker."""
+        if not self.in_burst:
+            raise ValueError("%s: marker pair outside a burst" % self.name)
+        if len(self.pending) % 2:
+            raise ValueError("%s: marker pair after an odd number of symbols" % self.name)
+        self._check_marker_skew()
+        self.send([sob(), sob()])
+
+    def lags_for(self, behind):
+        """Fillers of each lane's own that leave lane 1 behind lane 0 by the given number of symbols
+        (lane 0 behind lane 1 for a negative number), counted from what the lanes hold now."""
+        apart = len(self.lanes[1].bits) - len(self.lanes[0].bits)
+        if apart % (WORD_BITS // 2):
+            raise ValueError("%s: lanes %d bits apart, not whole symbols" % (self.name, apart))
+        extra = behind - apart // (WORD_BITS // 2)
+        return (max(0, -extra), max(0, extra))
+
+    # Extra fillers go straight into one lane's bit stream, so that lane stays behind by them until
+    # its bit phase is set again with lock low.
+    def _lag_lanes(self, lags):
+        for lane, count in zip(self.lanes, lags):
+            for _ in range(count):
+                lane.push(filler())
 
     # The markers go into both lanes next, so each lands behind the bits that its lane still holds,
     # and the difference is their skew at the pins.
@@ -405,25 +431,22 @@ def word_clock_left(previous, word):
 
 def front_end(words):
     """The symbols that a direction's front end passes on, as (ctrl, data, code_err), from the lanes'
-    words. Each lane starts at its start-of-burst marker and the lanes are paired from there. A marker
-    pair inside a running burst pairs the lanes again from the two markers. The burst ends when a lane
-    loses its alignment, or when an HS word clock stops, and then waits for the next markers. Also
-    returns the code errors that the lanes decoded."""
+    words. Each lane starts at its start-of-burst marker and the lanes are paired from there. The n-th
+    marker of lane 0 pairs with the n-th of lane 1, so a marker pair inside a running burst pairs the
+    lanes again from the two markers, even where a lane's next marker comes before the other lane's
+    last. The burst ends when a lane loses its alignment, or when an HS word clock stops, and then
+    waits for the next markers. Also returns the code errors that the lanes decoded."""
     lanes = (LaneReceiver(), LaneReceiver())
+    markers = [0, 0]
     queues = ([], [])
-    rejoined = [None, None]
-    started = [False, False]
-    burst = False
     paired = []
     errors = 0
     previous = None
     marker = (True, SOB_SYMBOL)
     for word in words:
         if word_clock_left(previous, word):
-            burst = False
-            started = [False, False]
+            markers = [0, 0]
             queues = ([], [])
-            rejoined = [None, None]
         previous = word
         lost = False
         for lane in (0, 1):
@@ -432,36 +455,24 @@ def front_end(words):
             lost = lost or loss
             errors += sum(1 for symbol in symbols if symbol[2])
             for symbol in symbols:
-                is_marker = symbol[:2] == marker and not symbol[2]
-                if not started[lane]:
-                    started[lane] = is_marker
-                    continue
-                if burst and is_marker and rejoined[lane] is None:
-                    rejoined[lane] = []
-                if rejoined[lane] is None:
-                    queues[lane].append(symbol)
-                else:
-                    rejoined[lane].append(symbol)
+                if symbol[:2] == marker and not symbol[2]:
+                    markers[lane] += 1
+                if markers[lane]:
+                    queues[lane].append((markers[lane], symbol))
         if lost:
-            burst = False
-            started = [False, False]
+            markers = [0, 0]
             queues = ([], [])
-            rejoined = [None, None]
             continue
-        if all(started):
-            burst = True
-        while burst and queues[0] and queues[1]:
-            paired.append(queues[0].pop(0))
-            paired.append(queues[1].pop(0))
 
-        # MARKER PAIR INSIDE A BURST
-        # The old queues pair while both hold symbols. Once both markers have come, what is left of
-        # them is dropped, as ahead of a marker at the start of a burst.
-        if burst and rejoined[0] is not None and rejoined[1] is not None:
-            queues = tuple(rejoined)
-            rejoined = [None, None]
-            while queues[0] and queues[1]:
-                paired.append(queues[0].pop(0))
-                paired.append(queues[1].pop(0))
+        # PAIRING BY MARKER NUMBER
+        # A symbol pairs with the other lane's symbol that follows the same marker. Once the other
+        # lane has gone past its next marker, what is left of this lane ahead of its own is dropped.
+        while queues[0] and queues[1]:
+            number = (queues[0][0][0], queues[1][0][0])
+            if number[0] == number[1]:
+                paired.append(queues[0].pop(0)[1])
+                paired.append(queues[1].pop(0)[1])
+            else:
+                queues[0 if number[0] < number[1] else 1].pop(0)
     filler = (True, FILLER_SYMBOL)
     return [symbol for symbol in paired if symbol[:2] not in (filler, marker) or symbol[2]], errors
