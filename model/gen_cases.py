@@ -527,6 +527,55 @@ def case_modes(core_period):
     sc.ring_read(0x10)
     sc.ring_read(0x11)
     sc.ring_read(0x15)
+
+    # MARKER PAIRS CLOSE TOGETHER
+    # One lane stays 3 or 4 symbols behind the other from the first marker on, and the next marker
+    # pair follows within four symbols, so the leading lane's next marker comes before the other
+    # lane's last one, with no valid gap. Case A has two marker pairs at the start of the burst, and
+    # case B one there and two more among the fillers after the first frame. Each burst carries four
+    # 20-byte TC0 frames with eight fillers after each, which must all be accepted whole, with one
+    # burst start and end and the direction's crc_err unchanged. The up word clock is still at Rate A,
+    # and the up lanes still hold the word of skew of their lane shape, which lags_for counts in.
+    def fillers(count):
+        return [sy.filler() for _ in range(count)]
+
+    def close_markers(direction, sender, case, behind, seed):
+        clock = "ls_clk" if direction.ls_mode else "the word clock"
+        late = 1 if behind > 0 else 0
+        sc.note("%s case %s on %s: lane %d %d symbols behind lane %d, four 20-byte frames"
+                % (direction.name, case, clock, late, abs(behind), 1 - late))
+        lags = direction.lags_for(behind)
+        direction.burst(lead_in=2 if direction.ls_mode else 16, marker_first=True, lags=lags)
+        if case == "A":
+            direction.send(fillers(4))
+            direction.marker_pair()
+        for index in range(4):
+            sender.send(0, raw(20, seed + index))
+            if case == "B" and index == 0:
+                # A 20-byte frame is 13 symbols, so three fillers bring the markers to a lane 0 slot.
+                direction.send(fillers(3))
+                direction.marker_pair()
+                direction.send(fillers(4))
+                direction.marker_pair()
+                direction.send(fillers(1))
+            else:
+                direction.send(fillers(8))
+        direction.end_burst(release_lock=True)
+        sc.wait(100)
+        direction.realign((0, 0))
+
+    seed = 240
+    for direction, sender, counters in ((sc.dn, dn, (0x10, 0x11, 0x15)), (sc.up, up, (0x18, 0x19, 0x1D))):
+        for ls_mode in (0, 1):
+            if ls_mode:
+                direction.set_ls_mode(1)
+            for case in ("A", "B"):
+                for behind in (3, -3, 4, -4):
+                    close_markers(direction, sender, case, behind, seed)
+                    seed += 4
+            for address in counters:
+                sc.ring_read(address)
+        direction.set_ls_mode(0)
     return sc
 
 
