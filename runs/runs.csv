@@ -37,3 +37,5 @@ record-2.3,sign-off of release 2.3's layout in four modes (make record; SIGNOFF 
 release-2.3,"clean make signoff of release 2.3's layout in four modes (SIGNOFF PASS), again with the new bench cases, and the release bars",14.9,0.0,8.5,0,0,12474
 record-2.4,sign-off of release 2.4's layout in four modes (make record; SIGNOFF PASS),20.5,0.0,8.4,0,0,12529
 release-2.4,"clean make signoff of release 2.4's layout in four modes (SIGNOFF PASS), and the release bars",20.5,0.0,8.4,0,0,12529
+signoff-2.5,"make signoff of release 2.5's layout from an empty build in the project's home (SIGNOFF PASS, record of 2.4 judged)",17.4,0.0,10.5,0,0,12488
+release-2.5,"clean make signoff of release 2.5's layout in four modes (SIGNOFF PASS), make record, and the release bars",17.4,0.0,10.5,0,0,12488
